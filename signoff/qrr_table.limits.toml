@@ -1,0 +1,26 @@
+# Yonne-QRR connection table partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x128 = 1.6, fakeram7_256x32 = 0.5 }
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 0.94118
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
