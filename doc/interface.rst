@@ -82,7 +82,8 @@ Port                              Dir    Width  Meaning
 Sidebands
 ---------
 
-Ingress ``tuser`` is read on the first beat of a packet only.
+The start flag of ingress ``tuser`` is read on every beat, and the other
+fields on the first beat of a packet only.
 
 =========  ============================================================
 Bits       Field
@@ -113,11 +114,12 @@ Packets
 An ingress packet is a captured short-header packet: the first byte, the old
 DCID, the old truncated packet number, the payload and a 16-byte tag
 placeholder at the end. Its length is 1 to 255 bytes beyond the header and
-placeholder, so a packet has at most 18 beats. The replay engine deals whole
+placeholder, so a packet has at most 19 beats. The replay engine deals whole
 packets to lanes in sequence order per lane, and the port's sequence numbers
-are consecutive over all four lanes. A beat before the first start-of-packet
-beat after a reset, or a beat with the start flag set in the middle of a
-packet, is dropped and the lane waits for the next start-of-packet beat.
+are consecutive over all four lanes. Beats before the first start-of-packet
+beat after a reset are dropped. A beat with the start flag set in the middle
+of a packet ends the broken packet, which leaves on egress as a drop marker
+with its own sequence number, and starts a new packet.
 
 The lane rebuilds the packet as follows and sends it on ``seal_reqL``:
 
@@ -125,9 +127,11 @@ The lane rebuilds the packet as follows and sends it on ``seal_reqL``:
    copied from the captured first byte, the reserved bits (4 and 3) are 0,
    and bits 1 to 0 are the new packet number length minus one.
 2. The new DCID (0 to 20 bytes) from the connection table.
-3. The packet number truncated to its encoded length (1 to 4 bytes), chosen
-   as in RFC 9000 Appendix A.2 against the largest acknowledged (or, before any
-   ACK, against -1 so that the unacknowledged count is the packet number plus one).
+3. The packet number truncated to its encoded length (1 to 4 bytes): the
+   fewest bytes L whose range 2^(8L) is more than twice the unacknowledged
+   count (RFC 9000 section 17.1), that is L bytes while the count is below
+   2^(8L-1). The count is the packet number minus the largest acknowledged,
+   or the packet number plus one before any ACK.
 4. PADDING bytes (0x00), as many as make the packet number length plus the
    payload length at least 4.
 5. The payload, unchanged.
@@ -148,7 +152,7 @@ flag set. It is not sent to the AEAD engine. Each lane keeps ingress order on
 egress, drop markers included.
 
 A seal response whose tag does not match the oldest packet that the lane has
-at the AEAD engine is dropped whole and counted in ``TAG_DROP_COUNT``; the
+at the AEAD engine is dropped whole and counted in ``TAG_DROP_COUNT``. The
 lane keeps waiting for the matching response.
 
 ACK frames
@@ -174,20 +178,20 @@ Ordering and latency
 * An ACK's final beat, accepted at ``ack`` in cycle *t*, is seen by the next
   packet of that connection whose request is granted in cycle *t* + 7 or later.
 * Lane requests, ACK frames and register commands to one live word are
-  applied atomically, one at a time; the order of an ACK and a register
+  applied atomically, one at a time. The order of an ACK and a register
   command against lane requests is free. No update is lost.
 
 Registers
 ---------
 
 A register access is a four-phase handshake on ``reg_clk``. The master raises
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable; the
-block raises ``reg_ack`` (with ``reg_rdata`` for a read); the master drops
-``reg_req``; the block drops ``reg_ack``. An access to a domain that is in
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The
+block raises ``reg_ack``, with ``reg_rdata`` for a read. The master then drops
+``reg_req``, and the block drops ``reg_ack``. An access to a domain that is in
 reset completes with no effect and read data 0. An address that is not in the
 map reads 0 and ignores writes.
 
-Core registers (``core_clk``), cleared by the core reset:
+Core registers (``core_clk``), cleared by the core reset (except STATUS bit 1, which only a write of 1 or ``rst_core_n`` clears):
 
 =======  ===================  ====  ===========================================================
 Address  Name                 Type  Fields
@@ -220,7 +224,7 @@ atomically. A read copies the connection's whole state into the staging
 registers (0x0104 to 0x014C). A write sets DCID, key, DCID length and the
 valid flag from the staging registers and leaves packet number, largest
 acknowledged and the error flag unchanged. An initialize is accepted only
-while the connection is invalid; it writes every field from the staging
+while the connection is invalid, and it writes every field from the staging
 registers, sets the valid flag and clears the error flag. An initialize of a
 valid connection is refused and changes nothing. A new command written while
 one is busy is ignored.
@@ -231,7 +235,7 @@ Connection state
 A lane request whose packet number would exceed 2^60 - 1, or whose
 unacknowledged count (packet number minus largest acknowledged, or packet
 number plus one before any ACK) would reach 2^31, sets the connection's error
-flag; that packet and every later one of the connection leave as drop
+flag, and that packet and every later one of the connection leave as drop
 markers. After every core reset the table clears the valid flag of all 1,024
 connections before it accepts any stream or register access (``STATUS``
 table ready), so software sets every connection up again as a new session.
@@ -245,7 +249,7 @@ must stay asserted for at least 16 ns (two and a half ``ref_clk`` cycles). While
 domain is in reset, its ports accept nothing (``tready`` and ``reg_ack`` low).
 The core is held in reset while ``rst_core_n`` is low, until the PLL is locked,
 and again from any loss of lock, assertion of ``rst_ref_n`` or change of
-``PLL_CONFIG`` until the PLL has relocked; ``core_rst_out_n`` shows it.
+``PLL_CONFIG`` until the PLL has relocked. ``core_rst_out_n`` shows it.
 
 A partition that has been idle for 16 cycles with sleep enabled is put to
 sleep. It first drops every ready that it drives. It wakes on a valid at the
@@ -265,8 +269,8 @@ domain, re-registered inside before use.
 * ``lane_req``: valid and ready. The lane raises ``lane_req_valid`` with the
   connection and sequence number of the first beat of a packet and holds them
   until ``lane_req_ready``. A lane has at most one request outstanding.
-* ``lane_rsp``: ``lane_rsp_valid`` is high for one cycle with the fields; the
-  lane always accepts it. ``lane_rsp_drop`` is 1 when the connection is
+* ``lane_rsp``: ``lane_rsp_valid`` is high for one cycle with the fields, and
+  the lane always accepts it. ``lane_rsp_drop`` is 1 when the connection is
   invalid or in error, and the lane then sends a drop marker. ``lane_rsp_pn``
   is the packet number assigned to this packet.
 * ``cfg_req`` and ``cfg_rsp``: one table command at a time. ``cfg_req_valid``
@@ -283,5 +287,5 @@ domain, re-registered inside before use.
   ``sleep_req`` falls (the gate is opened first), ``sleep_ack`` falls and the
   readies return on the next cycle. ``sleep_req`` may fall at any time,
   including before ``sleep_ack`` has risen.
-* Scan: ``scan_in`` and ``scan_out`` are the chain ends; in the RTL
+* Scan: ``scan_in`` and ``scan_out`` are the chain ends. In the RTL
   ``scan_out`` is tied low, and the chains are stitched in the layout.

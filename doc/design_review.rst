@@ -1,0 +1,205 @@
+Yonne-QRR design review
+=======================
+
+Before any design work, the plan was reviewed by three reviewers who had no
+part in it and were given only the requirements and the plan. Each hunted one
+kind of failure: in ordinary operation, at limits, errors and mode changes,
+and against the budgets. They worked concrete cases through the plan step by
+step, recomputed its budgets and reported only faults that they could show,
+each with its failing case (DR-1 to DR-14). A second review, done the same
+way by reading the plan and the requirements without running anything, found
+five more cases (SR-1 to SR-5). The plan was then fixed, and the fixes are in
+the *Yonne-QRR specification* and the *Yonne-QRR interface specification*.
+Each row names the bench run of ``qrr_tb`` or the sign-off check that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A closed root clock gate leaves a ready high. The table sleeps with its
+       request ready frozen at 1. Lane 0 launches a request at edge *k*, the
+       wake enable sees it at *k* + 1, the table's first edge is *k* + 2, and
+       the request is never captured. A one-beat ACK to a sleeping table is
+       lost the same way.
+     - serious
+     - A sleep handshake makes a partition drop all its readies before its
+       gate closes. The table runs whenever a lane runs, the ACK stream has an
+       ungated slice, wake taps the slice inputs, and the gates are held open
+       during core reset.
+     - Bench run ``sleep_wake``, with assertions that no transfer is lost and
+       that the 8-cycle and 7-cycle bounds hold after wake.
+   * - DR-2
+     - The wake enable flops on an early clock branch are port registers at
+       almost no latency, 80 to 120 ps before the mean arrival of the other
+       port registers and outside the sign-off port-skew window.
+     - serious
+     - The enable flops sit on the balanced top tree, fed from the slices.
+       The enable path to the gate is timed as an ordinary path.
+     - Sign-off checks ``clocks`` and ``slack`` at the top.
+   * - DR-3
+     - The shortest packets have no complete header-protection sample. An
+       8-byte DCID, a 1-byte packet number, 2 bytes of frames and the tag make
+       28 bytes, and the sample needs bytes 13 to 28.
+     - serious
+     - The lane inserts 1 to 3 PADDING bytes in front of the payload when the
+       packet number and payload are shorter than 4 bytes.
+     - Bench run ``short_packets``.
+   * - DR-4
+     - A register write of the live word rolls back the packet number.
+       Software reads the word, changes the DCID length and writes it back
+       about 150 cycles later, while four lanes have assigned 50 packet
+       numbers. They are reused, and so are AEAD nonces.
+     - serious
+     - A register command is one atomic bank operation that changes only the
+       DCID length and valid flag in the live word. Packet numbers are written
+       only by an initialize command on an invalid connection.
+     - Bench run ``register_traffic``.
+   * - DR-5
+     - The encoding fails long before 2^60. Without ACKs, no 1 to 4 byte
+       encoding exists from packet number 2^31 on, about 6 s at full rate on
+       one connection. An ACK above the next packet number makes the
+       unacknowledged count negative.
+     - serious
+     - Such ACKs are ignored and counted. An unacknowledged count reaching
+       2^31 or a packet number past 2^60 - 1 sets a connection error, and
+       refused packets leave as one-beat drop markers with their sequence
+       number.
+     - Bench run ``short_packets``.
+   * - DR-6
+     - A core reset alone in mid-traffic leaves the partners out of step. The
+       AEAD engine returns a packet sent before the reset and the lane pairs
+       it with the next packet's context. An ingress beat in mid-packet is
+       taken as a first beat.
+     - serious
+     - The partners are reset with the core and restart at sequence 0.
+       Ingress waits for a start-of-packet flag. The seal request carries a
+       tag that the response echoes, and a mismatch is dropped and counted.
+       The review's fix for a loss of lock, a status bit only, was later
+       replaced by SR-5.
+     - Bench runs ``reset_core``, ``reset_ref``, ``reset_reg``,
+       ``reset_random`` and ``guards``.
+   * - DR-7
+     - Packet numbers follow grant order while the MAC sends in sequence
+       order. Packet 42 of a connection reaches idle lane 1 before packet 41
+       reaches busy lane 0 and takes number N, so N + 1 precedes N on the
+       wire, against RFC 9000 section 12.3.
+     - serious
+     - The table grants lane requests in sequence-number order from a front
+       end that holds each lane's head request. Consecutive numbering keeps
+       it free of deadlock.
+     - The Murphi message model (``make model``), and the reference model's
+       check of packet-number order in all bench runs.
+   * - DR-8
+     - One busy connection and its ACKs overload a bank's single-port live
+       macro. Four lanes need 8 macro cycles in 12, and one ACK per packet
+       adds 8 more.
+     - serious
+     - Each bank keeps recently used live words in a write-back buffer of
+       flops, where lane increments and ACK maxima merge.
+     - Bench run ``one_connection`` at the packet-rate target, and the
+       Murphi pipeline model.
+   * - DR-9
+     - The AES round does not fit the cycle in LVT: about 800 ps at SS
+       against about 750 ps available.
+     - serious
+     - The AES engine and key expansion, about 16% of a lane, are planned in
+       SLVT, near 650 ps. SLVT is counted per level against the 25% cap.
+     - Sign-off check ``slack`` at SS, and the floorplan script's SLVT share.
+   * - DR-10
+     - Alternating VDD and VSS on one 50 um bump grid gives each rail one
+       bump per 5,000 um², twice the area per bump of separate grids, which
+       roughly doubles the top's drop and breaks its 1.5% share.
+     - serious
+     - Each rail has its own 50 um grid, offset by half a pitch, with source
+       points on the straps under each pad.
+     - Sign-off check ``ir`` at the top with the bumps as sources, and the IR
+       sum script.
+   * - DR-11
+     - One bump cannot carry both PLL supply nets, which must stay separate
+       in LVS.
+     - minor
+     - One bump for each, north of the halo, taken out of the core grids.
+     - Sign-off checks ``lvs`` and ``grid`` at the top.
+   * - DR-12
+     - Scan shift leaves registers untimed or links unchecked for hold. An
+       ASAP7 ICG held enabled by case analysis passes no edge in the timer,
+       and chains from the short ``ref_clk`` tree into the deep core tree
+       would keep the crossings' hold exceptions.
+     - minor
+     - Chains stay within one tree or take a lock-up latch, the crossing
+       exceptions apply in ``func`` only, and the ``shift`` constraints leave
+       the test enable free.
+     - Sign-off check ``slack`` in ``shift``, and the scan shift simulation.
+   * - DR-13
+     - The area estimates leave out the macro hold buffers, about 9,000 in
+       the table, which raise it from 52% to about 54%.
+     - minor
+     - Hold buffers are counted before the outlines are frozen.
+     - The floorplan script's utilization check at RTL freeze.
+   * - DR-14
+     - Header growth and the AEAD tag rule out one beat per cycle at ingress.
+       An 11-beat packet whose DCID grows from 8 to 20 bytes and gains a
+       16-byte tag leaves as 13 beats.
+     - minor
+     - Ingress packets carry the captured tag field as a placeholder. A run
+       with equal header lengths measures one beat per cycle.
+     - Bench run ``long_packets``.
+   * - SR-1
+     - The stream ports are timed to ``core_clk``, which never leaves the
+       block, so the partners have no clock for them. A second PLL on
+       ``ref_clk`` can lock in five alignments 188 ps apart. Block-level
+       benches and timing pass, and at chip level each stream is an
+       unsynchronized crossing.
+     - serious
+     - An ungated ``core_clk_out`` from the balanced top tree clocks the
+       partners. Its edge is within the sign-off port-skew window of the mean
+       arrival at the port registers, and the stream budgets count from it.
+     - Sign-off check ``clocks`` at the top. All bench runs clock the
+       partners from ``core_clk_out``.
+   * - SR-2
+     - A two-beat packet that reaches an empty ingress slice just as its lane
+       goes to sleep is taken whole by the slice, so the valid at the slice
+       input falls and nothing wakes the lane. The ordered grants then stop
+       the other lanes too, and the port can hang. An ACK can be stranded in
+       its slice the same way.
+     - serious
+     - A beat held in the ingress or ACK slice is a wake term as well, and
+       the same term cancels a sleep request until the gate closes.
+     - Bench run ``sleep_wake``.
+   * - SR-3
+     - After a core reset the live macros keep valid connections with their
+       old packet numbers, while the newer value in the write-back buffer is
+       lost. Packet number 6 of connection 4 is sent again under the same key.
+       At power-up the valid flags are random.
+     - serious
+     - After each core reset every bank writes zero into all its live words,
+       which clears their valid flags, before it accepts any access. Software
+       then sets up each connection again as a new session.
+     - Bench run ``reset_core``.
+   * - SR-4
+     - A drop marker can overtake earlier packets of its lane. Packet 0 is at
+       the AEAD engine when packet 4 of the same lane is refused, and the
+       marker leaves at once. A MAC that merges lanes by the sequence number at
+       each head then waits for 0 behind 4 and hangs.
+     - serious
+     - A refused packet takes a marker entry in the context FIFO, so each
+       lane's egress keeps ingress order. The *Yonne-QRR interface
+       specification* states this order.
+     - Bench run ``short_packets``.
+   * - SR-5
+     - The core keeps running on an unlocked PLL clock. With a non-default PLL
+       setting, ``rst_ref_n`` alone returns the configuration to its reset
+       values, the PLL loses lock, and only a status bit is set. Any period
+       under 941 ps can corrupt live words and packet numbers without notice.
+     - serious
+     - The core is held in reset from any loss of lock, ``rst_ref_n``
+       assertion or ``PLL_CONFIG`` change until the PLL has relocked, and
+       ``core_rst_out_n`` shows it to the partners.
+     - Bench runs ``reset_ref`` and ``reset_random``.

@@ -1,0 +1,867 @@
+Yonne-QRR specification
+=======================
+
+Yonne-QRR (``qrr_top``) rewrites the headers of replayed QUIC 1-RTT packets
+for one 400GbE port of the test appliance, which carries two of these blocks.
+The replay engine deals captured packets onto four ingress streams. For each
+packet a rewrite lane looks up the connection in a shared connection table,
+builds a new short header with the new destination connection ID (DCID) and
+the next packet number, and sends the packet to the neighbouring AEAD engine,
+which seals the payload. When the sealed packet comes back, the lane applies
+header protection and passes the packet on its own egress stream to the MAC,
+which restores sequence order over the four lanes.
+
+The block is built in ASAP7 at 1.0625 GHz as three levels: the lane partition
+``qrr_lane`` (four instances, ``u_lane0`` to ``u_lane3``), the table partition
+``qrr_table`` (``u_table``) and the top ``qrr_top``, which holds the hard PLL,
+the clock and reset logic, the register port and the register slices on the
+streams. Everything seen at the ports and registers is given in the
+*Yonne-QRR interface specification*. This document explains how the design
+meets that contract and derives its sizes, margins and budgets.
+
+How a packet flows
+------------------
+
+A lane accepts one 128-bit beat per cycle and starts one packet every 12
+cycles at the planned mask engine setting. The steps are:
+
+1. **Ingress.** Beats enter a 16-beat flop FIFO. On the first beat the lane
+   takes the connection index and sequence number from ``tuser`` and raises a
+   request to the table. Beats that arrive before a start-of-packet beat are
+   dropped.
+2. **Connection state.** The table grants the request when its sequence
+   number is the next one to grant, reads the connection's static state (DCID,
+   DCID length, header-protection key) and increments the live packet number
+   atomically. Without contention the state is back in the lane at most 8
+   cycles after the request, which the 16-beat FIFO covers at one beat per
+   cycle.
+3. **Rewrite.** The lane strips the captured header, whose length is in
+   ``tuser``, and builds the new header: first byte, new DCID and the packet
+   number in the fewest bytes that RFC 9000 (section 17.1) allows against the
+   largest acknowledged. A byte shifter realigns the payload behind it. Where
+   the new packet number and the payload together are shorter than 4 bytes,
+   PADDING bytes (0x00) are inserted in front of the payload.
+4. **Seal.** The packet leaves on ``seal_reqL`` with the connection, the full
+   packet number, the new header length and a 4-bit tag in ``tuser``. A
+   context FIFO keeps the key, packet-number offset and length, sequence
+   number and tag of each packet at the AEAD engine.
+5. **Header protection.** The AEAD engine returns the lane's packets in
+   order, same length, with the tag echoed. Sealed beats are written into the
+   header-protection buffer, the two ``qrr_regfile_64x64`` side by side as 64
+   entries of 128 bits. The 16-byte sample is captured as it streams in, and
+   the AES-128 engine computes the mask from it and the connection's key.
+6. **Egress.** The head of the packet is read back, masked as in RFC 9001
+   section 5.4 and sent on ``egressL`` with its sequence number. The buffer
+   works cut-through, so it holds the AES latency and egress back-pressure,
+   not whole packets.
+
+Ingress packets carry the captured packet's 16-byte tag field as a
+placeholder at the end, which the AEAD engine overwrites. Sealing therefore
+never lengthens a packet, and a packet whose old and new headers have the same
+length keeps its beat count from ingress to egress.
+
+A packet whose connection is invalid or in error is not sent for sealing. It
+takes a marker entry in the context FIFO, which needs no seal response, and
+leaves on egress as a one-beat drop marker in its place in the lane's order.
+The MAC's reorder buffer therefore never waits for a sequence number that was
+refused, and each lane's egress keeps its ingress order.
+
+Ingress packets
+~~~~~~~~~~~~~~~
+
+An ingress packet is a captured short-header packet as it was sent: the first
+byte, the old DCID, the old truncated packet number, the payload of 1 to 255
+bytes and the 16-byte tag placeholder. The first beat's ``tuser`` carries the
+start-of-packet flag, the port-wide sequence number, the connection index and
+the captured header length (1 + old DCID length + old packet number length),
+which is all the lane needs to find the payload. The field positions are in
+the *Yonne-QRR interface specification*, section Sidebands.
+
+The start flag is checked on each beat. A beat that comes before the first
+start-of-packet beat after a reset is dropped, so a replay engine that was not
+reset with the core cannot make the lane take a mid-packet beat as a header.
+A beat with the flag set in the middle of a packet ends the broken packet,
+which leaves as a drop marker with its own sequence number so that the MAC's
+reorder buffer never waits for it, and the flagged beat starts a new packet.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Take packet 517 of the port, dealt to lane 2, for connection 37. The capture
+has a 4-byte packet number and a one-byte payload (a PING frame), short
+enough to need padding. The replay engine delivers the captured header with
+header protection removed, since it gives the header length in ``tuser``.
+
+The ingress packet is 30 bytes in two beats:
+
+=====  ===========  ==========================================================
+Beat   Bytes        Content
+=====  ===========  ==========================================================
+0      0            first byte 0x63 (short header, spin bit 1, 4-byte packet number)
+0      1 to 8       old DCID, 8 bytes
+0      9 to 12      old packet number, 4 bytes
+0      13           PING frame (0x01)
+0      14 to 15     tag placeholder bytes 0 and 1
+1      0 to 13      tag placeholder bytes 2 to 15, ``tkeep`` 0x3FFF, ``tlast`` 1
+=====  ===========  ==========================================================
+
+The first beat's ``tuser`` is 0x684A040B: start of packet 1, sequence number
+517, connection 37, captured header length 13 (1 + 8 + 4).
+
+Connection 37 lives in bank 1 (index bits [1:0]) at macro address 9 (bits
+[9:2]). Its live word holds next packet number 8,002 and largest acknowledged
+7,990, and its new DCID is 8 bytes. The unacknowledged count is
+8,002 - 7,990 = 12, which needs 1 byte (up to 128 fits in one byte). The lane
+gets packet number 8,002 and the table stores 8,003.
+
+The new header is 10 bytes: first byte 0x60 (spin bit copied, reserved bits
+0, packet number length 1), the new DCID and packet number byte 0x42 (8,002
+modulo 256). The packet number and payload make only 2 bytes, so the lane
+inserts 2 PADDING bytes. The seal request is 29 bytes:
+
+=====  ===========  ==========================================================
+Beat   Bytes        Content
+=====  ===========  ==========================================================
+0      0            first byte 0x60
+0      1 to 8       new DCID
+0      9            packet number 0x42
+0      10 to 11     PADDING (0x00 0x00)
+0      12           PING frame (0x01)
+0      13 to 15     tag placeholder bytes 0 to 2
+1      0 to 12      tag placeholder bytes 3 to 15, ``tkeep`` 0x1FFF, ``tlast`` 1
+=====  ===========  ==========================================================
+
+Its ``tuser`` carries connection 37, packet number 8,002, new header length
+10 and the lane's next tag.
+
+The packet number starts at byte 9, so the header-protection sample is bytes
+13 to 28, which is the whole sealed tag and ends on the packet's last byte.
+Without the padding the packet would be 27 bytes and the sample would run 2
+bytes past its end. When the sealed packet returns, the lane XORs the first
+byte with mask byte 0 masked to its 5 low bits and byte 9 with mask byte 1,
+and sends the 29 bytes on ``egress2`` with sequence number 517 and the drop
+flag 0. Had connection 37 been invalid, egress would instead carry one beat
+with ``tkeep`` 0, ``tlast`` 1 and ``tuser`` 0x10205 (sequence number 517,
+drop flag set).
+
+Throughput
+~~~~~~~~~~
+
+The mask engine sets the packet rate. AES-128 takes 10 rounds, and each
+packet adds 2 cycles around them, so a lane starts a packet every 2 + 10 / r
+cycles, where r is AES rounds per cycle. At the
+planned r = 1 that is 12 cycles, 88.5 Mpps per lane and 354 Mpps for the
+port. At r = 0.5, the slowest setting accepted, it is 22 cycles and 193 Mpps.
+A beat per cycle is 136 Gb/s per lane, so packets of up to 12 beats keep the
+packet rate binding.
+
+The setting is the parameter ``AES_CYCLES_PER_ROUND`` of ``qrr_lane`` (1 or
+2). It is set at the first synthesis, to the value that brings a lane nearest
+its 22,000-cell estimate, and it is reported in ``CAPABILITY``.
+
+The header-protection buffer holds 64 beats. The sample ends at byte 40 at
+the latest (a 20-byte DCID and a 4-byte packet number), so it is complete with
+the third beat, and the mask follows 10 x ``AES_CYCLES_PER_ROUND`` cycles
+later. At most 23 beats arrive before the head of a packet can leave, which
+leaves the rest of the buffer for egress back-pressure.
+
+Connection table
+----------------
+
+The table holds 1,024 connections in four banks. Bank b holds the connections
+whose index has bits [1:0] = b, at macro address bits [9:2]. Each bank has
+four macros: DCID bytes 0 to 15 (``fakeram_256x128``), DCID bytes 16 to 19
+(``fakeram7_256x32``), the header-protection key (``fakeram_256x128``) and the
+live word (``fakeram_256x128``). The live word is:
+
+=========  ====================================
+Bits       Field
+=========  ====================================
+[59:0]     next packet number
+[119:60]   largest acknowledged
+[120]      acknowledged flag
+[125:121]  DCID length
+[126]      connection valid
+[127]      connection error
+=========  ====================================
+
+Sixty-bit packet numbers last over a century at the full packet rate.
+
+Six requesters share the banks through a crossbar: the four lanes, the ACK
+decoder and the register access port. A lane request reads the static macros
+and performs an atomic read-modify-write of the live word (next packet number
+plus one). An ACK frame performs an atomic read-modify-write of largest
+acknowledged, which becomes the larger of the old and new values. A register
+command is one atomic bank operation.
+
+Sequence order
+~~~~~~~~~~~~~~
+
+The MAC sends packets in sequence order, and RFC 9000 section 12.3 requires
+every later packet of a connection to carry a larger packet number. The table
+therefore grants lane requests in sequence-number order. Its front end holds
+each lane's head request and a counter of the next sequence number to grant
+(reset to 0), and in each cycle grants the lane whose held request carries
+that number. Because the replay engine numbers the port's packets
+consecutively and deals them to each lane in order, the next number is always
+at the head of some lane or not yet sent, so the order cannot deadlock. ACK
+frames and register commands are not ordered against lane requests.
+
+For example, if packet 42 of a connection reaches idle lane 1 while packet 41
+is still queued in busy lane 0, lane 1's request waits in the front end until
+41 has been granted. Packet 41 gets packet number N and packet 42 gets N + 1,
+in the order the MAC will send them.
+
+Table pipeline
+~~~~~~~~~~~~~~
+
+The bank pipeline is given cycle by cycle in the *Connection table pipeline*
+document. In outline:
+
+* An operation is an atomic read-modify-write of one live word in a
+  four-stage bank pipeline: issue and buffer look-up, static macro access,
+  read-modify-write, and the crossbar register. Each bank issues at most one
+  operation a cycle, in the priority order reset sweep, ACK update, register
+  command, lane request.
+* The live macro is single-port, so each bank keeps its recently used live
+  words in a small, fully associative write-back buffer of flops. A hit costs
+  no macro read. Lane increments and ACK maxima merge in the buffer, and dirty
+  entries are written back in any cycle in which the live macro is not read.
+  One connection used by all four lanes with one ACK per packet then needs at
+  most 8 macro cycles in 12.
+* An entry is allocated when its operation issues, so the next operation on
+  the same connection reads the newer word from the buffer. This is the only
+  bypass in the table.
+* The response is registered at the bank and again at the table's port for
+  its lane, which keeps the crossbar's fan-out to four lanes to one cycle. If
+  global routing overflows there, the response goes to two beats, which the
+  8-cycle bound allows, before any outline grows.
+* An ACK's final beat, accepted at ``ack`` in cycle *t*, is seen by the next
+  packet of that connection granted in cycle *t* + 7 or later. The top's ACK
+  slice takes at most 2 of those cycles.
+
+The invariants are: no update is lost, no packet number repeats, largest
+acknowledged never decreases, grants follow sequence order, the pipeline
+cannot deadlock, and the buffer and the macro never both hold a newer value of
+one word.
+
+Encoding limits
+~~~~~~~~~~~~~~~
+
+The table enforces the limits of the packet-number encoding. An ACK whose
+Largest Acknowledged is at or above the next packet number is ignored and
+counted. A lane request whose unacknowledged count would reach 2^31, or whose
+packet number would pass 2^60 - 1, sets the connection's error flag, and that
+packet and all later ones of the connection leave as drop markers. Before any
+ACK the unacknowledged count is the packet number plus one. The lane uses L bytes
+while the count is below 2^(8L-1), which is the rule of RFC 9000 section 17.1
+(a range more than twice the count), so 4 bytes cover every count below 2^31
+and the limit matches the encoder exactly.
+
+Register commands
+~~~~~~~~~~~~~~~~~
+
+A table write changes the DCID, key, DCID length and valid flag and leaves
+the packet number, largest acknowledged and error flag alone. Only an
+initialize command writes those fields, and only while the connection is
+invalid. Software can therefore change a DCID during traffic without rolling
+back a packet number that the lanes have moved on since it read the word.
+
+Reset sweep
+~~~~~~~~~~~
+
+Reset empties the write-back buffers but leaves the macros as they were, and
+at power-up their valid flags are random. After every core reset each bank
+therefore writes zero into all 256 of its connections, one a cycle, before it
+accepts any other operation, so all connections are invalid. ``STATUS`` table
+ready rises when the sweep is done, a little over 256 cycles after the core
+leaves reset. Software then sets up each connection again as a new session
+with an initialize command.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The grant order and the bank pipeline are model-checked in Murphi
+(``make model``, outside CI). One model covers the
+messages between the lanes, the ACK decoder, the register port and the banks,
+with sequence-ordered grants, and treats a message that a state does not
+expect as an error. The other follows one bank's pipeline and write-back
+buffer cycle by cycle, with only the stalls and bypasses stated above. Both
+run at two lanes, the ACK decoder, the register port and two connections in
+one bank, and check ownership, data, order and deadlock. Each counterexample
+becomes a bench case. The models' findings, the decisions their writer had to
+make and anything a model leaves out to finish within five minutes are
+entered in this section when the models have run.
+
+Clocks
+------
+
+=============  ==========================================  ========  ================================================
+Clock          Source                                      Period    Domain
+=============  ==========================================  ========  ================================================
+``core_clk``   ``qrr_pll`` pin ``clk_out``, 6.8 x ref_clk  0.941 ns  lanes, table, slices, control and status
+``ref_clk``    port ``ref_clk``, 156.25 MHz                6.4 ns    PLL configuration registers
+``reg_clk``    port ``reg_clk``, 200 MHz                   5.0 ns    register port front end
+=============  ==========================================  ========  ================================================
+
+The three clocks are asynchronous to each other. Every crossing uses
+``qrr_sync`` (two stages at least), a request and acknowledge handshake with
+held data, or a Gray-coded pointer.
+
+The PLL multiplies by 34 / 5 (``PLL_CONFIG`` reset values). Its output has a
+70 ps source latency, and its lock output is asynchronous.
+
+Clock for the partners
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every stream port is timed to ``core_clk``, which exists only inside the
+block. The block therefore drives ``core_clk_out``, an ungated copy taken
+from the balanced top tree, and the replay engine, AEAD engine, MAC and ACK
+source are clocked from it. A second PLL on ``ref_clk`` would not serve,
+because at a ratio of 34 / 5 it can lock in five alignments 188 ps apart.
+
+The edge at ``core_clk_out`` is within the sign-off port-skew window of the
+mean arrival at the port registers. The port registers are the top's stream
+slices and, for the seal streams, the lanes' flops next to their north ports,
+whose arrival is balanced through the lanes' clock pins. The external budgets
+in `Timing plan`_ count from that edge. In ``shift`` the output carries the
+shift clock like the rest of the core tree.
+
+Sleep and idle power
+~~~~~~~~~~~~~~~~~~~~
+
+The chassis power budget assumes the ports are idle between test runs, so
+standard-cell power with every stream idle must be at most 15% of the power
+under the sustained workload. We meet this by gating ``core_clk`` at the
+root. Next to the PLL, one ``qrr_clock_gate`` per lane and one for the
+table gate the clock before it leaves the south strip. The ingress, egress and
+ACK slices, the control and status registers and the sleep controller stay on
+the ungated clock. In idle, the remaining power is the leakage of all cells, the
+ungated tree to those units and their few registers.
+
+A gate closes only through a sleep handshake, so that a closed partition
+never holds a stale ready:
+
+1. A partition's ``idle`` output has been high for 16 cycles, and sleep is
+   enabled in ``CONTROL``. The top raises ``sleep_req``.
+2. The partition drops every ready that it drives. Once its pipelines are
+   empty it raises ``sleep_ack``, and only then does the gate close. A
+   stream's sender or the top's slice holds any beat that arrives.
+3. A lane wakes on a valid at the input of its ingress slice or a beat held in
+   that slice. The table wakes on the same terms for the ACK slice, on a
+   pending table command, and whenever any lane runs. The wake term also
+   cancels a sleep request that has not yet closed the gate.
+4. The top opens the gate, then drops ``sleep_req``. The readies return on the
+   next cycle, and the first transfer waits at most 2 cycles. The 8-cycle and
+   7-cycle latency bounds include that wait.
+
+A lane with packets at the AEAD engine is not idle, so seal responses need no
+wake term. The held-beat term matters for a short packet that arrives just as
+its lane goes to sleep. The slice takes both beats of a two-beat packet, the
+valid at its input falls, and without the term the packet would wait for the
+next packet on that lane while the ordered grants stop the other lanes too.
+
+The enable flops are clocked on the balanced top tree beside the slices, so
+they are ordinary port registers. The gates sit at almost no insertion delay,
+so each enable path loses the tree's latency (about 100 ps) and is timed as an
+ordinary path, with about 690 ps of slack by estimate. In ``shift`` each gate
+is held open by its test enable, and while the core is in reset all root
+gates are held open so that the synchronous resets act.
+
+Resets
+------
+
+The block has three reset inputs, ``rst_core_n``, ``rst_ref_n`` and
+``rst_reg_n``, all active low. Each is asserted asynchronously and released
+through a ``qrr_reset_sync`` in its own domain. Every other flop that is
+reset has a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one, and the partitions register ``rst_n`` again before use.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must stay asserted for at least 16 ns, two and a half ``ref_clk``
+cycles. A synchronous-reset flop takes its reset value by the second rising
+edge of its clock after assertion, because one edge passes the re-registered
+reset and the next loads the flop. The slowest clock that a reset must clear
+is ``ref_clk``, for ``rst_ref_n`` and the PLL configuration registers. An
+assertion at any phase sees its second rising ``ref_clk`` edge within
+12.8 ns, and 16 ns leaves 3.2 ns for the asynchronous assertion path and the
+reset's spread. The same length spans at least three ``reg_clk`` edges and 17
+``core_clk`` edges. One figure for all three resets keeps the chip's reset
+controller simple. The core's reset can last longer than the input, because
+the core is also held until the PLL is locked.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+Any reset can be asserted alone, at any time. While a domain is in reset its
+ports accept nothing (``tready`` and ``reg_ack`` low), and the handshakes that
+cross into it restart cleanly when it leaves reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - What it clears
+     - What the rest of the block sees
+   * - ``rst_core_n``
+     - Lanes, table, slices, core registers, sleep controller and the core
+       side of each crossing. The table runs its reset sweep after release.
+     - All streams stop (``tready`` and ``tvalid`` low). A register access
+       to a core address completes with no effect and reads 0.
+       ``PLL_CONFIG`` and the PLL are untouched. ``core_rst_out_n`` falls.
+   * - ``rst_ref_n``
+     - ``PLL_CONFIG`` returns to 34 and 5, and the core is held in reset
+       until the PLL has relocked.
+     - The core behaves as for ``rst_core_n``, and ``core_rst_out_n``
+       falls. An access to ``PLL_CONFIG`` completes with no effect and reads 0.
+   * - ``rst_reg_n``
+     - The register front end. An access in progress is abandoned.
+     - ``reg_ack`` stays low. Streams, the core registers and the PLL run
+       on. A write that had already crossed into its domain takes effect, and
+       one that had not is lost, so software repeats the access.
+
+An access in the first cycle after a reset ends is handled like any other. A
+stream beat offered then waits until ``tready`` rises, which happens only once
+the logic behind the port has left reset, and a register access is answered
+normally. Until the reset sweep is done the table accepts no lane request, ACK
+frame or table command. Ingress beats may wait in the lane FIFO meanwhile, or
+be held off by ``tready``, and none is lost.
+
+Core held in reset
+~~~~~~~~~~~~~~~~~~
+
+A core running on an unlocked PLL is outside sign-off, because any period
+under 941 ps can corrupt live words, packet numbers and handshake states
+without notice. The core is therefore held in reset:
+
+* while ``rst_core_n`` is low,
+* from power-up until the PLL's first lock,
+* from any loss of lock, assertion of ``rst_ref_n`` or change of
+  ``PLL_CONFIG``, until the PLL has relocked.
+
+The hold is asserted asynchronously from any of these causes and released
+through the core reset synchronizer on ``core_clk``. A flop held in
+synchronous reset sees a constant input, so an out-of-range clock during the
+hold does no harm. If the clock stops while the PLL is out of lock, the flops
+take their reset on the first edges after relock, which come before the
+release has passed the core reset synchronizer. A change of ``PLL_CONFIG`` is
+a write that changes its value. The reference domain withdraws the core's run
+permission at once on such a write and moves the PLL's pins two ``ref_clk``
+cycles later, so the core is already in reset when the PLL's clock is
+disturbed. The permission returns only after the synchronized lock has been
+high for four ``ref_clk`` cycles with the pins equal to ``PLL_CONFIG``.
+``rst_ref_n`` withdraws it in the same way.
+
+The PLL's views give no delay from a change on its configuration pins to the
+fall of lock. The four-cycle wait assumes that lock falls within four
+``ref_clk`` cycles of such a change, which the testbench's PLL model does and
+the PLL's data must confirm. A lock output that stays high longer could end
+the hold before the PLL has settled.
+
+``STATUS`` bit 1 records a loss of lock after the first lock. It is cleared by
+writing 1 and by ``rst_core_n`` only. The hold that the loss itself causes does
+not clear it, so software can read it once the core is back.
+
+``core_rst_out_n`` is low exactly while the core is held in reset. It falls
+asynchronously with the hold and rises on a ``core_clk_out`` edge, so the
+partners see the core's whole reset, whatever its cause.
+
+Partners and integration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` resets the whole port. A core reset in mid-traffic would
+otherwise leave the partners out of step: the AEAD engine would return a
+packet sent before the reset, and the lane would pair it with the next
+packet's context. The replay engine, the AEAD engine's lane queues, the MAC's
+reorder state and the ACK source are therefore reset together with the core,
+from ``core_rst_out_n`` (or from ``rst_core_n`` where the chip never resets
+the core for another cause), and the replay engine restarts at sequence
+number 0. The *Yonne-QRR integration notes* give the partners' side.
+
+Two guards limit the damage when this rule is broken. Each ingress drops beats
+until one with the start-of-packet flag. A seal response whose tag does not
+match the oldest packet that the lane has at the AEAD engine, or that arrives
+when the lane has none there, is dropped whole and counted in
+``TAG_DROP_COUNT``. Tags are assigned in order modulo 16, and a lane's
+context FIFO has fewer than 16 entries, so the tags of its packets at the
+AEAD engine are distinct.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` (``test_mode`` 1,
+``scan_en`` 1) the PLL is bypassed at the root. ``qrr_clock_mux`` cells put
+``ref_clk``, driven at 100 MHz by the tester, on the ``core_clk`` and
+``reg_clk`` trees, so all flops shift on one 10 ns clock. In ``test_mode``
+the core's reset does not wait for the PLL's lock, which has no meaning while
+the PLL is bypassed. Capture uses the same clock with ``scan_en`` low, and
+there is no at-speed capture.
+
+The three trees still differ in insertion delay by hundreds of picoseconds.
+Each chain therefore stays within one tree, or takes a lock-up latch
+(``DLLx1_ASAP7_75t_L``) where it changes tree. The crossing exceptions apply
+in ``func`` only, so ``shift`` times each chain link for hold. Note that an
+ASAP7 ICG held enabled by case analysis passes no edge in the timer, so the
+``shift`` constraints leave the clock gates' test enable free instead.
+
+Every flop is on a chain (full scan) except the first stages of synchronizers
+and the reset synchronizers. Each level has 8 chains (48 at the top ports),
+each chain holds at most 1,000 flops, and the chains of a level are balanced
+within 10%. A level can therefore hold up to 8,000 scan flops, and a full
+load takes 10 us at 100 MHz. The flop counts, and with them the chain
+lengths, are set at the first synthesis. The chains are stitched by location
+after a first global placement. ``scan_out`` is ANDed with ``test_mode``, so
+it is constant in ``func``.
+
+Levels and sizes
+----------------
+
+======================  =========  =============  =========================================  ===========  ===========
+Level                   Instances  Planned cells  Macros                                     Utilization  First size
+======================  =========  =============  =========================================  ===========  ===========
+``qrr_lane``            4          22,000         2 x ``fakeregfile_64x64``                  54%          72 x 105 um
+``qrr_table``           1          20,000         12 x ``fakeram_256x128``,                  52%          324 x 130 um
+                                                  4 x ``fakeram7_256x32``
+``qrr_top``             1          10,000 own     ``qrr_pll`` and the partitions             (none)       336 x 336 um
+======================  =========  =============  =========================================  ===========  ===========
+
+The block is planned at about 118,000 standard cells and 24 SRAM macros. The
+synthesized cell counts of each level are set at the first synthesis and
+replace the planned ones here. Each level's ``cells`` limit is a ceiling at
+twice its estimate.
+
+Utilization here is the area of standard cells and macros over the
+partition's area. The macros are 16.72 x 84 um (``fakeram_256x128``),
+8.36 x 42 um (``fakeram7_256x32``) and 8.36 x 28 um
+(``fakeregfile_64x64``), from their LEF views.
+
+Lane
+   72 x 105 um is 7,560 um². At 54% that is 4,082 um², of which the two
+   register files take 468 um², leaving 3,614 um² for 22,000 cells (an
+   average of 0.164 um² a cell). The aspect is 1.46, inside 1:1 to 1:1.5.
+
+Table
+   324 x 130 um is 42,120 um². At 52% that is 21,902 um², of which the 16
+   macros take 18,258 um², leaving 3,644 um² for 20,000 cells (0.182 um² a
+   cell). The macros fill one row 84 um high along the south edge. Each bank
+   is 58.5 um wide (three 16.72 um macros and one 8.36 um), so bank b fits
+   under lane b with room for its pin channel.
+
+These averages come from the planned cell counts, not from a netlist, and
+stand until the first synthesis gives the real cell area.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Each macro input needs about 50 ps of hold at the FF corner, about five
+buffers each. The table's macros have 1,824 inputs (138 on each
+``fakeram_256x128``, 42 on each ``fakeram7_256x32``), so about 9,100 buffers
+(665 um² as ``BUFx2_ASAP7_75t_L``), which take the table from 52% to 53.6%.
+A lane's register files have 284 inputs, so about 1,400 buffers and 104 um².
+We count the buffers before the outlines are frozen. At the target
+utilizations that gives about 7,750 um² a lane (73 x 107 um, aspect 1.47) and
+about 43,400 um² for the table (324 x 134 um).
+
+Outlines
+~~~~~~~~
+
+The outlines are set at the first synthesis, from the synthesized cell area
+with hold buffers counted at each partition's utilization, and frozen at RTL
+freeze. The *Yonne-QRR floorplan* document holds the frozen figures.
+
+Floorplan
+---------
+
+The top is a square. Routing over a partition is possible only on M7, which
+runs north to south in ASAP7, so all east-west top-level route runs in a
+strip along the south edge. The regions, from north to south, are:
+
+==================  ===============================================  =========================
+Region              Place                                            First size
+==================  ===============================================  =========================
+Lanes 0 to 3        a row along the north edge, west to east         72 x 105 um each
+Channels            between the lanes, and above and below the       10 um
+                    table
+Table               full width under the lanes                       324 x 130 um
+South strip         under the table                                  336 x 72 um
+``qrr_pll``         south edge, centre, pins facing north            36 x 28 um, 8 um halo
+==================  ===============================================  =========================
+
+The first height is 105 + 10 + 130 + 10 + 72 = 327 um, which leaves 9 um
+between the die's north edge and the lanes for the seal streams to reach the
+lane pins. The first width is the table's 324 um plus 6 um on each side, and
+the lane row (4 x 72 + 3 x 10 = 318 um) is centred over it. That gives the
+336 um square. With the hold buffers above, the height becomes about
+9 + 107 + 10 + 134 + 10 + 72 = 342 um, and the square grows to match. The
+channels are 10 um, inside the 12 um limit for plain channels.
+
+We place the streams from the data flow:
+
+* The seal streams enter each lane's north edge straight from the die edge.
+  With 226 request and 151 response signals, a lane has 377 seal pins on a
+  72 um edge.
+* Ingress enters on the west edge and egress leaves on the east edge, both
+  inside the south strip. They run east-west in the strip on M4 and M6
+  through the register slices, which sit under their lane's x-range, and
+  climb over the table on M7 to the lane's south edge.
+* Each lane's south edge carries its table request and response, ingress and
+  egress, about 800 pins on 72 um.
+* The ACK slice sits at the north end of the channel between lane 1 and lane
+  2, and the ACK stream continues down that channel to the table's north
+  edge.
+* The register access port enters the table's south edge.
+
+The busiest cut of the south strip is just east of lane 0's x-range, where
+ingress to lanes 1 to 3 (3 x 179 signals) and egress from lane 0 (164) pass,
+701 signals in all. The strip's 72 um holds 1,500 M4 tracks (48 nm pitch)
+and 1,125 M6 tracks (64 nm), so the streams use about a quarter of them. Over
+the table, each lane's 343 ingress and egress signals climb on M7, about 30%
+of the 1,125 M7 tracks in 72 um. The table's crossbar, with about 440 signals
+to each lane across the 10 um channel, is the place most likely to congest.
+
+Inside the table the macros are faced in pairs so that two macros share one
+pin channel, and the crossbar and the ACK decoder sit in the logic rows above
+them, under the lane pins. Inside a lane the two register files sit near the
+north edge beside the seal ports, with pins facing the lane's centre. The PLL
+and its halo take 52 x 44 um in the middle of the south strip. The root clock
+multiplexers and gates sit beside it.
+
+The placement scripts, pin and macro placement and the layer plan are in the
+*Yonne-QRR floorplan* document.
+
+Power
+-----
+
+The partitions route on M1 to M6 with power straps on M5 and M6. The top
+routes on M1 to M7 and carries power on M8 and M9, joined to the partitions'
+M6 straps through M7. No M8 or M9 stripe crosses the PLL or its halo.
+
+Power bumps are modelled as source points on the straps under 16 um pads.
+Each rail has its own 50 um bump grid, one bump per 2,500 um² of its rail and
+about 45 a rail on the die, and the VDD and VSS grids are offset by half a
+pitch in both directions. Alternating VDD and VSS on one 50 um grid would give
+each bump twice the area to feed and about double the drop.
+
+The PLL has its own supply pair, ``VDD_PLL`` and ``VSS_PLL``, each from a bump
+of its own just north of the halo and taken out of the core grids. They stay
+separate nets in LVS.
+
+Static IR drop is limited to 2% of the supply on each rail. Because the drops
+of the two levels add, the limit is shared out as 1.5% at the top and 0.5%
+inside each partition. The partitions are small and fed from straps above
+them, so most of the drop lies in the top's grid. Our own script adds the
+levels' drops on each rail and checks the sum.
+
+Macro power for the IR analysis, at full load:
+
+==========================  =========  ==========  ================
+Macro                       Per macro  Count       Total
+==========================  =========  ==========  ================
+``fakeram_256x128``         1.6 mW     12          19.2 mW
+``fakeram7_256x32``         0.5 mW     4           2.0 mW
+``fakeregfile_64x64``       0.7 mW     8           5.6 mW
+``qrr_pll`` (own supply)    3 mW       1           3 mW
+==========================  =========  ==========  ================
+
+A bank's four macros draw 5.3 mW in about 60 x 84 um, so the table's macro
+row is the densest load on the grid.
+
+Timing plan
+-----------
+
+Setup is closed at SS, 0.63 V, 100 C, and setup and hold are both closed at SS
+and FF. Cells and nets get 5% derates early and late, and the typical-only
+``fakeram`` views get 10%. Setup uncertainty is 30 ps, which includes the
+PLL's jitter, and hold uncertainty is 8 ps. Timing that rests on the
+``fakeram`` views is an estimate.
+
+Budgets at a glance
+~~~~~~~~~~~~~~~~~~~
+
+Each external budget counts from the edge at ``core_clk_out`` (for the
+stream ports) or from the port clock. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF. The internal share is
+the period less the external budget and the setup uncertainty, before
+derates.
+
+==========================  =====  ========  ========  ============  ==============
+Interface                   Side   Clock     External  Internal      Minimum (hold)
+==========================  =====  ========  ========  ============  ==============
+Ingress (ready too)         West   core_clk  420 ps    491 ps        0 ps
+Egress (ready too)          East   core_clk  380 ps    531 ps        0 ps
+Seal request and response   North  core_clk  470 ps    441 ps        0 ps
+ACK frames                  North  core_clk  470 ps    441 ps        0 ps
+Register port               South  reg_clk   2.5 ns    2.47 ns       0 ps
+Test ports in ``shift``     South  ref_clk   3.0 ns    6.97 ns       0 ps
+==========================  =====  ========  ========  ============  ==============
+
+The West and East figures apply to the ready signals as well, because both
+partners register them. Each stream enters or leaves a level at a flop next to
+its port. The top's slices make each ingress or egress path one cycle from
+the die edge to the slice and one cycle from the slice to the lane, so the
+climb over the table gets a cycle of its own.
+
+The partitions' port budgets are derived from these in the *Yonne-QRR
+timing budgets* document, which also gives the bounds on the crossings.
+
+Deepest logic
+~~~~~~~~~~~~~
+
+The AES round is the deepest logic. A round (composite-field S-box,
+MixColumns and AddRoundKey, with the load and last-round multiplexers) is
+about 800 ps deep in LVT at SS, against about 750 ps available once the
+uncertainty, the derates and the flop overheads are taken from 941 ps. The
+key-expansion loop is as deep. The AES engine and key expansion, about 3,500
+cells or 16% of a lane, are therefore planned in SLVT, which brings a round
+near 650 ps. The rest of the lane stays LVT.
+
+SLVT is limited to 25% of the cells at each level. A lane plans 16%, which
+leaves about 2,000 cells for the timing repair to swap. The table and the top
+plan none. The AES state and key registers need no reset.
+
+Other paths
+~~~~~~~~~~~
+
+* Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with
+  ``set_false_path -hold``, never a clock group, and apply in ``func`` only.
+* The PLL's configuration pins are driven by ``ref_clk`` flops beside the
+  PLL, and need 120 ps setup and 40 ps hold at its pins.
+* The root clock gates' enables are timed as ordinary paths (see `Sleep and
+  idle power`_).
+* The crossbar response is registered at the bank and at the lane's port.
+* Flat timing across both levels, with each level's final netlist and
+  extracted parasitics, is checked by our own script.
+
+Verification plan
+-----------------
+
+The reference model is written in SystemVerilog from this document and the
+*Yonne-QRR interface specification*. The self-checking top-level testbench
+``qrr_tb`` checks every output against it, including packet-number order
+against sequence order within each connection, and it is written by an
+engineer other than the RTL's author. Assertions check the 8-cycle state
+latency and the 7-cycle ACK-to-packet latency. The stream partners in the
+testbench are clocked from ``core_clk_out``.
+
+Bench runs
+~~~~~~~~~~
+
+Each run is selected with ``+test=NAME`` and may take ``+seed=N``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it does
+   * - ``workload``
+     - Sustained workload: all four lanes busy with random connections,
+       packets of at most 12 beats and ACKs flowing. It prints ``FIGURE
+       packet_interval_cycles`` (lane-cycles per packet) and ``FIGURE
+       aes_rounds_per_cycle`` (from ``CAPABILITY``), and gives the activity
+       for power.
+   * - ``idle``
+     - Set-up, then all streams quiet for a long window. It prints
+       ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, the window for the
+       idle power ratio.
+   * - ``one_connection``
+     - One connection in all four lanes with one ACK per packet, at the
+       packet-rate target.
+   * - ``long_packets``
+     - Long packets with equal old and new header lengths at one beat per
+       cycle.
+   * - ``short_packets``
+     - The shortest legal packets at every packet-number length, a
+       connection initialized near 2^31 unacknowledged, an ACK at or above the
+       next packet number, packets to an invalid connection, and drop markers
+       keeping lane order.
+   * - ``sleep_wake``
+     - Every partition sleeps, then a one-beat ACK and a single packet
+       arrive. A two-beat packet arrives as its lane goes to sleep, and an ACK
+       as the table goes to sleep. The 8-cycle and 7-cycle bounds are checked
+       after wake.
+   * - ``register_traffic``
+     - A DCID change by register write during traffic of that connection in
+       all four lanes, with no packet number repeated, and an initialize
+       refused on a valid connection.
+   * - ``reset_core``
+     - ``rst_core_n`` alone in mid-traffic at its minimum length, an access
+       in the first cycle after it ends, the table's valid flags cleared, and
+       the partners restarting at sequence 0.
+   * - ``reset_ref``
+     - ``rst_ref_n`` alone in mid-traffic with a non-default PLL setting, and
+       a ``PLL_CONFIG`` change. The core is held in reset until relock, and
+       ``core_rst_out_n`` shows it.
+   * - ``reset_reg``
+     - ``rst_reg_n`` alone in mid-access at its minimum length, and an
+       access in the first cycle after it ends.
+   * - ``reset_random``
+     - Resets from a random start state, alone and together at minimum
+       length, and a reset in each cycle of a register transfer between
+       clocks.
+   * - ``guards``
+     - Ingress beats before a start-of-packet flag, a seal response with a
+       wrong tag, and ACK frames of another type or to an invalid connection.
+
+The throughput goal holds ``packet_interval_cycles`` to at most
+2 + 10 / ``aes_rounds_per_cycle``, which is 12 at the planned setting and 22
+at the slowest accepted one.
+
+Bars
+~~~~
+
+The benches must cover 90% of the RTL's lines and branches, and catch 85% of
+30 mutants over all modules and 70% of 20 more in control logic. A surviving
+mutant gets a better test. The bench also runs on the synthesized and the
+final netlists, from three random start states and from all ones. Mutants run
+in CI from the first landing whose bench passes, and coverage from RTL freeze
+on.
+
+Own scripts
+~~~~~~~~~~~
+
+Sign-off covers the bench, coverage, mutants, equivalence, crossings, timing
+in both modes at both corners, port skew, electrical rules, the layout checks,
+static IR drop, DRC and LVS at each level. Our own short scripts cover the
+rest, and each is seen to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Script
+     - What it checks
+     - Bar
+   * - Scan shift
+     - A simulation that loads, unloads and compares each chain.
+     - all chains
+   * - Four-state
+     - A short four-state simulation of the top after reset.
+     - no control output unknown
+   * - Flat timing
+     - Each level's final netlist with its extracted parasitics, setup at SS
+       and hold at FF, in both modes.
+     - no negative slack
+   * - Idle power ratio
+     - Standard-cell power in the ``idle`` window against ``workload``.
+     - at most 15%
+   * - IR sum
+     - Static drop of the top and of each partition, added for each rail,
+       with the bumps as sources.
+     - at most 2%
+   * - Floorplan
+     - Utilization and aspect, channels, the square top, keep-outs and the
+       PLL halo, pin sides, macro orientation, chains, routing layers and the
+       SLVT share of each level, on the placed design and the flow's settings.
+     - the targets above
+   * - PLL pin timing
+     - Configuration setup and hold against ``ref_clk`` and the output
+       latency, from the routed top, in both modes.
+     - 120 ps, 40 ps, 70 ps
+
+No figure in this document is a measured result yet. Measured figures are
+added with the name of the run that made them, and a figure that rests on a
+typical-only or abstract SRAM view is marked as an estimate.
