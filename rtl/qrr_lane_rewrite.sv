@@ -1,0 +1,282 @@
+// Header rewrite. A packet starts once its descriptor is sized and its table
+// response is in the header queue: the new header (first byte, DCID, truncated
+// packet number and any PADDING) is formed in one step and the payload is
+// realigned behind it with a byte shifter over the last two input beats. The
+// lead counter tells whether the next output beat needs a new input beat
+// first, so a packet whose header keeps its length passes at one beat a cycle.
+module qrr_lane_rewrite
+  import qrr_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+
+  // Descriptor and header queue heads
+  input  logic                          packet_valid,
+  input  logic [SEQ_BITS-1:0]           packet_seq,
+  input  logic [CONN_BITS-1:0]          packet_conn,
+  input  logic [HLEN_BITS-1:0]          packet_header_length,
+  input  logic [1:0]                    packet_flags,
+  input  logic [1:0]                    packet_payload,
+  output logic                          packet_pop,
+
+  input  logic                          header_valid,
+  input  logic                          header_drop,
+  input  logic [DCID_BITS-1:0]          header_dcid,
+  input  logic [4:0]                    header_pn_offset,
+  input  logic [KEY_BITS-1:0]           header_key,
+  input  logic [PN_BITS-1:0]            header_pn,
+  input  logic [1:0]                    header_pn_code,
+  output logic                          header_pop,
+
+  // Ingress FIFO head
+  input  logic                          beat_valid,
+  input  logic [127:0]                  beat_data,
+  input  logic [4:0]                    beat_bytes,
+  input  logic                          beat_last,
+  input  logic                          beat_break,
+  output logic                          beat_pop,
+
+  // Context FIFO
+  input  logic                          context_full,
+  input  logic [2:0]                    context_index,
+  output logic                          context_push,
+  output logic                          context_marker,
+  output logic [KEY_BITS-1:0]           context_key,
+  output logic [4:0]                    context_pn_offset,
+  output logic [1:0]                    context_pn_code,
+  output logic [SEQ_BITS-1:0]           context_seq,
+  output logic [TAG_BITS-1:0]           context_tag,
+  output logic                          context_abort,
+  output logic [2:0]                    context_abort_index,
+  output logic                          context_sent,
+
+  // Seal request slice
+  output logic                          out_valid,
+  input  logic                          out_ready,
+  output logic [127:0]                  out_data,
+  output logic [15:0]                   out_keep,
+  output logic                          out_last,
+  output logic [SEAL_REQ_USER_BITS-1:0] out_user,
+
+  output logic                          empty
+);
+
+  localparam int HEADER_BYTES = 28;
+
+  // Header of the next packet
+  logic [2:0]              pn_len;
+  logic [4:0]              new_header_length;
+  logic [2:0]              pn_and_padding;
+  logic [4:0]              padded_length;
+  logic signed [6:0]       strip;
+  logic signed [2:0]       lead_start;
+  logic [31:0]             pn_bytes;
+  logic [8*HEADER_BYTES-1:0] header_bytes;
+
+  assign pn_len = 3'(header_pn_code) + 3'd1;
+  assign new_header_length = header_pn_offset + 5'(pn_len);
+
+  // PADDING brings packet number plus payload before the tag to 4 bytes
+  assign pn_and_padding = (pn_len + 3'(packet_payload) < 3'd4) ? (3'd4 - 3'(packet_payload)) : pn_len;
+  assign padded_length = header_pn_offset + 5'(pn_and_padding);
+
+  // Output byte j >= padded_length is input byte j + strip + 1
+  assign strip = 7'(packet_header_length) - 7'(padded_length) - 7'sd1;
+  assign lead_start = 3'(strip >>> 4) + 3'sd1;
+
+  // Packet number bytes, most significant first
+  always_comb begin
+    logic [1:0] pn_index;
+    pn_bytes = '0;
+    for (int j = 0; j < 4; j++) begin
+      pn_index = header_pn_code - 2'(j);
+      if (3'(j) < pn_len) begin
+        pn_bytes[8 * j +: 8] = header_pn[8 * int'(pn_index) +: 8];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [1:0] pn_index;
+    header_bytes = '0;
+    header_bytes[7:0] = {2'b01, packet_flags[1], 2'b00, packet_flags[0], header_pn_code};
+    for (int i = 1; i < HEADER_BYTES; i++) begin
+      pn_index = 2'(5'(i) - header_pn_offset);
+      if (5'(i) < header_pn_offset) begin
+        header_bytes[8 * i +: 8] = header_dcid[8 * (i - 1) +: 8];
+      end else if (5'(i) < new_header_length) begin
+        header_bytes[8 * i +: 8] = pn_bytes[8 * int'(pn_index) +: 8];
+      end
+    end
+  end
+
+  // Active packet
+  logic                          active;
+  logic                          drop;
+  logic signed [2:0]             lead;
+  logic [3:0]                    shift;
+  logic [4:0]                    header_end;
+  logic [8*HEADER_BYTES-1:0]     header;
+  logic [1:0]                    out_beat;
+  logic                          flush;
+  logic [4:0]                    flush_bytes;
+  logic [127:8]                  previous;
+  logic [SEAL_REQ_USER_BITS-1:0] user;
+  logic [2:0]                    index;
+  logic [TAG_BITS-1:0]           tag;
+
+  logic       first_input;
+  logic       break_in;
+  logic       end_in;
+  logic [4:0] bytes_in;
+  logic       start;
+  logic       emit;
+  logic       consume;
+  logic       finish;
+  logic       flush_next;
+  logic [4:0] last_bytes;
+  logic [4:0] tail_bytes;
+
+  // The first beat of the next packet ends a broken packet as an empty last
+  // beat and stays in the FIFO.
+  assign break_in = beat_valid && beat_break && !first_input;
+  assign end_in = beat_last || break_in;
+  assign bytes_in = break_in ? 5'd0 : beat_bytes;
+
+  // Bytes of the final beat when it ends now, and bytes left for a flush
+  assign last_bytes = (bytes_in + 5'd15 - 5'(shift) == 5'd0) ? 5'd1 : (bytes_in + 5'd15 - 5'(shift));
+  assign tail_bytes = (bytes_in <= 5'(shift) + 5'd1) ? 5'd1 : (bytes_in - 5'(shift) - 5'd1);
+
+  always_comb begin
+    emit = 1'b0;
+    consume = 1'b0;
+    finish = 1'b0;
+    flush_next = 1'b0;
+    out_last = 1'b0;
+    out_keep = 16'hffff;
+    if (active) begin
+      if (flush) begin
+        emit = out_ready;
+        finish = out_ready;
+        out_last = 1'b1;
+        out_keep = 16'((17'd1 << flush_bytes) - 17'd1);
+      end else if (drop) begin
+        consume = beat_valid;
+        finish = beat_valid && end_in;
+      end else if (lead < 3'sd0) begin
+        emit = out_ready;
+      end else if (lead == 3'sd0) begin
+        emit = beat_valid && out_ready;
+        consume = emit;
+        if (end_in) begin
+          if (5'(shift) + 5'd1 >= bytes_in) begin
+            finish = emit;
+            out_last = 1'b1;
+            out_keep = 16'((17'd1 << last_bytes) - 17'd1);
+          end else begin
+            flush_next = emit;
+          end
+        end
+      end else begin
+        consume = beat_valid;
+        flush_next = beat_valid && end_in;
+      end
+    end
+  end
+
+  assign start = (!active || finish) && packet_valid && header_valid && !context_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      flush <= 1'b0;
+      tag <= '0;
+    end else if (start) begin
+      active <= 1'b1;
+      flush <= 1'b0;
+      if (!header_drop) begin
+        tag <= tag + 4'd1;
+      end
+    end else begin
+      if (finish) begin
+        active <= 1'b0;
+      end
+      if (flush_next) begin
+        flush <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      drop <= header_drop;
+      lead <= lead_start;
+      shift <= strip[3:0];
+      header_end <= padded_length;
+      header <= header_bytes;
+      out_beat <= 2'd0;
+      user <= {tag, new_header_length, header_pn, packet_conn};
+      index <= context_index;
+      first_input <= 1'b1;
+    end else begin
+      if (consume) begin
+        first_input <= 1'b0;
+      end
+      if (emit && !consume) begin
+        lead <= lead + 3'sd1;
+      end else if (consume && !emit) begin
+        lead <= lead - 3'sd1;
+      end
+      if (emit && out_beat != 2'd2) begin
+        out_beat <= out_beat + 2'd1;
+      end
+    end
+    if (flush_next) begin
+      flush_bytes <= tail_bytes;
+    end
+    if (beat_pop) begin
+      previous <= beat_data[127:8];
+    end
+  end
+
+  // Byte shifter and header overlay
+  logic [247:0] window;
+  logic [127:0] shifted;
+
+  // Byte 0 of the older beat is never needed, since the offset is 1 to 16
+  assign window = {beat_data, previous};
+  assign shifted = 128'(window >> (8 * 32'(shift)));
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      out_data[8 * i +: 8] = shifted[8 * i +: 8];
+      if (out_beat == 2'd0 && 5'(i) < header_end) begin
+        out_data[8 * i +: 8] = header[8 * i +: 8];
+      end
+      if (out_beat == 2'd1 && i < HEADER_BYTES - 16 && 5'(i + 16) < header_end) begin
+        out_data[8 * i +: 8] = header[8 * (i + 16) +: 8];
+      end
+    end
+  end
+
+  assign out_valid = emit;
+  assign out_user = user;
+  assign beat_pop = consume && !break_in;
+  assign packet_pop = start;
+  assign header_pop = start;
+
+  // Context entry
+  assign context_push = start;
+  assign context_marker = header_drop;
+  assign context_key = header_key;
+  assign context_pn_offset = header_pn_offset;
+  assign context_pn_code = header_pn_code;
+  assign context_seq = packet_seq;
+  assign context_tag = tag;
+  assign context_abort = consume && break_in && !drop;
+  assign context_abort_index = index;
+  assign context_sent = finish;
+
+  assign empty = !active;
+
+endmodule
