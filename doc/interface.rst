@@ -187,9 +187,13 @@ Registers
 A register access is a four-phase handshake on ``reg_clk``. The master raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The
 block raises ``reg_ack``, with ``reg_rdata`` for a read. The master then drops
-``reg_req``, and the block drops ``reg_ack``. An access to a domain that is in
-reset completes with no effect and read data 0. An address that is not in the
-map reads 0 and ignores writes.
+``reg_req``, and the block drops ``reg_ack``. Addresses 0x0000 to 0x0FFF
+reach the core registers and 0x1000 to 0x1FFF the reference registers. An
+access to a domain that is in reset completes with no effect and read data 0.
+A domain counts as in reset until its release has crossed to ``reg_clk``
+(two to three ``reg_clk`` cycles), so an access right after a reset ends can
+still complete that way. An address that is not in the map reads 0 and
+ignores writes.
 
 Core registers (``core_clk``), cleared by the core reset (except STATUS bit 1, which only a write of 1 or ``rst_core_n`` clears):
 
@@ -219,6 +223,13 @@ Reference registers (``ref_clk``), cleared by ``rst_ref_n``:
 0x1000   PLL_CONFIG           RW    [6:0] feedback divider (reset 34), [11:8] reference divider (reset 5)
 =======  ===================  ====  ===========================================================
 
+A write that changes ``PLL_CONFIG`` puts the core into reset at once, and the
+PLL pins follow two ``ref_clk`` cycles later. A write of the same value does
+nothing. The core leaves reset once the PLL's lock has been steady for four
+``ref_clk`` cycles. STATUS bit 1 is set whenever the core is held for the PLL
+after it has run (a loss of lock, a ``PLL_CONFIG`` change or ``rst_ref_n``),
+so software can see afterwards why the core was reset.
+
 The counters are 32 bits and wrap. Table commands act on one connection
 atomically. A read copies the connection's whole state into the staging
 registers (0x0104 to 0x014C). A write sets DCID, key, DCID length and the
@@ -226,7 +237,8 @@ valid flag from the staging registers and leaves packet number, largest
 acknowledged and the error flag unchanged. An initialize is accepted only
 while the connection is invalid, and it writes every field from the staging
 registers, sets the valid flag and clears the error flag. An initialize of a
-valid connection is refused and changes nothing. A new command written while
+valid connection is refused and changes nothing. Staging writes are ignored
+while a command is busy, and command code 3 does nothing. A new command written while
 one is busy is ignored.
 
 Connection state
