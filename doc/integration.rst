@@ -224,16 +224,16 @@ Port              Dir    Width  Meaning
 ================  =====  =====  ============================================
 ``test_mode``     in     1      1 in scan test, bypasses the PLL
 ``scan_en``       in     1      1 while the chains shift
-``scan_in``       in     48     chain inputs
-``scan_out``      out    48     chain outputs, 0 unless ``test_mode`` is 1
+``scan_in``       in     50     chain inputs
+``scan_out``      out    50     chain outputs, 0 unless ``test_mode`` is 1
 ``ref_clk``       in     1      shift clock, 100 MHz
 ================  =====  =====  ============================================
 
 In scan test the tester drives ``ref_clk`` at 100 MHz, which the block puts
 on all of its clock trees in place of the PLL's output, and ``core_clk_out``
 carries the same clock. The scan ports are timed with 3.0 ns outside the
-block in each direction. The block has full scan in 48 chains, 8 for each
-lane, 8 for the table and 8 for the top, of at most 1,000 flops each. The
+block in each direction. The block has full scan in 50 chains, 8 for each
+lane, 10 for the table and 8 for the top, of at most 1,000 flops each. The
 chain lengths are set at the first synthesis. The resets should be held high
 while testing, so that capture sees the functional logic.
 

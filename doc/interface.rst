@@ -75,8 +75,8 @@ Port                              Dir    Width  Meaning
 ``core_rst_out_n``                out    1      low while the core is held in reset (core_clk_out)
 ``test_mode``                     in     1      1 in scan test
 ``scan_en``                       in     1      1 while chains shift
-``scan_in``                       in     48     chain inputs
-``scan_out``                      out    48     chain outputs, 0 unless test_mode is 1
+``scan_in``                       in     50     chain inputs
+``scan_out``                      out    50     chain outputs, 0 unless test_mode is 1
 ================================  =====  =====  ======================================================
 
 Sidebands

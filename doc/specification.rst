@@ -508,10 +508,11 @@ ASAP7 ICG held enabled by case analysis passes no edge in the timer, so the
 ``shift`` constraints leave the clock gates' test enable free instead.
 
 Every flop is on a chain (full scan) except the first stages of synchronizers
-and the reset synchronizers. Each level has 8 chains (48 at the top ports),
-each chain holds at most 1,000 flops, and the chains of a level are balanced
-within 10%. A level can therefore hold up to 8,000 scan flops, and a full
-load takes 10 us at 100 MHz. The flop counts, and with them the chain
+and the reset synchronizers. The lanes and the top have 8 chains each and
+the table 10 (50 at the top ports). Each chain holds at most 1,000 flops, and
+the chains of a level are balanced within 10%. The table took 10 chains
+because its first synthesis gave 8,041 scan flops, one more than eight full
+chains hold. A full load takes 10 us at 100 MHz. The flop counts, and with them the chain
 lengths, are set at the first synthesis. The chains are stitched by location
 after a first global placement. ``scan_out`` is ANDed with ``test_mode``, so
 it is constant in ``func``.

@@ -47,7 +47,7 @@ package qrr_pkg;
 
   // Scan chains at each level
   localparam int LANE_SCAN_CHAINS = 8;
-  localparam int TABLE_SCAN_CHAINS = 8;
+  localparam int TABLE_SCAN_CHAINS = 10;
   localparam int TOP_SCAN_CHAINS = 8;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TABLE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

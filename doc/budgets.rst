@@ -1,0 +1,196 @@
+Yonne-QRR timing budgets
+========================
+
+The lanes and the table are hardened on their own, so each one is timed
+against port budgets that stand in for the top around it. This document
+derives those budgets from the top's, and gives the bounds that the
+constraints put on the clock-domain crossings. The same numbers are in the
+partitions' constraints (``constraints/qrr_lane_func.sdc``,
+``constraints/qrr_table_func.sdc``) and in their sign-off configurations.
+
+How a budget is counted
+-----------------------
+
+At every level a port delay counts from the mean clock arrival at that
+level's own registers, which the constraints take from the sign-off helper
+``at_mean_arrival``. An input budget is the time from that mean edge to the
+moment the data is stable at the pin. An output budget is the time that the
+outside needs between the pin and the next mean edge. The partition's own
+share of the cycle is what is left:
+
+.. math::
+
+   \text{internal} = T - U - \text{budget}
+
+with the period :math:`T` = 941 ps and the setup uncertainty :math:`U` =
+30 ps. Minimum delays are 0 ps everywhere, which leaves each level to meet
+hold on its own with no help from the outside.
+
+Planning figures
+----------------
+
+We derive the budgets from the top's figures and these estimates of the top's
+own wiring. The cell figures were read from the SS Liberty with the 5% late
+derate. The route figures are the floorplan's distances, buffered with
+``BUFx4_ASAP7_75t_L`` about every 100 um. Every figure here is a planning
+estimate, and the flat timing run over both levels is what checks it.
+
+=====================================  ========  ==============================================
+Quantity                               Value     Source
+=====================================  ========  ==============================================
+Period                                 941 ps    1.0625 GHz
+Setup uncertainty                      30 ps     specification
+Clock to output of a top flop          70 ps     ``DFFHQNx2_ASAP7_75t_L`` at SS, 3.5 fF
+One buffer stage into 30 fF            80 ps     ``BUFx4_ASAP7_75t_L`` at SS (78 to 88 ps)
+Slice to lane pin, over the table      125 ps    about 190 um on M7, two stages
+Lane to table across the channel       15 ps     10 um channel
+ACK slice to table pin                 70 ps     about 115 um down the channel, one stage
+Top port buffer and gate at a seal pin 50 ps     input buffer, or ``core_reset_n`` gate on ``seal_rspL_tready``
+Clock offset between levels            30 ps     the sign-off port-skew window at ASAP7
+=====================================  ========  ==============================================
+
+The clock offset counts once on every path between levels, always in the
+direction that hurts: a partition's registers may see the edge up to 30 ps
+before or after the top's mean.
+
+Lane ports
+----------
+
+Each lane port faces one of three neighbours: a top register slice in the
+south strip, the table across the channel, or the die's north edge.
+
+Slice ports (``ingress_*``, ``egress_*``, control, sleep and reset). The
+top's slice flop launches at 70 ps and its wire over the table takes 125 ps.
+With the 30 ps offset the data is at the lane's pin after 225 ps, so the
+budget is 300 ps and the lane keeps 611 ps for its flop next to the port.
+Outputs to a slice see the same wire, the slice's input multiplexer and
+setup, about 210 ps, so they get the same 300 ps.
+
+Seal ports (``seal_req_*``, ``seal_rsp_*``). These go straight to the die
+edge with no top register in between, so the lane inherits the specification's
+470 ps. The top adds its port buffer, or the gate that holds
+``seal_rspL_tready`` low in reset (50 ps), and the offset (30 ps). That gives
+550 ps, and we round up to 580 ps to leave room for the top's buffering. The
+lane keeps 331 ps, which is ample for a flop next to the port (70 ps to
+output and one buffer, about 150 ps).
+
+Table ports (``lane_req_*``, ``lane_rsp_*``). Here two partitions share one
+cycle, so the cycle is split between them. A lane request leaves a flop next
+to the lane's pin, which needs about 150 ps. We give the lane 250 ps, so the
+lane's output budget is 941 - 30 - 250 = 661 ps, rounded to 660 ps. The
+table's response is registered at the bank and then crosses the crossbar to
+the lane's pins, up to 250 um away, so the table gets the larger share:
+551 ps, which makes the table's output budget 360 ps. The other side of each
+split follows:
+
+* Table request input: lane's 250 ps + channel 15 ps + offset 30 ps = 295 ps,
+  taken as 320 ps.
+* Lane response input: table's 551 ps + channel 15 ps + offset 30 ps = 596
+  ps, taken as 600 ps.
+
+As a check, the request path is 251 + 15 + 591 + 30 = 887 ps and the response
+path 551 + 15 + 311 + 30 = 907 ps, both within the 911 ps that remain after
+the uncertainty.
+
+==========================================  =========  =======  =======  ========
+Lane ports                                  Neighbour  In       Out      Internal
+==========================================  =========  =======  =======  ========
+``ingress_*``, ``egress_*``                 slice      300 ps   300 ps   611 ps
+``cfg_enable``, ``cfg_tag_drop``            top        300 ps   300 ps   611 ps
+``idle``, ``sleep_req``, ``sleep_ack``      top        300 ps   300 ps   611 ps
+``rst_n``                                   top        300 ps            611 ps
+``seal_req_*``, ``seal_rsp_*``              die edge   580 ps   580 ps   331 ps
+``lane_req_*`` (``lane_req_ready`` in)      table      600 ps   660 ps   311 ps in, 251 ps out
+``lane_rsp_*``                              table      600 ps            311 ps
+==========================================  =========  =======  =======  ========
+
+Table ports
+-----------
+
+The ACK slice sits at the north end of the channel between lanes 1 and 2, so
+its data reaches the table's north edge after 70 + 70 + 30 = 170 ps, and the
+``ack_*`` ports get 300 ps. The register access port enters the table's south
+edge a short way from the top's staging registers (about 140 ps) and gets
+300 ps too, as do the sleep and reset ports.
+
+==========================================  =========  =======  =======  ========
+Table ports                                 Neighbour  In       Out      Internal
+==========================================  =========  =======  =======  ========
+``lane_req_*`` (``lane_req_ready`` out)     lanes      320 ps   360 ps   591 ps in, 551 ps out
+``lane_rsp_*``                              lanes               360 ps   551 ps
+``ack_*``                                   slice      300 ps   300 ps   611 ps
+``cfg_*``                                   top        300 ps   300 ps   611 ps
+``idle``, ``sleep_req``, ``sleep_ack``      top        300 ps   300 ps   611 ps
+``rst_n``                                   top        300 ps            611 ps
+==========================================  =========  =======  =======  ========
+
+Scan shift
+----------
+
+In ``shift`` the tester's 100 MHz ``ref_clk`` runs on every tree, and the
+top's test ports have 3.0 ns each way. A partition's scan ports are reached
+from the south edge across the table, about 300 ps of buffered wire, and the
+core and reference trees differ in insertion delay by a few hundred
+picoseconds. Every partition port therefore gets 4.0 ns in ``shift``, which
+still leaves the partition 5.97 ns of the 10 ns cycle.
+
+``test_mode`` and ``scan_en`` are held by case analysis in both sign-off
+modes (0 in ``func``, 1 in ``shift``) and so carry no budget there. The
+implementation flow's constraints leave them free, so that the shift paths
+are repaired for hold. There the partitions time the test ports with the
+300 ps control budget on their clock, and the top times ``scan_en`` and the
+scan ports with 300 ps on ``ref_clk``, because the 941 ps crossing bound into
+the core tree also covers them. ``test_mode`` is static, and the flow gives
+it no delay at all.
+
+In ``func`` a scan input has no clock, yet the timer still sees its path into
+the first scan pin of each chain. Each level bounds it like an asynchronous
+input (see below).
+
+Top level
+---------
+
+The top takes the specification's figures as they stand: ingress 420 ps,
+egress 380 ps, seal and ACK streams 470 ps, each against the mean arrival of
+``core_clk`` at the top's registers, and the register port 2.5 ns against
+``reg_clk``. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output
+carries 10 fF, at both levels.
+
+``core_clk_out`` is a generated clock on its own port, so sign-off sees its
+real arrival at the pin. ``core_rst_out_n`` is timed against it, at the pin,
+with the seal streams' 470 ps (the largest of the partners' shares) in
+``func`` and 3.0 ns in ``shift``. The stream budgets assume that the edge at
+``core_clk_out`` lies within the 30 ps port-skew window of the mean arrival
+at the port registers. The sign-off command does not measure that offset, so
+it has to come from the flat timing run over both levels.
+
+Crossings and asynchronous inputs
+---------------------------------
+
+The three clocks are asynchronous, and each crossing is bounded with
+``set_max_delay -ignore_clock_latency`` and cut for hold, in ``func`` only.
+The bound is one period of the capturing clock, so that a handshake's held
+data settles within one cycle of the clock that takes it. The delay counts
+from the launching register's clock pin, with the core clock's 70 ps source
+latency included, so a path out of the core domain has 70 ps less than the
+bound.
+
+=========================================  ============  ================================
+Paths                                      Bound         Why
+=========================================  ============  ================================
+``ref_clk``, ``reg_clk`` to ``core_clk``   941 ps        one core period
+``core_clk`` to ``reg_clk``                5.0 ns        one ``reg_clk`` period
+``reg_clk`` to ``ref_clk``                 6.4 ns        one ``ref_clk`` period
+``ref_clk`` to ``reg_clk``                 5.0 ns        one ``reg_clk`` period
+``rst_core_n``, ``rst_ref_n``,             941 ps        recovery at the synchronizers
+``rst_reg_n``
+``rst_reg_n`` to ``reg_ack``               5.0 ns        ``reg_ack`` falls at once in reset,
+                                                         and the master samples it on
+                                                         ``reg_clk``
+``u_pll/lock``                             941 ps        synchronized where it is read
+``scan_in`` in ``func``, at every level    941 ps        no clock while ``scan_en`` is low
+=========================================  ============  ================================
+
+In ``shift`` there is one clock, and the resets are ordinary inputs on it
+with the 3.0 ns test budget, because the reset synchronizers are bypassed
+and the tester drives the resets.
