@@ -173,6 +173,7 @@ module qrr_top
   // Resets
   logic                     core_run;
   logic                     core_reset_n;
+  logic [2*LANES:0]         port_reset_n;
   logic                     core_por_n;
   logic                     ref_reset_n;
   logic                     reg_reset_n;
@@ -378,6 +379,7 @@ module qrr_top
     .rst_reg_n       (rst_reg_n),
     .core_run        (core_run),
     .core_reset_n    (core_reset_n),
+    .port_reset_n    (port_reset_n),
     .core_por_n      (core_por_n),
     .ref_reset_n     (ref_reset_n),
     .reg_reset_n     (reg_reset_n),
@@ -395,35 +397,35 @@ module qrr_top
   // Stream ports
   assign ingress_port_data[0] = {ingress0_tuser, ingress0_tlast, ingress0_tkeep, ingress0_tdata};
   assign ingress_port_valid[0] = ingress0_tvalid;
-  assign ingress0_tready = ingress_port_ready[0] && core_reset_n;
+  assign ingress0_tready = ingress_port_ready[0] && port_reset_n[0];
   assign {egress0_tuser, egress0_tlast, egress0_tkeep, egress0_tdata} = egress_port_data[0];
   assign egress0_tvalid = egress_port_valid[0];
   assign egress_port_ready[0] = egress0_tready;
-  assign seal_rsp0_tready = seal_rsp_lane_ready[0] && core_reset_n;
+  assign seal_rsp0_tready = seal_rsp_lane_ready[0] && port_reset_n[4];
 
   assign ingress_port_data[1] = {ingress1_tuser, ingress1_tlast, ingress1_tkeep, ingress1_tdata};
   assign ingress_port_valid[1] = ingress1_tvalid;
-  assign ingress1_tready = ingress_port_ready[1] && core_reset_n;
+  assign ingress1_tready = ingress_port_ready[1] && port_reset_n[1];
   assign {egress1_tuser, egress1_tlast, egress1_tkeep, egress1_tdata} = egress_port_data[1];
   assign egress1_tvalid = egress_port_valid[1];
   assign egress_port_ready[1] = egress1_tready;
-  assign seal_rsp1_tready = seal_rsp_lane_ready[1] && core_reset_n;
+  assign seal_rsp1_tready = seal_rsp_lane_ready[1] && port_reset_n[5];
 
   assign ingress_port_data[2] = {ingress2_tuser, ingress2_tlast, ingress2_tkeep, ingress2_tdata};
   assign ingress_port_valid[2] = ingress2_tvalid;
-  assign ingress2_tready = ingress_port_ready[2] && core_reset_n;
+  assign ingress2_tready = ingress_port_ready[2] && port_reset_n[2];
   assign {egress2_tuser, egress2_tlast, egress2_tkeep, egress2_tdata} = egress_port_data[2];
   assign egress2_tvalid = egress_port_valid[2];
   assign egress_port_ready[2] = egress2_tready;
-  assign seal_rsp2_tready = seal_rsp_lane_ready[2] && core_reset_n;
+  assign seal_rsp2_tready = seal_rsp_lane_ready[2] && port_reset_n[6];
 
   assign ingress_port_data[3] = {ingress3_tuser, ingress3_tlast, ingress3_tkeep, ingress3_tdata};
   assign ingress_port_valid[3] = ingress3_tvalid;
-  assign ingress3_tready = ingress_port_ready[3] && core_reset_n;
+  assign ingress3_tready = ingress_port_ready[3] && port_reset_n[3];
   assign {egress3_tuser, egress3_tlast, egress3_tkeep, egress3_tdata} = egress_port_data[3];
   assign egress3_tvalid = egress_port_valid[3];
   assign egress_port_ready[3] = egress3_tready;
-  assign seal_rsp3_tready = seal_rsp_lane_ready[3] && core_reset_n;
+  assign seal_rsp3_tready = seal_rsp_lane_ready[3] && port_reset_n[7];
 
   // Register slices
 
@@ -553,7 +555,7 @@ module qrr_top
     .holding  (ack_holding)
   );
 
-  assign ack_tready = ack_port_ready && core_reset_n;
+  assign ack_tready = ack_port_ready && port_reset_n[2 * LANES];
 
   // Packets and drop markers leaving on egress
   always_comb begin

@@ -19,6 +19,7 @@ module qrr_top_reset
 
   // Synchronizer outputs, asserted at once
   output logic             core_reset_n,
+  output logic [2*LANES:0] port_reset_n,
   output logic             core_por_n,
   output logic             ref_reset_n,
   output logic             reg_reset_n,
@@ -46,6 +47,21 @@ module qrr_top_reset
     .test_mode (test_mode),
     .rst_sync_n(core_reset_n)
   );
+
+  // Port ready gating
+  // Each group of stream ports (ingress L, seal response L, ACK) has a reset
+  // synchronizer of its own beside its ports, so that the readies fall at
+  // once in reset without a path from the south strip to every die edge.
+  for (genvar port = 0; port <= 2 * LANES; port++) begin : g_port_reset
+    qrr_reset_sync #(
+      .STAGES(2)
+    ) u_sync (
+      .clk       (core_clk),
+      .rst_n     (core_hold_n),
+      .test_mode (test_mode),
+      .rst_sync_n(port_reset_n[port])
+    );
+  end
 
   qrr_reset_sync #(
     .STAGES(2)
