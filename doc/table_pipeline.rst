@@ -161,10 +161,11 @@ Read-modify-write rules
 
 A lane operation assigns the next packet number and increments it. It is
 dropped (``lane_rsp_drop``) and leaves the word unchanged when the connection
-is invalid or in error. It sets the error flag and is dropped when the limit
-of the encoding is reached, that is when the next packet number is already
-2^60 - 1 (the increment would pass 2^60 - 1), or when its unacknowledged count
-reaches 2^31. The unacknowledged count is next minus largest when the
+is invalid or in error. It sets the error flag and is dropped when its
+unacknowledged count reaches 2^31. When the next packet number is 2^60 - 1 it
+is still assigned and sent, and the error flag is set instead of the increment,
+so the following packet, whose number would pass 2^60 - 1, is refused. The
+unacknowledged count is next minus largest when the
 acknowledged flag is set, and next plus one otherwise. Otherwise
 ``lane_rsp_pn`` is the old next packet number and the word stores next plus
 one. The response also carries DCID, DCID length, key, largest acknowledged

@@ -34,18 +34,18 @@ module qrr_table_update
   assign conn_error = old_word[127];
 
   // Lane: encoding limits
+  // The last number, 2^60 - 1, is still sent; it sets the error flag so that
+  // the next packet, whose number would pass it, is refused.
   logic [PN_BITS-1:0] unacked;
   logic               number_at_top;
   logic               unacked_full;
-  logic               limit;
   logic               lane_live;
 
   assign unacked = next_pn - largest;
   assign number_at_top = &next_pn;
   assign unacked_full = acked ? (|unacked[PN_BITS-1:31]) : (next_pn >= PN_BITS'(32'h7fff_ffff));
-  assign limit = number_at_top | unacked_full;
   assign lane_live = conn_valid & ~conn_error;
-  assign drop = ~lane_live | limit;
+  assign drop = ~lane_live | unacked_full;
 
   // ACK: largest acknowledged only grows
   logic               ack_ignore;
@@ -63,7 +63,7 @@ module qrr_table_update
 
     if (op_lane && lane_live) begin
       changed = 1'b1;
-      if (limit) begin
+      if (unacked_full || number_at_top) begin
         new_word[127] = 1'b1;
       end else begin
         new_word[59:0] = next_pn + 1'b1;

@@ -1,0 +1,1309 @@
+// Top-level testbench of qrr_top
+module qrr_tb;
+  import qrr_pkg::*;
+  import qrr_tb_model_pkg::*;
+
+  localparam real REG_PERIOD = 5.0;
+  localparam real RESET_MIN = 16.0;
+  localparam logic [15:0] CAPABILITY = 16'h0000;
+  localparam logic [15:0] CONTROL = 16'h0004;
+  localparam logic [15:0] STATUS = 16'h0008;
+  localparam logic [15:0] PKT_COUNT = 16'h0010;
+  localparam logic [15:0] DROP_COUNT = 16'h0020;
+  localparam logic [15:0] TAG_DROP_COUNT = 16'h0030;
+  localparam logic [15:0] ACK_IGNORED_COUNT = 16'h0034;
+  localparam logic [15:0] ACK_COUNT = 16'h0038;
+  localparam logic [15:0] PLL_CONFIG = 16'h1000;
+  localparam logic [31:0] PLL_CONFIG_RESET = 32'h0000_0522;
+
+  // Clocks
+  real ref_period = 6.4;
+  logic ref_clk = 0;
+  logic reg_clk = 0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", ref_period)) begin
+      if (ref_period <= 0) ref_period = 6.4;
+    end
+    forever #(ref_period / 2) ref_clk = ~ref_clk;
+  end
+
+  initial begin
+    #1.37;
+    forever #(REG_PERIOD / 2) reg_clk = ~reg_clk;
+  end
+
+  // Resets and block ports
+  logic rst_core_n = 0;
+  logic rst_ref_n = 0;
+  logic rst_reg_n = 0;
+  logic core_clk_out;
+  logic core_rst_out_n;
+
+  logic [127:0] in_tdata [LANES];
+  logic [15:0] in_tkeep [LANES];
+  logic in_tlast [LANES];
+  logic [INGRESS_USER_BITS-1:0] in_tuser [LANES];
+  logic in_tvalid [LANES];
+  logic in_tready [LANES];
+
+  logic [127:0] eg_tdata [LANES];
+  logic [15:0] eg_tkeep [LANES];
+  logic [LANES-1:0] eg_tlast;
+  logic [EGRESS_USER_BITS-1:0] eg_tuser [LANES];
+  logic [LANES-1:0] eg_tvalid;
+  logic [LANES-1:0] eg_tready;
+
+  logic [127:0] req_tdata [LANES];
+  logic [15:0] req_tkeep [LANES];
+  logic req_tlast [LANES];
+  logic [SEAL_REQ_USER_BITS-1:0] req_tuser [LANES];
+  logic req_tvalid [LANES];
+  logic req_tready [LANES];
+
+  logic [127:0] rsp_tdata [LANES];
+  logic [15:0] rsp_tkeep [LANES];
+  logic rsp_tlast [LANES];
+  logic [SEAL_RSP_USER_BITS-1:0] rsp_tuser [LANES];
+  logic rsp_tvalid [LANES];
+  logic rsp_tready [LANES];
+
+  logic [63:0] ack_tdata;
+  logic [7:0] ack_tkeep;
+  logic ack_tlast;
+  logic [ACK_USER_BITS-1:0] ack_tuser;
+  logic ack_tvalid;
+  logic ack_tready;
+
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  qrr_top dut (
+    .ref_clk(ref_clk),
+    .reg_clk(reg_clk),
+    .rst_core_n(rst_core_n),
+    .rst_ref_n(rst_ref_n),
+    .rst_reg_n(rst_reg_n),
+    .core_clk_out(core_clk_out),
+    .core_rst_out_n(core_rst_out_n),
+    .ingress0_tdata(in_tdata[0]),
+    .ingress0_tkeep(in_tkeep[0]),
+    .ingress0_tlast(in_tlast[0]),
+    .ingress0_tuser(in_tuser[0]),
+    .ingress0_tvalid(in_tvalid[0]),
+    .ingress0_tready(in_tready[0]),
+    .ingress1_tdata(in_tdata[1]),
+    .ingress1_tkeep(in_tkeep[1]),
+    .ingress1_tlast(in_tlast[1]),
+    .ingress1_tuser(in_tuser[1]),
+    .ingress1_tvalid(in_tvalid[1]),
+    .ingress1_tready(in_tready[1]),
+    .ingress2_tdata(in_tdata[2]),
+    .ingress2_tkeep(in_tkeep[2]),
+    .ingress2_tlast(in_tlast[2]),
+    .ingress2_tuser(in_tuser[2]),
+    .ingress2_tvalid(in_tvalid[2]),
+    .ingress2_tready(in_tready[2]),
+    .ingress3_tdata(in_tdata[3]),
+    .ingress3_tkeep(in_tkeep[3]),
+    .ingress3_tlast(in_tlast[3]),
+    .ingress3_tuser(in_tuser[3]),
+    .ingress3_tvalid(in_tvalid[3]),
+    .ingress3_tready(in_tready[3]),
+    .egress0_tdata(eg_tdata[0]),
+    .egress0_tkeep(eg_tkeep[0]),
+    .egress0_tlast(eg_tlast[0]),
+    .egress0_tuser(eg_tuser[0]),
+    .egress0_tvalid(eg_tvalid[0]),
+    .egress0_tready(eg_tready[0]),
+    .egress1_tdata(eg_tdata[1]),
+    .egress1_tkeep(eg_tkeep[1]),
+    .egress1_tlast(eg_tlast[1]),
+    .egress1_tuser(eg_tuser[1]),
+    .egress1_tvalid(eg_tvalid[1]),
+    .egress1_tready(eg_tready[1]),
+    .egress2_tdata(eg_tdata[2]),
+    .egress2_tkeep(eg_tkeep[2]),
+    .egress2_tlast(eg_tlast[2]),
+    .egress2_tuser(eg_tuser[2]),
+    .egress2_tvalid(eg_tvalid[2]),
+    .egress2_tready(eg_tready[2]),
+    .egress3_tdata(eg_tdata[3]),
+    .egress3_tkeep(eg_tkeep[3]),
+    .egress3_tlast(eg_tlast[3]),
+    .egress3_tuser(eg_tuser[3]),
+    .egress3_tvalid(eg_tvalid[3]),
+    .egress3_tready(eg_tready[3]),
+    .seal_req0_tdata(req_tdata[0]),
+    .seal_req0_tkeep(req_tkeep[0]),
+    .seal_req0_tlast(req_tlast[0]),
+    .seal_req0_tuser(req_tuser[0]),
+    .seal_req0_tvalid(req_tvalid[0]),
+    .seal_req0_tready(req_tready[0]),
+    .seal_rsp0_tdata(rsp_tdata[0]),
+    .seal_rsp0_tkeep(rsp_tkeep[0]),
+    .seal_rsp0_tlast(rsp_tlast[0]),
+    .seal_rsp0_tuser(rsp_tuser[0]),
+    .seal_rsp0_tvalid(rsp_tvalid[0]),
+    .seal_rsp0_tready(rsp_tready[0]),
+    .seal_req1_tdata(req_tdata[1]),
+    .seal_req1_tkeep(req_tkeep[1]),
+    .seal_req1_tlast(req_tlast[1]),
+    .seal_req1_tuser(req_tuser[1]),
+    .seal_req1_tvalid(req_tvalid[1]),
+    .seal_req1_tready(req_tready[1]),
+    .seal_rsp1_tdata(rsp_tdata[1]),
+    .seal_rsp1_tkeep(rsp_tkeep[1]),
+    .seal_rsp1_tlast(rsp_tlast[1]),
+    .seal_rsp1_tuser(rsp_tuser[1]),
+    .seal_rsp1_tvalid(rsp_tvalid[1]),
+    .seal_rsp1_tready(rsp_tready[1]),
+    .seal_req2_tdata(req_tdata[2]),
+    .seal_req2_tkeep(req_tkeep[2]),
+    .seal_req2_tlast(req_tlast[2]),
+    .seal_req2_tuser(req_tuser[2]),
+    .seal_req2_tvalid(req_tvalid[2]),
+    .seal_req2_tready(req_tready[2]),
+    .seal_rsp2_tdata(rsp_tdata[2]),
+    .seal_rsp2_tkeep(rsp_tkeep[2]),
+    .seal_rsp2_tlast(rsp_tlast[2]),
+    .seal_rsp2_tuser(rsp_tuser[2]),
+    .seal_rsp2_tvalid(rsp_tvalid[2]),
+    .seal_rsp2_tready(rsp_tready[2]),
+    .seal_req3_tdata(req_tdata[3]),
+    .seal_req3_tkeep(req_tkeep[3]),
+    .seal_req3_tlast(req_tlast[3]),
+    .seal_req3_tuser(req_tuser[3]),
+    .seal_req3_tvalid(req_tvalid[3]),
+    .seal_req3_tready(req_tready[3]),
+    .seal_rsp3_tdata(rsp_tdata[3]),
+    .seal_rsp3_tkeep(rsp_tkeep[3]),
+    .seal_rsp3_tlast(rsp_tlast[3]),
+    .seal_rsp3_tuser(rsp_tuser[3]),
+    .seal_rsp3_tvalid(rsp_tvalid[3]),
+    .seal_rsp3_tready(rsp_tready[3]),
+    .ack_tdata(ack_tdata),
+    .ack_tkeep(ack_tkeep),
+    .ack_tlast(ack_tlast),
+    .ack_tuser(ack_tuser),
+    .ack_tvalid(ack_tvalid),
+    .ack_tready(ack_tready),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out)
+  );
+
+  // Core cycles, counted on the clock that the partners see
+  longint cycle = 0;
+
+  always @(posedge core_clk_out) cycle <= cycle + 1;
+
+  logic stream_quiet;
+
+  assign stream_quiet = !core_rst_out_n || flush || !checks_on;
+
+  // Stream partners
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    qrr_tb_replay #(.LANE(l)) u_replay (
+      .clk(core_clk_out),
+      .rst_n(core_rst_out_n),
+      .cycle(cycle),
+      .tdata(in_tdata[l]),
+      .tkeep(in_tkeep[l]),
+      .tlast(in_tlast[l]),
+      .tuser(in_tuser[l]),
+      .tvalid(in_tvalid[l]),
+      .tready(in_tready[l])
+    );
+
+    qrr_tb_aead #(.LANE(l)) u_aead (
+      .clk(core_clk_out),
+      .rst_n(core_rst_out_n),
+      .cycle(cycle),
+      .req_tdata(req_tdata[l]),
+      .req_tkeep(req_tkeep[l]),
+      .req_tlast(req_tlast[l]),
+      .req_tuser(req_tuser[l]),
+      .req_tvalid(req_tvalid[l]),
+      .req_tready(req_tready[l]),
+      .rsp_tdata(rsp_tdata[l]),
+      .rsp_tkeep(rsp_tkeep[l]),
+      .rsp_tlast(rsp_tlast[l]),
+      .rsp_tuser(rsp_tuser[l]),
+      .rsp_tvalid(rsp_tvalid[l]),
+      .rsp_tready(rsp_tready[l])
+    );
+
+    qrr_tb_lane_monitor #(.LANE(l)) u_monitor (
+      .clk(core_clk_out),
+      .rst_n(core_rst_out_n),
+      .quiet(stream_quiet),
+      .cycle(cycle),
+      .seal_tdata(req_tdata[l]),
+      .seal_tkeep(req_tkeep[l]),
+      .seal_tlast(req_tlast[l]),
+      .seal_tuser(req_tuser[l]),
+      .seal_tvalid(req_tvalid[l]),
+      .seal_tready(req_tready[l]),
+      .egress_tdata(eg_tdata[l]),
+      .egress_tkeep(eg_tkeep[l]),
+      .egress_tlast(eg_tlast[l]),
+      .egress_tuser(eg_tuser[l]),
+      .egress_tvalid(eg_tvalid[l]),
+      .egress_tready(eg_tready[l])
+    );
+  end
+
+  qrr_tb_mac u_mac (
+    .clk(core_clk_out),
+    .rst_n(core_rst_out_n),
+    .cycle(cycle),
+    .tvalid(eg_tvalid),
+    .tlast(eg_tlast),
+    .tuser(eg_tuser),
+    .tready(eg_tready)
+  );
+
+  qrr_tb_ack_source u_ack (
+    .clk(core_clk_out),
+    .rst_n(core_rst_out_n),
+    .cycle(cycle),
+    .tdata(ack_tdata),
+    .tkeep(ack_tkeep),
+    .tlast(ack_tlast),
+    .tuser(ack_tuser),
+    .tvalid(ack_tvalid),
+    .tready(ack_tready)
+  );
+
+  qrr_tb_reg_master u_reg (
+    .reg_clk(reg_clk),
+    .rst_reg_n(rst_reg_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // Port rules in reset, and the core clock while the core runs
+  logic core_rst_sampled = 0;
+  logic reg_rst_sampled = 0;
+  bit expect_core_reset = 1;
+  int core_reset_falls = 0;
+  int ready_in_reset_reports = 0;
+  real expected_core_period = 0.0;
+  real last_core_edge = -1.0;
+  real core_period;
+
+  always @(posedge core_clk_out) begin
+    if (checks_on && !core_rst_out_n && !core_rst_sampled && ready_in_reset_reports < 4) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (in_tready[l] !== 1'b0 || rsp_tready[l] !== 1'b0) begin
+          ready_in_reset_reports++;
+          fail($sformatf("lane %0d: ingress tready %b, seal_rsp tready %b while core_rst_out_n is low", l, in_tready[l],
+                         rsp_tready[l]));
+        end
+      end
+      if (ack_tready !== 1'b0) begin
+        ready_in_reset_reports++;
+        fail("ack_tready high while core_rst_out_n is low");
+      end
+    end
+    core_period = $realtime - last_core_edge;
+    if (checks_on && core_rst_out_n && core_rst_sampled && !flush && last_core_edge >= 0 && expected_core_period > 0
+        && (core_period > expected_core_period * 1.01 || core_period < expected_core_period * 0.99))
+      fail($sformatf("core_clk_out period %.4f ns while the core runs, expected %.4f ns", core_period,
+                     expected_core_period));
+    last_core_edge = $realtime;
+    core_rst_sampled <= core_rst_out_n;
+  end
+
+  always @(negedge core_rst_out_n) begin
+    core_reset_falls++;
+    if (checks_on && !expect_core_reset)
+      fail("core_rst_out_n fell with no core reset, rst_ref_n assertion or PLL_CONFIG change");
+  end
+
+  always @(posedge reg_clk) begin
+    if (checks_on && !rst_reg_n && !reg_rst_sampled && reg_ack !== 1'b0) fail("reg_ack high while rst_reg_n is asserted");
+    reg_rst_sampled <= rst_reg_n;
+  end
+
+  // Four-phase register handshake
+  logic reg_quiet;
+
+  assign reg_quiet = !rst_reg_n || !checks_on;
+
+  reg_ack_follows_req: assert property (@(posedge reg_clk) disable iff (reg_quiet) $rose(reg_ack) |-> $past(reg_req))
+    else fail("reg_ack rose without reg_req");
+
+  reg_ack_held: assert property (@(posedge reg_clk) disable iff (reg_quiet) $fell(reg_ack) |-> !$past(reg_req))
+    else fail("reg_ack fell while reg_req was high");
+
+  reg_data_stable: assert property (@(posedge reg_clk) disable iff (reg_quiet)
+    reg_ack && $past(reg_ack) && $past(reg_req) |-> $stable(reg_rdata))
+    else fail("reg_rdata changed while reg_ack was high");
+
+  // Traffic counts for the figures
+  longint egress_done = 0;
+  longint ingress_valid_cycles [LANES];
+  longint ingress_beats [LANES];
+
+  always @(posedge core_clk_out) begin
+    if (core_rst_out_n && !flush) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (eg_tvalid[l] && eg_tready[l] && eg_tlast[l] && !eg_tuser[l][EU_DROP]) egress_done++;
+        if (in_tvalid[l]) ingress_valid_cycles[l]++;
+        if (in_tvalid[l] && in_tready[l]) ingress_beats[l]++;
+      end
+    end
+  end
+
+  // Run control
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real watchdog_ns = 250000.0;
+  logic [31:0] capability_word = '0;
+  int cycles_per_round = 1;
+  logic [31:0] pll_config = PLL_CONFIG_RESET;
+  int active [$];
+  longint ack_then_packet_gap = -1;
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk_out);
+  endtask
+
+  function automatic real pll_period(input logic [31:0] config_word);
+    return ref_period * real'(config_word[11:8]) / real'(config_word[6:0]);
+  endfunction
+
+  task automatic poll_core_running(input real limit_ns, input string cause);
+    real start = $realtime;
+    while (core_rst_out_n !== 1'b1 && $realtime - start < limit_ns) #5;
+    if (core_rst_out_n !== 1'b1) fail($sformatf("core_rst_out_n still low %.0f ns after %s", limit_ns, cause));
+  endtask
+
+  task automatic wait_for_core_reset(input int falls_before, input real limit_ns, input string cause);
+    real start = $realtime;
+    while (core_reset_falls == falls_before && core_rst_out_n !== 1'b0 && $realtime - start < limit_ns) #1;
+    if (core_reset_falls == falls_before && core_rst_out_n !== 1'b0)
+      fail($sformatf("core_rst_out_n did not show a core reset within %.0f ns of %s", limit_ns, cause));
+  endtask
+
+  task automatic wait_table_ready();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      u_reg.read(STATUS, status);
+      polls++;
+    end while ((!status[0] || !status[2]) && polls < 200);
+    if (!status[0] || !status[2]) fail($sformatf("STATUS %h: PLL locked and table ready not both set", status));
+  endtask
+
+  // After a core reset the partners restart at sequence 0 and software sets the table up again
+  task automatic core_comes_up(input string cause);
+    poll_core_running(200000.0, cause);
+    wait_cycles(2);
+    reset_session();
+    active.delete();
+    expect_core_reset = 0;
+    flush = 0;
+    wait_table_ready();
+  endtask
+
+  task automatic check_capability();
+    u_reg.read(CAPABILITY, capability_word);
+    cycles_per_round = capability_word[3:0];
+    if (capability_word[7:4] != 4'd4 || capability_word[11:8] != 4'd4 || capability_word[31:16] != 16'h0001)
+      fail($sformatf("CAPABILITY %h: expected 4 lanes, 4 banks, version 0x0001", capability_word));
+    if (cycles_per_round < 1 || cycles_per_round > 2) begin
+      fail($sformatf("CAPABILITY %h: AES cycles per round %0d outside 1 to 2", capability_word, cycles_per_round));
+      cycles_per_round = 1;
+    end
+  endtask
+
+  task automatic bring_up();
+    flush = 1;
+    expect_core_reset = 1;
+    rst_core_n = 0;
+    rst_ref_n = 0;
+    rst_reg_n = 0;
+    #(RESET_MIN);
+    checks_on = 1;
+    rst_ref_n = 1;
+    rst_reg_n = 1;
+    rst_core_n = 1;
+    pll_config = PLL_CONFIG_RESET;
+    expected_core_period = pll_period(pll_config);
+    core_comes_up("power-up reset");
+    check_capability();
+    u_reg.expect_read(CONTROL, 32'h1f, 32'h1f, "CONTROL");
+    u_reg.expect_read(PLL_CONFIG, PLL_CONFIG_RESET, 32'h0f7f, "PLL_CONFIG");
+  endtask
+
+  task automatic quiet_partners();
+    cfg_ingress_gap_pct = 0;
+    cfg_aead_latency_min = 4;
+    cfg_aead_latency_max = 12;
+    cfg_aead_stall_pct = 0;
+    cfg_mac_stall_pct = 0;
+    cfg_ack_pct = 50;
+    cfg_ack_gap_pct = 0;
+    cfg_bad_tag_pct = 0;
+    cfg_mac_packets = 8;
+  endtask
+
+  task automatic busy_partners();
+    cfg_ingress_gap_pct = 15;
+    cfg_aead_latency_min = 2;
+    cfg_aead_latency_max = 40;
+    cfg_aead_stall_pct = 20;
+    cfg_mac_stall_pct = 25;
+    cfg_ack_pct = 40;
+    cfg_ack_gap_pct = 20;
+    cfg_bad_tag_pct = 0;
+    cfg_mac_packets = 4;
+  endtask
+
+  // Connection table through the staging registers
+  function automatic static_state_t random_state(input int dcid_length);
+    static_state_t state;
+    state.dcid = {random32(), random32(), random32(), random32(), random32()};
+    state.dcid_length = 5'(dcid_length);
+    state.key = {random32(), random32(), random32(), random32()};
+    return state;
+  endfunction
+
+  function automatic int unused_connection(input int bank);
+    int c;
+    do c = 4 * random_range(0, 255) + bank;
+    while (connections[c].valid || versions[c].size() > 0);
+    return c;
+  endfunction
+
+  task automatic setup_connection(input int c, input int dcid_length, input longint unsigned pn,
+                                  input longint unsigned largest, input bit acked);
+    static_state_t state = random_state(dcid_length);
+    bit refused;
+    real issued;
+    real done;
+    u_reg.stage(state, 1, acked, pn, largest);
+    u_reg.command(CMD_INIT, c, refused, issued, done);
+    if (refused) fail($sformatf("initialize of invalid connection %0d refused", c));
+    else table_initialized(c, state, pn, largest, acked, issued, done);
+    active.push_back(c);
+  endtask
+
+  task automatic setup_random_connections(input int count);
+    for (int i = 0; i < count; i++) begin
+      int c = unused_connection(i % BANKS);
+      longint unsigned pn = chance(25) ? 0 : random_range(1, 60000);
+      bit acked = pn > 0 && chance(60);
+      longint unsigned largest = acked ? pn - random_range(1, pn > 3000 ? 3000 : int'(pn)) : 0;
+      setup_connection(c, random_range(0, 20), pn, largest, acked);
+    end
+  endtask
+
+  task automatic check_connection(input int c);
+    logic [31:0] flags;
+    logic [159:0] dcid;
+    logic [127:0] key;
+    longint unsigned pn;
+    longint unsigned largest;
+    bit refused;
+    real issued;
+    real done;
+    static_state_t state = current_state(c);
+    u_reg.command(CMD_READ, c, refused, issued, done);
+    u_reg.read_staging(flags, dcid, key, pn, largest);
+    if (flags[8] !== connections[c].valid)
+      fail($sformatf("table read of connection %0d: valid %b, expected %b", c, flags[8], connections[c].valid));
+    if (!connections[c].valid) return;
+    if (flags[4:0] !== state.dcid_length || flags[9] !== connections[c].error || flags[10] !== connections[c].acked)
+      fail($sformatf("table read of connection %0d: flags %h, expected dcid length %0d, error %b, acknowledged %b", c,
+                     flags, state.dcid_length, connections[c].error, connections[c].acked));
+    if (dcid !== state.dcid || key !== state.key)
+      fail($sformatf("table read of connection %0d: DCID or key differs from what was written", c));
+    if (!connections[c].error && pn !== connections[c].next_pn)
+      fail($sformatf("table read of connection %0d: next packet number %0d, expected %0d", c, pn,
+                     connections[c].next_pn));
+    if (largest !== connections[c].largest)
+      fail($sformatf("table read of connection %0d: largest acknowledged %0d, expected %0d", c, largest,
+                     connections[c].largest));
+  endtask
+
+  task automatic check_counters();
+    wait_cycles(64);
+    for (int l = 0; l < LANES; l++) begin
+      u_reg.expect_read(PKT_COUNT + 16'(4 * l), expected_packets[l], '1, $sformatf("PKT_COUNT%0d", l));
+      u_reg.expect_read(DROP_COUNT + 16'(4 * l), expected_drops[l], '1, $sformatf("DROP_COUNT%0d", l));
+    end
+    u_reg.expect_read(TAG_DROP_COUNT, expected_tag_drops, '1, "TAG_DROP_COUNT");
+    u_reg.expect_read(ACK_IGNORED_COUNT, expected_acks_ignored, '1, "ACK_IGNORED_COUNT");
+    u_reg.expect_read(ACK_COUNT, expected_acks_applied, '1, "ACK_COUNT");
+  endtask
+
+  // Replay engine: packets dealt in sequence order, to the emptiest lane unless one is named
+  localparam int LANE_QUEUE_LIMIT = 3;
+
+  task automatic deal(input int c, input int lane, input int max_beats, input int payload_min, input int payload_max,
+                      input int old_dcid, input int old_pn, input longint not_before);
+    packet_t p;
+    int chosen = lane;
+    int old_dcid_length = (old_dcid >= 0) ? old_dcid : random_range(0, 20);
+    int old_pn_length = (old_pn > 0) ? old_pn : random_range(1, 4);
+    int new_header = 1 + (connections[c].valid ? int'(current_state(c).dcid_length) : 0) + 4;
+    int old_header = 1 + old_dcid_length + old_pn_length;
+    int limit = 16 * max_beats - 16 - ((old_header > new_header) ? old_header : new_header);
+    int low;
+    int high;
+    while (chosen < 0) begin
+      int fewest = LANE_QUEUE_LIMIT;
+      int start = random_range(0, LANES - 1);
+      for (int k = 0; k < LANES; k++) begin
+        int l = (start + k) % LANES;
+        if (lane_send[l].size() < fewest) begin
+          fewest = lane_send[l].size();
+          chosen = l;
+        end
+      end
+      if (chosen < 0) begin
+        @(posedge core_clk_out);
+        if (flush) return;
+      end
+    end
+    while (lane_send[chosen].size() >= LANE_QUEUE_LIMIT) begin
+      @(posedge core_clk_out);
+      if (flush) return;
+    end
+    if (limit > 255) limit = 255;
+    high = (payload_max < limit) ? payload_max : limit;
+    low = (payload_min < high) ? payload_min : high;
+    if (low < 1 || high < 1) fail($sformatf("bench: no payload fits %0d beats", max_beats));
+    p = '{default: 0};
+    p.lane = chosen;
+    p.connection = c;
+    p.first_byte = 8'h40 | 8'(random_range(0, 63));
+    p.old_dcid_length = old_dcid_length;
+    p.old_pn_length = old_pn_length;
+    p.payload_length = random_range(low, high);
+    p.salt = {random32(), random32()};
+    p.not_before = not_before;
+    if (packets.size() >= 65536) fail("bench: more than 65536 packets in one session");
+    packets.push_back(p);
+    lane_send[chosen].push_back(packets.size() - 1);
+  endtask
+
+  task automatic traffic(input int count, input int max_beats);
+    for (int i = 0; i < count && !flush; i++)
+      deal(active[random_range(0, active.size() - 1)], -1, max_beats, 1, 255, -1, -1, 0);
+  endtask
+
+  // Dealt in turn, as a replay engine that keeps every lane busy does. Dealing to the emptiest lane instead
+  // couples the lanes through the sequence-ordered grants and lowers the packet rate.
+  task automatic traffic_in_turn(input int count, input int max_beats);
+    for (int i = 0; i < count && !flush; i++)
+      deal(active[random_range(0, active.size() - 1)], packets.size() % LANES, max_beats, 1, 255, -1, -1, 0);
+  endtask
+
+  task automatic drain(input int limit_cycles);
+    int waited = 0;
+    while ((delivered_count < packets.size() || ack_queue.size() > 0 || u_ack.sending) && waited < limit_cycles) begin
+      @(posedge core_clk_out);
+      waited++;
+    end
+    if (waited >= limit_cycles)
+      fail($sformatf("traffic did not drain in %0d cycles: %0d of %0d packets delivered, %0d entered, %0d ACKs waiting",
+                     limit_cycles, delivered_count, packets.size(), entered_count, ack_queue.size()));
+  endtask
+
+  task automatic send_ack(input int c, input logic [7:0] frame_type, input longint unsigned value, input bit one_beat);
+    ack_frame_t frame = make_ack(c, frame_type, value);
+    if (one_beat) begin
+      frame.varint_length = varint_length(value);
+      frame.length = 1 + frame.varint_length + 3;
+      if (frame.length > 8) frame.length = 8;
+    end
+    ack_queue.push_back(frame);
+  endtask
+
+  task automatic wait_acks_sent();
+    int waited = 0;
+    while ((ack_queue.size() > 0 || u_ack.sending) && waited < 5000) begin
+      @(posedge core_clk_out);
+      waited++;
+    end
+    if (waited >= 5000) fail("ACK source: frames not accepted in 5000 cycles");
+  endtask
+
+  // An ACK that turns a 2-byte encoding into 1 byte, then a packet whose first beat is offered exactly 7 cycles later
+  task automatic ack_then_packet(input int c, input int lane);
+    int id;
+    int frames = u_ack.frames_sent;
+    longint unsigned value = connections[c].next_pn - 1;
+    if (pn_length(connections[c].next_pn, connections[c].acked, connections[c].largest) < 2)
+      fail("bench: ack_then_packet needs a connection with a 2-byte encoding");
+    send_ack(c, 8'h02, value, 1);
+    while (u_ack.frames_sent == frames) @(posedge core_clk_out);
+    id = packets.size();
+    deal(c, lane, 3, 1, 12, -1, -1, last_ack_accept_cycle + ACK_VISIBLE_CYCLES);
+    drain(4000);
+    ack_then_packet_gap = packets[id].in_cycle - last_ack_accept_cycle;
+    if (packets[id].pn_length != 1)
+      fail($sformatf("conn %0d: packet %0d cycles after the ACK's final beat encoded in %0d bytes, expected 1", c,
+                     ack_then_packet_gap, packets[id].pn_length));
+    $display("qrr_tb: ACK to packet on lane %0d: first beat %0d cycles after the ACK, encoded in %0d byte", lane,
+             ack_then_packet_gap, packets[id].pn_length);
+  endtask
+
+  task automatic expect_asleep(input string when);
+    logic [31:0] status;
+    u_reg.read(STATUS, status);
+    if (status[8:4] !== 5'h1f) fail($sformatf("STATUS %h %s: lanes asleep %b, table asleep %b, expected all asleep", status,
+                                              when, status[7:4], status[8]));
+  endtask
+
+  // Window over egress completions, in lane-cycles per packet
+  task automatic measure_interval(input int first, input int last, output real interval);
+    longint start_cycle;
+    longint start_done;
+    while (egress_done < first) @(posedge core_clk_out);
+    start_cycle = cycle;
+    start_done = egress_done;
+    while (egress_done < last) @(posedge core_clk_out);
+    interval = real'(cycle - start_cycle) * LANES / real'(egress_done - start_done);
+  endtask
+
+  task automatic run_workload();
+    real interval;
+    quiet_partners();
+    setup_random_connections(24);
+    fork
+      traffic_in_turn(4000, 12);
+    join_none
+    // packet_interval_cycles is lane-cycles per packet: core cycles times 4 lanes over the packets that left
+    measure_interval(500, 3500, interval);
+    drain(40000);
+    check_counters();
+    $display("FIGURE packet_interval_cycles %.3f", interval);
+    $display("FIGURE aes_rounds_per_cycle %.3f", 1.0 / real'(cycles_per_round));
+  endtask
+
+  task automatic run_idle();
+    logic [31:0] status;
+    quiet_partners();
+    setup_random_connections(8);
+    traffic(64, 12);
+    drain(20000);
+    check_counters();
+    wait_cycles(100);
+    expect_asleep("before the quiet window");
+    $display("FIGURE idle_start_ns %.1f", $realtime);
+    #20000;
+    $display("FIGURE idle_end_ns %.1f", $realtime);
+    expect_asleep("after the quiet window");
+    traffic(16, 12);
+    drain(20000);
+    check_counters();
+
+    // Nothing is put to sleep while sleep is disabled
+    u_reg.write(CONTROL, 32'h0f);
+    traffic(16, 12);
+    drain(20000);
+    wait_cycles(100);
+    u_reg.read(STATUS, status);
+    if (status[8:4] !== 5'h00) fail($sformatf("STATUS %h: a partition asleep with sleep disabled", status));
+    u_reg.write(CONTROL, 32'h1f);
+    wait_cycles(100);
+    expect_asleep("with sleep enabled again");
+    check_counters();
+  endtask
+
+  task automatic run_one_connection();
+    real interval;
+    real goal = 2.0 + 10.0 * real'(cycles_per_round);
+    int c;
+    quiet_partners();
+    cfg_ack_pct = 100;
+    c = unused_connection(random_range(0, BANKS - 1));
+    setup_connection(c, random_range(0, 20), 0, 0, 0);
+    fork
+      traffic_in_turn(2000, 12);
+    join_none
+    measure_interval(300, 1700, interval);
+    drain(40000);
+    $display("FIGURE one_connection_interval_cycles %.3f", interval);
+    if (interval > goal)
+      fail($sformatf("one connection with one ACK per packet: %.2f lane-cycles per packet, target %.1f", interval, goal));
+    check_counters();
+    check_connection(c);
+  endtask
+
+  task automatic run_long_packets();
+    real ratio;
+    longint beats_start;
+    longint valid_start;
+    longint beats_end = 0;
+    longint valid_end = 0;
+    quiet_partners();
+    cfg_ack_pct = 0;
+    // Two-byte packet numbers throughout, so that old and new headers are equally long
+    for (int i = 0; i < 8; i++) setup_connection(unused_connection(i % BANKS), random_range(0, 20), 10000, 9000, 1);
+    fork
+      for (int round = 0; round < 120 && !flush; round++) begin
+        int beats = random_range(12, 18);
+        for (int l = 0; l < LANES; l++) begin
+          int c = active[random_range(0, active.size() - 1)];
+          int header = 3 + current_state(c).dcid_length;
+          int payload = 16 * beats - header - 16 - random_range(0, 15);
+          deal(c, l, 18, payload, payload, current_state(c).dcid_length, 2, 0);
+        end
+      end
+    join_none
+    while (entered_count < 40) @(posedge core_clk_out);
+    beats_start = 0;
+    valid_start = 0;
+    for (int l = 0; l < LANES; l++) begin
+      beats_start += ingress_beats[l];
+      valid_start += ingress_valid_cycles[l];
+    end
+    while (entered_count < 400) @(posedge core_clk_out);
+    for (int l = 0; l < LANES; l++) begin
+      beats_end += ingress_beats[l];
+      valid_end += ingress_valid_cycles[l];
+    end
+    ratio = real'(beats_end - beats_start) / real'(valid_end - valid_start);
+    $display("FIGURE ingress_beats_per_cycle %.4f", ratio);
+    if (ratio < 0.99) fail($sformatf("long packets: ingress took %.3f beats per offered cycle, expected one", ratio));
+    drain(40000);
+    check_counters();
+  endtask
+
+  task automatic run_short_packets();
+    longint unsigned gaps [11] = '{1, 126, 127, 128, 32766, 32767, 32768, 8388606, 8388607, 8388608, 2147483645};
+    int boundary [11];
+    int unacked_limit;
+    int pn_limit;
+    int ack_limit;
+    int invalid;
+    busy_partners();
+    cfg_ack_pct = 0;
+
+    // Shortest packets at every packet-number length, across the length boundaries
+    for (int i = 0; i < 11; i++) begin
+      longint unsigned largest = 5000 + random_range(0, 100000);
+      boundary[i] = unused_connection(i % BANKS);
+      setup_connection(boundary[i], (i % 3 == 0) ? 0 : (i % 3 == 1) ? 20 : random_range(1, 19), largest + gaps[i],
+                       largest, 1);
+    end
+
+    // Unacknowledged count reaching 2^31 before any ACK
+    unacked_limit = unused_connection(0);
+    setup_connection(unacked_limit, 8, 64'h7fff_fffd, 0, 0);
+
+    for (int round = 0; round < 4; round++)
+      for (int i = 0; i < 11; i++)
+        if (round < 3 || i == 10) deal(boundary[i], -1, 4, 1, 3, -1, -1, 0);
+    for (int round = 0; round < 4; round++) deal(unacked_limit, -1, 4, 1, 3, -1, -1, 0);
+    drain(20000);
+    check_connection(boundary[10]);
+    check_connection(unacked_limit);
+    if (!connections[unacked_limit].error || !connections[boundary[10]].error)
+      fail("bench: unacknowledged-limit connections not in error");
+
+    // ACKs at and above the next packet number are ignored
+    ack_limit = unused_connection(2);
+    setup_connection(ack_limit, 12, 600, 100, 1);
+    send_ack(ack_limit, 8'h02, 600, 0);
+    send_ack(ack_limit, 8'h03, 1000, 0);
+    wait_acks_sent();
+    ack_then_packet(ack_limit, random_range(0, LANES - 1));
+
+    // Drop markers keep their lane's order behind packets at the AEAD engine
+    cfg_aead_latency_min = 60;
+    cfg_aead_latency_max = 90;
+    invalid = unused_connection(3);
+    for (int i = 0; i < 48; i++)
+      deal(chance(50) ? invalid : (chance(20) ? unacked_limit : boundary[random_range(1, 8)]), i % LANES, 4, 1, 40, -1,
+           -1, 0);
+    drain(40000);
+    check_counters();
+
+    // The packet-number limit: 2^60 - 2 and 2^60 - 1 are sent, the next one is refused
+    cfg_aead_latency_min = 4;
+    cfg_aead_latency_max = 40;
+    pn_limit = unused_connection(1);
+    setup_connection(pn_limit, 4, 64'h0fff_ffff_ffff_fffe, 64'h0fff_ffff_ffff_ffc4, 1);
+    for (int round = 0; round < 4; round++) deal(pn_limit, -1, 4, 1, 3, -1, -1, 0);
+    drain(20000);
+    check_connection(pn_limit);
+    if (!connections[pn_limit].error) fail("bench: packet-number limit connection not in error");
+    check_counters();
+  endtask
+
+  task automatic run_sleep_wake();
+    int wake;
+    int stranded;
+    int late_ack;
+    int wake_late;
+    quiet_partners();
+    cfg_ack_pct = 0;
+    setup_random_connections(4);
+    traffic(24, 8);
+    drain(20000);
+    wake = unused_connection(0);
+    setup_connection(wake, 8, 1000, 0, 1);
+    wake_late = unused_connection(1);
+    setup_connection(wake_late, 16, 2000, 10, 1);
+    stranded = unused_connection(2);
+    setup_connection(stranded, 8, 0, 0, 0);
+    late_ack = unused_connection(3);
+    setup_connection(late_ack, 4, 5000, 0, 1);
+    wait_cycles(100);
+    expect_asleep("after traffic");
+
+    // A one-beat ACK to the sleeping table, then one packet 7 cycles after it
+    ack_then_packet(wake, 0);
+
+    // A two-beat packet offered as its lane goes to sleep
+    for (int k = 0; k <= 40; k++) begin
+      int lane = k % LANES;
+      int id;
+      deal(stranded, lane, 2, 3, 3, 8, 1, 0);
+      drain(4000);
+      id = packets.size();
+      deal(stranded, lane, 2, 3, 3, 8, 1, cycle + k);
+      drain(4000);
+      if (ingress_length(id) != 29) fail("bench: the late packet is not 29 bytes");
+    end
+
+    // An ACK arriving as the table goes to sleep
+    for (int k = 0; k <= 40; k++) begin
+      send_ack(late_ack, 8'h02, 10 + 2 * k, 1);
+      wait_acks_sent();
+      send_ack(late_ack, 8'h02, 11 + 2 * k, 1);
+      ack_queue[ack_queue.size() - 1].not_before = last_ack_accept_cycle + 1 + k;
+      wait_acks_sent();
+      wait_cycles(40);
+      u_reg.expect_read(ACK_COUNT, expected_acks_applied, '1, "ACK_COUNT after an ACK at sleep entry");
+    end
+    check_connection(late_ack);
+
+    // The bounds again after every partition has slept
+    wait_cycles(200);
+    expect_asleep("before the second wake");
+    ack_then_packet(wake_late, 3);
+    check_counters();
+    if (seal_latency_checks < 10) fail($sformatf("only %0d uncontended packets after wake", seal_latency_checks));
+  endtask
+
+  task automatic run_register_traffic();
+    int target;
+    static_state_t state;
+    bit refused;
+    real issued;
+    real done;
+    busy_partners();
+    cfg_ack_pct = 30;
+    target = unused_connection(random_range(0, BANKS - 1));
+    setup_connection(target, 8, 0, 0, 0);
+    setup_random_connections(3);
+    fork
+      for (int i = 0; i < 1500 && !flush; i++)
+        deal(chance(75) ? target : active[random_range(1, 3)], -1, 6, 1, 255, -1, -1, 0);
+    join_none
+
+    // DCID and its length changed by read, modify and write while the connection's packets flow in every lane
+    for (int change = 0; change < 3; change++) begin
+      while (delivered_count < 200 + 400 * change) @(posedge core_clk_out);
+      state = current_state(target);
+      u_reg.command(CMD_READ, target, refused, issued, done);
+      state.dcid = {random32(), random32(), random32(), random32(), random32()};
+      state.dcid_length = (change == 0) ? 5'd20 : (change == 1) ? 5'd3 : 5'd0;
+      for (int k = 0; k < 5; k++) u_reg.write(16'h0110 + 16'(4 * k), state.dcid[32 * k +: 32]);
+      u_reg.write(16'h0104, {23'd0, 1'b1, 3'd0, state.dcid_length});
+      // The new version may be used from the moment the command is written
+      table_written(target, state, 1, $realtime, 1.0e30);
+      u_reg.command(CMD_WRITE, target, refused, issued, done);
+      if (refused) fail("table write of a valid connection refused");
+      version_done[target][version_done[target].size() - 1] = done;
+    end
+
+    // Initialize of a valid connection is refused and changes nothing
+    u_reg.stage(random_state(5), 1, 0, 7, 0);
+    u_reg.command(CMD_INIT, target, refused, issued, done);
+    if (!refused) fail($sformatf("initialize of valid connection %0d not refused", target));
+    drain(40000);
+    check_connection(target);
+    check_counters();
+  endtask
+
+  // A core reset from rst_core_n alone, at its minimum length, with an access in the first reg_clk cycle after it
+  task automatic pulse_core_reset(input string cause);
+    logic [31:0] data;
+    bit completed;
+    int falls = core_reset_falls;
+    flush = 1;
+    expect_core_reset = 1;
+    rst_core_n = 0;
+    #(RESET_MIN);
+    rst_core_n = 1;
+    u_reg.access(0, CAPABILITY, '0, data, completed);
+    if (!completed || (data !== '0 && data !== capability_word))
+      fail($sformatf("CAPABILITY read in the first cycle after rst_core_n: completed %b data %h, expected 0 or %h",
+                     completed, data, capability_word));
+    wait_for_core_reset(falls, 500.0, cause);
+    core_comes_up(cause);
+    u_reg.expect_read(STATUS, 32'h0, 32'h2, "STATUS lock lost after rst_core_n");
+  endtask
+
+  task automatic run_reset_core();
+    int old;
+    int old_lane;
+    logic [31:0] data;
+    bit completed;
+    int falls;
+    busy_partners();
+    setup_random_connections(6);
+    old = active[0];
+    fork
+      traffic(400, 12);
+    join_none
+    while (delivered_count < 80) @(posedge core_clk_out);
+    #(real'(random_range(0, 1000)) / 100.0);
+
+    falls = core_reset_falls;
+    flush = 1;
+    expect_core_reset = 1;
+    rst_core_n = 0;
+    #(RESET_MIN);
+    rst_core_n = 1;
+    u_reg.access(1, CONTROL, 32'h0f, data, completed);
+    if (!completed) fail("CONTROL write in the first cycle after rst_core_n did not complete");
+    u_reg.access(0, CAPABILITY, '0, data, completed);
+    if (!completed || (data !== '0 && data !== capability_word))
+      fail($sformatf("CAPABILITY read just after rst_core_n: %h, expected 0 or %h", data, capability_word));
+    wait_for_core_reset(falls, 500.0, "rst_core_n");
+    core_comes_up("rst_core_n");
+    u_reg.read(CONTROL, data);
+    if (data[4:0] !== 5'h1f && data[4:0] !== 5'h0f)
+      fail($sformatf("CONTROL %h after a write during core reset: expected the reset value or the written one", data));
+    u_reg.write(CONTROL, 32'h1f);
+
+    // Valid flags cleared: the old connection drops, at sequence 0, and takes an initialize
+    check_connection(old);
+    old_lane = random_range(0, LANES - 1);
+    deal(old, old_lane, 4, 1, 30, -1, -1, 0);
+    drain(4000);
+    if (expected_drops[old_lane] != 1) fail("packet to a connection valid before the core reset did not drop");
+    setup_connection(old, 10, 77, 0, 0);
+    setup_random_connections(3);
+    traffic(150, 12);
+    drain(40000);
+    check_counters();
+
+    // Once more at another phase
+    fork
+      traffic(200, 8);
+    join_none
+    while (delivered_count < 40) @(posedge core_clk_out);
+    #(real'(random_range(0, 1000)) / 100.0);
+    pulse_core_reset("second rst_core_n");
+    setup_random_connections(4);
+    traffic(100, 12);
+    drain(40000);
+    check_counters();
+  endtask
+
+  task automatic change_pll(input logic [31:0] setting);
+    int falls = core_reset_falls;
+    flush = 1;
+    expect_core_reset = 1;
+    u_reg.write(PLL_CONFIG, setting);
+    pll_config = setting;
+    expected_core_period = pll_period(setting);
+    wait_for_core_reset(falls, 2000.0, "a PLL_CONFIG change");
+    core_comes_up("a PLL_CONFIG change");
+    u_reg.expect_read(PLL_CONFIG, setting, 32'h0f7f, "PLL_CONFIG");
+    clear_lock_lost();
+  endtask
+
+  // STATUS lock-was-lost bit: written 1 to clear
+  task automatic clear_lock_lost();
+    logic [31:0] status;
+    u_reg.read(STATUS, status);
+    $display("qrr_tb: STATUS %h after relock", status);
+    if (status[1]) begin
+      u_reg.write(STATUS, 32'h2);
+      u_reg.expect_read(STATUS, 32'h0, 32'h2, "STATUS lock lost after writing 1");
+    end
+  endtask
+
+  task automatic pulse_ref_reset(input string cause);
+    logic [31:0] data;
+    bit completed;
+    int falls = core_reset_falls;
+    flush = 1;
+    expect_core_reset = 1;
+    rst_ref_n = 0;
+    #(RESET_MIN);
+    rst_ref_n = 1;
+    pll_config = PLL_CONFIG_RESET;
+    expected_core_period = pll_period(pll_config);
+    u_reg.access(0, PLL_CONFIG, '0, data, completed);
+    if (!completed || ((data & 32'h0f7f) !== '0 && (data & 32'h0f7f) !== PLL_CONFIG_RESET))
+      fail($sformatf("PLL_CONFIG read in the first cycle after rst_ref_n: completed %b data %h", completed, data));
+    wait_for_core_reset(falls, 500.0, cause);
+    core_comes_up(cause);
+    u_reg.expect_read(PLL_CONFIG, PLL_CONFIG_RESET, 32'h0f7f, "PLL_CONFIG after rst_ref_n");
+    clear_lock_lost();
+  endtask
+
+  task automatic run_reset_ref();
+    busy_partners();
+    change_pll(32'h0000_0521);
+    setup_random_connections(6);
+    traffic(60, 12);
+    drain(40000);
+    fork
+      traffic(300, 12);
+    join_none
+    while (delivered_count < 120) @(posedge core_clk_out);
+    #(real'(random_range(0, 1000)) / 100.0);
+    pulse_ref_reset("rst_ref_n");
+    setup_random_connections(4);
+    traffic(120, 12);
+    drain(40000);
+    check_counters();
+    change_pll(32'h0000_0a44);
+    setup_random_connections(2);
+    traffic(40, 12);
+    drain(40000);
+    check_counters();
+  endtask
+
+  // rst_reg_n alone, in the middle of an access, then an access in the first cycle after it
+  task automatic reg_reset_in_access(input bit write);
+    logic [31:0] data;
+    bit completed;
+    fork
+      begin
+        u_reg.access(write, write ? CONTROL : CAPABILITY, 32'h1f, data, completed);
+      end
+      begin
+        while (reg_req !== 1'b1) #1;
+        #(real'(random_range(100, 800)) / 100.0);
+        rst_reg_n = 0;
+        #(RESET_MIN);
+        rst_reg_n = 1;
+      end
+    join
+    u_reg.access(0, CAPABILITY, '0, data, completed);
+    if (!completed || data !== capability_word)
+      fail($sformatf("CAPABILITY read in the first cycle after rst_reg_n: completed %b data %h, expected %h", completed,
+                     data, capability_word));
+    u_reg.expect_read(CONTROL, 32'h1f, 32'h1f, "CONTROL after rst_reg_n");
+  endtask
+
+  task automatic run_reset_reg();
+    busy_partners();
+    setup_random_connections(6);
+    fork
+      traffic(400, 12);
+    join_none
+    while (delivered_count < 60) @(posedge core_clk_out);
+    reg_reset_in_access(0);
+    while (delivered_count < 160) @(posedge core_clk_out);
+    reg_reset_in_access(1);
+    drain(40000);
+    check_counters();
+    check_connection(active[0]);
+  endtask
+
+  task automatic run_reset_random();
+    real transfer;
+    real start;
+    logic [31:0] data;
+    bit completed;
+    busy_partners();
+
+    // Resets alone and together, at their minimum length, in random traffic
+    for (int round = 0; round < 8; round++) begin
+      int kinds = (round < 3) ? (1 << round) : (round == 3) ? 7 : 3 + 2 * random_range(0, 1);
+      int falls = core_reset_falls;
+      setup_random_connections(3);
+      fork
+        traffic(120, 10);
+      join_none
+      wait_cycles(random_range(100, 1500));
+      #(real'(random_range(0, 1000)) / 100.0);
+      if (kinds[1:0] != 0) begin
+        flush = 1;
+        expect_core_reset = 1;
+      end
+      if (kinds[0]) rst_core_n = 0;
+      if (kinds[1]) rst_ref_n = 0;
+      if (kinds[2]) rst_reg_n = 0;
+      #(RESET_MIN);
+      rst_core_n = 1;
+      rst_ref_n = 1;
+      rst_reg_n = 1;
+      if (kinds[1]) begin
+        pll_config = PLL_CONFIG_RESET;
+        expected_core_period = pll_period(pll_config);
+      end
+      $display("qrr_tb: reset round %0d: core %0d ref %0d reg %0d", round, kinds[0], kinds[1], kinds[2]);
+      if (kinds[1:0] != 0) begin
+        wait_for_core_reset(falls, 500.0, "a random reset");
+        core_comes_up("a random reset");
+      end else begin
+        drain(40000);
+        check_counters();
+      end
+    end
+
+    // A reset in each cycle of a register transfer between clocks
+    start = $realtime;
+    u_reg.read(CAPABILITY, data);
+    transfer = $realtime - start;
+    for (real offset = 0.0; offset <= transfer + 5.0; offset += 1.25) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        int falls = core_reset_falls;
+        if (kind == 1) begin
+          flush = 1;
+          expect_core_reset = 1;
+        end
+        fork
+          u_reg.access(0, CAPABILITY, '0, data, completed);
+          begin
+            #(offset);
+            if (kind == 0) rst_reg_n = 0;
+            else rst_core_n = 0;
+            #(RESET_MIN);
+            rst_reg_n = 1;
+            rst_core_n = 1;
+          end
+        join
+        if (kind == 0) begin
+          if (completed && data !== capability_word)
+            fail($sformatf("CAPABILITY read %h with rst_reg_n %.1f ns into it", data, offset));
+          u_reg.expect_read(CAPABILITY, capability_word, '1, "CAPABILITY after rst_reg_n");
+        end else begin
+          if (!completed || (data !== '0 && data !== capability_word))
+            fail($sformatf("CAPABILITY read with rst_core_n %.1f ns into it: completed %b data %h", offset, completed,
+                           data));
+          wait_for_core_reset(falls, 500.0, "rst_core_n in a transfer");
+          core_comes_up("rst_core_n in a transfer");
+          u_reg.expect_read(CAPABILITY, capability_word, '1, "CAPABILITY after rst_core_n");
+        end
+      end
+    end
+
+    // rst_ref_n across a PLL_CONFIG read at a few points
+    for (int k = 0; k < 4; k++) begin
+      int falls = core_reset_falls;
+      flush = 1;
+      expect_core_reset = 1;
+      fork
+        u_reg.access(0, PLL_CONFIG, '0, data, completed);
+        begin
+          #(transfer * k / 4.0);
+          rst_ref_n = 0;
+          #(RESET_MIN);
+          rst_ref_n = 1;
+        end
+      join
+      if (!completed || ((data & 32'h0f7f) !== '0 && (data & 32'h0f7f) !== PLL_CONFIG_RESET))
+        fail($sformatf("PLL_CONFIG read across rst_ref_n: completed %b data %h", completed, data));
+      wait_for_core_reset(falls, 500.0, "rst_ref_n in a transfer");
+      core_comes_up("rst_ref_n in a transfer");
+    end
+
+    setup_random_connections(4);
+    traffic(100, 12);
+    drain(40000);
+    check_counters();
+  endtask
+
+  task automatic run_guards();
+    int invalid;
+    logic [31:0] data;
+    busy_partners();
+    cfg_bad_tag_pct = 25;
+    for (int l = 0; l < LANES; l++) garbage_beats[l] = random_range(1, 4);
+    setup_random_connections(6);
+    invalid = unused_connection(1);
+    fork
+      traffic(600, 10);
+    join_none
+    while (delivered_count < 60) @(posedge core_clk_out);
+    for (int k = 0; k < 6; k++) begin
+      logic [7:0] frame_type = (k % 3 == 0) ? 8'h01 : (k % 3 == 1) ? 8'h1e : 8'h04;
+      ack_queue.push_back(make_ack(active[k], frame_type, 3));
+      ack_queue.push_back(make_ack(invalid, 8'h02, 1));
+    end
+    drain(40000);
+    for (int l = 0; l < LANES; l++)
+      if (garbage_beats[l] != 0) fail($sformatf("ingress%0d: beats before the first start of packet not taken", l));
+    check_counters();
+    if (expected_tag_drops == 0) fail("bench: no seal response with a wrong tag was sent");
+    u_reg.expect_read(16'h0050, 32'h0, '1, "an address outside the map");
+    u_reg.write(16'h0050, 32'hffff_ffff);
+    u_reg.expect_read(CONTROL, 32'h1f, 32'h1f, "CONTROL after a write outside the map");
+  endtask
+
+  // Watchdog
+  initial begin
+    while ($realtime < watchdog_ns) #1000;
+    fail($sformatf("watchdog: run %s still going at %.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    seed_random(seed);
+    self_test();
+    $display("qrr_tb: run %s, seed %0d, ref_clk %.3f ns", test_name, seed, ref_period);
+    bring_up();
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "one_connection": run_one_connection();
+      "long_packets": run_long_packets();
+      "short_packets": run_short_packets();
+      "sleep_wake": run_sleep_wake();
+      "register_traffic": run_register_traffic();
+      "reset_core": run_reset_core();
+      "reset_ref": run_reset_ref();
+      "reset_reg": run_reset_reg();
+      "reset_random": run_reset_random();
+      "guards": run_guards();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    $display("qrr_tb: %0d packets in the last session, %0d uncontended packets (%0d to %0d cycles to seal_req), %0d ACK windows, %0d cycles",
+             packets.size(), seal_latency_checks, seal_latency_shortest, seal_latency_longest, ack_bound_checks, cycle);
+    check_seal_latency_spread();
+    if (error_count == 0 && delivered_count == packets.size()) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
