@@ -248,9 +248,12 @@ A lane request whose packet number would exceed 2^60 - 1, or whose
 unacknowledged count (packet number minus largest acknowledged, or packet
 number plus one before any ACK) would reach 2^31, sets the connection's error
 flag, and that packet and every later one of the connection leave as drop
-markers. After every core reset the table clears the valid flag of all 1,024
-connections before it accepts any stream or register access (``STATUS``
-table ready), so software sets every connection up again as a new session.
+markers. After every core reset the table writes zero into the whole state
+of all 1,024 connections before it accepts any stream or register access
+(``STATUS`` table ready), so every connection is invalid with next packet
+number 0. Software sets every connection up again as a new session with a new
+key. A write that makes such a connection valid without an initialize starts
+it at packet number 0.
 
 Clocks, resets and sleep
 ------------------------

@@ -19,6 +19,13 @@ module qrr_reset_sync #(
     end
   end
 
-  assign rst_sync_n = test_mode ? rst_n : stage[STAGES-1];
+  // Test bypass, built like the clock multiplexers so that test_mode = 0
+  // cuts the raw reset off the output in the timer
+  qrr_clock_mux u_bypass (
+    .clk0   (stage[STAGES-1]),
+    .clk1   (rst_n),
+    .select (test_mode),
+    .clk_out(rst_sync_n)
+  );
 
 endmodule
