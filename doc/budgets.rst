@@ -35,19 +35,19 @@ derate. The route figures are the floorplan's distances, buffered with
 ``BUFx4_ASAP7_75t_L`` about every 100 um. Every figure here is a planning
 estimate, and the flat timing run over both levels is what checks it.
 
-=====================================  ========  ==============================================
-Quantity                               Value     Source
-=====================================  ========  ==============================================
-Period                                 941 ps    1.0625 GHz
-Setup uncertainty                      30 ps     specification
-Clock to output of a top flop          70 ps     ``DFFHQNx2_ASAP7_75t_L`` at SS, 3.5 fF
-One buffer stage into 30 fF            80 ps     ``BUFx4_ASAP7_75t_L`` at SS (78 to 88 ps)
-Slice to lane pin, over the table      125 ps    about 190 um on M7, two stages
-Lane to table across the channel       15 ps     10 um channel
-ACK slice to table pin                 70 ps     about 115 um down the channel, one stage
-Top port buffer and gate at a seal pin 50 ps     input buffer, or ``core_reset_n`` gate on ``seal_rspL_tready``
-Clock offset between levels            30 ps     the sign-off port-skew window at ASAP7
-=====================================  ========  ==============================================
+======================================  ======  ============================================================
+Quantity                                Value   Source
+======================================  ======  ============================================================
+Period                                  941 ps  1.0625 GHz
+Setup uncertainty                       30 ps   specification
+Clock to output of a top flop           70 ps   ``DFFHQNx2_ASAP7_75t_L`` at SS, 3.5 fF
+One buffer stage into 30 fF             80 ps   ``BUFx4_ASAP7_75t_L`` at SS (78 to 88 ps)
+Slice to lane pin, over the table       125 ps  about 190 um on M7, two stages
+Lane to table across the channel        15 ps   10 um channel
+ACK slice to table pin                  70 ps   about 115 um down the channel, one stage
+Top port buffer and gate at a seal pin  50 ps   input buffer, or the port reset gate on ``seal_rspL_tready``
+Clock offset between levels             30 ps   the sign-off port-skew window at ASAP7
+======================================  ======  ============================================================
 
 The clock offset counts once on every path between levels, always in the
 direction that hurts: a partition's registers may see the edge up to 30 ps
@@ -159,10 +159,18 @@ carries 10 fF, at both levels.
 ``core_clk_out`` is a generated clock on its own port, so sign-off sees its
 real arrival at the pin. ``core_rst_out_n`` is timed against it, at the pin,
 with the seal streams' 470 ps (the largest of the partners' shares) in
-``func`` and 3.0 ns in ``shift``. The stream budgets assume that the edge at
-``core_clk_out`` lies within the 30 ps port-skew window of the mean arrival
-at the port registers. The sign-off command does not measure that offset, so
-it has to come from the flat timing run over both levels.
+``func`` and 3.0 ns in ``shift``.
+
+The stream budgets against the mean arrival assume that the edge at
+``core_clk_out`` lies within the 30 ps port-skew window of that mean. The
+sign-off command does not measure the offset, so the functional constraints
+time every stream port a second time (``-add_delay``), with the same budget,
+against ``core_clk_out`` at its pin. That is the edge the partners really use,
+so the stream ports hold wherever the forwarded edge lands. The flow's own
+constraints leave these out, since a multi-corner session mixes a generated
+clock's corners. For example, if the forwarded edge leaves the pin 40 ps after
+the mean, an egress output gains 40 ps of setup against it and an ingress
+input loses 40 ps, and the second set of delays shows both.
 
 Crossings and asynchronous inputs
 ---------------------------------

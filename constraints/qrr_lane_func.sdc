@@ -1,0 +1,72 @@
+# Yonne-QRR lane partition, functional mode (sign-off)
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name core_clk -period 941.176 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The register files have a typical view only, so their arcs take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Mode
+# Functional mode holds the clock gates' test enable low and selects the data input of every scan flop.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+set_load 10 [all_outputs]
+
+# Port budgets, derived from the top's in the budgets document
+set core [at_mean_arrival core_clk]
+
+# Ingress from the top's slice
+set ingress_in [get_ports {ingress_tdata* ingress_tkeep* ingress_tlast ingress_tuser* ingress_tvalid}]
+set_input_delay {*}$core -max 300 $ingress_in
+set_input_delay {*}$core -min 0 $ingress_in
+set_output_delay {*}$core -max 300 [get_ports ingress_tready]
+set_output_delay {*}$core -min 0 [get_ports ingress_tready]
+
+# Egress to the top's slice
+set egress_out [get_ports {egress_tdata* egress_tkeep* egress_tlast egress_tuser* egress_tvalid}]
+set_output_delay {*}$core -max 300 $egress_out
+set_output_delay {*}$core -min 0 $egress_out
+set_input_delay {*}$core -max 300 [get_ports egress_tready]
+set_input_delay {*}$core -min 0 [get_ports egress_tready]
+
+# Seal request and response, straight to the die's north edge
+set seal_in [get_ports {seal_req_tready seal_rsp_tdata* seal_rsp_tkeep* seal_rsp_tlast seal_rsp_tuser* seal_rsp_tvalid}]
+set seal_out [get_ports {seal_req_tdata* seal_req_tkeep* seal_req_tlast seal_req_tuser* seal_req_tvalid seal_rsp_tready}]
+set_input_delay {*}$core -max 580 $seal_in
+set_input_delay {*}$core -min 0 $seal_in
+set_output_delay {*}$core -max 580 $seal_out
+set_output_delay {*}$core -min 0 $seal_out
+
+# Connection state request and response, across the channel to the table
+set request_out [get_ports {lane_req_valid lane_req_conn* lane_req_seq*}]
+set response_in [get_ports {lane_req_ready lane_rsp_*}]
+set_output_delay {*}$core -max 660 $request_out
+set_output_delay {*}$core -min 0 $request_out
+set_input_delay {*}$core -max 600 $response_in
+set_input_delay {*}$core -min 0 $response_in
+
+# Control, status, sleep and reset from the top's core clock registers
+set control_in [get_ports {cfg_enable sleep_req rst_n}]
+set control_out [get_ports {cfg_tag_drop idle sleep_ack}]
+set_input_delay {*}$core -max 300 $control_in
+set_input_delay {*}$core -min 0 $control_in
+set_output_delay {*}$core -max 300 $control_out
+set_output_delay {*}$core -min 0 $control_out
+
+# Scan inputs
+# Scan inputs have no clock here, because scan_en holds every chain on its functional input, yet the timer still
+# sees their paths into the scan pins. Bound them like an asynchronous input and cut hold.
+set_max_delay -ignore_clock_latency 941 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]

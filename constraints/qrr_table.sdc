@@ -1,0 +1,61 @@
+# Yonne-QRR connection table partition, implementation flow
+# Functional clock and budgets with test_mode and scan_en left free, so that the shift paths are repaired for hold.
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name core_clk -period 941.176 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their arcs take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+set_load 10 [all_outputs]
+
+# Port budgets, derived from the top's in the budgets document
+set core [at_mean_arrival core_clk]
+
+# Lane requests and responses, across the channel to the lanes
+set request_in [get_ports {lane_req_valid* lane_req_conn* lane_req_seq*}]
+set response_out [get_ports {lane_req_ready* lane_rsp_*}]
+set_input_delay {*}$core -max 320 $request_in
+set_input_delay {*}$core -min 0 $request_in
+set_output_delay {*}$core -max 360 $response_out
+set_output_delay {*}$core -min 0 $response_out
+
+# ACK frames from the top's slice
+set ack_in [get_ports {ack_tdata* ack_tkeep* ack_tlast ack_tuser* ack_tvalid}]
+set_input_delay {*}$core -max 300 $ack_in
+set_input_delay {*}$core -min 0 $ack_in
+set_output_delay {*}$core -max 300 [get_ports ack_tready]
+set_output_delay {*}$core -min 0 [get_ports ack_tready]
+
+# Register access port from the top's staging registers
+set command_in [delete_from_list [get_ports cfg_req_*] [get_ports cfg_req_ready]]
+set command_out [get_ports {cfg_req_ready cfg_rsp_* cfg_ready cfg_ack_applied cfg_ack_ignored}]
+set_input_delay {*}$core -max 300 $command_in
+set_input_delay {*}$core -min 0 $command_in
+set_output_delay {*}$core -max 300 $command_out
+set_output_delay {*}$core -min 0 $command_out
+
+# Sleep and reset from the top's core clock registers
+set_input_delay {*}$core -max 300 [get_ports {sleep_req rst_n}]
+set_input_delay {*}$core -min 0 [get_ports {sleep_req rst_n}]
+set_output_delay {*}$core -max 300 [get_ports {idle sleep_ack}]
+set_output_delay {*}$core -min 0 [get_ports {idle sleep_ack}]
+
+# Test ports
+# Sign-off shifts at 10 ns. Here the chains are timed on the functional clock, so the test ports get the control budget.
+set test_in [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core -max 300 $test_in
+set_input_delay {*}$core -min 0 $test_in
+set_output_delay {*}$core -max 300 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,34 @@
+# Yonne-QRR connection table partition, scan shift mode (sign-off)
+source /opt/signoff/sdc.tcl
+
+# Clock
+# In shift the top's root multiplexer puts the tester's ref_clk on the table's clock port.
+create_clock -name ref_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks ref_clk]
+set_clock_uncertainty -hold 8 [get_clocks ref_clk]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their arcs take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# Mode
+# Scan test with the chains shifting: the clock gates held open by their test enable, every scan flop on its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+set_load 10 [all_outputs]
+
+# Every port on the tester's clock, with the top's 3.0 ns plus its routes and tree offsets
+set shift [at_mean_arrival ref_clk]
+set shift_in [delete_from_list [all_inputs] [get_ports {clk test_mode scan_en}]]
+set_input_delay {*}$shift -max 4000 $shift_in
+set_input_delay {*}$shift -min 0 $shift_in
+set_output_delay {*}$shift -max 4000 [all_outputs]
+set_output_delay {*}$shift -min 0 [all_outputs]

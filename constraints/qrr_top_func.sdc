@@ -1,0 +1,133 @@
+# Yonne-QRR top level, functional mode (sign-off)
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# The core clock is created at the PLL's output pin, and the PLL's 70 ps from its reference is the source latency.
+create_clock -name core_clk -period 941.176 [get_pins u_pll/clk_out]
+set_clock_latency -source 70 [get_clocks core_clk]
+create_clock -name ref_clk -period 6400 [get_ports ref_clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+
+# The stream partners' copy of the core clock, taken from the balanced top tree at the port.
+create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports core_clk_out]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The PLL's views are written from its data sheet figures, not characterized, so its arcs take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */qrr_pll]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */qrr_pll]
+
+# Mode
+# Functional mode selects the PLL clock at the root multiplexers and the data input of every scan flop.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Core clock interfaces
+set core [at_mean_arrival core_clk]
+
+# Ingress (west)
+set ingress_in [get_ports {ingress*_tdata* ingress*_tkeep* ingress*_tlast ingress*_tuser* ingress*_tvalid}]
+set_input_delay {*}$core -max 420 $ingress_in
+set_input_delay {*}$core -min 0 $ingress_in
+set_output_delay {*}$core -max 420 [get_ports ingress*_tready]
+set_output_delay {*}$core -min 0 [get_ports ingress*_tready]
+
+# Egress (east)
+set egress_out [get_ports {egress*_tdata* egress*_tkeep* egress*_tlast egress*_tuser* egress*_tvalid}]
+set_output_delay {*}$core -max 380 $egress_out
+set_output_delay {*}$core -min 0 $egress_out
+set_input_delay {*}$core -max 380 [get_ports egress*_tready]
+set_input_delay {*}$core -min 0 [get_ports egress*_tready]
+
+# Seal request and response (north)
+set seal_in [get_ports {seal_req*_tready seal_rsp*_tdata* seal_rsp*_tkeep* seal_rsp*_tlast seal_rsp*_tuser* seal_rsp*_tvalid}]
+set seal_out [get_ports {seal_req*_tdata* seal_req*_tkeep* seal_req*_tlast seal_req*_tuser* seal_req*_tvalid seal_rsp*_tready}]
+set_input_delay {*}$core -max 470 $seal_in
+set_input_delay {*}$core -min 0 $seal_in
+set_output_delay {*}$core -max 470 $seal_out
+set_output_delay {*}$core -min 0 $seal_out
+
+# ACK frames (north)
+set ack_in [get_ports {ack_tdata* ack_tkeep* ack_tlast ack_tuser* ack_tvalid}]
+set_input_delay {*}$core -max 470 $ack_in
+set_input_delay {*}$core -min 0 $ack_in
+set_output_delay {*}$core -max 470 [get_ports ack_tready]
+set_output_delay {*}$core -min 0 [get_ports ack_tready]
+
+# The same stream budgets again at the pin, against the forwarded clock that the partners run on. The
+# budgets above assume its edge within the port-skew window of the mean; these hold wherever it lies.
+set forwarded [list -clock core_clk_out -add_delay]
+set_input_delay {*}$forwarded -max 420 $ingress_in
+set_input_delay {*}$forwarded -min 0 $ingress_in
+set_output_delay {*}$forwarded -max 420 [get_ports ingress*_tready]
+set_output_delay {*}$forwarded -min 0 [get_ports ingress*_tready]
+set_output_delay {*}$forwarded -max 380 $egress_out
+set_output_delay {*}$forwarded -min 0 $egress_out
+set_input_delay {*}$forwarded -max 380 [get_ports egress*_tready]
+set_input_delay {*}$forwarded -min 0 [get_ports egress*_tready]
+set_input_delay {*}$forwarded -max 470 $seal_in
+set_input_delay {*}$forwarded -min 0 $seal_in
+set_output_delay {*}$forwarded -max 470 $seal_out
+set_output_delay {*}$forwarded -min 0 $seal_out
+set_input_delay {*}$forwarded -max 470 $ack_in
+set_input_delay {*}$forwarded -min 0 $ack_in
+set_output_delay {*}$forwarded -max 470 [get_ports ack_tready]
+set_output_delay {*}$forwarded -min 0 [get_ports ack_tready]
+
+# Core reset to the partners, timed at the pin against the forwarded clock
+set_output_delay -clock core_clk_out -max 470 [get_ports core_rst_out_n]
+set_output_delay -clock core_clk_out -min 0 [get_ports core_rst_out_n]
+
+# Register port clock interface (south)
+set register [at_mean_arrival reg_clk]
+set register_in [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_out [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$register -max 2500 $register_in
+set_input_delay {*}$register -min 0 $register_in
+set_output_delay {*}$register -max 2500 $register_out
+set_output_delay {*}$register -min 0 $register_out
+
+# Asynchronous inputs
+# Each reset is asserted at any time and released through a synchronizer, so bound its spread to one core period and cut removal.
+set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_core_n rst_ref_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ref_n rst_reg_n}]
+
+# The register port's reset drops reg_ack at once, and the master samples reg_ack on reg_clk, so that path gets a reg_clk period.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_reg_n] -to [get_ports reg_ack]
+
+# Scan inputs have no clock here, because scan_en holds every chain on its functional input. They still reach
+# the partitions' scan pins, whose views carry the shift arcs, so bound them like an asynchronous input and cut hold.
+set_max_delay -ignore_clock_latency 941 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+
+# Lock changes at any time and is synchronized in each domain that reads it, so bound it to one core period and cut hold.
+set_max_delay -ignore_clock_latency 941 -from [get_pins u_pll/lock]
+set_false_path -hold -from [get_pins u_pll/lock]
+
+# Clock domain crossings
+# The three clocks are asynchronous. Every crossing goes through a synchronizer, a request and acknowledge
+# handshake with held data, or a Gray pointer, so each path is bounded by one period of the capturing clock,
+# without tree latency, and hold is cut.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks {ref_clk reg_clk}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks {ref_clk reg_clk}] -to [get_clocks core_clk]
+
+# Acknowledge and read data from the core registers back to the register port
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# PLL configuration writes from the register port into the reference domain
+set_max_delay -ignore_clock_latency 6400 -from [get_clocks reg_clk] -to [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks ref_clk]
+
+# PLL configuration read data and acknowledge back to the register port
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks ref_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks reg_clk]
