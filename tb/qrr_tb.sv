@@ -1267,6 +1267,17 @@ module qrr_tb;
     u_reg.expect_read(CONTROL, 32'h1f, 32'h1f, "CONTROL after a write outside the map");
   endtask
 
+  // Design assertions
+  // The design's own assertions hold from its first reset on, not from an
+  // arbitrary start state (+verilator+rand+reset+2), so they are switched on
+  // once the core reset has been seen over four core clock edges. The
+  // reference and register domains have been reset by then.
+  initial begin
+    $assertoff(0, dut);
+    repeat (4) @(posedge core_clk_out iff core_rst_out_n === 1'b0);
+    $asserton(0, dut);
+  end
+
   // Watchdog
   initial begin
     while ($realtime < watchdog_ns) #1000;
