@@ -1,0 +1,29 @@
+# Flow targets: synthesis (gatesyn), ORFS on laypnr, equivalence (eqcheck)
+
+# Every run is pinned to this many threads
+FLOW_THREADS ?= 4
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LEVEL_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/tools/level.mk \
+  PROJECT_DIR=$(PROJECT_DIR) THREADS=$(FLOW_THREADS)
+
+synth-%:
+	$(LEVEL_MAKE) LEVEL=$* synth
+
+floorplan-%: synth-%
+	$(LEVEL_MAKE) LEVEL=$* floorplan
+
+place-%: synth-%
+	$(LEVEL_MAKE) LEVEL=$* place
+
+eqcheck-%: place-%
+	$(LEVEL_MAKE) LEVEL=$* eqcheck
+
+.PHONY: ci-flow
+ci-flow: eqcheck-qrr_lane
+	$(MAKE) --no-print-directory check-floorplan-qrr_lane
+
+views-%: place-%
+	$(LEVEL_MAKE) LEVEL=$* views
+
+# The top reads the partitions' views
+synth-qrr_top: views-qrr_lane views-qrr_table
