@@ -1,0 +1,192 @@
+Yonne-QRR floorplan
+===================
+
+The block is laid out as a square top with the four lanes in a row along its
+north edge, the connection table under them across the full width, and a
+south strip under the table that holds the PLL, the clocking, the register
+port and the stream slices. Each partition is hardened on its own and placed
+into the top as a block, and the scripts in ``flow/`` place the macros, pins
+and supply grid of each level by query from the netlist.
+
+Outlines
+--------
+
+An outline is sized so that standard cells, taps, macros and the hold buffers
+still to come fill the specification's utilization of the core. The cell area
+is taken from the placed design, which already holds the scan flops and the
+buffers that placement adds. We count hold buffers before the outline is
+fixed: every macro input driven by logic gets five ``BUFx2_ASAP7_75t_L``
+(0.0729 um² each). Inputs tied to a constant, such as the register files'
+write mask, need none, so a lane counts 78 driven inputs on each register
+file rather than all 142.
+
+The core sits 1.08 um inside the die on every side. Its width is a whole
+number of sites (0.054 um) and its height a whole number of rows (0.27 um).
+
+.. list-table:: Partition outlines (lane run P2, table run P3)
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Table
+   * - Synthesized cells (area without macros)
+     - 31,821 (4,536 um²)
+     - 32,538 (4,371 um²)
+   * - Placed cells, scan flops and placement buffers in
+     - 34,664 (5,332 um²)
+     - 41,907 (6,077 um²)
+   * - Taps
+     - 1,610 (47 um²)
+     - 9,725 (284 um²)
+   * - Macros
+     - 2 x 234.1 = 468 um²
+     - 12 x 1,404.5 + 4 x 351.1 = 18,258 um²
+   * - Hold buffers
+     - 5 x 156 = 780 (57 um²)
+     - 5 x 1,824 = 9,120 (665 um²)
+   * - Target utilization
+     - 54%
+     - 52%
+   * - Die
+     - 88.29 x 130.41 um
+     - 383.16 x 128.52 um
+   * - Core
+     - 86.13 x 128.25 um (11,046 um²)
+     - 381.00 x 126.36 um (48,139 um²)
+   * - Utilization placed, with hold buffers
+     - 52.9%, 53.4%
+     - 51.1%, 52.5%
+   * - Aspect (height to width)
+     - 1.48
+     - (none)
+
+For the lane, 5,332 um² of cells, 47 um² of taps, 468 um² of register files
+and 57 um² of hold buffers make 5,904 um², which needs 10,933 um² of core at
+54%. The core is made as tall as the 1:1.5 limit allows, since the lanes'
+width sets the width of the whole block: 86.13 x 128.25 um gives 11,046 um².
+The table takes the width of the lane row, so only its height is free. Its
+6,077 um² of cells, 284 um² of taps, 18,258 um² of macros and 665 um² of hold
+buffers make 25,284 um², which at 52% needs 48,623 um²; 126.36 um of height
+gives 48,139 um², which is 52.5% with the hold buffers and within the check's
+3 points.
+
+The planned outlines (72 x 105 um and 324 x 130 um) rested on 22,000 and
+20,000 cells. The first synthesis gave about 31,000 cells a lane and 33,000 to
+37,000 for the table, most of them flops with their enable logic, so both
+partitions grew.
+
+The top is then fixed by the lane row. Four lanes and three 10 um channels
+are 4 x 88.29 + 3 x 10 = 383.16 um wide; with 6.06 um on each side the
+square is 395.28 um. From north to south it holds 9 um for the seal streams
+to reach the lane pins, the lanes (130.41 um), a 10 um channel, the table
+(128.52 um), a 10 um channel and the south strip, which takes the remaining
+107 um. The channels are within the 12 um limit for plain channels.
+
+==================  ==========================  =====================
+Region              Place                       Size
+==================  ==========================  =====================
+Top                 die                         395.28 x 395.28 um
+Lanes 0 to 3        north edge, west to east    88.29 x 130.41 um
+Channels            between lanes and rows      10 um
+Table               under the lanes             383.16 x 128.52 um
+South strip         under the table             395.28 x 107 um
+``qrr_pll``         south edge, centre          36 x 28 um, 8 um halo
+==================  ==========================  =====================
+
+These figures come from the first synthesis of the RTL and stand until RTL
+freeze, when they are derived again from the frozen netlists.
+
+Lane
+----
+
+The two register files of the header-protection buffer sit in the north
+corners of the lane, beside the seal ports. Their pins lie on the west edge
+of the macro in R0, so the file in the west corner is mirrored (MY) and both
+face the centre of the lane, where the mask engine and the egress logic
+stand. The file that holds the low half of each beat takes the west corner.
+Rows are cut 2 um around each file.
+
+The seal request and response pins take the middle of the north edge. The
+south edge faces the table and carries, from west to east, ingress, clock,
+reset, control and scan, the table request and response, and egress. Pins
+are on M5 along the north and south edges, one track apart.
+
+Table
+-----
+
+The 16 macros stand in one row along the south edge, bank b under lane b.
+A bank is two facing pairs, DCID low beside DCID high, then key beside live
+state. The west macro of each pair is mirrored so that the two share one pin
+channel of 6 um, and the pairs stand 4 um apart back to back. The crossbar
+and the ACK decoder are placed in the 42 um of logic rows above the macros,
+under the lane pins.
+
+Each lane's request and response pins take the table's north edge under that
+lane's own table port, in the same order, so that the connections run
+straight across the channel. The ACK stream enters under the channel between
+lanes 1 and 2, and the register access port, clock, reset, sleep and scan
+enter on the south edge.
+
+Top
+---
+
+The lanes, the table and the PLL are placed by query from their masters, the
+lanes in the order of their instance names. The PLL stands at the centre of
+the south edge with its pins facing north. No row remains within 8 um of it,
+and the top's supply straps on every layer are cut back to the edge of that
+halo. Routing blockages on M7 to M9 keep the top's wires off the PLL and its
+halo; the PLL's pins are reached on M2 to M6 from the north.
+
+Ingress enters on the west edge and egress leaves on the east edge, inside
+the south strip, each lane's stream in its own 20 um of the edge. Each lane's
+seal streams enter on the north edge directly above that lane, and the ACK
+stream above the channel between lanes 1 and 2. The register port, clocks,
+resets and test pins are on the south edge, west and east of the PLL's halo.
+
+Layers and supply
+-----------------
+
+The partitions route on M1 to M6. Their rails are on M1 and M2, with straps on
+M5 (0.12 um every 5.4 um) and M6 (0.288 um every 5.4 um); the M6 straps are
+the partition's supply pins. The register files and SRAMs join the M5
+straps from their M4 supply bars.
+
+The top routes on M1 to M7. Where top cells stand it has the same rails and
+M5 and M6 straps, and over everything M7 straps (0.544 um every 10.8 um) that
+land on the partitions' M6 pins, M8 and M9 straps (1.6 um every 21.6 um), and
+its supply pins on M9. The vias from M6 to M7 and from M8 to M9 have a wider
+cut pitch (0.078 and 0.114 um) than the grid generator's default, which
+breaks the via spacing rules. The PLL's supply pair, ``VDD_PLL`` and
+``VSS_PLL``, stays separate: a strap from each of the PLL's supply pins runs
+north through the halo to its edge, where the net's own bump lands.
+
+Scan
+----
+
+Every flop except the synchronizers' first stages and the asynchronous reset
+synchronizers is replaced by the scan flop of the same drive and threshold
+after the floorplan. After a first global placement the chains are stitched
+by location: each clock tree gets one chain, then each further chain goes to
+the tree whose chains are longest, and its flops are cut into equal runs of a
+serpentine order over the core. A chain never leaves its clock tree, so it
+needs no lock-up latch, and its output passes an AND gate with ``test_mode``.
+
+================  =======  =============  ===========  ===================
+Level             Chains   Scan flops     Length       Run
+================  =======  =============  ===========  ===================
+``qrr_lane``      8        7,138          892 to 893   P2
+``qrr_table``     10       8,041          804, 805     P3
+``qrr_top``       8        4,027          89 to 641    T3
+================  =======  =============  ===========  ===================
+
+The top's chains are not balanced within 10%, because the reference and
+register clock trees hold about 90 flops each and a chain stays within one
+tree. That target is open at the top.
+
+Checks
+------
+
+``make check-floorplan-LEVEL`` holds the placed DEF and the flow's settings to
+the targets above: utilization with the hold buffers, aspect, the square top
+and its channels, the macros' keep-outs and the PLL's halo, pin sides, macro
+orientation, full scan and the chains, the routing layers and the SLVT share.

@@ -1,0 +1,37 @@
+# Top level: PLL, clocking, register port, stream slices and the partitions
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = qrr_top
+export DESIGN_NICKNAME = qrr_top
+export SDC_FILE = $(PROJECT_DIR)/constraints/qrr_top.sdc
+
+# Hardened partitions (views written from their placed databases) and the PLL
+PARTITION_DIR = $(PROJECT_DIR)/build
+PLL_LEF ?= $(PROJECT_DIR)/views/qrr_pll.lef
+PLL_LIB ?= $(PROJECT_DIR)/views/qrr_pll_ss.lib
+export ADDITIONAL_LEFS = $(PARTITION_DIR)/qrr_lane/qrr_lane.lef $(PARTITION_DIR)/qrr_table/qrr_table.lef $(PLL_LEF)
+export ADDITIONAL_LIBS = $(PARTITION_DIR)/qrr_lane/qrr_lane_ss.lib $(PARTITION_DIR)/qrr_table/qrr_table_ss.lib $(PLL_LIB)
+
+# Synthesis: the partitions are hardened apart and the PLL is a black box
+export SYNTH_BLACKBOXES = qrr_lane qrr_table qrr_pll
+export SYNTH_RESETS = rst_core_n rst_ref_n rst_reg_n
+
+# Floorplan: outline from doc/floorplan.rst
+export DIE_AREA = 0 0 395.28 395.28
+export CORE_AREA = 1.08 1.08 394.2 394.2
+export FOOTPRINT_TCL = $(FLOW_DIR)/qrr_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/qrr_top/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/qrr_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/qrr_top/pll_supply.tcl
+
+# Routing: M7 over the partitions, power on M8 and M9
+export MAX_ROUTING_LAYER = M7
+
+# Scan: synchronizer first stages stay off the chains
+export SCAN_CHAINS = 8
+export SCAN_EXCLUDE = *stage[0]*
+
+# Placement
+export PLACE_DENSITY = 0.50
