@@ -51,7 +51,8 @@ module qrr_lane_ingress
   localparam int DEPTH = 16;
   localparam int PACKETS = 4;
 
-  // Port register
+  // Port register. The beat is taken every cycle and qualified by in_valid,
+  // so the port signals meet at most one gate before their flops.
   logic                         in_valid;
   logic [127:0]                 in_data;
   logic [15:0]                  in_keep;
@@ -69,19 +70,17 @@ module qrr_lane_ingress
       port_open <= 1'b0;
     end else begin
       in_valid <= accept;
-      if (accept) begin
-        port_open <= !ingress_tlast;
+      if (in_valid) begin
+        port_open <= !in_last;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      in_data <= ingress_tdata;
-      in_keep <= ingress_tkeep;
-      in_last <= ingress_tlast;
-      in_user <= ingress_tuser;
-    end
+    in_data <= ingress_tdata;
+    in_keep <= ingress_tkeep;
+    in_last <= ingress_tlast;
+    in_user <= ingress_tuser;
   end
 
   // Byte count of a beat, from the highest kept byte
@@ -250,20 +249,25 @@ module qrr_lane_ingress
   assign request_seq = desc_seq[desc_request_ptr[1:0]];
   assign request_conn = desc_conn[desc_request_ptr[1:0]];
 
-  // Ready is registered, so it leaves room for the beat accepted in the
-  // cycle after it is computed. A disabled lane still completes a packet
-  // that it has started taking.
+  // Ready is registered, so it leaves room for the beat that may be taken
+  // while it is high. That beat is counted whenever ready was offered, which
+  // keeps ingress_tvalid out of this flop's logic. A disabled lane still
+  // completes a packet that it has started taking, one beat in two, since
+  // whether the beat just offered ended the packet is known a cycle later.
+  logic packet_open;
+
   assign fifo_count_next = fifo_count + 5'(write) - 5'(beat_pop);
   assign desc_count_next = desc_count + 3'(start) - 3'(packet_pop);
+  assign packet_open = in_valid ? !in_last : port_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= !sleep
-              && (5'(fifo_count_next) + 5'(accept) <= 5'd15)
-              && (desc_count_next + 3'(accept) <= 3'd3)
-              && (enable || (accept ? !ingress_tlast : port_open));
+              && (5'(fifo_count_next) + 5'(ready_q) <= 5'd15)
+              && (desc_count_next + 3'(ready_q) <= 3'd3)
+              && (enable || (!ready_q && packet_open));
     end
   end
 

@@ -47,10 +47,12 @@ module qrr_lane_request
   logic issue;
   logic [1:0] header_count;
 
+  // The next request waits for the response to reach the port register, so
+  // that lane_rsp_valid goes straight into flops.
   assign issue = request_pending
               && (!lane_req_valid)
-              && (!outstanding || lane_rsp_valid)
-              && (3'(header_count) + 3'(response_valid) + 3'(lane_rsp_valid) <= 3'd1);
+              && (!outstanding)
+              && (3'(header_count) + 3'(response_valid) <= 3'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -102,7 +102,8 @@ module qrr_lane_rewrite
     header_bytes[7:0] = {2'b01, packet_flags[1], 2'b00, packet_flags[0], header_pn_code};
     for (int i = 1; i < HEADER_BYTES; i++) begin
       pn_index = 2'(5'(i) - header_pn_offset);
-      if (5'(i) < header_pn_offset) begin
+      // The offset is at most 21, so bytes past the DCID never take it
+      if (i <= DCID_BYTES && 5'(i) < header_pn_offset) begin
         header_bytes[8 * i +: 8] = header_dcid[8 * (i - 1) +: 8];
       end else if (5'(i) < new_header_length) begin
         header_bytes[8 * i +: 8] = pn_bytes[8 * int'(pn_index) +: 8];

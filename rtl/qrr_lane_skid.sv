@@ -39,15 +39,17 @@ module qrr_lane_skid #(
         main_valid <= spare_valid || accept;
       end
       spare_valid <= spare_valid_next;
-      ready_q <= allow && !spare_valid_next;
+      ready_q <= accept ? (allow && main_free) : (allow && (main_free || !spare_valid));
     end
   end
 
+  // The spare entry follows in_data while it is empty, so in_valid selects no
+  // data. It is read only once spare_valid has risen.
   always_ff @(posedge clk) begin
     if (main_free) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
-    if (!main_free && accept) begin
+    if (!spare_valid) begin
       spare_data <= in_data;
     end
   end

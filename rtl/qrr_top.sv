@@ -196,6 +196,7 @@ module qrr_top
   logic [LANES-1:0]         lane_asleep;
   logic                     table_idle;
   logic                     table_wake;
+  logic                     ack_wake;
   logic                     table_sleep_req;
   logic                     table_sleep_ack;
   logic                     table_gate_enable;
@@ -565,9 +566,30 @@ module qrr_top
     end
   end
 
+  // Wake terms, registered beside their slices so that the path across the
+  // die to the sleep controllers is a full cycle. A beat that a slice holds
+  // keeps its term high, so a gate that closes as the beat arrives opens
+  // again a cycle later, and the first transfer still waits at most 2 cycles.
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lane_slice_rst_n[lane]) begin
+        lane_wake[lane] <= 1'b0;
+      end else begin
+        lane_wake[lane] <= ingress_port_valid[lane] || ingress_holding[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!ack_slice_rst_n) begin
+      ack_wake <= 1'b0;
+    end else begin
+      ack_wake <= ack_tvalid || ack_holding;
+    end
+  end
+
   // Sleep controllers
-  assign lane_wake = ingress_port_valid | ingress_holding;
-  assign table_wake = (|lane_wake) || (|lane_gate_enable) || ack_tvalid || ack_holding || cfg_req_valid;
+  assign table_wake = (|lane_wake) || (|lane_gate_enable) || ack_wake || cfg_req_valid;
 
   qrr_top_sleep u_lane0_sleep (
     .clk         (core_clk),
