@@ -444,7 +444,7 @@ module qrr_table_unit_tb;
     m_last_seq[conn] = lane_sent_seq[l];
 
     unacked = m_acked[conn] ? (m_next[conn] - m_largest[conn]) : (m_next[conn] + 1'b1);
-    limit = (m_next[conn] == PN_MAX) || (unacked >= PN_BITS'(64'h8000_0000));
+    limit = unacked >= PN_BITS'(64'h8000_0000);
     if (!m_valid[conn] || m_error[conn]) begin
       if (!rsp_drop) fail($sformatf("lane %0d connection %0d not dropped", l, conn));
       drops++;
@@ -461,7 +461,9 @@ module qrr_table_unit_tb;
       end else if ((rsp_dcid !== m_dcid[conn] || rsp_key !== m_key[conn]) && (rsp_dcid !== alt_dcid[conn] || rsp_key !== alt_key[conn])) begin
         fail($sformatf("lane %0d connection %0d DCID or key neither old nor new", l, conn));
       end
-      m_next[conn] = m_next[conn] + 1'b1;
+      // The last number 2^60 - 1 is sent and refuses the next packet
+      if (m_next[conn] == PN_MAX) m_error[conn] = 1'b1;
+      else m_next[conn] = m_next[conn] + 1'b1;
 
       // Largest acknowledged: never above the model, never below an ACK
       // that came well ahead of the request, never decreasing
