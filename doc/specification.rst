@@ -238,7 +238,10 @@ document. In outline:
   8-cycle bound allows, before any outline grows.
 * An ACK's final beat, accepted at ``ack`` in cycle *t*, is seen by the next
   packet of that connection granted in cycle *t* + 7 or later. The top's ACK
-  slice takes at most 2 of those cycles.
+  slice takes 1 cycle, or 3 when the table has to be woken (its registered
+  wake term and the 2-cycle wait), and the table makes an ACK visible to
+  grants 1 cycle after its final beat reaches the table's port, so the worst
+  case is *t* + 4.
 
 The invariants are: no update is lost, no packet number repeats, largest
 acknowledged never decreases, grants follow sequence order, the pipeline
@@ -350,9 +353,13 @@ never holds a stale ready:
 3. A lane wakes on a valid at the input of its ingress slice or a beat held in
    that slice. The table wakes on the same terms for the ACK slice, on a
    pending table command, and whenever any lane runs. The wake term also
-   cancels a sleep request that has not yet closed the gate.
+   cancels a sleep request that has not yet closed the gate. Each wake term
+   is registered beside its slice, because the slices sit at the die edges
+   and the sleep controllers beside the gates in the south strip, so the term
+   crosses the die in a cycle of its own.
 4. The top opens the gate, then drops ``sleep_req``. The readies return on the
-   next cycle, and the first transfer waits at most 2 cycles. The 8-cycle and
+   next cycle, and the first transfer waits at most 2 cycles after the
+   registered term rises. The 8-cycle and
    7-cycle latency bounds include that wait.
 
 A lane with packets at the AEAD engine is not idle, so seal responses need no
