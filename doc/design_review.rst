@@ -10,8 +10,12 @@ each with its failing case (DR-1 to DR-14). A second review, done the same
 way by reading the plan and the requirements without running anything, found
 five more cases (SR-1 to SR-5). The plan was then fixed, and the fixes are in
 the *Yonne-QRR specification* and the *Yonne-QRR interface specification*.
-Each row names the bench run of ``qrr_tb`` or the sign-off check that covers
-it.
+Each row names what covers it: a run of the bench ``qrr_tb``, a protocol
+model (``make model``), one of our own checks or a sign-off check. The bench
+runs, the models and the scan shift, four-state and floorplan checks exist
+and have run, with the results given in the *Yonne-QRR specification*
+(section Verification plan). The sign-off checks named here wait for the
+routed layout, and the IR sum script is not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +46,8 @@ it.
      - serious
      - The enable flops sit on the balanced top tree, fed from the slices.
        The enable path to the gate is timed as an ordinary path.
-     - Sign-off checks ``clocks`` and ``slack`` at the top.
+     - Sign-off checks ``clocks`` and ``slack`` at the top, on the routed
+       layout.
    * - DR-3
      - The shortest packets have no complete header-protection sample. An
        8-byte DCID, a 1-byte packet number, 2 bytes of frames and the tag make
@@ -109,9 +114,11 @@ it.
      - The AES round does not fit the cycle in LVT: about 800 ps at SS
        against about 750 ps available.
      - serious
-     - The AES engine and key expansion, about 16% of a lane, are planned in
-       SLVT, near 650 ps. SLVT is counted per level against the 25% cap.
-     - Sign-off check ``slack`` at SS, and the floorplan script's SLVT share.
+     - The AES engine and key expansion are planned in SLVT, near 650 ps.
+       SLVT is counted per level against the 25% cap.
+     - The floorplan check's SLVT share (9.7% in the placed lane of run P4,
+       at +43.9 ps of placed slack), and sign-off check ``slack`` at SS on
+       the routed layout.
    * - DR-10
      - Alternating VDD and VSS on one 50 um bump grid gives each rail one
        bump per 5,000 um², twice the area per bump of separate grids, which
@@ -120,13 +127,14 @@ it.
      - Each rail has its own 50 um grid, offset by half a pitch, with source
        points on the straps under each pad.
      - Sign-off check ``ir`` at the top with the bumps as sources, and the IR
-       sum script.
+       sum script, both on the routed layout.
    * - DR-11
      - One bump cannot carry both PLL supply nets, which must stay separate
        in LVS.
      - minor
      - One bump for each, north of the halo, taken out of the core grids.
-     - Sign-off checks ``lvs`` and ``grid`` at the top.
+     - Sign-off checks ``lvs`` and ``grid`` at the top, on the routed
+       layout.
    * - DR-12
      - Scan shift leaves registers untimed or links unchecked for hold. An
        ASAP7 ICG held enabled by case analysis passes no edge in the timer,
@@ -136,13 +144,16 @@ it.
      - Chains stay within one tree or take a lock-up latch, the crossing
        exceptions apply in ``func`` only, and the ``shift`` constraints leave
        the test enable free.
-     - Sign-off check ``slack`` in ``shift``, and the scan shift simulation.
+     - The scan shift check through every chain of every level, and sign-off
+       check ``slack`` in ``shift`` on the routed layout.
    * - DR-13
      - The area estimates leave out the macro hold buffers, about 9,000 in
        the table, which raise it from 52% to about 54%.
      - minor
      - Hold buffers are counted before the outlines are frozen.
-     - The floorplan script's utilization check at RTL freeze.
+     - The floorplan check's utilization with the hold buffers (53.4% in the
+       lane of run P2, 52.5% in the table of run P3), and again at RTL
+       freeze.
    * - DR-14
      - Header growth and the AEAD tag rule out one beat per cycle at ingress.
        An 11-beat packet whose DCID grows from 8 to 20 bytes and gains a
@@ -161,8 +172,8 @@ it.
      - An ungated ``core_clk_out`` from the balanced top tree clocks the
        partners. Its edge is within the sign-off port-skew window of the mean
        arrival at the port registers, and the stream budgets count from it.
-     - Sign-off check ``clocks`` at the top. All bench runs clock the
-       partners from ``core_clk_out``.
+     - All bench runs clock the partners from ``core_clk_out``. Sign-off
+       check ``clocks`` at the top, on the routed layout.
    * - SR-2
      - A two-beat packet that reaches an empty ingress slice just as its lane
        goes to sleep is taken whole by the slice, so the valid at the slice
@@ -203,3 +214,73 @@ it.
        assertion or ``PLL_CONFIG`` change until the PLL has relocked, and
        ``core_rst_out_n`` shows it to the partners.
      - Bench runs ``reset_ref`` and ``reset_random``.
+
+Later changes
+-------------
+
+These changes of the plan came after the design work had started, from the
+protocol models and from placement of the top. They are kept in the same
+form, with the case that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LC-1
+     - The reset sweep clears only the valid flag. After power-up a register
+       write makes connection 0 valid, and the next lane request takes the
+       packet number left in the live macro, which nothing has defined.
+       After a core reset the same steps give the number the macro held
+       before it, which is stale when the newer one was in the write-back
+       buffer, so a packet number and its AEAD nonce repeat. Found by the
+       message model.
+     - serious
+     - The sweep writes zero into the whole live word, so a connection made
+       valid by a write without an initialize starts at packet number 0. The
+       *Yonne-QRR interface specification* states this.
+     - The message model, which fails on a core reset without the sweep.
+       Bench run ``reset_core`` checks that the sweep clears the valid
+       flags. It does not yet make a swept connection valid by a write and
+       check that its first packet carries packet number 0.
+   * - LC-2
+     - The register slices sit under their lane's x-range, so the run along
+       the south strip falls on the port side, which has only the cycle less
+       the external budget (531 ps for egress). In placement run T2 lane 0's
+       egress slice, at the west end, drives ``egress0_tdata`` across the
+       die to the east edge (-306 ps).
+     - serious
+     - Each slice sits at its port edge, ingress on the west edge and egress
+       on the east edge, in its lane's 20 um of the edge. The run along the
+       strip falls in the cycle from the slice to the lane.
+     - The top's placed timing, and sign-off check ``slack`` at the top on
+       the routed layout. No placement of the top with the slices at the
+       edges is recorded yet.
+   * - LC-3
+     - The wake terms are combinational. ``ack_tvalid`` at the north edge,
+       with its 470 ps budget, runs through OR gates to the table's sleep
+       controller in the south strip (-540 ps in placement run T3), and the
+       lanes' terms cross the die from the west edge the same way.
+     - serious
+     - Each wake term (a valid at the slice input or a beat held in the
+       slice) is registered beside its slice. A held beat keeps the term
+       high, so nothing is stranded. The first transfer after a wake waits 2
+       cycles, and the ACK slice takes 3 cycles instead of 1 when it wakes
+       the table, which leaves the 7-cycle ACK bound met at *t* + 4.
+     - Bench run ``sleep_wake``, with the 8-cycle and 7-cycle bounds checked
+       after wake, and the top's placed timing in its next placement run.
+   * - LC-4
+     - The stream readies are gated by the one core reset synchronizer in
+       the south strip. At the north edge the gated readies take 930 ps
+       against 471 ps allowed (-458 ps in placement run T2).
+     - serious
+     - Each group of stream ports (ingress and seal response of each lane,
+       and the ACK port) has its own reset synchronizer on the same hold,
+       placed beside its ports.
+     - Bench runs ``reset_core``, ``reset_ref`` and ``reset_random``, the
+       four-state check, and the top's placed timing in its next placement
+       run.

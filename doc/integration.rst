@@ -11,8 +11,8 @@ These notes give what the chip must provide around the block.
 
 The block is delivered as GDS with its LEF, Liberty for each corner, netlist,
 extracted parasitics and SDC, together with the PLL's abstract and timing
-views. The outline is a square of about 340 um, set at the first synthesis
-and frozen at RTL freeze.
+views. The outline is a square of 395.28 um (*Yonne-QRR floorplan*, section
+Outlines), derived from the placed partitions and frozen at RTL freeze.
 
 Clocks
 ------
@@ -88,9 +88,13 @@ The partners must follow these rules, which the block relies on:
   order.
 * The ACK source sends one ACK frame per transfer, with the connection index
   in ``ack_tuser``.
-* No sender withdraws ``tvalid`` before its beat transfers. A partition may
-  hold ``tready`` low for a while when it sleeps, and the first transfer after
-  a wake waits at most 2 cycles.
+* No sender withdraws ``tvalid`` before its beat transfers. While a
+  partition sleeps, the top's slice on each stream into it still takes beats
+  until it holds two, and a beat waiting there wakes the partition. The wake
+  term is registered beside the slice, and the first transfer into the woken
+  partition waits at most 2 cycles after it rises. The latency bounds of the
+  *Yonne-QRR interface specification* (section Ordering and latency) include
+  that wait.
 
 Resets
 ------
@@ -234,8 +238,12 @@ on all of its clock trees in place of the PLL's output, and ``core_clk_out``
 carries the same clock. The scan ports are timed with 3.0 ns outside the
 block in each direction. The block has full scan in 50 chains, 8 for each
 lane, 10 for the table and 8 for the top, of at most 1,000 flops each. The
-chain lengths are set at the first synthesis. The resets should be held high
-while testing, so that capture sees the functional logic.
+lane chains hold 892 or 893 flops and the table chains 804 or 805. The top's
+own chains are not yet balanced (89 to 641 flops in placement run T3), and
+the *Yonne-QRR specification* (section Modes and scan) gives them all. The
+longest chain is 893 flops, so a full load takes 893 shifts. The resets
+should be held high while testing, so that capture sees the functional
+logic.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low and
 ``scan_in`` tied to 0.

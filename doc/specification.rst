@@ -23,7 +23,7 @@ How a packet flows
 ------------------
 
 A lane accepts one 128-bit beat per cycle and starts one packet every 12
-cycles at the planned mask engine setting. The steps are:
+cycles at its mask engine setting. The steps are:
 
 1. **Ingress.** Beats enter a 16-beat flop FIFO. On the first beat the lane
    takes the connection index and sequence number from ``tuser`` and raises a
@@ -150,14 +150,17 @@ Throughput
 The mask engine sets the packet rate. AES-128 takes 10 rounds, and each
 packet adds 2 cycles around them, so a lane starts a packet every 2 + 10 / r
 cycles, where r is AES rounds per cycle. At the
-planned r = 1 that is 12 cycles, 88.5 Mpps per lane and 354 Mpps for the
+chosen r = 1 that is 12 cycles, 88.5 Mpps per lane and 354 Mpps for the
 port. At r = 0.5, the slowest setting accepted, it is 22 cycles and 193 Mpps.
 A beat per cycle is 136 Gb/s per lane, so packets of up to 12 beats keep the
 packet rate binding.
 
 The setting is the parameter ``AES_CYCLES_PER_ROUND`` of ``qrr_lane`` (1 or
-2). It is set at the first synthesis, to the value that brings a lane nearest
-its 22,000-cell estimate, and it is reported in ``CAPABILITY``.
+2), reported in ``CAPABILITY``, and it is 1. The first synthesis of the lane
+gave 31,135 cells at 1 and 31,578 at 2 (*Cell counts at the first synthesis*,
+section Mask engine speed), so 1 came nearer the 22,000-cell estimate. Neither
+came near it. The mask engine is only about 5,300 of a lane's cells, so its
+speed cannot close a gap of 9,000 cells.
 
 The header-protection buffer holds 64 beats. The sample ends at byte 40 at
 the latest (a 20-byte DCID and a 4-byte packet number), so it is complete with
@@ -292,9 +295,35 @@ expect as an error. The other follows one bank's pipeline and write-back
 buffer cycle by cycle, with only the stalls and bypasses stated above. Both
 run at two lanes, the ACK decoder, the register port and two connections in
 one bank, and check ownership, data, order and deadlock. Each counterexample
-becomes a bench case. The models' findings, the decisions their writer had to
-make and anything a model leaves out to finish within five minutes are
-entered in this section when the models have run.
+becomes a bench case. The *Connection table protocol models* document gives
+the models, their limits and their runs in full.
+
+Both models pass (8,809,443 states in 50 s and 5,535,532 states in 137 s,
+section Results there), and each fails on two planted faults. They found one
+fault in the plan. With only the valid flag cleared after a core reset, a
+register write that makes a connection valid takes up the packet number left
+in the live macro, which is undefined after power-up and can be stale after a
+reset, so it can repeat. The reset sweep therefore writes zero into the whole
+live word, as in `Reset sweep`_, and a connection made valid by a write
+without an initialize starts at packet number 0. Against the pipeline as the
+*Connection table pipeline* document gives it, no counterexample was found,
+and the planted faults show that the forward from X to R and the rule that an
+entry in R or X cannot be replaced are both needed.
+
+The models' writer had to decide three points that the documents left open:
+
+* The second pass of an initialize issues in cycle *a* + 3 at the earliest.
+  A later time gives the same result, since nothing can change an invalid
+  connection's word between the passes.
+* A lane may raise its next request in the cycle after its grant, before the
+  previous response. The lane RTL now waits for the previous response, which
+  is one of the behaviours the model allows.
+* Every operation reads the live word.
+
+To finish within five minutes the pipeline model has one buffer entry rather
+than four, one ACK frame and two register commands a run, no read commands
+and no core reset after the power-up sweep. Neither model counts the latency
+bounds in cycles, which are left to the RTL's assertions and the bench.
 
 Clocks
 ------
@@ -368,12 +397,17 @@ its lane goes to sleep. The slice takes both beats of a two-beat packet, the
 valid at its input falls, and without the term the packet would wait for the
 next packet on that lane while the ordered grants stop the other lanes too.
 
-The enable flops are clocked on the balanced top tree beside the slices, so
-they are ordinary port registers. The gates sit at almost no insertion delay,
-so each enable path loses the tree's latency (about 100 ps) and is timed as an
-ordinary path, with about 690 ps of slack by estimate. In ``shift`` each gate
-is held open by its test enable, and while the core is in reset all root
-gates are held open so that the synchronous resets act.
+The wake-term flops beside the slices and the enable flops of the sleep
+controllers beside the gates are all clocked on the balanced top tree, so
+they are ordinary registers. The gates sit at almost no insertion delay, so
+each enable path loses the tree's latency (about 100 ps) and is timed as an
+ordinary path, with about 690 ps of slack by estimate. Before the wake terms
+were registered, ``ack_tvalid`` at the north edge ran through OR gates to the
+table's sleep controller in the south strip and missed setup by 540 ps in
+placement run T3 (*Synthesis to placement*, section T2 and T3: top).
+
+In ``shift`` each gate is held open by its test enable, and while the core is
+in reset all root gates are held open so that the synchronous resets act.
 
 Resets
 ------
@@ -383,6 +417,14 @@ The block has three reset inputs, ``rst_core_n``, ``rst_ref_n`` and
 through a ``qrr_reset_sync`` in its own domain. Every other flop that is
 reset has a synchronous reset, because no ASAP7 scan flop has an asynchronous
 one, and the partitions register ``rst_n`` again before use.
+
+The stream readies must fall at once in reset, so each is gated by a reset
+synchronizer. Each group of stream ports (the ingress port of each lane, the
+seal response port of each lane and the ACK port) has a synchronizer of its
+own on the core's reset hold, placed beside its ports, nine in all. With one
+core synchronizer in the south strip, the gated readies at the north edge
+took 930 ps against 471 ps allowed in placement run T2, because the reset
+crossed the die to every edge.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -504,8 +546,15 @@ The modes are ``func`` and ``shift``. In ``shift`` (``test_mode`` 1,
 ``ref_clk``, driven at 100 MHz by the tester, on the ``core_clk`` and
 ``reg_clk`` trees, so all flops shift on one 10 ns clock. In ``test_mode``
 the core's reset does not wait for the PLL's lock, which has no meaning while
-the PLL is bypassed. Capture uses the same clock with ``scan_en`` low, and
-there is no at-speed capture.
+the PLL is bypassed, and the reset synchronizers pass their input straight
+through. Capture uses the same clock with ``scan_en`` low, and there is no
+at-speed capture.
+
+The clock multiplexers and the reset synchronizers' test bypass are built
+from two kit cells (``INVx1_ASAP7_75t_L`` and ``AO22x2_ASAP7_75t_L``) rather
+than left to synthesis. The multiplexer that synthesis mapped kept a
+consensus term, through which ``ref_clk`` and the raw resets still reached
+the core flops in the timer with ``test_mode`` held at 0.
 
 The three trees still differ in insertion delay by hundreds of picoseconds.
 Each chain therefore stays within one tree, or takes a lock-up latch
@@ -515,70 +564,110 @@ ASAP7 ICG held enabled by case analysis passes no edge in the timer, so the
 ``shift`` constraints leave the clock gates' test enable free instead.
 
 Every flop is on a chain (full scan) except the first stages of synchronizers
-and the reset synchronizers. The lanes and the top have 8 chains each and
-the table 10 (50 at the top ports). Each chain holds at most 1,000 flops, and
-the chains of a level are balanced within 10%. The table took 10 chains
-because its first synthesis gave 8,041 scan flops, one more than eight full
-chains hold. A full load takes 10 us at 100 MHz. The flop counts, and with them the chain
-lengths, are set at the first synthesis. The chains are stitched by location
-after a first global placement. ``scan_out`` is ANDed with ``test_mode``, so
-it is constant in ``func``.
+and the reset synchronizers. Each chain holds at most 1,000 flops, and the
+chains of a level are balanced within 10%. The chains are stitched by location
+after a first global placement, and ``scan_out`` is ANDed with ``test_mode``,
+so it is constant in ``func``. The table has 10 chains because its synthesis
+gave 8,041 scan flops, 41 more than eight full chains hold. Each partition
+chain has a scan port of its own at the top, which adds the top's own 8 chains
+to make 50. The longest is 893 flops, so a full load takes 893 shifts (8.9 us
+at 100 MHz).
+
+The chains as stitched, from the scan shift check on each level's placed DEF
+(*Verification scripts*, section Scan shift):
+
+==============  ======  ==========  ======================  =========
+Level           Chains  Scan flops  Lengths                 Placement
+==============  ======  ==========  ======================  =========
+``qrr_lane``    8       7,138       892 (6), 893 (2)        P2
+``qrr_table``   10      8,041       804 (9), 805 (1)        P3
+``qrr_top``     8 own   4,027       640 (2), 641 (4), 89,   T3
+                                    94
+==============  ======  ==========  ======================  =========
+
+The top's own chains are not yet balanced within 10%. A chain stays within
+its clock tree, and the reference and register trees hold only about 90
+flops each, so their chains are short. That target is open (*Yonne-QRR
+floorplan*, section Scan).
 
 Levels and sizes
 ----------------
 
-======================  =========  =============  =========================================  ===========  ===========
-Level                   Instances  Planned cells  Macros                                     Utilization  First size
-======================  =========  =============  =========================================  ===========  ===========
-``qrr_lane``            4          22,000         2 x ``fakeregfile_64x64``                  54%          72 x 105 um
-``qrr_table``           1          20,000         12 x ``fakeram_256x128``,                  52%          324 x 130 um
-                                                  4 x ``fakeram7_256x32``
-``qrr_top``             1          10,000 own     ``qrr_pll`` and the partitions             (none)       336 x 336 um
-======================  =========  =============  =========================================  ===========  ===========
+==============  =========  =========================================  ===========  ====================
+Level           Instances  Macros                                     Utilization  Outline
+==============  =========  =========================================  ===========  ====================
+``qrr_lane``    4          2 x ``fakeregfile_64x64``                  54%          88.29 x 130.41 um
+``qrr_table``   1          12 x ``fakeram_256x128``,                  52%          383.16 x 128.52 um
+                           4 x ``fakeram7_256x32``
+``qrr_top``     1          ``qrr_pll`` and the partitions             (none)       395.28 x 395.28 um
+==============  =========  =========================================  ===========  ====================
 
-The block is planned at about 118,000 standard cells and 24 SRAM macros. The
-synthesized cell counts of each level are set at the first synthesis and
-replace the planned ones here. Each level's ``cells`` limit is a ceiling at
-twice its estimate.
+The cell counts below are from the first synthesis of the complete RTL
+(*Cell counts at the first synthesis*) and from the later runs of the
+*Synthesis to placement* record. The top's counts are its own cells, with
+the partitions and the PLL as blocks.
 
-Utilization here is the area of standard cells and macros over the
-partition's area. The macros are 16.72 x 84 um (``fakeram_256x128``),
-8.36 x 42 um (``fakeram7_256x32``) and 8.36 x 28 um
-(``fakeregfile_64x64``), from their LEF views.
+==============  =======  ===============  ===============  ============
+Level           Planned  First synthesis  Later synthesis  Placed
+==============  =======  ===============  ===============  ============
+``qrr_lane``    22,000   31,135           31,821 (P2)      34,630 (P4)
+``qrr_table``   20,000   36,676           32,325 (P5)      41,663 (P5)
+``qrr_top``     10,000   13,686           16,751 (T3)      32,291 (T3)
+==============  =======  ===============  ===============  ============
 
-Lane
-   72 x 105 um is 7,560 um². At 54% that is 4,082 um², of which the two
-   register files take 468 um², leaving 3,614 um² for 22,000 cells (an
-   average of 0.164 um² a cell). The aspect is 1.46, inside 1:1 to 1:1.5.
+At the first synthesis the four lanes, the table and the top come to about
+175,000 cells (174,902) against the plan's 118,000. Every level is far above
+its estimate, the lane by 42%, the table by 83% and the top by 37%. Most of
+the difference is flops and the cells that hold them. In the lane, 7,137
+flops, about 6,200 inverters on their inverted outputs and 5,942 AO32 cells
+that hold their enables make up 19,000 of the 31,135 cells, and the ingress
+FIFO (2,518 flops), the context FIFO (1,364) and the request stage (1,160)
+hold most of the flops. The table's 8,045 registers are above all the banks'
+response registers and write-back buffers, and most of the top's 4,035 are
+in its two-entry stream slices. No logic was cut or padded to reach a size.
+Each level's ``cells`` limit is a ceiling at twice its estimate (44,000,
+40,000 and 20,000), and every synthesized count above lies under it.
 
-Table
-   324 x 130 um is 42,120 um². At 52% that is 21,902 um², of which the 16
-   macros take 18,258 um², leaving 3,644 um² for 20,000 cells (0.182 um² a
-   cell). The macros fill one row 84 um high along the south edge. Each bank
-   is 58.5 um wide (three 16.72 um macros and one 8.36 um), so bank b fits
-   under lane b with room for its pin channel.
-
-These averages come from the planned cell counts, not from a netlist, and
-stand until the first synthesis gives the real cell area.
-
-Hold buffers
-~~~~~~~~~~~~
-
-Each macro input needs about 50 ps of hold at the FF corner, about five
-buffers each. The table's macros have 1,824 inputs (138 on each
-``fakeram_256x128``, 42 on each ``fakeram7_256x32``), so about 9,100 buffers
-(665 um² as ``BUFx2_ASAP7_75t_L``), which take the table from 52% to 53.6%.
-A lane's register files have 284 inputs, so about 1,400 buffers and 104 um².
-We count the buffers before the outlines are frozen. At the target
-utilizations that gives about 7,750 um² a lane (73 x 107 um, aspect 1.47) and
-about 43,400 um² for the table (324 x 134 um).
+Utilization is the area of standard cells, taps and macros over the core
+area, and it is also counted with the hold buffers still to come. The macros
+are 16.72 x 84 um (``fakeram_256x128``), 8.36 x 42 um (``fakeram7_256x32``)
+and 8.36 x 28 um (``fakeregfile_64x64``), from their LEF views.
 
 Outlines
 ~~~~~~~~
 
-The outlines are set at the first synthesis, from the synthesized cell area
-with hold buffers counted at each partition's utilization, and frozen at RTL
-freeze. The *Yonne-QRR floorplan* document holds the frozen figures.
+The outlines are derived in the *Yonne-QRR floorplan* (section Outlines) from
+the placed cell area, which already holds the scan flops and the buffers that
+placement adds, with the hold buffers counted. They stand until RTL freeze,
+when they are derived again from the frozen netlists. The plan's 72 x 105 um
+lane and 324 x 130 um table rested on 22,000 and 20,000 cells and grew with
+the counts above.
+
+Lane
+   The die is 88.29 x 130.41 um and the core 86.13 x 128.25 um (11,046 um²).
+   Placement run P2 fills it to 52.9%, and to 53.4% with the hold buffers,
+   against the target of 54%. The aspect is 1.48. The lane is made as tall
+   as the 1:1.5 limit allows, because the lanes' width sets the width of the
+   whole block.
+
+Table
+   The die is 383.16 x 128.52 um, the width of the lane row, and the core
+   381.00 x 126.36 um (48,139 um²). Placement run P3 fills it to 51.1%, and
+   to 52.5% with the hold buffers, against 52%. The macros fill one row 84 um
+   high along the south edge, bank b under lane b.
+
+The floorplan check holds both to their targets within 3 points (see
+`Verification plan`_).
+
+Hold buffers
+~~~~~~~~~~~~
+
+Each macro input driven by logic needs about 50 ps of hold at the FF corner,
+which we count as five ``BUFx2_ASAP7_75t_L`` (0.0729 um² each). The table's
+macros have 1,824 such inputs (138 on each ``fakeram_256x128``, 42 on each
+``fakeram7_256x32``), so 9,120 buffers and 665 um². A lane's register files
+have their write masks tied, so only 78 inputs of each are driven, which
+gives 780 buffers and 57 um². The buffers are counted in the outlines above.
 
 Floorplan
 ---------
@@ -588,47 +677,60 @@ runs north to south in ASAP7, so all east-west top-level route runs in a
 strip along the south edge. The regions, from north to south, are:
 
 ==================  ===============================================  =========================
-Region              Place                                            First size
+Region              Place                                            Size
 ==================  ===============================================  =========================
-Lanes 0 to 3        a row along the north edge, west to east         72 x 105 um each
+Lanes 0 to 3        a row along the north edge, west to east         88.29 x 130.41 um each
 Channels            between the lanes, and above and below the       10 um
                     table
-Table               full width under the lanes                       324 x 130 um
-South strip         under the table                                  336 x 72 um
+Table               full width under the lanes                       383.16 x 128.52 um
+South strip         under the table                                  395.28 x 107 um
 ``qrr_pll``         south edge, centre, pins facing north            36 x 28 um, 8 um halo
 ==================  ===============================================  =========================
 
-The first height is 105 + 10 + 130 + 10 + 72 = 327 um, which leaves 9 um
-between the die's north edge and the lanes for the seal streams to reach the
-lane pins. The first width is the table's 324 um plus 6 um on each side, and
-the lane row (4 x 72 + 3 x 10 = 318 um) is centred over it. That gives the
-336 um square. With the hold buffers above, the height becomes about
-9 + 107 + 10 + 134 + 10 + 72 = 342 um, and the square grows to match. The
-channels are 10 um, inside the 12 um limit for plain channels.
+The lane row sets the width. Four lanes and three channels are
+4 x 88.29 + 3 x 10 = 383.16 um, which the table matches, and 6.06 um on each
+side make the 395.28 um square (the plan had 336 um). From north to south the
+square holds 9 um for the seal streams to reach the lane pins, the lanes, a
+10 um channel, the table, a 10 um channel and the south strip, which takes
+the remaining 107 um. The channels are inside the 12 um limit for plain
+channels.
 
 We place the streams from the data flow:
 
 * The seal streams enter each lane's north edge straight from the die edge.
-  With 226 request and 151 response signals, a lane has 377 seal pins on a
-  72 um edge.
+  With 226 request and 151 response signals, a lane has 377 seal pins on an
+  88.29 um edge.
 * Ingress enters on the west edge and egress leaves on the east edge, both
-  inside the south strip. They run east-west in the strip on M4 and M6
-  through the register slices, which sit under their lane's x-range, and
-  climb over the table on M7 to the lane's south edge.
+  inside the south strip, each lane's stream in its own 20 um of the edge.
+  The register slices sit at their port edges, ingress on the west edge and
+  egress on the east edge. From the slice a stream runs east-west in the
+  strip on M4 and M6 and climbs over the table on M7 to the lane's south
+  edge.
 * Each lane's south edge carries its table request and response, ingress and
-  egress, about 800 pins on 72 um.
+  egress, about 800 pins on 88.29 um.
 * The ACK slice sits at the north end of the channel between lane 1 and lane
   2, and the ACK stream continues down that channel to the table's north
   edge.
 * The register access port enters the table's south edge.
 
+The plan put each slice under its lane's x-range. That left the run along
+the strip on the port side of the path, which has only the cycle less the
+external budget (491 ps for ingress, 531 ps for egress, see `Budgets at a
+glance`_). In placement run T2 lane 0's egress slice, at the west end, drove
+``egress0_tdata`` across the die to the east edge and missed setup by 306 ps
+(*Synthesis to placement*, section T2 and T3: top). With each slice at its
+port edge, the port side is a short path from the pin, and the run along the
+strip falls in the cycle from the slice to the lane. The top's floorplan
+scripts place the slices (*Yonne-QRR floorplan*, section Top).
+
 The busiest cut of the south strip is just east of lane 0's x-range, where
 ingress to lanes 1 to 3 (3 x 179 signals) and egress from lane 0 (164) pass,
-701 signals in all. The strip's 72 um holds 1,500 M4 tracks (48 nm pitch)
-and 1,125 M6 tracks (64 nm), so the streams use about a quarter of them. Over
-the table, each lane's 343 ingress and egress signals climb on M7, about 30%
-of the 1,125 M7 tracks in 72 um. The table's crossbar, with about 440 signals
-to each lane across the 10 um channel, is the place most likely to congest.
+701 signals in all. The strip's 107 um holds 2,229 M4 tracks (48 nm pitch)
+and 1,671 M6 tracks (64 nm), so the streams use under a fifth of them. Over
+the table, each lane's 343 ingress and egress signals climb on M7, about a
+quarter of the 1,379 M7 tracks over the lane's 88.29 um. The table's
+crossbar, with about 440 signals to each lane across the 10 um channel, is
+the place most likely to congest.
 
 Inside the table the macros are faced in pairs so that two macros share one
 pin channel, and the crossbar and the ACK decoder sit in the logic rows above
@@ -709,8 +811,9 @@ Test ports in ``shift``     South  ref_clk   3.0 ns    6.97 ns       0 ps
 The West and East figures apply to the ready signals as well, because both
 partners register them. Each stream enters or leaves a level at a flop next to
 its port. The top's slices make each ingress or egress path one cycle from
-the die edge to the slice and one cycle from the slice to the lane, so the
-climb over the table gets a cycle of its own.
+the die edge to the slice and one cycle from the slice to the lane. The
+slices sit at their port edges (see `Floorplan`_), so the run along the
+south strip and the climb over the table get the second cycle.
 
 The partitions' port budgets are derived from these in the *Yonne-QRR
 timing budgets* document, which also gives the bounds on the crossings.
@@ -722,13 +825,18 @@ The AES round is the deepest logic. A round (composite-field S-box,
 MixColumns and AddRoundKey, with the load and last-round multiplexers) is
 about 800 ps deep in LVT at SS, against about 750 ps available once the
 uncertainty, the derates and the flop overheads are taken from 941 ps. The
-key-expansion loop is as deep. The AES engine and key expansion, about 3,500
-cells or 16% of a lane, are therefore planned in SLVT, which brings a round
-near 650 ps. The rest of the lane stays LVT.
+key-expansion loop is as deep. The plan therefore put the AES engine and key
+expansion in SLVT, which brings a round near 650 ps, and kept the rest of the
+lane in LVT. The AES state and key registers need no reset.
 
-SLVT is limited to 25% of the cells at each level. A lane plans 16%, which
-leaves about 2,000 cells for the timing repair to swap. The table and the top
-plan none. The AES state and key registers need no reset.
+Synthesis takes both libraries and uses SLVT where the timing needs it. A
+run that kept the AES engine as a module of its own counted 5,337 cells in
+it, 2,178 of them SLVT, and 590 SLVT cells in the rest of the lane. The lane
+as synthesized flat has 2,491 SLVT cells of 31,135, 8% (*Cell counts at the
+first synthesis*), and the placed lane of run P4 has 3,356 of 34,630, 9.7%,
+in the floorplan check, at +43.9 ps of placed slack. SLVT is limited to
+25% of the cells at each level, and the table and the top of runs P5 and T3
+pass the floorplan check's SLVT limit as well.
 
 Other paths
 ~~~~~~~~~~~
@@ -815,7 +923,7 @@ Each run is selected with ``+test=NAME`` and may take ``+seed=N``.
        wrong tag, and ACK frames of another type or to an invalid connection.
 
 The throughput goal holds ``packet_interval_cycles`` to at most
-2 + 10 / ``aes_rounds_per_cycle``, which is 12 at the planned setting and 22
+2 + 10 / ``aes_rounds_per_cycle``, which is 12 at the chosen setting and 22
 at the slowest accepted one.
 
 Bars
@@ -870,6 +978,63 @@ rest, and each is seen to fail once on a bad input.
        latency, from the routed top, in both modes.
      - 120 ps, 40 ps, 70 ps
 
-No figure in this document is a measured result yet. Measured figures are
-added with the name of the run that made them, and a figure that rests on a
-typical-only or abstract SRAM view is marked as an estimate.
+What has run
+~~~~~~~~~~~~
+
+No level is routed yet, so every sign-off check that needs the routed layout
+waits for it. These checks exist and have run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Check
+     - Result
+     - Run
+   * - Bench
+     - All twelve runs pass on the RTL. ``workload`` gives
+       ``packet_interval_cycles`` 11.000 at ``aes_rounds_per_cycle`` 1.000,
+       against the goal of at most 12. ``long_packets`` takes 0.9998 ingress
+       beats for each cycle in which one is offered.
+     - sign-off ``bench`` at commit 23d3422
+   * - Protocol models
+     - Both pass, and each fails on two planted faults (see `Protocol
+       models`_).
+     - ``make model``
+   * - Scan shift
+     - Every chain of every level shifts in and out, 50 chains at the top.
+       A cut link and a tied scan enable in the lane each fail it.
+     - placed DEFs of runs P2, P3 and T3
+   * - Four-state
+     - No control output unknown after reset, on the RTL and on the
+       synthesized top. A slice valid without its reset fails it. A register
+       acknowledge without its reset survives on the RTL and is listed in
+       the *Verification scripts* document.
+     - RTL at commit 5286b2a
+   * - Floorplan
+     - The lane and the table meet every target. The top meets all but the
+       chain balance.
+     - runs P2 and P3, T3
+   * - Equivalence
+     - The placed and the synthesized lane are proved equal to the RTL,
+       from ``rst_n`` held for three clocks. CI runs it on every landing.
+     - ``make ci-flow``, run P4
+   * - Early sign-off
+     - lock, placement, exceptions, constrained and sdc pass at every level.
+     - placed DEFs of runs P2, P3 and T2
+
+These have not run yet:
+
+* Coverage, which runs from RTL freeze, and the mutant figures. Mutants run
+  in CI, and their figures are entered here with the run that gave them.
+* The bench on the synthesized and final netlists, which needs the final
+  netlist.
+* Flat timing, the idle power ratio, the IR sum and the PLL pin timing. These
+  scripts are not written yet and need the routed layout with its
+  parasitics.
+
+Placed timing is with ideal clocks and estimated wires, so it is a guide
+only. The lane has +43.9 ps (P4), the table -8.5 ps (P5) and the top
+-540 ps (T3), and the top's failing paths are listed in the *Synthesis to
+placement* record. Figures that rest on the typical-only ``fakeram`` views
+are estimates.
