@@ -273,7 +273,9 @@ Acknowledged) transfers in cycle *t* issues in *t* + 2 when the ACK operation
 register is free in *t* + 1 and its bank does not stall it in *t* + 2. A lane
 request granted in cycle *g* cannot issue before *g* + 1, and in *t* + 2 the
 ACK has priority over it, so every lane request granted in *t* + 1 or later
-sees the ACK. The specification asks for *t* + 5.
+sees the ACK. The specification's bound is *t* + 7 at the top's ``ack`` port,
+of which the top's slice takes 1 cycle, or 3 when it has to wake the table, so
+the table's share is at most 4 cycles and it uses 1.
 
 The RTL asserts these bounds with concurrent assertions: the grant in the
 cycle a request is next in sequence with its bank register free, the issue in
