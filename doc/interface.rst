@@ -119,7 +119,9 @@ packets to lanes in sequence order per lane, and the port's sequence numbers
 are consecutive over all four lanes. Beats before the first start-of-packet
 beat after a reset are dropped. A beat with the start flag set in the middle
 of a packet ends the broken packet, which leaves on egress as a drop marker
-with its own sequence number, and starts a new packet.
+with its own sequence number, and starts a new packet. The broken packet still
+takes its packet number, and the part of it already sent on ``seal_reqL``
+ends with ``tlast`` at the break; its seal response is discarded.
 
 The lane rebuilds the packet as follows and sends it on ``seal_reqL``:
 
@@ -229,6 +231,10 @@ nothing. The core leaves reset once the PLL's lock has been steady for four
 ``ref_clk`` cycles. STATUS bit 1 is set whenever the core is held for the PLL
 after it has run (a loss of lock, a ``PLL_CONFIG`` change or ``rst_ref_n``),
 so software can see afterwards why the core was reset.
+
+A lane whose enable bit is 0 finishes the packet it is taking and then takes
+no new one (its ingress ready stays low, and up to two beats wait in the top's
+slice) until the bit is set again.
 
 The counters are 32 bits and wrap. Table commands act on one connection
 atomically. A read copies the connection's whole state into the staging

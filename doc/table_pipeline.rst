@@ -187,8 +187,8 @@ Register commands
 The register port takes one command at a time. ``cfg_req_ready`` is high
 while no command is in the table, the sweep is done and no sleep request is
 seen. It falls in the cycle after a transfer and rises again in the cycle in
-which ``cfg_rsp_valid`` pulses. The unused command code 3 is served as a
-read.
+which ``cfg_rsp_valid`` pulses. The top's register port never issues the
+unused command code 3; should it reach the table, it is served as a read.
 
 =============  ===========================================================================
 Command        Passes
