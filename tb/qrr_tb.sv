@@ -13,6 +13,8 @@ module qrr_tb;
   localparam logic [15:0] TAG_DROP_COUNT = 16'h0030;
   localparam logic [15:0] ACK_IGNORED_COUNT = 16'h0034;
   localparam logic [15:0] ACK_COUNT = 16'h0038;
+  localparam logic [15:0] TABLE_CMD = 16'h0100;
+  localparam logic [15:0] TABLE_FLAGS = 16'h0104;
   localparam logic [15:0] PLL_CONFIG = 16'h1000;
   localparam logic [31:0] PLL_CONFIG_RESET = 32'h0000_0522;
 
@@ -21,9 +23,14 @@ module qrr_tb;
   logic ref_clk = 0;
   logic reg_clk = 0;
 
+  // +period_ns is the period of the first clock of the level being judged:
+  // ref_clk at the top, but the core clock (0.941 ns) in a partition, which
+  // the PLL makes from ref_clk at its reset ratio of 34/5.
+  real given_period;
+
   initial begin
-    if ($value$plusargs("period_ns=%f", ref_period)) begin
-      if (ref_period <= 0) ref_period = 6.4;
+    if ($value$plusargs("period_ns=%f", given_period) && given_period > 0) begin
+      ref_period = (given_period < 2.0) ? given_period * 34.0 / 5.0 : given_period;
     end
     forever #(ref_period / 2) ref_clk = ~ref_clk;
   end
@@ -306,6 +313,7 @@ module qrr_tb;
   bit expect_core_reset = 1;
   int core_reset_falls = 0;
   int ready_in_reset_reports = 0;
+  int core_low_cycles = 0;
   real expected_core_period = 0.0;
   real last_core_edge = -1.0;
   real core_period;
@@ -318,12 +326,19 @@ module qrr_tb;
           fail($sformatf("lane %0d: ingress tready %b, seal_rsp tready %b while core_rst_out_n is low", l, in_tready[l],
                          rsp_tready[l]));
         end
+        // Output flops take their synchronous reset within a few edges of the assertion
+        if (core_low_cycles >= 4 && (eg_tvalid[l] !== 1'b0 || req_tvalid[l] !== 1'b0)) begin
+          ready_in_reset_reports++;
+          fail($sformatf("lane %0d: egress tvalid %b, seal_req tvalid %b while core_rst_out_n is low", l, eg_tvalid[l],
+                         req_tvalid[l]));
+        end
       end
       if (ack_tready !== 1'b0) begin
         ready_in_reset_reports++;
         fail("ack_tready high while core_rst_out_n is low");
       end
     end
+    core_low_cycles = core_rst_out_n ? 0 : core_low_cycles + 1;
     core_period = $realtime - last_core_edge;
     if (checks_on && core_rst_out_n && core_rst_sampled && !flush && last_core_edge >= 0 && expected_core_period > 0
         && (core_period > expected_core_period * 1.01 || core_period < expected_core_period * 0.99))
@@ -359,6 +374,21 @@ module qrr_tb;
     reg_ack && $past(reg_ack) && $past(reg_req) |-> $stable(reg_rdata))
     else fail("reg_rdata changed while reg_ack was high");
 
+  // Sleep entry per lane: seal_rsp tready falls when the lane drops its readies
+  longint last_egress_cycle [LANES];
+  longint ready_fall_cycle [LANES];
+  int ready_rises [LANES];
+  logic rsp_ready_before [LANES];
+
+  always @(posedge core_clk_out) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (eg_tvalid[l] && eg_tready[l]) last_egress_cycle[l] = cycle;
+      if (rsp_ready_before[l] === 1'b1 && rsp_tready[l] === 1'b0) ready_fall_cycle[l] = cycle;
+      if (rsp_ready_before[l] === 1'b0 && rsp_tready[l] === 1'b1) ready_rises[l]++;
+      rsp_ready_before[l] = rsp_tready[l];
+    end
+  end
+
   // Traffic counts for the figures
   longint egress_done = 0;
   longint ingress_valid_cycles [LANES];
@@ -377,7 +407,7 @@ module qrr_tb;
   // Run control
   string test_name = "workload";
   int unsigned seed = 1;
-  real watchdog_ns = 250000.0;
+  real watchdog_ns = 400000.0;
   logic [31:0] capability_word = '0;
   int cycles_per_round = 1;
   logic [31:0] pll_config = PLL_CONFIG_RESET;
@@ -466,6 +496,7 @@ module qrr_tb;
     cfg_ack_gap_pct = 0;
     cfg_bad_tag_pct = 0;
     cfg_mac_packets = 8;
+    cfg_aead_cut_through = 0;
   endtask
 
   task automatic busy_partners();
@@ -478,6 +509,19 @@ module qrr_tb;
     cfg_ack_gap_pct = 20;
     cfg_bad_tag_pct = 0;
     cfg_mac_packets = 4;
+    cfg_aead_cut_through = 0;
+  endtask
+
+  // AEAD engine returning sealed beats while the lane still sends the request
+  task automatic cut_through_partners();
+    cfg_aead_cut_through = 1;
+    cfg_aead_latency_min = 1;
+    cfg_aead_latency_max = 3;
+  endtask
+
+  task automatic expect_cut_through();
+    if (cut_through_beats == 0) fail("bench: no sealed beat left the AEAD engine before its request had ended");
+    $display("qrr_tb: %0d sealed beats returned while their request was still arriving", cut_through_beats);
   endtask
 
   // Connection table through the staging registers
@@ -539,9 +583,10 @@ module qrr_tb;
                      flags, state.dcid_length, connections[c].error, connections[c].acked));
     if (dcid !== state.dcid || key !== state.key)
       fail($sformatf("table read of connection %0d: DCID or key differs from what was written", c));
-    if (!connections[c].error && pn !== connections[c].next_pn)
-      fail($sformatf("table read of connection %0d: next packet number %0d, expected %0d", c, pn,
-                     connections[c].next_pn));
+    if (!connections[c].error && (pn > connections[c].next_pn || pn + connections[c].broken < connections[c].next_pn))
+      fail($sformatf("table read of connection %0d: next packet number %0d, expected %0d%s", c, pn,
+                     connections[c].next_pn,
+                     connections[c].broken > 0 ? $sformatf(" or up to %0d less", connections[c].broken) : ""));
     if (largest !== connections[c].largest)
       fail($sformatf("table read of connection %0d: largest acknowledged %0d, expected %0d", c, largest,
                      connections[c].largest));
@@ -694,11 +739,11 @@ module qrr_tb;
     quiet_partners();
     setup_random_connections(24);
     fork
-      traffic_in_turn(4000, 12);
+      traffic_in_turn(4 * 8200 + 100, 12);
     join_none
     // packet_interval_cycles is lane-cycles per packet: core cycles times 4 lanes over the packets that left
     measure_interval(500, 3500, interval);
-    drain(40000);
+    drain(200000);
     check_counters();
     $display("FIGURE packet_interval_cycles %.3f", interval);
     $display("FIGURE aes_rounds_per_cycle %.3f", 1.0 / real'(cycles_per_round));
@@ -713,10 +758,22 @@ module qrr_tb;
     check_counters();
     wait_cycles(100);
     expect_asleep("before the quiet window");
+
+    // Every lane is put to sleep the same number of cycles after its last egress beat, and no earlier than 16
+    for (int l = 0; l < LANES; l++) begin
+      longint delay = ready_fall_cycle[l] - last_egress_cycle[l];
+      $display("qrr_tb: lane %0d: seal_rsp tready fell %0d cycles after its last egress beat", l, delay);
+      if (delay < 16 || delay != ready_fall_cycle[0] - last_egress_cycle[0])
+        fail($sformatf("lane %0d went to sleep %0d cycles after its last egress beat, lane 0 after %0d", l, delay,
+                       ready_fall_cycle[0] - last_egress_cycle[0]));
+      ready_rises[l] = 0;
+    end
     $display("FIGURE idle_start_ns %.1f", $realtime);
     #20000;
     $display("FIGURE idle_end_ns %.1f", $realtime);
     expect_asleep("after the quiet window");
+    for (int l = 0; l < LANES; l++)
+      if (ready_rises[l] != 0) fail($sformatf("lane %0d woke %0d times in the quiet window", l, ready_rises[l]));
     traffic(16, 12);
     drain(20000);
     check_counters();
@@ -731,6 +788,43 @@ module qrr_tb;
     u_reg.write(CONTROL, 32'h1f);
     wait_cycles(100);
     expect_asleep("with sleep enabled again");
+    check_counters();
+  endtask
+
+  // Two operations on one connection in adjacent cycles, for every pair of lane request and ACK. Two packets
+  // enter two lanes in the same cycle, and two one-beat ACKs follow each other k cycles from them. The second
+  // ACK is the smaller one, so largest acknowledged shows whether the maximum was kept.
+  task automatic operation_pairs(input int c);
+    cfg_ack_pct = 0;
+    for (int k = -10; k <= 10; k++) begin
+      longint unsigned next = connections[c].next_pn;
+      longint start = cycle + 30;
+      int lane = (k + 10) % LANES;
+      deal(c, lane, 3, 1, 12, -1, -1, start);
+      deal(c, (lane + 1) % LANES, 3, 1, 12, -1, -1, start);
+      send_ack(c, 8'h02, next - 1, 1);
+      ack_queue[ack_queue.size() - 1].not_before = start + k;
+      send_ack(c, 8'h03, next - 2, 1);
+      ack_queue[ack_queue.size() - 1].not_before = start + k;
+      drain(4000);
+    end
+    check_connection(c);
+  endtask
+
+  // Eight connections of one bank, so that misses meet the other entries in flight and replace clean ones
+  task automatic bank_misses();
+    int bank = random_range(0, BANKS - 1);
+    int crowd [$];
+    cfg_ack_pct = 100;
+    for (int i = 0; i < 8; i++) begin
+      int c = unused_connection(bank);
+      setup_connection(c, random_range(0, 20), random_range(0, 60000), 0, 0);
+      crowd.push_back(c);
+    end
+    for (int i = 0; i < 240; i++)
+      deal(crowd[(i + random_range(0, 1)) % crowd.size()], i % LANES, 3, 1, 30, -1, -1, 0);
+    drain(40000);
+    foreach (crowd[i]) check_connection(crowd[i]);
     check_counters();
   endtask
 
@@ -752,6 +846,9 @@ module qrr_tb;
       fail($sformatf("one connection with one ACK per packet: %.2f lane-cycles per packet, target %.1f", interval, goal));
     check_counters();
     check_connection(c);
+    operation_pairs(c);
+    check_counters();
+    bank_misses();
   endtask
 
   task automatic run_long_packets();
@@ -761,6 +858,7 @@ module qrr_tb;
     longint beats_end = 0;
     longint valid_end = 0;
     quiet_partners();
+    cut_through_partners();
     cfg_ack_pct = 0;
     // Two-byte packet numbers throughout, so that old and new headers are equally long
     for (int i = 0; i < 8; i++) setup_connection(unused_connection(i % BANKS), random_range(0, 20), 10000, 9000, 1);
@@ -792,6 +890,7 @@ module qrr_tb;
     if (ratio < 0.99) fail($sformatf("long packets: ingress took %.3f beats per offered cycle, expected one", ratio));
     drain(40000);
     check_counters();
+    expect_cut_through();
   endtask
 
   task automatic run_short_packets();
@@ -799,6 +898,8 @@ module qrr_tb;
     int boundary [11];
     int unacked_limit;
     int pn_limit;
+    int last_number;
+    int last_id;
     int ack_limit;
     int invalid;
     busy_partners();
@@ -853,6 +954,21 @@ module qrr_tb;
     drain(20000);
     check_connection(pn_limit);
     if (!connections[pn_limit].error) fail("bench: packet-number limit connection not in error");
+    check_counters();
+
+    // 2^60 - 1 alone: it is sent and sets the error flag at once, and the next packet is refused
+    last_number = unused_connection(2);
+    setup_connection(last_number, 9, PN_LIMIT, PN_LIMIT - 1000, 1);
+    last_id = packets.size();
+    deal(last_number, -1, 4, 1, 20, -1, -1, 0);
+    drain(20000);
+    if (packets[last_id].drop || packets[last_id].pn != PN_LIMIT)
+      fail("bench: packet number 2^60 - 1 not expected to be sent");
+    check_connection(last_number);
+    deal(last_number, -1, 4, 1, 20, -1, -1, 0);
+    drain(20000);
+    if (!packets[last_id + 1].drop) fail("bench: packet after 2^60 - 1 not expected to drop");
+    check_connection(last_number);
     check_counters();
   endtask
 
@@ -912,6 +1028,104 @@ module qrr_tb;
     if (seal_latency_checks < 10) fail($sformatf("only %0d uncontended packets after wake", seal_latency_checks));
   endtask
 
+  // A table write lands among packets and ACKs of its connection. The command is written a little later in each
+  // round, so that its bank operation meets lane and ACK operations on either side.
+  task automatic write_next_to_traffic(input int target);
+    for (int round = 0; round < 12; round++) begin
+      static_state_t state = current_state(target);
+      longint unsigned next;
+      longint start;
+      bit refused;
+      real issued;
+      real done;
+      state.dcid = {random32(), random32(), random32(), random32(), random32()};
+      state.dcid_length = 5'(random_range(0, 20));
+      for (int k = 0; k < 5; k++) u_reg.write(16'h0110 + 16'(4 * k), state.dcid[32 * k +: 32]);
+      u_reg.write(TABLE_FLAGS, {23'd0, 1'b1, 3'd0, state.dcid_length});
+      next = connections[target].next_pn;
+      start = cycle + 40;
+      for (int i = 0; i < 8; i++) deal(target, i % LANES, 6, 1, 60, -1, -1, start + i / LANES);
+      for (int i = 0; i < 6; i++) begin
+        send_ack(target, 8'h02, next - 7 + i, 1);
+        ack_queue[ack_queue.size() - 1].not_before = start + 2 * i;
+      end
+      while (cycle < start - 6 + round) @(posedge core_clk_out);
+      table_written(target, state, 1, $realtime, 1.0e30);
+      u_reg.command(CMD_WRITE, target, refused, issued, done);
+      if (refused) fail("table write of a valid connection refused");
+      version_done[target][version_done[target].size() - 1] = done;
+      drain(4000);
+    end
+    check_connection(target);
+  endtask
+
+  // Command code 3 leaves the connection and the staging registers alone
+  task automatic unused_command(input int target);
+    static_state_t staged = random_state(7);
+    logic [31:0] flags;
+    logic [159:0] dcid;
+    logic [127:0] key;
+    longint unsigned pn;
+    longint unsigned largest;
+    bit refused;
+    real issued;
+    real done;
+    u_reg.stage(staged, 1, 1, 1234, 1000);
+    u_reg.command(2'd3, target, refused, issued, done);
+    u_reg.read_staging(flags, dcid, key, pn, largest);
+    if (flags[4:0] !== 5'd7 || flags[8] !== 1'b1 || flags[10] !== 1'b1 || dcid !== staged.dcid || key !== staged.key
+        || pn !== 1234 || largest !== 1000)
+      fail($sformatf("TABLE_CMD code 3 on connection %0d changed the staging registers (flags %h, pn %0d, largest %0d)",
+                     target, flags, pn, largest));
+    check_connection(target);
+  endtask
+
+  // A lane disabled in CONTROL finishes the packet that it is taking, then holds its ingress off (the top's
+  // two-entry slice may still take two beats) while the other lanes run on. Re-enabled, it carries on.
+  task automatic lane_disable(input int c);
+    int lane = random_range(0, LANES - 1);
+    int slow;
+    int held;
+    int slow_beats;
+    int others [$];
+    longint beats_before;
+    longint taken;
+    quiet_partners();
+    cfg_ack_pct = 0;
+    beats_before = ingress_beats[lane];
+    slow = packets.size();
+    deal(c, lane, 19, 200, 255, -1, -1, 0);
+    packets[slow].gap_pct = 90;
+    slow_beats = (ingress_length(slow) + 15) / 16;
+    while (!packets[slow].entered) @(posedge core_clk_out);
+    u_reg.write(CONTROL, 32'h10 | (32'h0f & ~(32'd1 << lane)));
+    if (lane_send[lane].size() == 0 || lane_send[lane][0] != slow)
+      fail("bench: the slow packet ended before the lane was disabled");
+    for (int i = 0; i < 6; i++) begin
+      others.push_back(packets.size());
+      deal(c, (lane + 1 + i % 3) % LANES, 3, 1, 30, -1, -1, 0);
+    end
+    held = packets.size();
+    deal(c, lane, 8, 100, 110, -1, -1, 0);
+    while (lane_send[lane].size() > 0 && lane_send[lane][0] == slow) @(posedge core_clk_out);
+    wait_cycles(400);
+    packets[held].uncontended = 0;
+    taken = ingress_beats[lane] - beats_before;
+    if (!packets[slow].delivered) fail($sformatf("lane %0d disabled: the packet it was taking did not leave", lane));
+    foreach (others[i])
+      if (!packets[others[i]].delivered)
+        fail($sformatf("lane %0d disabled: seq %0d on lane %0d did not leave", lane, others[i], packets[others[i]].lane));
+    if (taken > slow_beats + 2)
+      fail($sformatf("lane %0d disabled: ingress took %0d beats of the next packet", lane, taken - slow_beats));
+    if (in_tready[lane] !== 1'b0) fail($sformatf("lane %0d disabled: ingress tready high", lane));
+    if (packets[held].sealed || packets[held].egressed)
+      fail($sformatf("lane %0d disabled: seq %0d went on while the lane was disabled", lane, held));
+    u_reg.write(CONTROL, 32'h1f);
+    drain(20000);
+    if (!packets[held].delivered) fail($sformatf("lane %0d enabled again: seq %0d did not leave", lane, held));
+    check_counters();
+  endtask
+
   task automatic run_register_traffic();
     int target;
     static_state_t state;
@@ -951,6 +1165,16 @@ module qrr_tb;
     drain(40000);
     check_connection(target);
     check_counters();
+
+    quiet_partners();
+    cut_through_partners();
+    cfg_ack_pct = 0;
+    write_next_to_traffic(target);
+    unused_command(target);
+    drain(4000);
+    check_counters();
+    expect_cut_through();
+    lane_disable(active[1]);
   endtask
 
   // A core reset from rst_core_n alone, at its minimum length, with an access in the first reg_clk cycle after it
@@ -970,6 +1194,117 @@ module qrr_tb;
     wait_for_core_reset(falls, 500.0, cause);
     core_comes_up(cause);
     u_reg.expect_read(STATUS, 32'h0, 32'h2, "STATUS lock lost after rst_core_n");
+  endtask
+
+  // Core reset just after packets of one connection were granted, while its buffer entry may still be dirty.
+  // A table write then makes the swept connection valid without an initialize. The stale packet number in the
+  // staging registers must not be applied, so the next packet carries packet number 0.
+  task automatic reset_with_dirty_entry(input int round);
+    int c = unused_connection(random_range(0, BANKS - 1));
+    int first_entered;
+    int id;
+    longint unsigned stale;
+    static_state_t state = random_state(6);
+    bit refused;
+    real issued;
+    real done;
+    setup_connection(c, 8, 40000 + random_range(0, 1000), 0, 0);
+    first_entered = entered_count;
+    fork
+      for (int i = 0; i < 24 && !flush; i++) deal(c, i % LANES, 3, 1, 30, -1, -1, 0);
+    join_none
+    while (entered_count < first_entered + 5 + 2 * round) @(posedge core_clk_out);
+    wait_cycles(round);
+    stale = connections[c].next_pn;
+    pulse_core_reset("rst_core_n with a dirty buffer entry");
+
+    u_reg.stage(state, 1, 1, stale, stale - 5);
+    u_reg.command(CMD_WRITE, c, refused, issued, done);
+    if (refused) fail($sformatf("table write of swept connection %0d refused", c));
+    table_written(c, state, 1, issued, done);
+    id = packets.size();
+    deal(c, random_range(0, LANES - 1), 3, 1, 30, -1, -1, 0);
+    drain(4000);
+    if (!packets[id].sealed || packets[id].pn != 0)
+      fail($sformatf("conn %0d made valid by a write after the core reset: first packet not sent with packet number 0",
+                     c));
+    check_connection(c);
+    check_counters();
+  endtask
+
+  // A command written during the reset sweep stays busy until the sweep ends. Staging writes and a second
+  // command written meanwhile are ignored.
+  task automatic command_during_sweep();
+    int first = unused_connection(random_range(0, BANKS - 1));
+    int second = unused_connection(random_range(0, BANKS - 1));
+    int falls = core_reset_falls;
+    int id;
+    logic [31:0] status;
+    flush = 1;
+    expect_core_reset = 1;
+    rst_core_n = 0;
+    #(RESET_MIN);
+    rst_core_n = 1;
+    wait_for_core_reset(falls, 500.0, "rst_core_n before a command in the sweep");
+    poll_core_running(200000.0, "rst_core_n before a command in the sweep");
+    status = '0;
+    for (int attempt = 0; attempt < 4 && !status[31]; attempt++) begin
+      u_reg.write(TABLE_CMD, {6'd0, 10'(first), 14'd0, CMD_WRITE});
+      u_reg.read(TABLE_CMD, status);
+    end
+    if (!status[31]) fail("bench: no table command seen busy during the reset sweep");
+    u_reg.write(TABLE_FLAGS, 32'h0000_0109);
+    u_reg.write(TABLE_CMD, {6'd0, 10'(second), 14'd0, CMD_INIT});
+    u_reg.read(TABLE_CMD, status);
+    if (!status[31]) fail("bench: the table command ended before the writes made while it was busy");
+    core_comes_up("rst_core_n before a command in the sweep");
+    u_reg.expect_read(TABLE_FLAGS, 32'h0, 32'h0000_071f, "TABLE_FLAGS after a staging write while busy");
+    check_connection(first);
+    check_connection(second);
+    id = packets.size();
+    deal(second, random_range(0, LANES - 1), 3, 1, 30, -1, -1, 0);
+    drain(4000);
+    if (!packets[id].drop) fail("bench: packet to a connection never set up not expected to drop");
+    check_counters();
+  endtask
+
+  // A long core reset: register accesses in the middle of it complete with no effect and read 0. The partners
+  // are primed before the release, so that every stream offers its first beat as soon as the core may take it.
+  task automatic long_core_reset();
+    logic [31:0] data;
+    bit completed;
+    int falls = core_reset_falls;
+    int invalid;
+    u_reg.expect_read(CAPABILITY, capability_word, '1, "CAPABILITY before a long rst_core_n");
+    flush = 1;
+    expect_core_reset = 1;
+    rst_core_n = 0;
+    wait_for_core_reset(falls, 500.0, "a long rst_core_n");
+    #50;
+    u_reg.access(0, CAPABILITY, '0, data, completed);
+    if (!completed || data !== '0)
+      fail($sformatf("CAPABILITY read while the core is in reset: completed %b data %h, expected 0", completed, data));
+    u_reg.access(1, CONTROL, 32'h0, data, completed);
+    if (!completed) fail("CONTROL write while the core is in reset did not complete");
+    u_reg.access(0, PKT_COUNT, '0, data, completed);
+    if (!completed || data !== '0)
+      fail($sformatf("PKT_COUNT0 read while the core is in reset: completed %b data %h, expected 0", completed, data));
+
+    reset_session();
+    active.delete();
+    invalid = unused_connection(random_range(0, BANKS - 1));
+    for (int l = 0; l < LANES; l++) deal(invalid, l, 3, 1, 30, -1, -1, 0);
+    ack_queue.push_back(make_ack(invalid, 8'h02, 3));
+    flush = 0;
+    #(RESET_MIN);
+    rst_core_n = 1;
+    poll_core_running(200000.0, "a long rst_core_n");
+    wait_cycles(2);
+    expect_core_reset = 0;
+    wait_table_ready();
+    drain(4000);
+    u_reg.expect_read(CONTROL, 32'h1f, 32'h1f, "CONTROL after a write while the core was in reset");
+    check_counters();
   endtask
 
   task automatic run_reset_core();
@@ -1028,6 +1363,10 @@ module qrr_tb;
     traffic(100, 12);
     drain(40000);
     check_counters();
+
+    for (int round = 0; round < 3; round++) reset_with_dirty_entry(round);
+    command_during_sweep();
+    long_core_reset();
   endtask
 
   task automatic change_pll(input logic [31:0] setting);
@@ -1074,6 +1413,34 @@ module qrr_tb;
     clear_lock_lost();
   endtask
 
+  // A long rst_ref_n: PLL_CONFIG and the core registers read 0 in the middle of it and ignore writes
+  task automatic long_ref_reset();
+    logic [31:0] data;
+    bit completed;
+    int falls = core_reset_falls;
+    u_reg.expect_read(PLL_CONFIG, pll_config, 32'h0f7f, "PLL_CONFIG before a long rst_ref_n");
+    flush = 1;
+    expect_core_reset = 1;
+    rst_ref_n = 0;
+    #50;
+    u_reg.access(0, PLL_CONFIG, '0, data, completed);
+    if (!completed || data !== '0)
+      fail($sformatf("PLL_CONFIG read while rst_ref_n is asserted: completed %b data %h, expected 0", completed, data));
+    u_reg.access(1, PLL_CONFIG, 32'h0000_0a44, data, completed);
+    if (!completed) fail("PLL_CONFIG write while rst_ref_n is asserted did not complete");
+    u_reg.access(0, CAPABILITY, '0, data, completed);
+    if (!completed || data !== '0)
+      fail($sformatf("CAPABILITY read while the core is held for rst_ref_n: completed %b data %h, expected 0",
+                     completed, data));
+    rst_ref_n = 1;
+    pll_config = PLL_CONFIG_RESET;
+    expected_core_period = pll_period(pll_config);
+    wait_for_core_reset(falls, 500.0, "a long rst_ref_n");
+    core_comes_up("a long rst_ref_n");
+    u_reg.expect_read(PLL_CONFIG, PLL_CONFIG_RESET, 32'h0f7f, "PLL_CONFIG after a write during rst_ref_n");
+    clear_lock_lost();
+  endtask
+
   task automatic run_reset_ref();
     busy_partners();
     change_pll(32'h0000_0521);
@@ -1091,6 +1458,11 @@ module qrr_tb;
     drain(40000);
     check_counters();
     change_pll(32'h0000_0a44);
+    setup_random_connections(2);
+    traffic(40, 12);
+    drain(40000);
+    check_counters();
+    long_ref_reset();
     setup_random_connections(2);
     traffic(40, 12);
     drain(40000);
@@ -1214,6 +1586,46 @@ module qrr_tb;
       end
     end
 
+    // A finer sweep over the part of a transfer in which the request crosses and is answered
+    for (real offset = 0.0; offset < 24.0; offset += 0.5) begin
+      int falls = core_reset_falls;
+      u_reg.expect_read(CAPABILITY, capability_word, '1, "CAPABILITY before rst_core_n in a transfer");
+      flush = 1;
+      expect_core_reset = 1;
+      fork
+        u_reg.access(0, CAPABILITY, '0, data, completed);
+        begin
+          #(offset);
+          rst_core_n = 0;
+          #(RESET_MIN);
+          rst_core_n = 1;
+        end
+      join
+      if (!completed || (data !== '0 && data !== capability_word))
+        fail($sformatf("CAPABILITY read with rst_core_n %.2f ns into it: completed %b data %h", offset, completed, data));
+      wait_for_core_reset(falls, 500.0, "rst_core_n in a transfer");
+      core_comes_up("rst_core_n in a transfer");
+    end
+    for (real offset = 0.0; offset < 24.0; offset += 2.0) begin
+      int falls = core_reset_falls;
+      u_reg.expect_read(PLL_CONFIG, PLL_CONFIG_RESET, 32'h0f7f, "PLL_CONFIG before rst_ref_n in a transfer");
+      flush = 1;
+      expect_core_reset = 1;
+      fork
+        u_reg.access(0, PLL_CONFIG, '0, data, completed);
+        begin
+          #(offset);
+          rst_ref_n = 0;
+          #(RESET_MIN);
+          rst_ref_n = 1;
+        end
+      join
+      if (!completed || ((data & 32'h0f7f) !== '0 && (data & 32'h0f7f) !== PLL_CONFIG_RESET))
+        fail($sformatf("PLL_CONFIG read with rst_ref_n %.1f ns into it: completed %b data %h", offset, completed, data));
+      wait_for_core_reset(falls, 500.0, "rst_ref_n in a transfer");
+      core_comes_up("rst_ref_n in a transfer");
+    end
+
     // rst_ref_n across a PLL_CONFIG read at a few points
     for (int k = 0; k < 4; k++) begin
       int falls = core_reset_falls;
@@ -1240,10 +1652,75 @@ module qrr_tb;
     check_counters();
   endtask
 
+  // A start flag in the middle of a packet: the broken packet leaves as a drop marker with its own sequence
+  // number, and the flagged beat starts the next packet of the lane. The broken packets have a connection of their
+  // own, because whether their request took a packet number is not specified.
+  task automatic start_flag_mid_packet();
+    int broken = unused_connection(random_range(0, BANKS - 1));
+    setup_connection(broken, 5, 100, 0, 0);
+    void'(active.pop_back());
+    for (int k = 0; k < 12; k++) begin
+      int lane = k % LANES;
+      int id = packets.size();
+      deal(broken, lane, 6, 40, 80, -1, -1, 0);
+      packets[id].cut_beats = random_range(1, (ingress_length(id) + 15) / 16 - 1);
+      deal(active[random_range(0, active.size() - 1)], lane, 4, 1, 40, -1, -1, 0);
+    end
+    drain(20000);
+    check_connection(broken);
+    check_counters();
+  endtask
+
+  // Addresses outside the map in every page read 0 and ignore writes. The writes carry values that would
+  // disable every lane or change the PLL setting if they reached CONTROL or PLL_CONFIG.
+  task automatic unmapped_pages();
+    logic [15:0] addresses [6] = '{16'h1004, 16'h10fc, 16'h2004, 16'h8004, 16'h9000, 16'hf000};
+    foreach (addresses[i]) begin
+      u_reg.expect_read(addresses[i], 32'h0, '1, $sformatf("unmapped address %h", addresses[i]));
+      u_reg.write(addresses[i], (addresses[i][12] == 1'b1) ? 32'h0000_0a44 : 32'h0000_0000);
+    end
+    u_reg.expect_read(CONTROL, 32'h1f, 32'h1f, "CONTROL after writes to unmapped pages");
+    u_reg.expect_read(PLL_CONFIG, PLL_CONFIG_RESET, 32'h0f7f, "PLL_CONFIG after writes to unmapped addresses");
+  endtask
+
+  // ACK frames whose Largest Acknowledged is cut short by tkeep and tlast are ignored and counted
+  task automatic truncated_acks();
+    for (int k = 0; k < 8; k++) begin
+      ack_frame_t frame = make_ack(active[k % 6], 8'h02, 5);
+      frame.varint_length = (k % 3 == 0) ? 8 : (k % 3 == 1) ? 4 : 2;
+      frame.length = 1 + random_range(0, frame.varint_length - 1);
+      ack_queue.push_back(frame);
+    end
+    wait_acks_sent();
+    check_counters();
+  endtask
+
+  // A broken packet whose seal response is held back while the packets behind it fill the lane's context FIFO
+  task automatic broken_at_full_context();
+    int broken = unused_connection(random_range(0, BANKS - 1));
+    setup_connection(broken, 3, 500, 0, 0);
+    void'(active.pop_back());
+    cfg_aead_cut_through = 0;
+    cfg_aead_latency_min = 400;
+    cfg_aead_latency_max = 400;
+    cfg_aead_stall_pct = 0;
+    cfg_bad_tag_pct = 0;
+    for (int l = 0; l < LANES; l++) begin
+      int id = packets.size();
+      deal(broken, l, 5, 30, 60, -1, -1, 0);
+      packets[id].cut_beats = random_range(1, (ingress_length(id) + 15) / 16 - 1);
+    end
+    for (int i = 0; i < 24 * LANES; i++) deal(active[random_range(0, active.size() - 1)], i % LANES, 3, 1, 8, -1, -1, 0);
+    drain(40000);
+    check_connection(broken);
+    check_counters();
+  endtask
+
   task automatic run_guards();
     int invalid;
     logic [31:0] data;
     busy_partners();
+    cut_through_partners();
     cfg_bad_tag_pct = 25;
     for (int l = 0; l < LANES; l++) garbage_beats[l] = random_range(1, 4);
     setup_random_connections(6);
@@ -1265,6 +1742,11 @@ module qrr_tb;
     u_reg.expect_read(16'h0050, 32'h0, '1, "an address outside the map");
     u_reg.write(16'h0050, 32'hffff_ffff);
     u_reg.expect_read(CONTROL, 32'h1f, 32'h1f, "CONTROL after a write outside the map");
+    unmapped_pages();
+    truncated_acks();
+    start_flag_mid_packet();
+    expect_cut_through();
+    broken_at_full_context();
   endtask
 
   // Design assertions

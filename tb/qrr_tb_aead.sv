@@ -33,6 +33,8 @@ module qrr_tb_aead
   bit out_bogus [$];
   longint out_ready [$];
   bit packet_start = 1;
+  int sealed_beats = 0;
+  longint request_ready = 0;
 
   initial begin
     req_tready = 0;
@@ -52,29 +54,48 @@ module qrr_tb_aead
     out_bogus.delete();
     out_ready.delete();
     packet_start = 1;
+    sealed_beats = 0;
   endfunction
 
-  function automatic void seal_received();
+  // Sealed beat b of the request in received, when the packet's length is known or beat b ends before its tag
+  function automatic void seal_beat(input int b, input int length, input longint ready);
     int connection = request_user[SU_CONN_LSB +: CONN_BITS];
     logic [59:0] pn = request_user[SU_PN_LSB +: PN_BITS];
     int header_length = request_user[SU_HLEN_LSB +: HLEN_BITS];
+    logic [127:0] data = '0;
+    logic [15:0] keep = '0;
+    for (int k = 0; k < 16 && 16 * b + k < received.size(); k++) begin
+      data[8 * k +: 8] = aead_seal_byte(connection, pn, header_length, length, 16 * b + k, received[16 * b + k]);
+      keep[k] = 1;
+    end
+    out_data.push_back(data);
+    out_keep.push_back(keep);
+    out_last.push_back(16 * b + 16 >= length);
+    out_tag.push_back(request_user[SU_TAG_LSB +: TAG_BITS]);
+    out_bogus.push_back(0);
+    out_ready.push_back(ready);
+  endfunction
+
+  function automatic void seal_received();
     int length = received.size();
     longint ready = cycle + random_range(cfg_aead_latency_min, cfg_aead_latency_max);
-    for (int b = 0; b < (length + 15) / 16; b++) begin
-      logic [127:0] data = '0;
-      logic [15:0] keep = '0;
-      for (int k = 0; k < 16 && 16 * b + k < length; k++) begin
-        data[8 * k +: 8] = aead_seal_byte(connection, pn, header_length, length, 16 * b + k, received[16 * b + k]);
-        keep[k] = 1;
-      end
-      out_data.push_back(data);
-      out_keep.push_back(keep);
-      out_last.push_back(16 * b + 16 >= length);
-      out_tag.push_back(request_user[SU_TAG_LSB +: TAG_BITS]);
-      out_bogus.push_back(0);
-      out_ready.push_back(ready);
-    end
+    for (int b = 0; b < (length + 15) / 16; b++) seal_beat(b, length, ready);
     received.delete();
+  endfunction
+
+  // Cut-through: beat b leaves once beat b + 1 has arrived without tlast, which puts beat b clear of the tag
+  function automatic void seal_early();
+    while (16 * sealed_beats + 32 <= received.size()) begin
+      seal_beat(sealed_beats, received.size() + 32, request_ready);
+      sealed_beats++;
+    end
+  endfunction
+
+  function automatic void seal_rest();
+    int length = received.size();
+    for (int b = sealed_beats; b < (length + 15) / 16; b++) seal_beat(b, length, request_ready);
+    received.delete();
+    sealed_beats = 0;
   endfunction
 
   // A response with a wrong tag ahead of the real one, which the lane must drop whole
@@ -98,14 +119,27 @@ module qrr_tb_aead
       rsp_tvalid <= 0;
     end else begin
       if (req_tvalid && req_tready) begin
-        if (received.size() == 0) request_user = req_tuser;
+        if (received.size() == 0) begin
+          request_user = req_tuser;
+          if (cfg_aead_cut_through) request_ready = cycle + random_range(cfg_aead_latency_min, cfg_aead_latency_max);
+        end
         for (int k = 0; k < 16; k++)
           if (req_tkeep[k]) received.push_back(req_tdata[8 * k +: 8]);
-        if (req_tlast) seal_received();
+        if (!cfg_aead_cut_through) begin
+          if (req_tlast) seal_received();
+        end else begin
+          if (req_tlast) begin
+            seal_rest();
+          end else begin
+            seal_early();
+          end
+        end
       end
       req_tready <= !chance(cfg_aead_stall_pct);
 
       if (rsp_tvalid && rsp_tready) begin
+        if (!out_bogus[0] && received.size() > 0 && out_tag[0] == request_user[SU_TAG_LSB +: TAG_BITS])
+          cut_through_beats++;
         packet_start = out_last[0];
         if (out_last[0] && out_bogus[0]) expected_tag_drops++;
         void'(out_data.pop_front());

@@ -25,6 +25,7 @@ package qrr_tb_model_pkg;
   int cfg_ack_gap_pct = 0;
   int cfg_bad_tag_pct = 0;
   int cfg_mac_packets = 8;
+  bit cfg_aead_cut_through = 0;
   bit flush = 1;
   bit checks_on = 0;
   bit table_command_active = 0;
@@ -103,6 +104,7 @@ package qrr_tb_model_pkg;
     longint unsigned largest;
     bit base_acked;
     longint unsigned base_largest;
+    int broken;
   } connection_t;
 
   connection_t connections [CONNECTIONS];
@@ -126,6 +128,8 @@ package qrr_tb_model_pkg;
     int payload_length;
     logic [63:0] salt;
     longint not_before;
+    int cut_beats;
+    int gap_pct;
     bit entered;
     longint in_cycle;
     real in_time;
@@ -154,6 +158,7 @@ package qrr_tb_model_pkg;
   int in_flight = 0;
   longint last_ack_cycle = -100;
   longint last_delivery_cycle = 0;
+  int cut_through_beats = 0;
   int seal_latency_checks = 0;
   longint seal_latency_longest = 0;
   longint seal_latency_shortest = 1000000;
@@ -338,12 +343,25 @@ package qrr_tb_model_pkg;
     end else if (pn > PN_LIMIT || unacked >= UNACKED_LIMIT) begin
       connections[c].error = 1;
       packets[id].drop = 1;
+    end else if (packets[id].cut_beats > 0) begin
+      // A packet cut short by a start flag leaves as a drop marker. The lane may already have sent part of it
+      // for sealing, and its request may or may not have taken a packet number, so the connection's next
+      // number is only known within the count of such packets.
+      packets[id].drop = 1;
+      packets[id].pn = pn;
+      connections[c].broken++;
+      connections[c].next_pn = pn + 1;
+    end else if (pn == PN_LIMIT) begin
+      // The last number is sent, and the error flag takes the place of the increment
+      packets[id].drop = 0;
+      packets[id].pn = pn;
+      connections[c].error = 1;
     end else begin
       packets[id].drop = 0;
       packets[id].pn = pn;
       connections[c].next_pn = pn + 1;
     end
-    if (!packets[id].drop) lane_seal[packets[id].lane].push_back(id);
+    if (!packets[id].drop || packets[id].cut_beats > 0) lane_seal[packets[id].lane].push_back(id);
     lane_egress[packets[id].lane].push_back(id);
   endfunction
 
@@ -356,7 +374,8 @@ package qrr_tb_model_pkg;
     packets[id].entered = 1;
     packets[id].in_cycle = cycle;
     packets[id].in_time = now;
-    packets[id].uncontended = (in_flight == 0) && (cycle - last_ack_cycle > 8) && !table_command_active;
+    packets[id].uncontended = (in_flight == 0) && (cycle - last_ack_cycle > 8) && !table_command_active
+                              && packets[id].gap_pct == 0;
     entered_count++;
     in_flight++;
     while (next_resolve < packets.size() && packets[next_resolve].entered) begin
@@ -407,8 +426,10 @@ package qrr_tb_model_pkg;
     int c = frame.connection;
     last_ack_cycle = cycle;
     last_ack_accept_cycle = cycle;
-    if ((frame.frame_type != 8'h02 && frame.frame_type != 8'h03) || !connections[c].valid
-        || frame.value >= connections[c].next_pn) begin
+    for (int id = packets.size() - 1; id >= 0 && id >= packets.size() - 16; id--)
+      if (packets[id].entered && !packets[id].sealed && cycle - packets[id].in_cycle <= 8) packets[id].uncontended = 0;
+    if ((frame.frame_type != 8'h02 && frame.frame_type != 8'h03) || frame.length < 1 + frame.varint_length
+        || !connections[c].valid || frame.value >= connections[c].next_pn) begin
       expected_acks_ignored++;
       return;
     end
@@ -488,6 +509,21 @@ package qrr_tb_model_pkg;
       return;
     end
     id = lane_seal[lane].pop_front();
+
+    // A broken packet's seal request is optional and its contents are the lane's own
+    while (packets[id].cut_beats > 0) begin
+      if (user[beats - 1][SU_CONN_LSB +: CONN_BITS] == 10'(packets[id].connection)
+          && user[beats - 1][SU_PN_LSB +: PN_BITS] == 60'(packets[id].pn)) begin
+        packets[id].sealed = 1;
+        return;
+      end
+      if (lane_seal[lane].size() == 0) begin
+        fail($sformatf("seal_req%0d: packet (conn %0d, pn %0d) with none expected after broken seq %0d", lane,
+                       user[0][SU_CONN_LSB +: CONN_BITS], user[0][SU_PN_LSB +: PN_BITS], id));
+        return;
+      end
+      id = lane_seal[lane].pop_front();
+    end
     c = packets[id].connection;
     in_flight--;
 

@@ -79,7 +79,7 @@ module qrr_tb_replay
         end else begin
           if (beat == 0) ingress_first_beat(current, cycle, $realtime);
           beat++;
-          if (beat == beats) begin
+          if (beat == beats || beat == packets[current].cut_beats) begin
             void'(lane_send[LANE].pop_front());
             current = -1;
           end
@@ -96,7 +96,8 @@ module qrr_tb_replay
               beat = 0;
               beats = (ingress_length(current) + 15) / 16;
             end
-          if (current >= 0 && !chance(cfg_ingress_gap_pct)) drive_packet_beat();
+          if (current >= 0 && !chance(packets[current].gap_pct > 0 ? packets[current].gap_pct : cfg_ingress_gap_pct))
+            drive_packet_beat();
           else tvalid <= 0;
         end
       end
