@@ -1,0 +1,157 @@
+# Own checks across the levels
+
+BUILD ?= build
+OWN := $(BUILD)/own
+SIGNOFF_OUT := $(BUILD)/signoff
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+OWN_STA := timeout 1800 sta -no_splash -exit -threads 2
+OWN_OPENROAD := QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_splash -exit -threads 2
+PARTITION_COPIES := u_lane0 u_lane1 u_lane2 u_lane3 u_table
+
+# Final netlist and parasitics of each level, from its last whole sign-off run
+FINAL_NETLIST_qrr_top ?= $(SIGNOFF_OUT)/qrr_top/layout/final.v
+FINAL_NETLIST_qrr_lane ?= $(SIGNOFF_OUT)/qrr_lane/layout/final.v
+FINAL_NETLIST_qrr_table ?= $(SIGNOFF_OUT)/qrr_table/layout/final.v
+FINAL_SPEF_qrr_top ?= $(SIGNOFF_OUT)/qrr_top/parasitics/CORNER.spef
+FINAL_SPEF_qrr_lane ?= $(SIGNOFF_OUT)/qrr_lane/parasitics/CORNER.spef
+FINAL_SPEF_qrr_table ?= $(SIGNOFF_OUT)/qrr_table/parasitics/CORNER.spef
+
+# Liberty of one corner: cells of every threshold, memories and the PLL
+CELL_LIBS := AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+  SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_LIB)/asap7sc7p5t_,$(subst %,$(vt)_$(1),$(filter-out SEQ_%,$(CELL_LIBS)))) \
+    $(OWN)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(PLATFORM_LIB)/fakeregfile_64x64.lib $(PLATFORM_LIB)/fakeram_256x128.lib \
+  $(PLATFORM_LIB)/fakeram7_256x32.lib views/qrr_pll_$(call lower,$(1)).lib
+# The kit's clock gates pass no rising edge once their enable or test enable
+# is held at 1, as in shift, which would leave every register behind them
+# unclocked. The run-time copy drops the condition of that arc.
+$(OWN)/liberty/%.lib: $(PLATFORM_LIB)/%.lib
+	mkdir -p $(@D)
+	perl -0pe 's/(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.$$$$.tmp
+	mv $@.$$$$.tmp $@
+
+lower = $(subst SS,ss,$(subst FF,ff,$(subst TT,tt,$(1))))
+corner_spef = $(subst CORNER,$(2),$(FINAL_SPEF_$(1)))
+mode_of = $(word 1,$(subst -, ,$(1)))
+corner_of = $(word 2,$(subst -, ,$(1)))
+
+# Flat timing
+# -----------------------------------------------------------------------------
+# One session per mode and corner: setup at SS, hold at FF. Each partition
+# copy reads its level's parasitics under its instance path.
+FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
+
+flat-session-%: $(foreach vt,RVT LVT SLVT,$(OWN)/liberty/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(OWN)/liberty/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+	rm -rf $(OWN)/flat/$*
+	mkdir -p $(OWN)/flat/$*
+	FLAT_OUT=$(OWN)/flat/$* FLAT_MODE=$(call mode_of,$*) FLAT_CORNER=$(call corner_of,$*) \
+	  FLAT_LIBS="$(call corner_libs,$(call corner_of,$*))" \
+	  FLAT_NETLISTS="$(FINAL_NETLIST_qrr_lane) $(FINAL_NETLIST_qrr_table) $(FINAL_NETLIST_qrr_top)" \
+	  FLAT_PARASITICS="$(call corner_spef,qrr_top,$(call corner_of,$*)) . \
+	    $(foreach lane,0 1 2 3,$(call corner_spef,qrr_lane,$(call corner_of,$*)) u_lane$(lane)) \
+	    $(call corner_spef,qrr_table,$(call corner_of,$*)) u_table" \
+	  FLAT_PARTITIONS="$(PARTITION_COPIES)" FLAT_SDC=constraints/qrr_top_$(call mode_of,$*).sdc \
+	  $(OWN_STA) scripts/flat_timing.tcl > $(OWN)/flat/$*/sta.log 2>&1 \
+	  || { grep -v '^Warning 1212' $(OWN)/flat/$*/sta.log | tail -20; exit 1; }
+
+flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
+	python3 scripts/flat_timing_check.py --results $(OWN)/flat timing
+
+port-budgets:
+	python3 scripts/flat_timing_check.py --results $(OWN)/flat budgets \
+	  --budgets qrr_lane=signoff/qrr_lane.toml --budgets qrr_table=signoff/qrr_table.toml
+
+.PHONY: flat-timing port-budgets
+
+# PLL pin timing
+# -----------------------------------------------------------------------------
+# The routed top alone, with the partitions as their timing views
+PLL_SESSIONS := func-SS func-FF shift-SS shift-FF
+view_libs = build/qrr_lane/qrr_lane_$(call lower,$(1)).lib build/qrr_table/qrr_table_$(call lower,$(1)).lib
+
+pll-session-%: $(foreach vt,RVT LVT SLVT,$(OWN)/liberty/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(OWN)/liberty/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+	rm -rf $(OWN)/pll/$*
+	mkdir -p $(OWN)/pll/$*
+	PLL_OUT=$(OWN)/pll/$* PLL_MODE=$(call mode_of,$*) PLL_CORNER=$(call corner_of,$*) \
+	  PLL_LIBS="$(call corner_libs,$(call corner_of,$*)) $(call view_libs,$(call corner_of,$*))" \
+	  PLL_NETLIST=$(FINAL_NETLIST_qrr_top) PLL_SPEF=$(call corner_spef,qrr_top,$(call corner_of,$*)) \
+	  PLL_SDC=constraints/qrr_top_$(call mode_of,$*).sdc \
+	  $(OWN_STA) scripts/pll_pins.tcl > $(OWN)/pll/$*/sta.log 2>&1 \
+	  || { grep -v '^Warning 1212' $(OWN)/pll/$*/sta.log | tail -20; exit 1; }
+	grep -E '^(pass|fail|root_ps|register_latency_ps|PLL PINS)' $(OWN)/pll/$*/sta.log
+	grep -q '^PLL PINS PASS' $(OWN)/pll/$*/sta.log
+
+pll-pins: $(addprefix pll-session-,$(PLL_SESSIONS))
+
+.PHONY: pll-pins
+
+# Summed IR drop
+# -----------------------------------------------------------------------------
+# Each level's drop from its workload power run below, the partitions' added
+# to the top's at each partition copy. IR_RUN_LEVEL names another run, such
+# as the level's whole sign-off run.
+IR_LIMIT ?= 2.0
+IR_RUN_qrr_top ?= $(OWN)/power/qrr_top-workload
+IR_RUN_qrr_lane ?= $(OWN)/power/qrr_lane-workload
+IR_RUN_qrr_table ?= $(OWN)/power/qrr_table-workload
+
+ir-sum:
+	python3 scripts/ir_sum.py --top $(IR_RUN_qrr_top) --top-config signoff/qrr_top.toml --limit $(IR_LIMIT) \
+	  $(foreach lane,0 1 2 3,--partition u_lane$(lane)=$(IR_RUN_qrr_lane)) \
+	  --partition u_table=$(IR_RUN_qrr_table)
+
+.PHONY: ir-sum
+
+# Floorplan targets on the final layouts
+# -----------------------------------------------------------------------------
+FINAL_DEF_qrr_lane ?= $(BUILD)/qrr_lane/final.def
+FINAL_DEF_qrr_table ?= $(BUILD)/qrr_table/final.def
+FINAL_DEF_qrr_top ?= $(BUILD)/qrr_top/final.def
+
+final-floorplan-%:
+	mkdir -p $(OWN)/floorplan
+	test -f $(FINAL_DEF_$*)
+	LEVEL=$* DEF=$(FINAL_DEF_$*) SETTINGS="flow/common.mk flow/$*/config.mk" \
+	  $(OWN_OPENROAD) scripts/final_floorplan.tcl > $(OWN)/floorplan/$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|     |final|$*:)' $(OWN)/floorplan/$*.log; exit $$status
+
+final-floorplan: $(addprefix final-floorplan-,qrr_lane qrr_table qrr_top)
+
+.PHONY: final-floorplan
+
+# Idle power ratio
+# -----------------------------------------------------------------------------
+# The sign-off command's power check alone, on a level's final layout, once
+# with the bench's idle run over its quiet window and once with the workload,
+# which also gives the level's static IR drop at that power.
+# The bench takes +period_ns as the period of ref_clk, and a partition's
+# configuration would pass its own clock's 0.941 ns, which runs the core 6.8
+# times too fast, so every run is given the top's 6.4 ns first.
+POWER_PERIOD_NS := 6.4
+POWER_RUN = $(OWN)/power/$(1)-$(2)
+POWER_COPIES_qrr_lane := 4
+POWER_COPIES_qrr_table := 1
+POWER_COPIES_qrr_top := 1
+POWER_LEVELS ?= qrr_top qrr_lane qrr_table
+POWER_WINDOW_idle := 'from_ns = "idle_start_ns"' 'to_ns = "idle_end_ns"'
+POWER_WINDOW_workload :=
+comma := ,
+POWER_CHECKS_idle := power
+POWER_CHECKS_workload := power$(comma)ir
+level_of = $(firstword $(subst -, ,$(1)))
+window_of = $(lastword $(subst -, ,$(1)))
+
+power-run-%:
+	mkdir -p $(OWN)/power
+	printf '%s\n' 'include = "signoff/$(call level_of,$*).toml"' 'name = "$(call level_of,$*)"' '' '[power]' \
+	  'workload = "test=$(call window_of,$*) +period_ns=$(POWER_PERIOD_NS)"' $(POWER_WINDOW_$(call window_of,$*)) > $(OWN)/power/$*.toml
+	signoff run $(OWN)/power/$*.toml --only $(POWER_CHECKS_$(call window_of,$*)) -j 2 --out $(OWN)/power/$*
+
+idle-power:
+	python3 scripts/idle_power.py $(foreach level,$(POWER_LEVELS),--level \
+	  $(level):$(POWER_COPIES_$(level)):$(call POWER_RUN,$(level),idle):$(call POWER_RUN,$(level),workload))
+
+.PHONY: idle-power

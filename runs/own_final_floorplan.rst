@@ -1,0 +1,58 @@
+Floorplan targets on the final partitions
+=========================================
+
+``make final-floorplan-qrr_lane`` and ``final-floorplan-qrr_table`` ran the
+floorplan check on the routed partitions (``build/qrr_lane/final.def`` and
+``build/qrr_table/final.def``, the layouts that the lane's whole sign-off run
+and the flat timing read). The wrapper took 40,771 fill and decap cells out
+of the lane and 89,602 out of the table before the check.
+
+=====================  ==================================  ==================================
+Item                   ``qrr_lane``                        ``qrr_table``
+=====================  ==================================  ==================================
+Utilization            54.8% (target 54%), FAIL            52.1% (target 52%), FAIL
+With hold buffers      55.4%                               53.4%
+Cell area              5,590.6 um² cells and taps,         6,806.8 um² cells and taps,
+                       468.2 um² macros                    18,258.2 um² macros
+Aspect                 1:1.48 (88.29 x 130.41 um), pass    (none)
+SLVT share             1,687 of 35,948 cells, 4.7%, pass   4,801 of 47,098 cells, 10.2%, pass
+Keep-outs, pins,       pass                                pass
+orientation, scan,
+layers
+=====================  ==================================  ==================================
+
+Both utilization items fail only on the check's rule that a layout may not
+lie above its target. That rule was written for placed layouts, whose hold
+buffers are still to come. The routed lane holds its clock tree and hold
+buffers and lies 0.8 points above 54%, the table 0.1 points above 52%, and
+both lie inside the 3 points that the check allows for the projection. The
+"with hold buffers" figure counts five buffers for each driven macro input a
+second time on a layout that already has them, so it overstates the final
+figure.
+
+``make final-floorplan-qrr_top`` ran on the top's routed layouts of runs
+T16 and T19 (``final.def``, 161,379 fill and decap cells left out of T19).
+With the floorplan check as it stood first, T16 met every target. The check
+was then extended to fail a flop that its exclusions keep off the chains
+(the first stages of synchronizers) yet lies on one, and with that version
+both T16 and T19 fail the chains item:
+
+==================  ================================================
+Item                ``qrr_top``, run T19
+==================  ================================================
+Outline             395.28 x 395.28 um, square
+Channels            widest 10.21 um between the 5 partitions (limit 12 um)
+PLL                 no object within its 8 um halo, south edge at 1.08 um,
+                    0.25 um off the centre
+Scan                4,032 scan flops, 8 chains of 504, 2 lock-up latches,
+                    FAIL: the chain from ``scan_in[42]`` holds the first
+                    stages of ``u_ref_target.u_req_sync``,
+                    ``u_pll_config.u_lock_sync``,
+                    ``u_reg_port.u_core_ack_sync`` and
+                    ``u_reg_port.u_core_reset_sync``, among others
+Layers              no shape above M7 (signals) or M9 (supplies)
+SLVT share          6,605 of 37,698 cells, 17.5% (limit 25%)
+==================  ================================================
+
+The SLVT shares of the three levels, 4.7%, 10.2% and 17.5%, are all within
+the 25% cap.

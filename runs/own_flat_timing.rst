@@ -1,0 +1,147 @@
+Flat timing and port budgets on top runs T16 and T19
+====================================================
+
+The four flat sessions of ``make flat-timing`` and the budget verdict of
+``make port-budgets`` ran on the routed top of run T19 with both routed
+partitions, after a first pass on run T16. No whole sign-off run of the top
+or the table existed, so the rule was pointed at the flow's files for those
+two levels:
+
+==============  ================================================  ==========================================
+Level           Netlist                                           Parasitics
+==============  ================================================  ==========================================
+``qrr_top``     ``build/qrr_top/6_final.v`` of the run, copied    the flow's ``final.spef`` of the run
+                into ``build/own/`` before the next run
+``qrr_lane``    its whole sign-off run, ``layout/final.v``        that run's ``parasitics/SS.spef``, ``FF.spef``
+``qrr_table``   ``build/qrr_table/6_final.v``                     the flow's ``final.spef``
+==============  ================================================  ==========================================
+
+The rule took them as ``make flat-timing FINAL_NETLIST_qrr_top=...
+FINAL_SPEF_qrr_top=... FINAL_NETLIST_qrr_table=build/qrr_table/6_final.v
+FINAL_SPEF_qrr_table=build/qrr_table/final.spef``, with one thread a
+session. The constraints were the working tree's ``qrr_top_func.sdc`` and
+``qrr_top_shift.sdc``, in which ``core_clk_out`` has a false path. Each
+session took 7 to 10 minutes on one thread and about 5.3 GB.
+
+Results
+-------
+
+=========  ======  ==================  =====================  ===========  =======  =========  =======
+Session    Check   T16 worst (TNS)     T19 worst (TNS)        Unannotated  Partial  Unclocked  T19
+=========  ======  ==================  =====================  ===========  =======  =========  =======
+func SS    setup   -64.2 (-831.7)      -81.5 (-2,370.5)       0            0        0          fail
+func FF    hold    -39.8 (-36,845.1)   +0.3 (0)               0            0        0          pass
+shift SS   setup   +3,272.7 (0)        +3,270.3 (0)           0            0        0          pass
+shift FF   hold    -47.8 (-56,986.0)   -40.0 (-938.5)         0            0        0          fail
+=========  ======  ==================  =====================  ===========  =======  =========  =======
+
+Figures in ps. Every session also found 87 drivers without parasitics whose
+nets have no load, which are not judged. T16's ``func`` sessions ran before
+the script counted unclocked registers, and its first ``shift`` sessions
+found the registers behind the root clock gates unclocked, which the
+run-time copy of the clock gates' Liberty mended (see the *Checks across
+the levels* document).
+
+The worst setup path of T19 is the table's response to lane 2, from
+``u_table/u_xbar.lane_rsp_dcid[391]`` to
+``u_lane2/u_request.response_dcid[71]``. The two pins stand across the 10 um
+channel, yet the table's output buffer drives 59 fF at a slew of 293 ps to a
+top buffer placed far away, and the last wire to the lane's pin takes
+343 ps::
+
+   747.1 v u_table/output1396/Y (BUFx2_ASAP7_75t_L)
+   909.8 v wire64870/A (BUFx6f_ASAP7_75t_SL)
+  1007.3 v wire27595/Y (BUFx12f_ASAP7_75t_SL)
+  1349.9 v u_lane2/input446/A (BUFx2_ASAP7_75t_L)
+  1477.9 v u_lane2/u_request.response_dcid[71]$_DFFE_PP_/D
+   -81.5   slack (VIOLATED)
+
+T16 had the same kind of path to lane 3 (-64.2 ps, 412 ps of wire at a slew
+of 1,233 ps). The top's own flow report gives -79.8 ps for T19.
+
+In ``shift`` at FF the worst hold paths are the top's: the reset inputs into
+the removal checks of ``u_reset.u_core_por_sync`` (-40.0 ps),
+``u_reg_reset_sync`` and ``u_ref_reset_sync``. Across the boundaries, the
+lanes' seal inputs miss hold by 3.3 to 7.8 ps in ``shift`` and pass by
+0.3 ps and more in ``func``.
+
+Worst slack at each partition's boundary in T19, clock ports left out:
+
+=========  ===============================  ===============================  ============================
+Copy       func SS                          func FF                          shift FF
+=========  ===============================  ===============================  ============================
+u_lane0    -24.2 (``lane_rsp_key[33]``)     +4.9 (``seal_rsp_tdata[50]``)    -3.3
+u_lane1    -0.9 (``lane_rsp_key[33]``)      +3.2 (``seal_rsp_tuser[3]``)     -5.0
+u_lane2    -81.5 (``lane_rsp_dcid[71]``)    +8.3 (``seal_rsp_tdata[110]``)   +0.2
+u_lane3    -63.7 (``lane_rsp_dcid[130]``)   +0.3 (``seal_rsp_tuser[1]``)     -7.8
+u_table    -81.5 (``lane_rsp_dcid[391]``)   +25.8 (``lane_rsp_pn[173]``)     +25.8
+=========  ===============================  ===============================  ============================
+
+Port budgets
+------------
+
+``make port-budgets`` fails on 53 groups of 178 in T19 (46 of 158 in
+T16's ``func`` sessions). The groups outside their budget at SS in T19, the
+worst copy of each:
+
+============================  ==========  ===========  =========================
+Ports                         Budget      Flat use     Copies outside
+============================  ==========  ===========  =========================
+lane ``ingress_*`` in         300 ps      707.4 ps     all four (403 to 707)
+lane ``ingress_tready`` out   300 ps      572.7 ps     all four (521 to 573)
+lane ``egress_*`` out         300 ps      685.8 ps     all four (485 to 686)
+lane ``egress_tready`` in     300 ps      521.7 ps     all four (390 to 522)
+lane ``cfg_enable`` in        300 ps      429.8 ps     ``u_lane0``, 2 and 3
+lane ``rst_n`` in             300 ps      338.5 ps     ``u_lane1``, ``u_lane3``
+lane ``idle`` out             300 ps      308.0 ps     ``u_lane2``
+lane ``lane_rsp_*`` in        600 ps      817.9 ps     all four (740 to 818)
+lane ``seal_rsp_*`` in        580 ps      727.4 ps     all four (678 to 727)
+lane ``seal_req_tready`` in   580 ps      650.7 ps     all four (627 to 651)
+lane ``seal_req_*`` out       580 ps      583.1 ps     ``u_lane0``, ``u_lane2``
+table ``lane_rsp_*`` out      360 ps      797.9 ps     ``u_table``
+table ``ack_tready`` out      300 ps      393.5 ps     ``u_table``
+table ``cfg_*`` out           300 ps      351.6 ps     ``u_table``
+table ``idle`` out            300 ps      331.9 ps     ``u_table``
+============================  ==========  ===========  =========================
+
+At FF, against the budgets' 0 ps minimum, the lanes' ``seal_rsp_*`` and
+``seal_req_tready`` inputs arrive 4.4 to 19.7 ps before each lane's mean
+clock edge in ``func`` and 17.1 to 25.5 ps in ``shift`` (4.0 ns budget,
+0 ps minimum), and the table's ``lane_rsp_*`` outputs need 1.3 ps more hold
+than the 0 ps minimum allows. The lanes' mean clock arrival lies 12 to 36 ps
+before the top's at SS (517 to 541 ps against 553 ps) and 14 to 28 ps after
+it at FF (375 to 388 ps against 360 ps).
+
+The lane's ``lane_req_*`` budgets (600 ps in, 660 ps out), the table's
+``lane_req_*`` (320 ps in, 360 ps out), ``ack_*`` and ``cfg_*`` inputs, and
+the lanes' ``sleep_*``, ``cfg_tag_drop`` and seal response ``tready`` all
+hold, and so does ``idle`` except in ``u_lane2``.
+
+The slice budgets were derived for slices under their lanes, 190 um of wire
+over the table (125 ps). With the ingress slices on the west edge and the
+egress slices on the east edge, each stream runs up to 300 um along the
+south strip as well, and even the nearest lane uses 400 ps or more. The seal
+budgets miss because the top's port buffer and the wire down to the lane's
+pins take more than the 110 ps that the 580 ps left beyond the
+specification's 470 ps.
+
+Failure seen
+------------
+
+The first session of the script was run on the placed top of the same day
+(``build/qrr_top/placed.v``), with the partitions' parasitics and none for
+the top's own nets. It failed as it must::
+
+   func-SS    setup    -1306.2 -6182683.2       32855     5825  FAIL
+   FLAT TIMING FAIL
+
+What was not run
+----------------
+
+The table's and the top's netlists and parasitics are the flow's, not those
+of a whole sign-off run, whose extraction also gives the vias their
+resistance. T16's ``func`` sessions ran before the script counted unclocked
+registers and left clock ports out of the boundary list. Every T19 session
+ran with the script as it stands, except that two error messages (an
+unreadable unclocked report, no clock reaching a partition) were added
+afterwards.

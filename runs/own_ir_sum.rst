@@ -1,0 +1,68 @@
+IR sum, first attempt
+=====================
+
+``make ir-sum`` could not give a sum yet, and fails. Three things stand in
+the way, and one figure was measured.
+
+No bump sources at the top
+--------------------------
+
+``signoff/qrr_top.toml`` has no ``[power] sources``, so the top's sign-off
+run would feed its grid over all its M9 pins rather than from the 50 um bump
+grids of the floorplan, and its drop would mean little. The check says so::
+
+   FAIL bumps      signoff/qrr_top.toml gives no [power] sources for VDD
+   FAIL bumps      signoff/qrr_top.toml gives no [power] sources for VSS
+   FAIL bumps      signoff/qrr_top.toml gives no [power] sources for VDD_PLL
+   FAIL bumps      signoff/qrr_top.toml gives no [power] sources for VSS_PLL
+
+The grid part of the script was tried on two made-up configurations in
+``build/own/``: 64 bumps a rail of two feed points each on a 50 um pitch,
+``VSS`` offset by 25 um in both directions, passed, and the same with
+``VSS`` offset in one direction only failed::
+
+   FAIL bumps      VSS bumps stand 25.0 to 25.0 um from the nearest VDD bump, expected 35.4 um (half a pitch in both directions)
+
+The partitions' power ran the core 6.8 times too fast
+------------------------------------------------------
+
+The IR check needs the workload's power. A partition's configuration runs
+the top's bench with ``+period_ns`` set to the partition's clock, 0.941 ns,
+and the bench takes that as the period of ``ref_clk``, so the PLL model ran
+the core at 138.5 ps. The first idle power run of the lane failed on it::
+
+   fail period/clk: the workload test=idle runs clk at 0.13853 ns, and the mode func signs it off at 0.94118 ns
+
+The whole sign-off runs of the lane and the table read the same
+configuration, so their power and IR checks will fail the same way. Our
+runs pass ``+period_ns=6.4`` ahead of it, and the lane then ran at
+0.94118 ns.
+
+The lane's own drop
+-------------------
+
+``make power-run-qrr_lane-workload`` (the sign-off command with
+``--only power,ir`` on ``build/qrr_lane/final.def``) gave, at the workload's
+28.79 mW at TT (17.46 mW of it standard cells, 11.33 mW the two register
+files):
+
+=====  =========  ==========================================  =====================
+Rail   Drop       Worst                                       Lane's share
+=====  =========  ==========================================  =====================
+VDD    1.052%     7.37 mV at ``u_buffer_high.u_macro``        0.5%, exceeded
+VSS    1.061%     7.43 mV at ``u_buffer_high.u_macro``        0.5%, exceeded
+=====  =========  ==========================================  =====================
+
+The lane is fed over its 24 M6 pin shapes of each rail. Its worst drop lies
+at the register file in the north-east corner and is already twice the
+partition's share, so with the top at its 1.5% the sum would be 2.55% on
+both rails.
+
+The table's own drop, from ``make power-run-qrr_table-workload`` at its
+workload's 80.09 mW, is 0.813% on VDD (5.69 mV) and 0.767% on VSS (5.37 mV),
+both at ``clkbuf_4_2__f_clk`` (159.7, 45.6), also above the 0.5% share.
+
+Not run
+-------
+
+The top's drop. The top has neither bump sources nor a power run.
