@@ -15,6 +15,15 @@ floorplan-%: synth-%
 place-%: synth-%
 	$(LEVEL_MAKE) LEVEL=$* place
 
+cts-%: place-%
+	$(LEVEL_MAKE) LEVEL=$* cts
+
+route-%: cts-%
+	$(LEVEL_MAKE) LEVEL=$* route
+
+finish-%: route-%
+	$(LEVEL_MAKE) LEVEL=$* finish
+
 eqcheck-%: place-%
 	$(LEVEL_MAKE) LEVEL=$* eqcheck
 
@@ -22,8 +31,11 @@ eqcheck-%: place-%
 ci-flow: eqcheck-qrr_lane
 	$(MAKE) --no-print-directory check-floorplan-qrr_lane
 
-views-%: place-%
-	$(LEVEL_MAKE) LEVEL=$* views
+# Views come from the routed partition; VIEW_STAGE=3_place writes them from the
+# placed one, which lets the top start before the partitions are routed
+VIEW_STAGE ?= 6_final
+views-%: $(if $(filter 3_place,$(VIEW_STAGE)),place-%,finish-%)
+	$(LEVEL_MAKE) LEVEL=$* VIEW_STAGE=$(VIEW_STAGE) views
 
 # The top reads the partitions' views
 synth-qrr_top: views-qrr_lane views-qrr_table

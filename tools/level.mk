@@ -67,11 +67,43 @@ floorplan: $(BUILD_DIR)/1_2_yosys.v $(BUILD_DIR)/1_2_yosys.sdc
 place: floorplan
 	$(ORFS) place
 	cp $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/place.odb
-	cd $(BUILD_DIR) && LEVEL=$(LEVEL) SDC=$(SDC_FILE) LIBS="$(call VT_LIBS,LVT SLVT,SS) $(ADDITIONAL_LIBS)" \
+	if [ ! $(BUILD_DIR)/placed.def -nt $(BUILD_DIR)/3_place.odb ]; then \
+	  cd $(BUILD_DIR) && LEVEL=$(LEVEL) SDC=$(SDC_FILE) LIBS="$(call VT_LIBS,LVT SLVT,SS) $(ADDITIONAL_LIBS)" \
 	  $(LAYPNR) $(PROJECT_DIR)/flow/check_placed.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_placed.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	  test $${PIPESTATUS[0]} -eq 0; fi
 
-.PHONY: synth floorplan place
+# Clock tree, routing and finishing through ORFS
+# -----------------------------------------------------------------------------
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
+# bound is the sign-off port-skew window of ASAP7 (30 ps of the mean).
+# After detailed routing, timing is repaired on extracted wires by laypnr's
+# own command (post_route_repair.tcl).
+CTS_MAX_SKEW ?= 30
+ORFS_LATE = $(ORFS) CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW)" \
+  POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/post_route_repair.tcl
+
+cts: place
+	$(ORFS_LATE) cts
+	cp $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/cts.odb
+
+grt: cts
+	$(ORFS_LATE) grt
+
+route: cts
+	$(ORFS_LATE) route
+
+# The sign-off configuration reads final.def, final.gds and synth.v
+finish: route
+	$(ORFS_LATE) finish
+	cp $(BUILD_DIR)/6_final.def $(BUILD_DIR)/final.def
+	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.gds
+	if [ ! $(BUILD_DIR)/reports/final_summary.txt -nt $(BUILD_DIR)/6_final.odb ]; then \
+	  cd $(BUILD_DIR) && LEVEL=$(LEVEL) SDC=$(SDC_FILE) \
+	  SLOW_LIBS="$(call VT_LIBS,LVT SLVT,SS) $(SLOW_MACRO_LIBS)" FAST_LIBS="$(call VT_LIBS,LVT SLVT,FF) $(FAST_MACRO_LIBS)" \
+	  $(LAYPNR) $(PROJECT_DIR)/flow/report_final.tcl 2>&1 | tee $(BUILD_DIR)/logs/report_final.log; \
+	  test $${PIPESTATUS[0]} -eq 0; fi
+
+.PHONY: synth floorplan place cts grt route finish
 
 # Equivalence of the placed netlist with the RTL
 # -----------------------------------------------------------------------------
@@ -121,12 +153,13 @@ eqcheck:
 
 # Partition views for the top
 # -----------------------------------------------------------------------------
-# One session a corner, so that each view has its own corner's delays. The
-# macros have one view only, which serves every corner.
+# From the routed layout, one session a corner, so that each view has its own
+# corner's delays. The macros have one view only, which serves every corner.
 views: $(BUILD_DIR)/$(LEVEL)_ss.lib $(BUILD_DIR)/$(LEVEL)_tt.lib $(BUILD_DIR)/$(LEVEL)_ff.lib
 
-$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/3_place.odb
-	cd $(BUILD_DIR) && LEVEL=$(LEVEL) CORNER=$* SDC=$(SDC_FILE) \
+VIEW_STAGE ?= 6_final
+$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb
+	cd $(BUILD_DIR) && LEVEL=$(LEVEL) CORNER=$* SDC=$(SDC_FILE) STAGE=$(VIEW_STAGE) \
 	  LIBS="$(call VT_LIBS,LVT SLVT,$(shell echo $* | tr a-z A-Z)) $(ADDITIONAL_LIBS)" \
 	  $(LAYPNR) $(PROJECT_DIR)/flow/write_views.tcl 2>&1 | tee $(BUILD_DIR)/logs/write_views_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
