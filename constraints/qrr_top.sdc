@@ -64,6 +64,13 @@ set_output_delay {*}$core -min 0 [get_ports ack_tready]
 set_output_delay -clock core_clk_out -max 470 [get_ports core_rst_out_n]
 set_output_delay -clock core_clk_out -min 0 [get_ports core_rst_out_n]
 
+# Forwarded clock
+# The port carries the clock itself, not data: core_rst_out_n above is timed against it at the pin. The flow's
+# timer times the clock's edge at the port as data, so the port gets an output delay, which keeps the check that
+# every output has one, and a false path; sign-off's timer finds no such path.
+set_output_delay {*}$core 0 [get_ports core_clk_out]
+set_false_path -to [get_ports core_clk_out]
+
 # Register port clock interface (south)
 set register [at_mean_arrival reg_clk]
 set register_in [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
@@ -96,10 +103,20 @@ set_input_delay -clock reg_clk 0 [get_ports rst_reg_n]
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_core_n rst_ref_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ref_n rst_reg_n}]
 
+# In scan test each reset synchronizer passes the raw reset straight through its bypass multiplexer (input A2), to
+# the port readies and core_rst_out_n too. Only test mode, with the tester's 10 ns clock, uses that path, and
+# test_mode is free here, so it gets sign-off's 3 ns shift budget rather than the bound above.
+set_max_delay -ignore_clock_latency 3000 -from [get_ports {rst_core_n rst_ref_n rst_reg_n}] \
+  -through [get_pins *u_bypass.u_mux/A2]
+set_max_delay -ignore_clock_latency 3000 -through [get_pins *u_bypass.u_mux/A2] -to [all_outputs]
+
 # The register port's reset drops reg_ack at once, and the master samples reg_ack on reg_clk, so that path gets a reg_clk period.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_reg_n] -to [get_ports reg_ack]
 
 # Lock changes at any time and is synchronized in each domain that reads it, so bound it to one core period and cut hold.
+# The PLL's views give lock no arc from a clock, so an input delay on the pin makes it a path start for both checks
+# here. Sign-off's constraints leave it out, since it would replace any path that reaches the pin.
+set_input_delay -clock ref_clk 0 [get_pins u_pll/lock]
 set_max_delay -ignore_clock_latency 941 -from [get_pins u_pll/lock]
 set_false_path -hold -from [get_pins u_pll/lock]
 
@@ -122,6 +139,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]
 # PLL configuration writes from the register port into the reference domain
 set_max_delay -ignore_clock_latency 6400 -from [get_clocks reg_clk] -to [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks ref_clk]
+
+# Scan enable and scan inputs switch only in shift, at 10 ns, where the shift constraints judge them. The crossing
+# bound above would give them one core period into the core tree, so here they get sign-off's 3 ns shift budget.
+set_max_delay -ignore_clock_latency 3000 -from [get_ports {scan_en scan_in*}]
+
+# test_mode changes only with the clocks stopped, so it is bounded by one tester period, and the root
+# multiplexers, whose select it is, get no clock gating check.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports test_mode]
+set_disable_inferred_clock_gating [get_cells {u_core_clock_mux.u_mux u_reg_clock_mux.u_mux}]
 
 # PLL configuration read data and acknowledge back to the register port
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks ref_clk] -to [get_clocks reg_clk]

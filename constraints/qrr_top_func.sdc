@@ -87,6 +87,11 @@ set_output_delay {*}$forwarded -min 0 [get_ports ack_tready]
 set_output_delay -clock core_clk_out -max 470 [get_ports core_rst_out_n]
 set_output_delay -clock core_clk_out -min 0 [get_ports core_rst_out_n]
 
+# Forwarded clock
+# The port carries the clock itself, not data: core_rst_out_n and the stream budgets below are timed against it at
+# the pin. It gets an output delay only so that no output is left without one; no data path ends there.
+set_output_delay {*}$core 0 [get_ports core_clk_out]
+
 # Register port clock interface (south)
 set register [at_mean_arrival reg_clk]
 set register_in [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
@@ -100,9 +105,6 @@ set_output_delay {*}$register -min 0 $register_out
 # Each reset is asserted at any time and released through a synchronizer, so bound its spread to one core period and cut removal.
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_core_n rst_ref_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ref_n rst_reg_n}]
-
-# The register port's reset drops reg_ack at once, and the master samples reg_ack on reg_clk, so that path gets a reg_clk period.
-set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_reg_n] -to [get_ports reg_ack]
 
 # Scan inputs have no clock here, because scan_en holds every chain on its functional input. They still reach
 # the partitions' scan pins, whose views carry the shift arcs, so bound them like an asynchronous input and cut hold.

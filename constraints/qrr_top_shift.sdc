@@ -40,3 +40,8 @@ set_output_delay {*}$shift -min 0 $shift_out
 # Core reset to the partners, timed at the pin against the forwarded clock
 set_output_delay -clock core_clk_out -max 3000 [get_ports core_rst_out_n]
 set_output_delay -clock core_clk_out -min 0 [get_ports core_rst_out_n]
+
+# Forwarded clock
+# The port carries the clock itself, not data. It gets an output delay only so that no output is left without one;
+# no data path ends there.
+set_output_delay {*}$shift 0 [get_ports core_clk_out]

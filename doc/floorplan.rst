@@ -114,12 +114,14 @@ are on M5 along the north and south edges, one track apart.
 Table
 -----
 
-The 16 macros stand in one row along the south edge, bank b under lane b.
-A bank is two facing pairs, DCID low beside DCID high, then key beside live
+The 16 macros stand in one row 15 um above the south edge, bank b under lane
+b. A bank is two facing pairs, DCID low beside DCID high, then key beside live
 state. The west macro of each pair is mirrored so that the two share one pin
-channel of 6 um, and the pairs stand 4 um apart back to back. The crossbar
-and the ACK decoder are placed in the 42 um of logic rows above the macros,
-under the lane pins.
+channel of 12 um, and the pairs stand 4 um apart back to back. The strip under
+the row carries the register access port's wires from the south pins to the
+pin channels; with the row on the edge itself and 6 um channels, global
+routing overflowed at the south pins. The crossbar and the ACK decoder are
+placed in the 25 um of logic rows above the macros, under the lane pins.
 
 Each lane's request and response pins take the table's north edge under that
 lane's own table port, in the same order, so that the connections run
@@ -131,14 +133,33 @@ Top
 ---
 
 The lanes, the table and the PLL are placed by query from their masters, the
-lanes in the order of their instance names. The PLL stands at the centre of
-the south edge with its pins facing north. No row remains within 8 um of it,
+lanes in the order of their instance names, each on a site column where its
+M5 pins lie on the top's M5 tracks. The lanes' south edge, where their
+densest pins are, stands midway between two M6 tracks, since wires on a track
+along that edge overlapped the lanes' blockage. The PLL stands at the centre
+of the south edge with its pins facing north. No row remains within 8 um of it,
 and the top's supply straps on every layer are cut back to the edge of that
 halo. Routing blockages on M7 to M9 keep the top's wires off the PLL and its
-halo; the PLL's pins are reached on M2 to M6 from the north.
+halo, and on M1 to M6 off the halo's west, east and south strips. The PLL's
+M5 pins are reached from the north, through vias to M6, which the PLL's
+view leaves open over its pin band.
+
+Over a partition only M7 is free, and it runs north and south, so the top's
+wires run east and west only in the south strip, the channels and the strip
+above the lanes. The 6 um strips between the die edge and the ends of the
+table and the lane row, the channel between the table and the lanes and the
+channels between the lanes have no rows, all but the north end of the channel
+between lanes 1 and 2. Cells placed there drew the streams between the edge
+slices and the lanes along the channels, and global routing overflowed.
 
 Ingress enters on the west edge and egress leaves on the east edge, inside
-the south strip, each lane's stream in its own 20 um of the edge. Each lane's
+the south strip, each lane's stream in its own 20 um of the edge. The slices
+stand in regions beside their ports: each lane's ingress slice with its
+port's reset synchronizer in that lane's band of the west edge, each egress
+slice in the same band of the east edge. The seal-response synchronizers
+stand in the strip above their lanes, under the seal pins, and the ACK slice
+with its synchronizer at the north end of the channel between lanes 1 and 2,
+under the ACK pins. Each lane's
 seal streams enter on the north edge directly above that lane, and the ACK
 stream above the channel between lanes 1 and 2. The register port, clocks,
 resets and test pins are on the south edge, west and east of the PLL's halo.
@@ -166,22 +187,21 @@ Scan
 Every flop except the synchronizers' first stages and the asynchronous reset
 synchronizers is replaced by the scan flop of the same drive and threshold
 after the floorplan. After a first global placement the chains are stitched
-by location: each clock tree gets one chain, then each further chain goes to
-the tree whose chains are longest, and its flops are cut into equal runs of a
-serpentine order over the core. A chain never leaves its clock tree, so it
-needs no lock-up latch, and its output passes an AND gate with ``test_mode``.
+by location: the clock trees are put one after another, smallest first, each
+in a serpentine order over the core, and that order is cut into equal
+chains. Where a chain passes from one tree to the next, a lock-up latch
+(``DLLx1_ASAP7_75t_L``) clocked by the tree of the flop before it holds the
+bit through the high phase. Each chain's output passes an AND gate with
+``test_mode``.
 
 ================  =======  =============  ===========  ===================
 Level             Chains   Scan flops     Length       Run
 ================  =======  =============  ===========  ===================
 ``qrr_lane``      8        7,138          892 to 893   P2
 ``qrr_table``     10       8,041          804, 805     P3
-``qrr_top``       8        4,027          89 to 641    T3
+``qrr_top``       8        4,032          504          T16, two lock-up
+                                                       latches in chain 0
 ================  =======  =============  ===========  ===================
-
-The top's chains are not balanced within 10%, because the reference and
-register clock trees hold about 90 flops each and a chain stays within one
-tree. That target is open at the top.
 
 Checks
 ------

@@ -296,11 +296,13 @@ switch [dict get $target macros] {
     }
   }
   pairs {
+    # The row stands over a strip of logic rows along the south edge
+    set south_strip 15.0
     foreach inst $macros {
       set box [$inst getBBox]
       set edge [pin_edge $inst]
-      if { [$box yMin] - [$core_box yMin] > [ord::microns_to_dbu [expr { $halo_y + 1 }]] } {
-        lappend wrong "[$inst getName] (not on the south edge)"
+      if { [$box yMin] - [$core_box yMin] > [ord::microns_to_dbu [expr { $south_strip + 1 }]] } {
+        lappend wrong "[$inst getName] (not in the row along the south edge)"
         continue
       }
       set partner ""
@@ -417,6 +419,17 @@ regexp "[dict get $target chains]\\s*=\\s*(\\d+)" [read $package] -> planned_cha
 close $package
 set excluded [expr { [dict exists $settings SCAN_EXCLUDE] ? [dict get $settings SCAN_EXCLUDE] : {} }]
 
+# Names carry escaped brackets, and the patterns' brackets are literal
+proc excluded_flop { name patterns } {
+  set plain [string map {\\ ""} $name]
+  foreach pattern $patterns {
+    if { [string match [string map {[ \\[ ] \\]} $pattern] $plain] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
 set plain {}
 foreach inst [$block getInsts] {
@@ -424,13 +437,7 @@ foreach inst [$block getInsts] {
   if { [string match SDFH* $master] } {
     incr scan_flops
   } elseif { [regexp {^(DFF|ASYNC)} $master] && ![string match DFFASRHQN* $master] } {
-    set allowed 0
-    foreach pattern $excluded {
-      if { [string match $pattern [$inst getName]] } {
-        set allowed 1
-      }
-    }
-    if { !$allowed } {
+    if { ![excluded_flop [$inst getName] $excluded] } {
       lappend plain [$inst getName]
     }
   }
@@ -442,6 +449,9 @@ result [expr { [llength $plain] == 0 }] full_scan \
 set lengths {}
 set problems {}
 set seen 0
+set latch_count 0
+set previous_root ""
+set through_latch 0
 foreach bterm [$block getBTerms] {
   if { ![string match {scan_in\[*} [$bterm getName]] || [$bterm getNet] eq "NULL" } {
     continue
@@ -451,16 +461,37 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set length 0
-  set roots {}
   set iterm $loads
   while { 1 } {
     set inst [$iterm getInst]
     incr length
-    dict set roots [clock_root [[$inst findITerm CLK] getNet]] 1
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if { [excluded_flop [$inst getName] $excluded] } {
+      lappend problems "[$bterm getName] holds [$inst getName], which the exclusions keep off the chains"
+    }
+    if { $length > 1 && $root ne $previous_root && !$through_latch } {
+      lappend problems "[$bterm getName] crosses from tree $previous_root to $root at [$inst getName] without a lock-up latch"
+    }
+    set previous_root $root
+    set through_latch 0
     set next [buffered_loads [[$inst findITerm QN] getNet]]
     set scan_next {}
     foreach load $next {
-      if { [[$load getMTerm] getName] eq "SI" || [ends_chain [$load getInst]] } {
+      set master [[$load getInst] getMaster]
+      if { [string match DLL* [$master getName]] && [[$load getMTerm] getName] eq "D" } {
+        # A lock-up latch is clocked from the launching flop's tree
+        set latch [$load getInst]
+        if { [clock_root [[$latch findITerm CLK] getNet]] ne $root } {
+          lappend problems "[$bterm getName]: lock-up latch [$latch getName] is not on the tree of [$inst getName]"
+        }
+        set through_latch 1
+        incr latch_count
+        foreach after [buffered_loads [[$latch findITerm Q] getNet]] {
+          if { [[$after getMTerm] getName] eq "SI" } {
+            lappend scan_next $after
+          }
+        }
+      } elseif { [[$load getMTerm] getName] eq "SI" || [ends_chain [$load getInst]] } {
         lappend scan_next $load
       }
     }
@@ -475,16 +506,8 @@ foreach bterm [$block getBTerms] {
       if { [source_port $enable] ne "test_mode" } {
         lappend problems "[$bterm getName] does not end in test_mode AND scan_out"
       }
-      foreach pattern $excluded {
-        if { [string match $pattern [$inst getName]] } {
-          lappend problems "[$bterm getName] ends on [$inst getName]"
-        }
-      }
       break
     }
-  }
-  if { [dict size $roots] != 1 } {
-    lappend problems "[$bterm getName] crosses clock trees [dict keys $roots]"
   }
   lappend lengths $length
   incr seen $length
@@ -494,7 +517,7 @@ set longest [expr { $chains ? [tcl::mathfunc::max {*}$lengths] : 0 }]
 set shortest [expr { $chains ? [tcl::mathfunc::min {*}$lengths] : 0 }]
 set spread [expr { $longest ? double($longest - $shortest) / $longest : 1.0 }]
 result [expr { $chains == $planned_chains && $chains == [dict get $settings SCAN_CHAINS] && $seen == $scan_flops && [llength $problems] == 0 }] chains \
-  [format "%d chains (planned %d) over %d of %d scan flops%s" $chains $planned_chains $seen $scan_flops \
+  [format "%d chains (planned %d) over %d of %d scan flops, %d lock-up latches%s" $chains $planned_chains $seen $scan_flops $latch_count \
     [expr { [llength $problems] ? ": [lrange $problems 0 3]" : "" }]]
 result [expr { $chains > 0 && $longest <= $chain_limit && $spread <= $balance_limit }] chain_balance \
   [format "lengths %d to %d, spread %.1f%%, limits %d flops and %.0f%%" $shortest $longest [expr { 100 * $spread }] \

@@ -31,8 +31,14 @@ check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_e
   -loops -generated_clocks -clock_gating
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
+# A bound that ends at a scan lock-up latch is timed to the latch's opening,
+# which is what the latch is there for, so that warning is only shown.
 foreach line [split $messages \n] {
   if { [regexp {^Warning: (.*)$} $line -> text] || [regexp {^\[WARNING[^]]*\] (.*)$} $line -> text] } {
+    if { [regexp {^at scan_lockup_[0-9]+/D a path delay ends} $text] } {
+      puts "Note: $text"
+      continue
+    }
     lappend failures "check_setup: $text"
   }
 }

@@ -1,5 +1,6 @@
-# Picture of a placed level from its DEF, without the supply grid
+# Picture of a level from its placed or routed DEF, without the supply grid
 source [file dirname [info script]]/read_layout.tcl
 
 read_layout [read_settings $::env(SETTINGS)] $::env(DEF)
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set width [expr { [info exists ::env(WIDTH)] ? $::env(WIDTH) : 1200 }]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -20,6 +20,18 @@ if { [info exists ::env(SCAN_EXCLUDE)] } {
   set excluded $::env(SCAN_EXCLUDE)
 }
 
+# The database escapes the brackets of a name (stage\[0\]), and a glob takes
+# brackets for a set, so both are read literally here.
+proc excluded_flop { name patterns } {
+  set plain [string map {\\ ""} $name]
+  foreach pattern $patterns {
+    if { [string match [string map {[ \\[ ] \\]} $pattern] $plain] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -28,13 +40,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set skip 0
-  foreach pattern $excluded {
-    if { [string match $pattern $name] } {
-      set skip 1
-    }
-  }
-  if { $skip } {
+  if { [excluded_flop $name $excluded] } {
     incr kept
     continue
   }
@@ -67,4 +73,7 @@ foreach inst [$block getInsts] {
 puts "Scan replacement: $swapped flops swapped, $kept kept out of the chains"
 if { $swapped == 0 } {
   error "no flop was replaced by a scan flop"
+}
+if { [llength $excluded] > 0 && $kept == 0 } {
+  error "no flop matches the scan exclusions $excluded"
 }

@@ -99,28 +99,10 @@ if { [llength $inputs] < $chain_count || [llength $outputs] < $chain_count } {
   error "need $chain_count free scan ports, found [llength $inputs] inputs and [llength $outputs] outputs"
 }
 
-# Chains per tree: one each, then each further chain to the tree whose chains
-# are longest, which keeps the lengths as even as the trees allow
-if { [dict size $trees] > $chain_count } {
-  error "[dict size $trees] clock trees need more than $chain_count chains"
-}
-set shares {}
-dict for { root flops } $trees {
-  dict set shares $root 1
-}
-for { set given [dict size $trees] } { $given < $chain_count } { incr given } {
-  set longest ""
-  dict for { root flops } $trees {
-    set length [expr { double([llength $flops]) / [dict get $shares $root] }]
-    if { $longest eq "" || $length > $best } {
-      set longest $root
-      set best $length
-    }
-  }
-  dict incr shares $longest
-}
-
-# Serpentine order: stripes across the core, alternate stripes run east to west
+# Chain order: the trees one after another, smallest first, each in a
+# serpentine over the core with stripes in proportion to its share of the
+# flops. The order is cut into equal chains, so a chain may change tree; a
+# lock-up latch then sits between the trees (below).
 set core [$block getCoreArea]
 proc serpentine { flops stripes core } {
   set height [expr { double([$core dy]) / $stripes }]
@@ -138,6 +120,20 @@ proc serpentine { flops stripes core } {
   return [lmap item $keyed { lindex $item 2 }]
 }
 
+set sizes {}
+dict for { root flops } $trees {
+  lappend sizes [list [llength $flops] $root]
+}
+set order {}
+foreach pair [lsort -integer -index 0 $sizes] {
+  set root [lindex $pair 1]
+  set flops [dict get $trees $root]
+  set stripes [expr { max(1, int(round(4.0 * $chain_count * [llength $flops] / $flop_count))) }]
+  foreach inst [serpentine $flops $stripes $core] {
+    lappend order [list $inst $root]
+  }
+}
+
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
 set test_port [$block findBTerm test_mode]
 set test_net [$test_port getNet]
@@ -147,65 +143,80 @@ if { $test_net eq "NULL" } {
 }
 
 # Links: scan_in to the first SI, each QN to the next SI. The scan flops have
-# only QN, so the data inverts at every link.
-set chain 0
+# only QN, so the data inverts at every link. Where the next flop is on
+# another tree, a lock-up latch clocked by the launching flop's clock holds the
+# bit through the high phase, so skew between the trees cannot race it.
+set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set latches 0
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-dict for { root flops } $trees {
-  set count [dict get $shares $root]
-  set order [serpentine $flops [expr { 4 * $count }] $core]
-  set total [llength $order]
-  for { set part 0 } { $part < $count } { incr part } {
-    set first [expr { $part * $total / $count }]
-    set last [expr { ($part + 1) * $total / $count - 1 }]
-    set links [lrange $order $first $last]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set first [expr { $chain * $flop_count / $chain_count }]
+  set last [expr { ($chain + 1) * $flop_count / $chain_count - 1 }]
+  set links [lrange $order $first $last]
 
-    set in_port [lindex $inputs $chain]
-    set out_port [lindex $outputs $chain]
-    set net [$in_port getNet]
-    if { $net eq "NULL" } {
-      set net [odb::dbNet_create $block [$in_port getName]]
-      $in_port connect $net
-    }
-    foreach inst $links {
-      [$inst findITerm SI] connect $net
-      set qn [$inst findITerm QN]
-      set net [$qn getNet]
-      if { $net eq "NULL" } {
-        set net [odb::dbNet_create $block scan_link_[$inst getId]]
-        $qn connect $net
-      }
-    }
-
-    # Output gate with test_mode, which keeps scan_out constant in functional
-    # mode; the tie cell that held scan_out low goes
-    set old [$out_port getNet]
-    if { $old ne "NULL" } {
-      $out_port disconnect
-      foreach iterm [$old getITerms] {
-        set tie [$iterm getInst]
-        if { [string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 } {
-          odb::dbInst_destroy $tie
-        }
-      }
-      if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } {
-        odb::dbNet_destroy $old
-      }
-    }
-    set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
-    set last_inst [lindex $links end]
-    $gate setLocation {*}[$last_inst getLocation]
-    $gate setPlacementStatus PLACED
-    [$gate findITerm A] connect $net
-    [$gate findITerm B] connect $test_net
-    set out_net [odb::dbNet_create $block scan_out_net_$chain]
-    [$gate findITerm Y] connect $out_net
-    $out_port connect $out_net
-
-    puts $report [format "chain %d tree %s length %d in %s out %s first %s last %s" $chain $root \
-      [llength $links] [$in_port getName] [$out_port getName] [[lindex $links 0] getName] [$last_inst getName]]
-    incr chain
+  set in_port [lindex $inputs $chain]
+  set out_port [lindex $outputs $chain]
+  set net [$in_port getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block [$in_port getName]]
+    $in_port connect $net
   }
+  set previous ""
+  set roots {}
+  foreach link $links {
+    lassign $link inst root
+    if { $previous ne "" && $root ne [lindex $previous 1] } {
+      set launch [lindex $previous 0]
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
+      $latch setLocation {*}[$launch getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block scan_lockup_net_$latches]
+      [$latch findITerm Q] connect $net
+      incr latches
+    }
+    [$inst findITerm SI] connect $net
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if { $net eq "NULL" } {
+      set net [odb::dbNet_create $block scan_link_[$inst getId]]
+      $qn connect $net
+    }
+    if { [lsearch -exact $roots $root] < 0 } {
+      lappend roots $root
+    }
+    set previous $link
+  }
+
+  # Output gate with test_mode, which keeps scan_out constant in functional
+  # mode; the tie cell that held scan_out low goes
+  set old [$out_port getNet]
+  if { $old ne "NULL" } {
+    $out_port disconnect
+    foreach iterm [$old getITerms] {
+      set tie [$iterm getInst]
+      if { [string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 } {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } {
+      odb::dbNet_destroy $old
+    }
+  }
+  set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+  set last_inst [lindex $previous 0]
+  $gate setLocation {*}[$last_inst getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_net
+  set out_net [odb::dbNet_create $block scan_out_net_$chain]
+  [$gate findITerm Y] connect $out_net
+  $out_port connect $out_net
+
+  puts $report [format "chain %d trees %s length %d in %s out %s first %s last %s" $chain [join $roots ,] \
+    [llength $links] [$in_port getName] [$out_port getName] [[lindex $links 0 0] getName] [$last_inst getName]]
 }
 close $report
 global_connect
-puts "Scan: $chain chains stitched over $flop_count flops, see scan_chains.rpt"
+puts "Scan: $chain_count chains stitched over $flop_count flops with $latches lock-up latches, see scan_chains.rpt"

@@ -70,3 +70,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after a first placement"
+
+# Inputs that carry nothing the lane needs
+[[allow]]
+what = "unread_input"
+names = ["ingress_tkeep[0]", "seal_rsp_tkeep[0]"]
+reason = "tkeep is contiguous from bit 0 and every beat carries at least one byte, so the keep bit of byte 0 is always 1"

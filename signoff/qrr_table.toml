@@ -69,3 +69,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after a first placement"
+
+# Inputs that carry nothing the table needs
+[[allow]]
+what = "unread_input"
+names = ["ack_tkeep[3]", "ack_tkeep[5]", "ack_tkeep[6]", "ack_tkeep[7]"]
+reason = "the decoder reads only the frame type and the Largest Acknowledged varint, and because tkeep is contiguous the keep bit of the varint's last byte (frame byte 1, 2, 4 or 8) shows whether the frame is cut short; bytes 3, 5, 6 and 7 of the first beat decide nothing"

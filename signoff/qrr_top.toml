@@ -66,6 +66,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after a first placement"
 
+# Lock-up latches where a scan chain passes from one clock tree to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each latch is clocked by the tree of the flop before it, transparent while that clock is low, so a chain that changes tree cannot race the skew between the trees in shift"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -127,3 +133,9 @@ scheme = "static"
 from = ["scan_in*"]
 modes = ["func"]
 reason = "scan_en is low in functional mode, so the scan multiplexers in the partitions ignore scan_in"
+
+# Inputs that carry nothing the top needs
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register map is word aligned and the interface specification ignores address bits 1 and 0"

@@ -22,6 +22,8 @@ SIGNAL_PITCH = 0.048
 SIGNAL_WIDTH = 0.024
 SIGNAL_DEPTH = 0.480
 SIGNAL_SPACING = 0.048
+ACCESS_LAYER = "M6"
+ACCESS_MARGIN = 0.480
 SUPPLY_LAYER = "M7"
 SUPPLY_WIDTH = 2.000
 SUPPLY_DEPTH = 1.000
@@ -124,7 +126,10 @@ def write_lef(path):
         ]
 
     # Full blockage except a band along the north edge on the pin layers,
-    # which is itself blocked everywhere but at the pins
+    # which is itself blocked everywhere but at the pins. The layer above the
+    # signal pins stays open over the stretch of the band that the pins span,
+    # and half a pin step beyond, because the router reaches a block pin by a
+    # via and found no access to pins whose only way out was a planar wire.
     lines.append("  OBS")
     signal_spans = [(x0, x1) for _, _, x0, x1 in signals]
     supply_spans = [(x - SUPPLY_WIDTH / 2, x + SUPPLY_WIDTH / 2) for _, _, x in SUPPLIES]
@@ -135,6 +140,13 @@ def write_lef(path):
             lines.append("      " + rect(0, 0, WIDTH, HEIGHT - depth))
             for x0, x1 in band_gaps(signal_spans, SIGNAL_SPACING):
                 lines.append("      " + rect(x0, HEIGHT - depth, x1, HEIGHT))
+        elif layer == ACCESS_LAYER:
+            depth = SIGNAL_DEPTH + SIGNAL_SPACING
+            west = min(x0 for x0, _ in signal_spans) - ACCESS_MARGIN
+            east = max(x1 for _, x1 in signal_spans) + ACCESS_MARGIN
+            lines.append("      " + rect(0, 0, WIDTH, HEIGHT - depth))
+            lines.append("      " + rect(0, HEIGHT - depth, west, HEIGHT))
+            lines.append("      " + rect(east, HEIGHT - depth, WIDTH, HEIGHT))
         elif layer == SUPPLY_LAYER:
             depth = SUPPLY_DEPTH + SUPPLY_SPACING
             lines.append("      " + rect(0, 0, WIDTH, HEIGHT - depth))

@@ -8,6 +8,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/qrr_lane.sdc
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 
 # Floorplan: outline and core from doc/floorplan.rst
 export DIE_AREA = 0 0 88.29 130.41

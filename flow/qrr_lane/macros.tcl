@@ -1,4 +1,5 @@
 # Lane macros
+source $::env(FLOW_DIR)/macro_tracks.tcl
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -25,10 +26,11 @@ if { $west_buffer eq "" } {
 set west_buffer [lindex $west_buffer 1]
 set east_buffer [lindex [lsearch -inline -all -not -exact $buffers $west_buffer] 0]
 
-# Corners snapped into the core on the row and site grid
+# Corners snapped into the core on the row and site grid, with the pins on
+# the M4 tracks
 set master [$west_buffer getMaster]
 set rows_below [expr { ([$core yMax] - [$master getHeight] - [$core yMin]) / $row_height }]
-set y [expr { [$core yMin] + $rows_below * $row_height }]
+set y [on_track $master [expr { [$core yMin] + $rows_below * $row_height }] M4 y]
 set sites_left [expr { ([$core xMax] - [$master getWidth] - [$core xMin]) / $site_width }]
 set east_x [expr { [$core xMin] + $sites_left * $site_width }]
 

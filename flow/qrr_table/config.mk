@@ -8,6 +8,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/qrr_table.sdc
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# The memories have one view, which serves both corners
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 
 # Floorplan: outline and core from doc/floorplan.rst
 export DIE_AREA = 0 0 383.16 128.52

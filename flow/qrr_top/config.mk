@@ -11,6 +11,9 @@ PLL_LEF ?= $(PROJECT_DIR)/views/qrr_pll.lef
 PLL_LIB ?= $(PROJECT_DIR)/views/qrr_pll_ss.lib
 export ADDITIONAL_LEFS = $(PARTITION_DIR)/qrr_lane/qrr_lane.lef $(PARTITION_DIR)/qrr_table/qrr_table.lef $(PLL_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_DIR)/qrr_lane/qrr_lane_ss.lib $(PARTITION_DIR)/qrr_table/qrr_table_ss.lib $(PLL_LIB)
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(PARTITION_DIR)/qrr_lane/qrr_lane_ff.lib $(PARTITION_DIR)/qrr_table/qrr_table_ff.lib \
+  $(PROJECT_DIR)/views/qrr_pll_ff.lib
 
 # Synthesis: the partitions are hardened apart and the PLL is a black box
 export SYNTH_BLACKBOXES = qrr_lane qrr_table qrr_pll
@@ -21,6 +24,7 @@ export DIE_AREA = 0 0 395.28 395.28
 export CORE_AREA = 1.08 1.08 394.2 394.2
 export FOOTPRINT_TCL = $(FLOW_DIR)/qrr_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/qrr_top/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/qrr_top/regions.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/qrr_top/pdn.tcl
@@ -28,6 +32,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/qrr_top/pll_supply.tcl
 
 # Routing: M7 over the partitions, power on M8 and M9
 export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/qrr_top/final_rc.tcl
+
+# GDS: the partitions' own, and the PLL as a black box
+export ADDITIONAL_GDS = $(PARTITION_DIR)/qrr_lane/final.gds $(PARTITION_DIR)/qrr_table/final.gds
+export GDS_ALLOW_EMPTY = fake.*|qrr_pll
 
 # Scan: synchronizer first stages stay off the chains
 export SCAN_CHAINS = 8

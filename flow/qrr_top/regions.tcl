@@ -1,0 +1,99 @@
+# Top: register slices and port reset synchronizers beside their ports
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+proc um { dbu } { return [ord::dbu_to_microns $dbu] }
+proc dbu { um } { return [ord::microns_to_dbu $um] }
+
+# Instances by a regular expression on their name, read without escapes
+proc instances { pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp $pattern [string map {\\ ""} [$inst getName]]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] == 0 } {
+    error "no instance matches $pattern"
+  }
+  return $found
+}
+
+proc cell_area { insts } {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr { $area + [um [$master getWidth]] * [um [$master getHeight]] }]
+  }
+  return $area
+}
+
+# An inclusive region: its instances stay inside the boxes (um), other cells
+# may use the room left
+proc region { name boxes insts } {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "Region %s: %d instances, %.1f um2 of cells, boxes %s" $name [llength $insts] [cell_area $insts] $boxes]
+}
+
+set lanes [lsort -dictionary [lmap inst [$block getInsts] { expr { [[$inst getMaster] getName] eq "qrr_lane" ? [$inst getName] : [continue] } }]]
+set lanes [lmap name $lanes { $block findInst $name }]
+set core_west [um [$core xMin]]
+set core_east [um [$core xMax]]
+set core_north [um [$core yMax]]
+
+# The slice registers and their logic take about three times the registers'
+# area at the density of the south strip, so each region is sized to that.
+set spread 3.0
+
+# Ingress slices on the west edge and egress slices on the east edge, each in
+# its lane's 20 um band of the edge (as the pins are placed), with the ingress
+# port's reset synchronizer
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  set top [expr { 100 - 20 * $lane }]
+  set bottom [expr { $top - 20 }]
+
+  set ingress [concat [instances "^u_ingress_slice$lane\\."] [instances "^u_reset\\.g_port_reset\\\[$lane\\\]\\."]]
+  set width [expr { $spread * [cell_area $ingress] / 20.0 }]
+  region ingress_slice$lane [list [list $core_west $bottom [expr { $core_west + $width }] $top]] $ingress
+
+  set egress [instances "^u_egress_slice$lane\\."]
+  set width [expr { $spread * [cell_area $egress] / 20.0 }]
+  region egress_slice$lane [list [list [expr { $core_east - $width }] $bottom $core_east $top]] $egress
+}
+
+# Seal response readies: each synchronizer in the strip above its lane, under
+# the lane's seal pins
+set halo 1.2
+foreach lane_inst $lanes index {4 5 6 7} {
+  set box [$lane_inst getBBox]
+  set west [um [$box xMin]]
+  set width [um [$box dx]]
+  region seal_reset[expr { $index - 4 }] \
+    [list [list [expr { $west + 0.4 * $width }] [expr { [um [$box yMax]] + $halo }] [expr { $west + 0.6 * $width }] $core_north]] \
+    [instances "^u_reset\\.g_port_reset\\\[$index\\\]\\."]
+}
+
+# ACK slice at the north end of the channel between lanes 1 and 2 and in the
+# strip above it, under the ACK pins, with the ACK port's reset synchronizer
+set west_lane [[lindex $lanes 1] getBBox]
+set east_lane [[lindex $lanes 2] getBBox]
+set channel_west [expr { [um [$west_lane xMax]] + $halo }]
+set channel_east [expr { [um [$east_lane xMin]] - $halo }]
+set middle [expr { ($channel_west + $channel_east) / 2 }]
+set lane_top [um [$west_lane yMax]]
+set ack [concat [instances {^u_ack_slice\.}] [instances {^u_reset\.g_port_reset\[8\]\.}]]
+set strip_area [expr { 24.0 * ($core_north - $lane_top - $halo) }]
+set depth [expr { max(10.0, ($spread * [cell_area $ack] - $strip_area) / ($channel_east - $channel_west)) }]
+region ack_slice [list \
+  [list [expr { $middle - 12 }] [expr { $lane_top + $halo }] [expr { $middle + 12 }] $core_north] \
+  [list $channel_west [expr { $lane_top - $depth }] $channel_east $lane_top]] $ack

@@ -1,0 +1,223 @@
+Clock trees, routing and sign-off
+=================================
+
+These runs took the placed levels on through the clock tree, global and
+detailed routing, fill and the GDS merge (``make finish-LEVEL``, 3 or 4
+threads), then wrote the partitions' views and ran the sign-off command on
+each level. The runs table in *Runs* gives every run's figures. A partition
+takes under four minutes from synthesis to GDS, the top about eight.
+
+The flow
+--------
+
+Every step from the tree on reads the slow and the fast corner, with the
+memories' single views in both. The tree is built from the clock port with
+its skew bounded to 30 ps, the clock wires estimated with M5's resistance.
+Timing is repaired in the tree step's own hook, after the constraints are
+read again, so that the port budgets count from the built tree's mean
+arrival. Hold is repaired to a margin of 12 ps, because flat timing across a
+partition reads its hold a few picoseconds worse than the partition alone.
+The memories' clock pins are taken off the tree builder's macro tree and
+each gets its own copy of the nearest leaf buffer, driven from that buffer's
+input, so that a memory is clocked with the registers beside it (see run
+B1). The partitions route on M2 to M6, the top on M2 to M7, and the merged
+GDS takes the memories and the PLL as empty cells. The views of a
+partition are written from its routed database with extracted wires, one
+session a corner, from its constraints without the driving cells.
+
+Lane
+----
+
+The first route (L1) stopped before global routing::
+
+   [ERROR DRT-0073] No access point for u_buffer_low.u_macro/rdata_out[0] (fakeregfile_64x64).
+   416 pins have none ... 416 pins of blocks lie on no track of their layer
+
+The register files had been placed exactly on the row grid, which put their
+M4 pins between the M4 tracks (48 nm pitch from 12 nm). The macro scripts now
+move each macro's origin by less than one pitch so that its pins lie on the
+tracks of their layer, and the lane routed clean in run L2. Runs L3 and L4
+took the RTL that registers every lane port. In L3 both register files hung
+on leaf nets of the tree, and in L4 each of their four clock pins has a
+buffer of its own. Run L4 is the lane that the top reads and that sign-off
+run S1 judged.
+
+==========================  ======  ======  ======
+Figure                      L2      L3      L4
+==========================  ======  ======  ======
+Setup WNS at SS (ps)        +19.8   +24.6   +25.3
+Hold WNS at FF (ps)         +10.5   +8.3    +10.8
+Cells                       37,342  36,631  35,948
+Router markers              0       0       0
+==========================  ======  ======  ======
+
+Table
+-----
+
+After the first tree (B1) hold missed by 405 ps at the memories' write data::
+
+   38.1  175.4 ^ clkbuf_leaf_0_clk/Y (BUFx12f_ASAP7_75t_L)
+  416.5  592.0 ^ g_bank[0].u_bank.u_live.u_macro/clk (fakeram_256x128)
+        -405.4   slack (VIOLATED)
+
+All four memories of bank 0 had been joined to one leaf net, and each memory
+clock pin loads 25 fF against half a femtofarad for a flop, so the leaf's edge
+arrived 400 ps late. With a buffer for each memory the tree step ended at
++12.1 ps setup and +12.0 ps hold (B2), but global routing overflowed::
+
+   [WARNING GRT-1285] 2981 nets must cross the edge of the area from (0.0, 0.0) to (163.0, 128.5) um,
+   but at these settings the router counts 2285 tracks across it
+   [INFO GRT-9011] Tightest area (176.7, 1.1) (179.0, 3.4) um: 153% of what detailed routing can fill
+
+The macro row stood flush on the south edge, where the register access port
+enters with about 900 pins, so those wires had to pass the gaps between the
+macros. The row now stands 15 um above the core's south edge, and each pin
+channel shared by two macros is 12 um wide instead of 6. Run B3 still
+overflowed by 28,579 tracks in global routing (mostly M6 over the crossbar,
+with the router's note that such dies mostly close), and detailed routing
+then finished with no marker, at +42.9 ps setup and +4.9 ps hold. The table's
+utilization with the projected hold buffers is 52.6% against the 52% target,
+and every floorplan and scan target still passes.
+
+Top
+---
+
+The top's slices stand in regions by their port edges (``flow/qrr_top/
+regions.tcl``): each lane's ingress slice in its 20 um band of the west edge
+with the port's reset synchronizer, each egress slice in the same band of
+the east edge, the seal-response synchronizers in the strip above their
+lanes, and the ACK slice with its synchronizer at the north end of the
+channel between lanes 1 and 2, under the ACK pins. The scan chains are now
+cut from one serpentine order of all three trees, smallest tree first, into
+eight chains of 504 flops. Chain 0 passes from the reference tree to the
+register tree and on to the core tree through two lock-up latches
+(``DLLx1_ASAP7_75t_L``, each clocked by the tree of the flop before it). The
+floorplan and scan check passes every target, chain balance included.
+
+The placed top first missed by 535 ps (T4). Most of the worst paths were
+test paths that the implementation constraints timed at functional budgets,
+since they leave ``test_mode`` free:
+
+* the raw reset through each reset synchronizer's bypass multiplexer (input
+  A2) to the port readies, from the south strip to the die edges
+  (-535 ps at ``seal_rsp0_tready``);
+* ``test_mode`` itself through the same bypasses and into the root
+  multiplexers' select, whose clock-gating hold check read -3,037 ps after
+  the tree;
+* ``scan_en`` and the scan inputs bounded by the crossing bound of one core
+  period.
+
+These now have the shift budget of 3 ns (bypasses, scan ports) and one tester
+period (``test_mode``), and the root multiplexers no gating check, in the
+implementation constraints only. Synthesis had also relaxed the whole core
+clock behind the bypass path (its estimate fell from a 165 ps miss to 42 ps
+once the bypass was bounded), which had slowed the counters of the register
+block. After these changes the tree step ended at +3.9 ps setup and +12.0 ps
+hold (T8), while the placed figure stayed at -242 ps. The placed figure
+counts the partitions' outputs from an ideal clock edge, so it holds their
+own clock latency (about 155 ps in the lane's view) against them, which the
+tree gives back.
+
+Routing the top then took several runs:
+
+* T9 stopped at the PLL's pins (``DRT-0073``, 14 pins). Its view blocked M6
+  over the whole PLL, so its M5 pins could be left only by a planar wire,
+  which the router did not find. The view's generator now leaves M6 open over
+  the pin band and half a pin step beyond; its Liberty is unchanged.
+* T11 overflowed by 237,068 tracks: placement had put cells into the 6 um
+  strips between the die edge and the ends of the table and lane row, which
+  they can leave only north or south, since a partition leaves only M7,
+  which runs north and south. Those rows are now cut (they were also too
+  short for taps).
+* T12 (125,285) and T13 (46,492, after the repair of global routing) moved
+  the hot spot into the channel between the table and the lanes and then
+  into the channels between the lanes, where placement put the buffers of the
+  streams between the edge slices and the lanes. Their rows are now cut too,
+  all but the north end of the channel between lanes 1 and 2.
+* T14 routed with 365 markers, 116 of them shorts along the lanes' south
+  edge, and extraction refused the layout (``RCX-0577``). The lanes' south
+  edge lay 6 nm below an M6 track, so wires on that track overlapped the
+  lanes' blockage. The lanes now stand 176 nm above a multiple of 192 nm,
+  midway between two M6 tracks and 20 nm from the nearest M4 track.
+* T16 routed with 34 markers (metal spacing), an overflow of 75, and a
+  merged GDS.
+
+T16's worst setup figure, -587 ps, was the forwarded clock's own port, which
+the constraints compared with the core clock at the pin as if it were data;
+the port now has an output delay and, in the implementation constraints
+only, a false path (T18 is the same layout). The worst
+real setup path runs from the table's response to lane 3 (-74.9 ps)::
+
+   765.2 1107.4 v u_table/lane_rsp_dcid[542] (qrr_table)
+   178.8 1286.2 v wire27607/Y (BUFx2_ASAP7_75t_SL)
+        -74.9   slack (VIOLATED)
+
+The repair's buffer on that net stands outside the channel, whose rows are
+cut, so the net leaves the 10 um hop between the table and the lane. Hold
+missed by 39.9 ps at ``u_ingress_slice3.skid_data``, an ingress port's path
+into a slice register clocked 52 ps after the mean arrival, after detailed
+routing had moved the tree's wires. T19 repairs timing once more on the
+extracted wires after detailed routing (the router's own post-route repair,
+a hook in ``tools/``), which met hold (+3.1 ps) for a setup figure of -79.8 ps
+and 2,711 more cells. T17 and T20 tried soft blockages in place of the cut
+rows, in all channels and in the channel between the table and the lanes
+only; the repair's buffers filled the channels and global routing failed
+again (20,716 and more tracks of overflow). T21 rebuilt T19 from an empty
+stage folder with the same figures.
+
+Sign-off run S3 (below) then found two faults of the flow itself:
+
+* OpenROAD's ``check_placement`` crashed on T21 (a vector range check),
+  whose rows had been cut across the whole core width under the table, the
+  lanes and the channel. Run T23 kept the rows under hard placement
+  blockages made after the taps, with the taps and end caps inside them
+  removed; it placed (-789 ps with ideal clocks), but its global route
+  overflowed by 4.2 million tracks after the repair, with 13,301 nets to
+  cross out of the south strip. The cut rows are back in the flow, and the
+  crash is open.
+* The scan exclusion of the synchronizers' first stages (``*stage[0]*``)
+  had never matched, since the database escapes the brackets of a name, so
+  those flops were scan flops on the chains, and two of them fed the lock-up
+  latches (``crossings`` failed). The replacement and the floorplan check now
+  read names and patterns literally, the replacement fails when an exclusion
+  matches nothing, and the check fails on any excluded flop in a chain (seen
+  to fail on T23's placement with ``*stage[1]*`` added to the exclusions).
+  Nine first stages stay off the chains, which hold 4,023 flops in chains of
+  502 and 503 in T23. No routed top has this fix yet: the top's GDS and
+  database are still T21's.
+
+Sign-off
+--------
+
+Run S1 was the whole sign-off run of the lane (L4), both modes at every
+corner, and took 111 minutes on 3 jobs, most of it in the bench's
+simulations on a shared machine. Every layout, timing and deck check passed
+(setup +31.9 ps at SS, hold +10.5 ps at FF, no router or DRC marker,
+utilization 54.8%). It failed on the bench: four bench runs fail on the RTL,
+which also stopped coverage and the mutants, the gate-level runs fail the
+same way, the workload runs the clock at 0.139 ns so there is no power or IR
+figure, and two inputs are unread. The tb/ folder was being extended in the
+working tree during the run.
+
+A whole run of the table and of the top did not fit into this pass after
+S1, so runs S2 (table, layout B3) and S3 (top, layout T21) took every logic,
+layout, deck and timing check but ``drc``, ``power`` and ``ir``, in both
+modes at every corner; the bench, coverage, mutants, gate-level runs, drc,
+power, IR drop, goals and the record were not run at these levels. S2 passed
+them all but the table's four unread ACK keep bits. S3 failed as the pending
+list states: slew at the table's responses to the lanes, setup (-133.9 ps),
+hold at ports that enter a lane or a slice register directly (-22.1 ps at
+FF), removal of the core reset's por synchronizer in shift (-62.9 ps), 28
+spacing markers at the PLL's pin tips, and the two flow faults above. It also
+failed two constraints of this pass: an input delay on ``u_pll/lock``, an
+inner pin (``sdc``), and false paths to ``core_clk_out``, which match no path
+in sign-off's timer (``exceptions``). Both are out of the sign-off
+constraints again; the implementation constraints keep them, since the
+flow's timer needs them. Neither fix has been judged yet.
+
+The report excerpts are in ``signoff_qrr_lane.txt``, ``signoff_qrr_table.txt``
+and ``signoff_qrr_top.txt`` beside this record, and every miss stands in the
+sign-off pending list with its figure.
+
+The picture ``qrr_top_routed.png`` is the routed top of T19, drawn by
+``make picture-final-qrr_top`` (WIDTH=640) without the supply grid.

@@ -1,0 +1,89 @@
+Runs
+====
+
+Every run of the layout flow that decided something is listed here, failed
+ones too. Timing is at the slow corner (setup) and the fast corner (hold),
+with 5% derates and the implementation constraints. Placed figures use ideal
+clocks and estimated wires, routed figures extracted wires after detailed
+routing (``flow/report_final.tcl``). Overflow is the global router's total
+after its last pass, DRC the detailed router's markers. Area is the cell area
+without fill, decap and taps. The records of the placement runs are in
+*Synthesis to placement*, those of the later runs in *Clock trees, routing
+and sign-off*; the sign-off verdicts are in the latter.
+
+===  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
+Run  Level          Stage reached             WNS (ps)     TNS (ps)     Hold (ps)    Overflow     DRC     Cells, area (um²)
+===  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
+P0   ``qrr_lane``   placement                 +43.3        0            (none)       (none)       (none)  34,244, 5,332
+P1   ``qrr_table``  placement, checks failed  +47.4        0            (none)       (none)       (none)  41,231, 6,044
+P2   ``qrr_lane``   placement                 +49.5        0            (none)       (none)       (none)  34,664, 5,332
+P3   ``qrr_table``  placement                 +20.2        0            (none)       (none)       (none)  41,907, 6,077
+T2   ``qrr_top``    placement, checks failed  -457.7       -33,575      (none)       (none)       (none)  32,032, 4,114
+P4   ``qrr_lane``   placement                 +43.9        0            (none)       (none)       (none)  34,630, 5,329
+P5   ``qrr_table``  placement                 -8.5         -8.5         (none)       (none)       (none)  41,663, 6,081
+T3   ``qrr_top``    placement, checks failed  -540.0       -41,034      (none)       (none)       (none)  32,291, 4,080
+L1   ``qrr_lane``   clock tree; global route  +32.9        0            +12.0        (none)       (none)  (not taken)
+                    stopped (DRT-0073)
+L2   ``qrr_lane``   routed, GDS               +19.8        0            +10.5        0            0       37,342, 5,632
+L3   ``qrr_lane``   routed, GDS               +24.6        0            +8.3         0            0       36,631, 5,602
+L4   ``qrr_lane``   routed, GDS, sign-off S1  +25.3        0            +10.8        0            0       35,948, 5,544
+B1   ``qrr_table``  clock tree                +3.7         0            -405.4       (none)       (none)  (not taken)
+B2   ``qrr_table``  global route failed       +12.1        0            +12.0        45,481       (none)  (not taken)
+                    (GRT-0116)
+B3   ``qrr_table``  routed, GDS, sign-off S2  +42.9        0            +4.9         28,579       0       47,098, 6,557
+T4   ``qrr_top``    placement                 -534.6       -66,139      (none)       (none)       (none)  31,154, 3,814
+T8   ``qrr_top``    clock tree                +3.9         0            +12.0        (none)       (none)  (not taken)
+T9   ``qrr_top``    global route stopped      +9.2         0            +12.0        (none)       (none)  (not taken)
+                    (DRT-0073, PLL pins)
+T11  ``qrr_top``    global route failed       (not taken)  (not taken)  (not taken)  237,068      (none)  (not taken)
+                    (GRT-0116)
+T12  ``qrr_top``    global route failed       +1.3         0            +12.0        125,285      (none)  (not taken)
+                    (GRT-0116)
+T13  ``qrr_top``    global route failed       +2.5         0            +5.5         46,492       (none)  (not taken)
+                    after repair (GRT-0232)
+T14  ``qrr_top``    detailed route, no        (not taken)  (not taken)  (not taken)  75           365     (not taken)
+                    extraction (RCX-0577)
+T16  ``qrr_top``    routed, GDS               -587.0       -1,513       -39.9        75           34      34,987, 4,425
+T17  ``qrr_top``    global route failed       -136.8       (not taken)  +11.5        20,716       (none)  (not taken)
+                    (GRT-0116)
+T18  ``qrr_top``    routed, GDS               -74.9        -926         -39.9        75           34      34,987, 4,425
+T19  ``qrr_top``    routed, repaired on       -79.8        -2,490       +3.1         75           34      37,698, 4,817
+                    extracted wires, GDS
+T20  ``qrr_top``    global route failed       -563.7       (not taken)  +10.0        (not taken)  (none)  (not taken)
+                    (GRT-0116)
+T21  ``qrr_top``    T19 rebuilt, sign-off S3  -79.8        -2,490       +3.1         75           34      37,698, 4,817
+T23  ``qrr_top``    global route failed       -470.3       (not taken)  -53.2        4,182,686    (none)  (not taken)
+                    after repair (GRT-0232)
+===  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
+
+Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
+lane ports (runs L1 and L2 the working files just before it). The lane of
+run L4 and the table of run B3 gave the views and GDS that the top runs
+read. For the top, T4 to T8 are placements of the same floorplan while the
+implementation constraints were corrected, and the clock-tree figures of T8
+come from the tree step's own repair. T16's setup figure is the forwarded
+clock's port, which these constraints then still compared with the core
+clock at the pin; T18 is the same layout with that corrected. T17 and T20
+(soft blockages in place of cut rows, and their clock-tree figures) were
+discarded. T21, which rebuilt T19 with the same figures, is the top that
+sign-off judged. T23 kept the rows under hard blockages and fixed the scan
+exclusion; its clock-tree figures are given, and it was discarded. The placed WNS of T18 and
+T19, with ideal clocks, is -525.0 ps.
+
+Sign-off runs:
+
+===  =============  ======  ====================  ==========  =========  =======================
+Run  Level          Layout  Checks                Setup (ps)  Hold (ps)  Verdict
+===  =============  ======  ====================  ==========  =========  =======================
+S1   ``qrr_lane``   L4      whole run, 111 min    +31.9       +10.5      FAIL (bench, coverage,
+                                                                         mutants; open: gatesim,
+                                                                         structure, power, ir)
+S2   ``qrr_table``  B3      all but the bench's,  +50.7       +2.6       FAIL by stale pending
+                            drc, power and ir                            rows only; open:
+                                                                         structure
+S3   ``qrr_top``    T21     all but the bench's,  -133.9      -62.9      FAIL (see the record)
+                            drc, power and ir
+===  =============  ======  ====================  ==========  =========  =======================
+
+Sign-off's setup and hold figures are the worst over both modes and all
+corners; S3's hold figure is a removal check in shift mode.
