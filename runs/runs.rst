@@ -9,7 +9,8 @@ routing (``flow/report_final.tcl``). Overflow is the global router's total
 after its last pass, DRC the detailed router's markers. Area is the cell area
 without fill, decap and taps. The records of the placement runs are in
 *Synthesis to placement*, those of the later runs in *Clock trees, routing
-and sign-off*; the sign-off verdicts are in the latter.
+and sign-off*; the sign-off verdicts are in the latter. The bench, mutant and coverage runs
+are recorded in *Bench, mutants and coverage*.
 
 ===  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 Run  Level          Stage reached             WNS (ps)     TNS (ps)     Hold (ps)    Overflow     DRC     Cells, area (um²)
