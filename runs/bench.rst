@@ -32,8 +32,8 @@ M1 to M2: survivors
 Of M1's survivors, a packet counter stuck at 0 in bit 13 was caught by a
 workload long enough that every counter passes 8,192, and a lane falling
 asleep early was caught by the idle run's check of when each lane sleeps.
-Two survivors remain in M2, both listed with their reasons in the bench
-owner's record of the commit: a read-data term of the register port during a
+Two survivors remain in M2:
+a read-data term of the register port during a
 core reset, and one port reset synchronizer stage stuck at 1, which only
 moves a ready's rise by a cycle that the interface leaves free.
 
