@@ -52,6 +52,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LAYPNR = laypnr -threads $(THREADS) -exit
 
+# At the top, laypnr's noise cures stay off (tools/noise_cures_off.tcl)
+ifeq ($(LEVEL),qrr_top)
+ORFS += PRE_FLOORPLAN_TCL=$(PROJECT_DIR)/tools/noise_cures_off.tcl
+endif
+
 $(BUILD_DIR)/1_2_yosys.v: $(BUILD_DIR)/synth.v
 	rm -f $(BUILD_DIR)/[1-6]_*.odb $(BUILD_DIR)/[1-6]_*.sdc
 	cp $< $@
