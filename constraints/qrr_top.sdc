@@ -16,6 +16,16 @@ create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -divi
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Before the clock tree the clocks are ideal, yet each partition's registers stand behind the partition's own tree,
+# whose insertion delay its timing view states as its clock tree path (at SS, lane 128 to 158 ps, table 202 to
+# 263 ps). The top's tree balances each partition's clock pin against that figure, so the pin is reached that much
+# before the top's registers. Until the tree is built the pins get it as a negative ideal latency, so that placement
+# and its repair see the partitions' ports as the tree will leave them (run T23 counted it against them).
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency -145 [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
+  set_clock_latency -232 [get_pins u_table/clk]
+}
+
 # Variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -31,10 +41,17 @@ set_load 10 [all_outputs]
 # Core clock interfaces
 set core [at_mean_arrival core_clk]
 
+# Hold margin at the stream inputs, implementation only. The mean arrival that a port delay counts from is taken at
+# one reference register; the flow, with both corners loaded, picks another one than sign-off does at FF, and the
+# ports that enter a lane or a slice register directly missed hold by up to 22 ps in func and 27 ps in shift at
+# sign-off (run S3) where the flow read them as met. Their minimum input delay is 40 ps lower here, so that the
+# repair pads them that much further; sign-off's constraints keep 0.
+set hold_margin -40
+
 # Ingress (west)
 set ingress_in [get_ports {ingress*_tdata* ingress*_tkeep* ingress*_tlast ingress*_tuser* ingress*_tvalid}]
 set_input_delay {*}$core -max 420 $ingress_in
-set_input_delay {*}$core -min 0 $ingress_in
+set_input_delay {*}$core -min $hold_margin $ingress_in
 set_output_delay {*}$core -max 420 [get_ports ingress*_tready]
 set_output_delay {*}$core -min 0 [get_ports ingress*_tready]
 
@@ -43,20 +60,20 @@ set egress_out [get_ports {egress*_tdata* egress*_tkeep* egress*_tlast egress*_t
 set_output_delay {*}$core -max 380 $egress_out
 set_output_delay {*}$core -min 0 $egress_out
 set_input_delay {*}$core -max 380 [get_ports egress*_tready]
-set_input_delay {*}$core -min 0 [get_ports egress*_tready]
+set_input_delay {*}$core -min $hold_margin [get_ports egress*_tready]
 
 # Seal request and response (north)
 set seal_in [get_ports {seal_req*_tready seal_rsp*_tdata* seal_rsp*_tkeep* seal_rsp*_tlast seal_rsp*_tuser* seal_rsp*_tvalid}]
 set seal_out [get_ports {seal_req*_tdata* seal_req*_tkeep* seal_req*_tlast seal_req*_tuser* seal_req*_tvalid seal_rsp*_tready}]
 set_input_delay {*}$core -max 470 $seal_in
-set_input_delay {*}$core -min 0 $seal_in
+set_input_delay {*}$core -min $hold_margin $seal_in
 set_output_delay {*}$core -max 470 $seal_out
 set_output_delay {*}$core -min 0 $seal_out
 
 # ACK frames (north)
 set ack_in [get_ports {ack_tdata* ack_tkeep* ack_tlast ack_tuser* ack_tvalid}]
 set_input_delay {*}$core -max 470 $ack_in
-set_input_delay {*}$core -min 0 $ack_in
+set_input_delay {*}$core -min $hold_margin $ack_in
 set_output_delay {*}$core -max 470 [get_ports ack_tready]
 set_output_delay {*}$core -min 0 [get_ports ack_tready]
 

@@ -23,6 +23,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */qrr_pll]
 # Scan test with the chains shifting: ref_clk on every tree, the clock gates held open, the resets taken from the ports.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset port high while the chains shift (integration notes, scan test), so no reset changes
+# in this mode and none has a recovery or removal check here. The functional mode times the resets.
+set_case_analysis 1 [get_ports {rst_core_n rst_ref_n rst_reg_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

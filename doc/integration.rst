@@ -239,11 +239,13 @@ carries the same clock. The scan ports are timed with 3.0 ns outside the
 block in each direction. The block has full scan in 50 chains, 8 for each
 lane, 10 for the table and 8 for the top, of at most 1,000 flops each. The
 lane chains hold 892 or 893 flops and the table chains 804 or 805. The top's
-own chains are not yet balanced (89 to 641 flops in placement run T3), and
-the *Yonne-QRR specification* (section Modes and scan) gives them all. The
-longest chain is 893 flops, so a full load takes 893 shifts. The resets
-should be held high while testing, so that capture sees the functional
-logic.
+own chains hold 502 or 503 flops (placement run T23), and the *Yonne-QRR
+specification* (section Modes and scan) gives them all. The longest chain is
+893 flops, so a full load takes 893 shifts. The tester must hold
+``rst_core_n``, ``rst_ref_n`` and ``rst_reg_n`` high while the chains shift:
+the shift mode's constraints hold them there and give them no recovery or
+removal check. They should stay high through capture too, so that capture
+sees the functional logic.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low and
 ``scan_in`` tied to 0.

@@ -17,6 +17,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macros: their M4 supply bars are joined by the M5 straps over them
+# Macros: their M4 supply bars are joined by M5 straps over them, five times
+# as dense as the core's, and these by the M6 straps. With the core's M5 straps
+# alone, one or two of a register file's 8.4 um width carried its 0.7 mW, and
+# the lane's worst static drop was 1.05% at the file (whole sign-off run S4),
+# against the 0.5% that a partition may take.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2 2 2 2}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the hard PLL's abstract (qrr_pll.lef) and timing views (qrr_pll_{ss,tt,ff}.lib).
 
-The figures are the analog team's: 36 x 28 um, pins on the north edge,
+The figures are the specification's: 36 x 28 um, pins on the north edge,
 blockage on M1 to M7, a supply pair of its own (VDD_PLL, VSS_PLL), 3 mW,
 70 ps output source latency, configuration pins sampled on ref_clk with
 120 ps setup and 40 ps hold, and an asynchronous lock. The pin capacitance
@@ -21,13 +21,16 @@ SIGNAL_LAYER = "M5"
 SIGNAL_PITCH = 0.048
 SIGNAL_WIDTH = 0.024
 SIGNAL_DEPTH = 0.480
-SIGNAL_SPACING = 0.048
+# Gap between a pin and the blockage beside it. The blockage is wide metal, so
+# the kit's spacing table asks 0.072 um of it on M5 and M7; with 0.048 and
+# 0.064 the router left 28 spacing markers at the pin tips (run T21).
+SIGNAL_SPACING = 0.120
 ACCESS_LAYER = "M6"
 ACCESS_MARGIN = 0.480
 SUPPLY_LAYER = "M7"
 SUPPLY_WIDTH = 2.000
 SUPPLY_DEPTH = 1.000
-SUPPLY_SPACING = 0.064
+SUPPLY_SPACING = 0.096
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 # West to east; clk_out sits at the centre of the edge

@@ -25,6 +25,7 @@ export CORE_AREA = 1.08 1.08 394.2 394.2
 export FOOTPRINT_TCL = $(FLOW_DIR)/qrr_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/qrr_top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/qrr_top/regions.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/qrr_top/blockages.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/qrr_top/pdn.tcl
@@ -44,3 +45,4 @@ export SCAN_EXCLUDE = *stage[0]*
 
 # Placement
 export PLACE_DENSITY = 0.50
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/qrr_top/place_repair.tcl

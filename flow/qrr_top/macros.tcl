@@ -120,34 +120,11 @@ set keep_out [list [dbu [expr { $pll_x - $pll_halo }]] [dbu [expr { $pll_y + $pl
 lassign $keep_out west north east
 cut_rows $west [$core yMin] $east $north
 
-# No rows in the 6 um strips between the die edge and the ends of the table
-# and the lane row, nor in the channel between the table and the lanes. Over a
-# partition only M7 is free, and it runs north and south, so a wire runs east
-# or west only in the south strip, the channel and the north strip. Buffers
-# that placement put in the channel and the strips drew the streams between
-# the edge slices and the lanes along them, and global routing overflowed
-# there; the channel is left to the wires, and the strips' rows were too short
-# for taps anyway.
-set table_box [$table getBBox]
-set row_north [[lindex $lanes 0] getBBox]
-cut_rows [$core xMin] [$table_box yMin] [$table_box xMin] [$row_north yMax]
-cut_rows [$table_box xMax] [$table_box yMin] [$core xMax] [$row_north yMax]
-cut_rows [$core xMin] [$table_box yMax] [$core xMax] [$row_north yMin]
-
-# The channels between the lanes lose their rows for the same reason, all but
-# the north end of the channel between lanes 1 and 2, which holds the ACK
-# slice under the ACK pins. Soft blockages in place of cut rows left the
-# channels full of the repair's buffers, and global routing overflowed at
-# their mouths. Note that OpenROAD's own check_placement crashes on
-# rows cut across the whole core; hard blockages over the kept rows, made
-# after the taps, overflowed global routing after its repair.
-set ack_rows 20.0
-for { set lane 0 } { $lane < 3 } { incr lane } {
-  set west_box [[lindex $lanes $lane] getBBox]
-  set east_box [[lindex $lanes [expr { $lane + 1 }]] getBBox]
-  set top [expr { $lane == 1 ? [$west_box yMax] - [dbu $ack_rows] : [$west_box yMax] }]
-  cut_rows [$west_box xMax] [$west_box yMin] [$east_box xMin] $top
-}
+# The 6 um strips between the die edge and the ends of the table and the lane
+# row, the channel between the table and the lanes and the channels between
+# the lanes keep their rows, and get hard placement blockages once the taps
+# stand (blockages.tcl). OpenROAD's check_placement stops with a vector range
+# error on a layout whose rows are cut across the whole core (run T21).
 
 # Routing blockage on M7 to M9 over the PLL and its halo, which keeps the
 # straps of the top grid off it. The PLL's pins are reached on M2 to M6.

@@ -1,0 +1,81 @@
+# Top, after the taps: hard placement blockages where no cell may stand
+#
+# Over a partition only M7 is free, and it runs north and south, so the top's
+# wires run east and west only in the south strip, the channels and the strip
+# above the lanes. Cells placed in the 6 um strips between the die edge and
+# the ends of the table and the lane row, which they can leave only north or
+# south, and the repair's buffers in the channels drew the streams between the
+# edge slices and the lanes along them, and global routing overflowed there
+# (runs T11 to T13). The channels are left to the wires: the strips, the
+# channel between the table and the lanes and the channels between the lanes
+# are blocked, all but the north end of the channel between lanes 1 and 2,
+# which holds the ACK slice under the ACK pins. The rows stay under the
+# blockages (see macros.tcl). Their taps and end caps go, since the placement
+# check refuses fixed cells under a blockage (run T24), and no cell stands
+# there that would need them.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+proc um { dbu } { return [ord::dbu_to_microns $dbu] }
+proc dbu { um } { return [ord::microns_to_dbu $um] }
+
+set lanes {}
+set table ""
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    qrr_lane { lappend lanes [list [$inst getName] $inst] }
+    qrr_table { set table $inst }
+  }
+}
+set lanes [lmap pair [lsort -dictionary -index 0 $lanes] { lindex $pair 1 }]
+if { [llength $lanes] != 4 || $table eq "" } {
+  error "expected four lanes and a table"
+}
+
+set table_box [$table getBBox]
+set lane_south [[[lindex $lanes 0] getBBox] yMin]
+set lane_north [[[lindex $lanes 0] getBBox] yMax]
+set ack_rows 20.0
+
+set boxes {}
+# The strips at the ends of the table and the lane row
+lappend boxes [list [$core xMin] [$table_box yMin] [$table_box xMin] $lane_north]
+lappend boxes [list [$table_box xMax] [$table_box yMin] [$core xMax] $lane_north]
+# The channel between the table and the lanes
+lappend boxes [list [$table_box xMin] [$table_box yMax] [$table_box xMax] $lane_south]
+# The channels between the lanes
+for { set lane 0 } { $lane < 3 } { incr lane } {
+  set west_box [[lindex $lanes $lane] getBBox]
+  set east_box [[lindex $lanes [expr { $lane + 1 }]] getBBox]
+  set top [expr { $lane == 1 ? [$west_box yMax] - [dbu $ack_rows] : [$west_box yMax] }]
+  lappend boxes [list [$west_box xMax] [$west_box yMin] [$east_box xMin] $top]
+}
+
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1
+  if { $x1 <= $x0 || $y1 <= $y0 } {
+    error "empty placement blockage $box"
+  }
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  puts [format "Placement blockage %.2f %.2f %.2f %.2f um" [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+
+# Taps and end caps under a blockage
+set removed 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_LEFT ENDCAP_RIGHT}
+       && ![regexp {^(TAP_|PHY_EDGE_)} [$inst getName]] } {
+    continue
+  }
+  set ibox [$inst getBBox]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if { [$ibox xMin] < $x1 && [$ibox xMax] > $x0 && [$ibox yMin] < $y1 && [$ibox yMax] > $y0 } {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "Taps and end caps removed under the blockages: $removed"
+puts "Placement blockages: [llength $boxes]"
