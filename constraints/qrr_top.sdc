@@ -17,13 +17,20 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Before the clock tree the clocks are ideal, yet each partition's registers stand behind the partition's own tree,
-# whose insertion delay its timing view states as its clock tree path (at SS, lane 128 to 158 ps, table 202 to
-# 263 ps). The top's tree balances each partition's clock pin against that figure, so the pin is reached that much
-# before the top's registers. Until the tree is built the pins get it as a negative ideal latency, so that placement
-# and its repair see the partitions' ports as the tree will leave them (run T23 counted it against them).
+# whose insertion delay its timing view states as its clock tree path (lane about 140 ps at SS and 90 ps at FF,
+# table about 255 ps and 160 ps). The pins are to be reached that much before the top's registers. Until the tree is
+# built they get a negative ideal latency, which placement and its repair see, and which the tree builder builds into
+# the tree as skew (tools/level.mk). Without it the tree reached the lanes' pins with the top's registers, and the
+# lanes' registers came 131 ps late (run T26). With these figures the lanes' pins came 226 ps before the top's
+# registers at FF, where 90 ps were due (run T28); half of them (run T29) left global routing short of tracks in the
+# strip above lane 3. The figures stay until the tree's offsets are set per corner.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_latency -145 [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
   set_clock_latency -232 [get_pins u_table/clk]
+} else {
+  # Once the tree is built the pins take their propagated arrival. A latency set on a pin would replace it, and the
+  # database's constraints carry the one set before the tree (run T24 timed the routed top with it: -607 ps).
+  unset_clock_latency [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk u_table/clk}]
 }
 
 # Variation
@@ -44,9 +51,10 @@ set core [at_mean_arrival core_clk]
 # Hold margin at the stream inputs, implementation only. The mean arrival that a port delay counts from is taken at
 # one reference register; the flow, with both corners loaded, picks another one than sign-off does at FF, and the
 # ports that enter a lane or a slice register directly missed hold by up to 22 ps in func and 27 ps in shift at
-# sign-off (run S3) where the flow read them as met. Their minimum input delay is 40 ps lower here, so that the
-# repair pads them that much further; sign-off's constraints keep 0.
-set hold_margin -40
+# sign-off (run S3) where the flow read them as met with its 12 ps margin. Their minimum input delay is 25 ps lower
+# here, so that the repair pads them that much further; sign-off's constraints keep 0. (40 ps, in run T25, took
+# 15,000 hold buffers, and those of the seal ports crowded the strip above the lanes.)
+set hold_margin -25
 
 # Ingress (west)
 set ingress_in [get_ports {ingress*_tdata* ingress*_tkeep* ingress*_tlast ingress*_tuser* ingress*_tvalid}]
@@ -144,6 +152,11 @@ set_false_path -hold -from [get_pins u_pll/lock]
 # clocks meeting on one tree, and test_mode reaching core_rst_out_n, which happen in neither mode.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks {ref_clk reg_clk}] -to [get_clocks {core_clk core_clk_out}]
 set_false_path -hold -from [get_clocks {ref_clk reg_clk}] -to [get_clocks {core_clk core_clk_out}]
+# No crossing from ref_clk enters or leaves a partition, which runs on the core clock alone: such a path exists only
+# because test_mode is free here, and the bound above, which ignores the top's tree but not the partition's own,
+# made each response from the table to a lane miss by 400 ps (run T27). Shift hold on them stays timed.
+set_false_path -setup -from [get_clocks ref_clk] -to [get_clocks core_clk] \
+  -through [get_pins -of_objects [get_cells {u_lane0 u_lane1 u_lane2 u_lane3 u_table}]]
 
 # Acknowledge and read data from the core registers back to the register port
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -79,3 +79,35 @@ foreach inst [$block getInsts] {
 }
 puts "Taps and end caps removed under the blockages: $removed"
 puts "Placement blockages: [llength $boxes]"
+
+# Nets from one partition's pins straight to another's cross only a channel,
+# about 25 um from the table's north edge to a lane's south edge. The repair's
+# buffers on them could stand only outside the blocked channel, and a chain of
+# them carried the table's responses far from their 25 um hop (run T27: 20
+# buffers and -405 ps at u_lane3/lane_rsp_dcid[100]). They stay as the
+# partitions drive them.
+set held 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] < 2 } {
+    continue
+  }
+  set partitions 1
+  foreach iterm $iterms {
+    if { [[[$iterm getInst] getMaster] getName] ni {qrr_lane qrr_table} } {
+      set partitions 0
+      break
+    }
+  }
+  if { $partitions } {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+if { $held == 0 } {
+  error "no net runs from partition to partition"
+}
+puts "Nets held between partitions: $held"

@@ -1,11 +1,17 @@
-# Top, after detailed placement: setup repair on the placement's wires
+# Top, after detailed placement: long wires and setup, on the placement's wires
 #
 # The top's paths are mostly wire: the streams between the edge slices and the
-# lanes cross up to 490 um, which the placer's own buffering leaves long (run
-# T23: -789 ps at SS with ideal clocks, the egress of lane 0 to its slice on
-# the east edge). The partitions' clock pins carry their negative pre-tree
-# latency from the constraints, so the repair sees the top as the tree will
-# leave it, and the tree step starts from a placement within reach.
+# lanes cross up to 490 um. The flow's own buffering repairs slew and load
+# only, and left these wires whole, so that the tree step's repair took the
+# target for out of reach and stopped (run T24: -670 ps after the tree, the
+# ingress of lane 3 from its slice on the west edge). Wires are cut first at
+# 150 um, about twice the distance at which a BUFx4 stage gains on the wire,
+# since the climb over the table (128 um) can hold no buffer. The partitions'
+# clock pins carry their negative pre-tree latency from the constraints, so
+# the setup repair then sees the top as the tree will leave it.
+estimate_parasitics -placement
+repair_design -max_wire_length 150
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
