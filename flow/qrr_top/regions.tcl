@@ -97,3 +97,15 @@ set depth [expr { max(10.0, ($spread * [cell_area $ack] - $strip_area) / ($chann
 region ack_slice [list \
   [list [expr { $middle - 12 }] [expr { $lane_top + $halo }] [expr { $middle + 12 }] $core_north] \
   [list $channel_west [expr { $lane_top - $depth }] $channel_east $lane_top]] $ack
+
+# Root clock multiplexers and root clock gates beside the PLL, north of its
+# halo, as the specification places them: the gated branches then leave the
+# root where the tree begins. Placement had put lane 3's gate in the strip
+# above the lane (run T29), whose gated branch then ran back across the die.
+set pll [lindex [lmap inst [$block getInsts] { expr { [[$inst getMaster] getName] eq "qrr_pll" ? $inst : [continue] } }] 0]
+set pll_box [$pll getBBox]
+set root_west [expr { [um [$pll_box xMin]] - 8.0 }]
+set root_east [expr { [um [$pll_box xMax]] + 8.0 }]
+set root_south [expr { [um [$pll_box yMax]] + 8.0 + 0.5 }]
+region clock_root [list [list $root_west $root_south $root_east [expr { $root_south + 6.0 }]]] \
+  [instances {^u_((lane[0-3]|table)_clock_gate|(core|reg)_clock_mux)\.}]
