@@ -9,6 +9,8 @@ import sys
 TOKEN = re.compile(r"\\\S+|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|[A-Za-z_][A-Za-z0-9_$]*|\d+|[()\[\]{},;.:=#]")
 PASSING = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTING = re.compile(r"^(INV|CKINV)")
+# Lock-up latches where a chain changes clock tree: D passes to Q
+LOCKUP = re.compile(r"^DLL")
 GATE = re.compile(r"^AND[0-9]x")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 
@@ -280,6 +282,8 @@ def next_links(netlist, start, blocks):
                 pending.append((netlist.net(name, "Y"), inverted))
             elif INVERTING.match(master) and pin == "A":
                 pending.append((netlist.net(name, "Y"), not inverted))
+            elif LOCKUP.match(master) and pin == "D":
+                pending.append((netlist.net(name, "Q"), inverted))
             elif SCAN_FLOP.match(master) and pin == "SI":
                 found.append(("flop", name, inverted))
             elif master in blocks and scan_pin(pin, "scan_in") is not None:
