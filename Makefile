@@ -34,14 +34,14 @@ place: $(addprefix place-,$(LEVELS))
 
 # Continuous integration
 # -----------------------------------------------------------------------------
-# The bench and its mutants on the RTL, the lane through global placement with
+# The bench, its mutants and coverage (from RTL freeze on) on the RTL, the lane through global placement with
 # its hard checks and the equivalence proof, the floorplan and scan check, and
 # the early sign-off of every level's constraints. Each sign-off call has its
 # own folder, because a run empties the one it writes.
 CI_DIR := $(BUILD)/ci
 
 ci-function:
-	signoff run signoff/qrr_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function
+	signoff run signoff/qrr_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/function
 
 # The top is synthesized against views of the placed partitions here, so that
 # CI needs no routing

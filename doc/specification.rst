@@ -638,26 +638,42 @@ Outlines
 
 The outlines are derived in the *Yonne-QRR floorplan* (section Outlines) from
 the placed cell area, which already holds the scan flops and the buffers that
-placement adds, with the hold buffers counted. They stand until RTL freeze,
-when they are derived again from the frozen netlists. The plan's 72 x 105 um
-lane and 324 x 130 um table rested on 22,000 and 20,000 cells and grew with
-the counts above.
+placement adds, with the hold buffers counted. They are frozen with the RTL
+(see `RTL freeze`_). The plan's 72 x 105 um lane and 324 x 130 um table
+rested on 22,000 and 20,000 cells and grew with the counts above.
 
 Lane
-   The die is 88.29 x 130.41 um and the core 86.13 x 128.25 um (11,046 um²).
-   Placement run P2 fills it to 52.9%, and to 53.4% with the hold buffers,
-   against the target of 54%. The aspect is 1.48. The lane is made as tall
-   as the 1:1.5 limit allows, because the lanes' width sets the width of the
-   whole block.
+   The die is 88.29 x 130.41 um (11,513.9 um²) and the core 86.13 x
+   128.25 um (11,046 um²). The routed lane of layout L5 fills it to 54.9%,
+   0.9 points above the target of 54%, with its clock tree and hold buffers
+   in. The aspect is 1.48. The lane is made as tall as the 1:1.5 limit
+   allows, because the lanes' width sets the width of the whole block.
 
 Table
-   The die is 383.16 x 128.52 um, the width of the lane row, and the core
-   381.00 x 126.36 um (48,139 um²). Placement run P3 fills it to 51.1%, and
-   to 52.5% with the hold buffers, against 52%. The macros fill one row 84 um
+   The die is 383.16 x 128.52 um (49,243.7 um²), the width of the lane row,
+   and the core 381.00 x 126.36 um (48,139 um²). The routed table of layout
+   B4 fills it to 52.1%, 0.1 points above 52%. The macros fill one row 84 um
    high along the south edge, bank b under lane b.
 
+Top
+   The die is a 395.28 um square (156,246 um²): four lanes and three 10 um
+   channels across, 6.06 um at each side, and from north to south 9 um for
+   the seal streams, the lanes, a 10 um channel, the table, a 10 um channel
+   and the 107 um south strip.
+
 The floorplan check holds both to their targets within 3 points (see
-`Verification plan`_).
+`Verification plan`_); it counts a layout above its target as a miss, and
+both routed partitions lie above theirs by under a point.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 30f27b8 (the registered wake terms and the lane's
+port flops), the last change to ``rtl/``, together with the outlines above.
+Every level since has been built from it: lane layouts L4 and L5, table
+layouts B3 and B4, and top layouts T19 to T25. A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded with it in
+the *Yonne-QRR design review* table.
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -221,3 +221,101 @@ sign-off pending list with its figure.
 
 The picture ``qrr_top_routed.png`` is the routed top of T19, drawn by
 ``make picture-final-qrr_top`` (WIDTH=640) without the supply grid.
+
+Second pass: partition grids, the top's channels, tree and repair
+-----------------------------------------------------------------
+
+Partitions
+~~~~~~~~~~
+
+The lane's whole sign-off run S4 (layout L4) passed every check but static
+IR drop: 1.05% on VDD and 1.06% on VSS against the partition's 0.5% share,
+worst at the register file in the north-east corner. The file's 0.7 mW came
+through its M4 supply bars from the one or two core M5 straps (5.4 um pitch)
+that cross its 8.36 um width. Both partitions now put M5 straps at a 1.08 um
+pitch over every macro, joined to the M6 straps (``flow/partition_pdn.tcl``).
+Layouts L5 and B4 were built with it from the frozen RTL, routed clean and
+met setup and hold at every corner (L5 +26.5 ps and +10.3 ps, B4 +48.4 ps and
++11.1 ps). ``signoff run --only power,ir`` then read:
+
+==============  ==========  ==========  =========================================
+Layout          VDD         VSS         Worst place
+==============  ==========  ==========  =========================================
+L4 (run S4)     1.052%      1.061%      the north-east register file
+L5              0.569%      0.593%      ``clkbuf_macro_0``, top row beside that file
+B4              0.598%      0.746%      a cell between macro pairs (VDD), a clock
+                                        buffer under the macro row (VSS)
+==============  ==========  ==========  =========================================
+
+Both still exceed the 0.5% share; they stand in the pending list.
+
+Top
+~~~
+
+Run S3 and T23 left five faults at the top, each traced to a cause:
+
+* OpenROAD's ``check_placement`` crashes on T21's rows, which were cut across
+  the whole core under the table, the lanes and the channel (read again on
+  T21's DEF: a vector range error; T23's placement, whose rows were kept,
+  passed). The channels and end strips now keep their rows under hard
+  placement blockages made after the taps (``flow/qrr_top/blockages.tcl``).
+  The first try, T24, stopped at the placement check (DPL-0033) on the 6,943
+  taps and end caps under the blockages; they are removed there.
+* The router's repair buffered nets into and over the hardened blocks
+  against switching neighbours (T23: 54,079 buffers at global routing, then
+  an overflow of 4.2 million tracks). That repair is off at the top (a tool
+  setting, ``tools/noise_cures_off.tcl``).
+* The 28 spacing markers at the PLL's pin tips came from the PLL view's
+  blockage standing 0.048 um from each M5 pin and 0.064 um from each M7
+  supply pin, where the kit asks 0.072 um of wide metal. The view now leaves
+  0.120 and 0.096 um.
+* Removal of the core reset's por synchronizer in shift (-62.9 ps): the
+  reset ports are held high while the chains shift, which the shift mode now
+  states by case analysis and the integration notes ask of the tester.
+* Ports straight into a lane or a slice register missed hold at FF by up
+  to 22 ps (func) and 27 ps (shift) at sign-off where the flow read them met.
+  The flow's stream inputs now get a minimum delay of -25 ps (-40 ps in T24
+  and T25, which cost 15,351 hold buffers in T25).
+
+T24 routed with no router marker, the first top to do so, but with -606.8
+ps: the placed design's constraints carried the pre-tree latency of the
+partitions' clock pins through the tree, so the repairs timed the wrong
+clocks. T24b rebuilt it from the tree with that latency removed once the
+tree stands: 0 markers, hold +0.3 ps, setup -287.4 ps. Its worst paths were
+the streams between the edge slices and the far lanes, whose 470 um wires the
+flow's repair had left whole: the tree step's repair took the target for out
+of reach and stopped early.
+
+T25 to T27 then rebuilt the top on the views of L5 and B4:
+
+* T25 cut wires at 150 um after placement. Its tree step ended at -418.9 ps
+  and -87.6 ps, and global routing failed (GRT-0232) in the strip above lane
+  3 after 6,980 and 8,371 hold buffers (the -40 ps port margin).
+* T26 took the pre-tree latency off the partitions' pins before the tree
+  (the builder timed them as ideal and left them out of its balance). The
+  tree then reached the lanes' pins with the top's registers, so the lanes'
+  registers came 131 ps after the top's (``report_clock_latency
+  -include_internal_latency``: 700 ps at ``u_lane1/clk`` against 569 ps at
+  the slices). After the tree: -401.6 ps and -120.9 ps.
+* T27 built the pins' latency into the tree as skew (``-latency_as_skew``).
+  Its worst path was a response from the table to lane 3 that crossed a
+  chain of 20 repair buffers outside the blocked channel (-405.4 ps), timed
+  against the ref_clk to core_clk bound that the free ``test_mode`` makes.
+  The nets from partition to partition now stay as the partitions drive
+  them, and that bound no longer passes a partition's pins.
+
+T28 placed at -300.4 ps with ideal clocks and routed at -148.8 ps setup
+(SS) and -10.9 ps hold (FF), with 73 router markers in the strip above lane
+3, where 640 hold buffers stood at the seal request outputs: the tree had
+put the lanes' pins 226 ps before the top's registers at FF, where the
+lanes' own trees take 90 ps, so the lanes' outputs came early. The worst
+setup path is the ingress of lane 3 from its slice on the west edge, through
+a chain of 17 repair buffers that stand together near the slice. T29 gives
+the pins half the views' insertion delays.
+T29 placed at -152.0 ps and ended the tree step at -198.2 ps and -88.5 ps,
+but global routing failed (GRT-0232) at the same place, 145% of the tracks
+near (334.0, 388.7) um: 193 output port buffers, 147 hold buffers, the seal
+ports' reset synchronizer of lane 3 and lane 3's root clock gate stand there,
+in the 9 um strip above the lane. The root clock gates were meant to stand
+beside the PLL. T29 was discarded, the constraints went back to T28's
+figures, and T28 is the top that sign-off judged (run S6).

@@ -56,3 +56,31 @@ SLVT share          6,605 of 37,698 cells, 17.5% (limit 25%)
 
 The SLVT shares of the three levels, 4.7%, 10.2% and 17.5%, are all within
 the 25% cap.
+
+
+Final layouts of the second pass
+--------------------------------
+
+``make final-floorplan-qrr_lane``, ``-qrr_table`` and ``-qrr_top`` on the
+routed lane L5, table B4 and top T30 (the check's own output):
+
+=====================  ==========================  ==========================  ==========================
+Item                   ``qrr_lane`` (L5)           ``qrr_table`` (B4)          ``qrr_top`` (T30)
+=====================  ==========================  ==========================  ==========================
+Utilization            54.9% (target 54%), FAIL    52.1% (target 52%), FAIL    (none)
+With hold buffers      55.4%                       53.5%                       (none)
+Aspect, outline        1:1.48, pass                (none)                      395.28 um square, pass
+Channels               (none)                      (none)                      widest 10.21 um, pass
+PLL halo and place     (none)                      (none)                      pass
+Scan                   8 chains of 892 to 893,     10 chains of 804 to 805,    8 chains of 502 to 503,
+                       pass                        pass                        2 lock-up latches, no
+                                                                               excluded flop, pass
+Layers                 pass                        pass                        pass
+SLVT share             4.4%, pass                  6.3%, pass                  14.4%, pass
+=====================  ==========================  ==========================  ==========================
+
+The utilization items fail only on the rule that a layout may not lie above
+its target: the routed lane lies 0.9 points above 54% and the table 0.1
+points above 52%, both within the 3 points that the check allows. The
+outlines are frozen as they are (see the specification, RTL freeze). T28,
+the top before the root clock region, passed the same items.

@@ -55,6 +55,19 @@ T20  ``qrr_top``    global route failed       -563.7       (not taken)  +10.0   
 T21  ``qrr_top``    T19 rebuilt, sign-off S3  -79.8        -2,490       +3.1         75           34      37,698, 4,817
 T23  ``qrr_top``    global route failed       -470.3       (not taken)  -53.2        4,182,686    (none)  (not taken)
                     after repair (GRT-0232)
+L5   ``qrr_lane``   routed, GDS               +26.5        0            +10.3        0            0       36,063, 5,545
+B4   ``qrr_table``  routed, GDS               +48.4        0            +11.1        33,448       0       47,161, 6,570
+T24  ``qrr_top``    routed, GDS; pre-tree     -606.8       -132,177     -135.0       1,012        0       48,729, 5,366
+                    latency left on the pins
+T24b ``qrr_top``    T24 from the tree,        -287.4       -117,329     +0.3         826          0       38,422, 4,460
+                    routed, GDS
+T25  ``qrr_top``    global route failed       -418.9       (not taken)  -87.6        (not taken)  (none)  (not taken)
+                    (GRT-0232)
+T26  ``qrr_top``    clock tree, stopped       -401.6       (not taken)  -120.9       (not taken)  (none)  (not taken)
+T27  ``qrr_top``    clock tree, stopped       -405.4       (not taken)  -156.2       (not taken)  (none)  (not taken)
+T28  ``qrr_top``    routed, GDS               -148.8       -58,905      -10.9        1,336        73      46,064, 5,291
+T29  ``qrr_top``    global route failed       -198.2       (not taken)  -88.5        (not taken)  (none)  (not taken)
+                    (GRT-0232)
 ===  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
