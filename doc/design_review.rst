@@ -284,3 +284,31 @@ form, with the case that failed.
      - Bench runs ``reset_core``, ``reset_ref`` and ``reset_random``, the
        four-state check, and the top's placed timing in its next placement
        run.
+   * - LC-5
+     - In shift the reset ports were timed as data on the tester's clock, and
+       the core reset's removal at its por synchronizer missed by 62.9 ps
+       (sign-off run S3), a check of a change that the test never makes.
+     - minor
+     - The tester holds the three reset ports high while the chains shift.
+       The integration notes state it, and the shift constraints hold the
+       ports there by case analysis.
+     - Sign-off check ``slack`` at the top in shift (run S6).
+   * - LC-6
+     - The top's tree reached the partitions' clock pins together with the
+       top's registers, so the partitions' own trees came on top: the lanes'
+       registers were clocked 131 ps after the top's (run T26), which costs
+       setup on their outputs and hold on their inputs.
+     - serious
+     - Before the tree the partitions' clock pins get the views' insertion
+       delay as a negative latency, which the tree builds in as skew. The
+       result overshoots at FF (lanes' pins 226 ps early in run T28), which
+       is still open.
+     - Sign-off checks ``slack`` and ``electrical`` at the top (run S6) and
+       the flat timing across both levels.
+   * - LC-7
+     - The root clock gates were placed by the placer, lane 3's in the strip
+       above the lane (run T29), so its gated branch ran back across the die.
+     - minor
+     - The root multiplexers and gates stand in a region just north of the
+       PLL's halo, as the plan has them.
+     - The routed top T30 and its sign-off run S6.

@@ -219,7 +219,7 @@ The report excerpts are in ``signoff_qrr_lane.txt``, ``signoff_qrr_table.txt``
 and ``signoff_qrr_top.txt`` beside this record, and every miss stands in the
 sign-off pending list with its figure.
 
-The picture ``qrr_top_routed.png`` is the routed top of T19, drawn by
+The picture ``qrr_top_routed.png`` was the routed top of T19, and is now that of T30, drawn by
 ``make picture-final-qrr_top`` (WIDTH=640) without the supply grid.
 
 Second pass: partition grids, the top's channels, tree and repair

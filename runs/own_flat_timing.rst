@@ -145,3 +145,34 @@ registers and left clock ports out of the boundary list. Every T19 session
 ran with the script as it stands, except that two error messages (an
 unreadable unclocked report, no clock reaching a partition) were added
 afterwards.
+
+Second pass: top T30 with lane L5 and table B4
+----------------------------------------------
+
+``make -j 4 flat-timing`` and ``make port-budgets`` ran on the top of run
+T30 and the partitions of layouts L5 and B4. The top's netlist and SPEF are
+those of its whole sign-off run S6 (``layout/final.v``,
+``parasitics/SS.spef`` and ``FF.spef``), the table's those of run S5. The
+lane had no whole run on L5, so its netlist is the flow's ``6_final.v`` of L5
+with the SPEF of ``signoff run signoff/qrr_lane.toml --only parasitics`` on
+the same layout (``FINAL_NETLIST_qrr_lane`` and ``FINAL_SPEF_qrr_lane`` on
+make's command line). No net was left unannotated or partly annotated, and no
+register unclocked.
+
+=========  ======  =============  ===========  ========
+Session    Check   Worst (ps)     TNS (ps)     Verdict
+=========  ======  =============  ===========  ========
+func SS    setup   -379.4         -78,643.4    fail
+func FF    hold    -37.7          -11,558.1    fail
+shift SS   setup   +4,657.3       0            pass
+shift FF   hold    -37.7          -11,557.9    fail
+=========  ======  =============  ===========  ========
+
+The worst setup paths run through lane 3's outputs (-379.4 ps, the seal
+request to its north-edge ports and the egress to its slice on the east
+edge), then lane 2 (-223.5 ps); the worst hold paths are the table's
+responses to the lanes (-37.7 ps at ``u_table/output2576``), whose nets
+between the partitions keep no repair buffer since T27, and the lanes' port
+inputs (-18.9 to -37.7 ps). The port-budget check found 66 groups outside
+their budgets (53 on T19); the budgets still rest on the slices under their
+lanes, and are not yet derived again for the slices at the die edges.

@@ -57,3 +57,12 @@ constraint and on the margin::
    fail config hold constraint at 11 pins: 60.0 ps, view gives 40.0 ps
    fail config hold margin -30.7 ps at u_pll/cfg_refdiv[3]
    PLL PINS FAIL: 2 problems
+
+Top T30
+-------
+
+``make -j 4 pll-pins`` on the routed top of run T30 (the netlist and SPEF of
+its whole sign-off run S6) passed in all four sessions. The configuration
+pins meet the view's 120 ps setup with 6,079.3 ps to spare in func (9,679.3
+ps in shift) and its 40 ps hold with 5.4 ps (``u_pll/cfg_fbdiv[4]``), and
+the core clock's source latency is the view's 70.0 ps.

@@ -97,6 +97,9 @@ S2   ``qrr_table``  B3      all but the bench's,  +50.7       +2.6       FAIL by
                                                                          structure
 S3   ``qrr_top``    T21     all but the bench's,  -133.9      -62.9      FAIL (see the record)
                             drc, power and ir
+S4   ``qrr_lane``   L4      whole run, 54 min     +31.9       +10.5      FAIL (ir: 1.05%)
+S5   ``qrr_table``  B4      whole run, 65 min     +51.6       +10.8      FAIL (mutants 25 of 30;
+                                                                         open: ir 0.75%)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
