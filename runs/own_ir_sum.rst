@@ -66,3 +66,32 @@ Not run
 -------
 
 The top's drop. The top has neither bump sources nor a power run.
+
+Second pass: top S6 with bump sources, lane L5 and table B4
+-----------------------------------------------------------
+
+``make ir-sum IR_RUN_qrr_top=build/signoff/qrr_top
+IR_RUN_qrr_lane=build/signoff/lane_ir IR_RUN_qrr_table=build/signoff/qrr_table``
+read the top's whole run S6 (bumps as sources), the lane's ``--only
+power,ir`` run on L5 and the table's whole run S5:
+
+=======  ==========  ======  ======  ======  =======
+Rail     Where       Top %   Own %   Sum %   Verdict
+=======  ==========  ======  ======  ======  =======
+VDD      lanes       0.070   0.569   0.639   pass
+         to 0.100                    to 0.669
+VSS      lanes       0.015   0.593   0.608   pass
+         to 0.035                    to 0.628
+VDD      u_table     5.455   0.598   6.052   fail
+VSS      u_table     1.788   0.746   2.534   fail
+VDD_PLL  top         1.730   (none)  1.730   pass
+VSS_PLL  top         1.730   (none)  1.730   pass
+=======  ==========  ======  ======  ======  =======
+
+The top's own drop lies almost all at the table, and on VDD three times as
+far as on VSS, although the grid is the same for both nets; the cause is not
+found yet. The check also fails the bumps: the feed points are snapped to the
+nearest M8 and M9 straps of each net, up to 10.8 um from the bump's place on
+the 50 um grid, so the bump places that the check derives from them stand 4 to
+47 um apart, and the VSS ones 20.7 to 37.5 um from the nearest VDD one, where
+35.4 um is planned.

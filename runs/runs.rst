@@ -100,6 +100,8 @@ S3   ``qrr_top``    T21     all but the bench's,  -133.9      -62.9      FAIL (s
 S4   ``qrr_lane``   L4      whole run, 54 min     +31.9       +10.5      FAIL (ir: 1.05%)
 S5   ``qrr_table``  B4      whole run, 65 min     +51.6       +10.8      FAIL (mutants 25 of 30;
                                                                          open: ir 0.75%)
+S6   ``qrr_top``    T30     whole run, 112 min    -325.4      -34.6      FAIL (slack, electrical,
+                                                                         ir 5.40%, levels)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
