@@ -317,5 +317,44 @@ but global routing failed (GRT-0232) at the same place, 145% of the tracks
 near (334.0, 388.7) um: 193 output port buffers, 147 hold buffers, the seal
 ports' reset synchronizer of lane 3 and lane 3's root clock gate stand there,
 in the 9 um strip above the lane. The root clock gates were meant to stand
-beside the PLL. T29 was discarded, the constraints went back to T28's
-figures, and T28 is the top that sign-off judged (run S6).
+beside the PLL. T29 was discarded, and the constraints went back to T28's
+figures.
+
+T30 is T28 with the root clock multiplexers and gates in a region just north
+of the PLL's halo (``flow/qrr_top/regions.tcl``). It routed with no router
+marker, at -239.9 ps setup and -21.4 ps hold in the flow's report (T28:
+-148.8 ps, -10.9 ps and 73 markers), and is the top that sign-off judged.
+The global router still found the strip above lane 3 at 129% of its tracks
+(GRT-9011), and the detailed router cleared it.
+
+Sign-off of the second pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ===========  ==========================================================
+Run         Layout       Result
+==========  ===========  ==========================================================
+S4          lane L4      whole, 54 min: every check passes but IR (1.05%)
+S5          table B4     whole, 65 min: every check passes but mutants (25 of 30)
+                         and IR (0.75%, pending)
+S6          top T30      whole, 112 min: 25 checks pass, DRC, LVS, routing, bench,
+                         gate-level runs, mutants and coverage among them; slack,
+                         electrical, IR and levels fail
+(none)      lane L5      ``--only power,ir``: 0.57% and 0.59%, still over 0.5%;
+                         ``--only parasitics`` for the flat timing
+(none)      table B4     ``--only power,ir``: 0.60% and 0.75% (before S5)
+==========  ===========  ==========================================================
+
+S6's misses, each in the pending list: setup -224.8 ps between lane 2 and
+its egress slice on the east edge and -325.4 ps from lane 3 to its seal
+request ports (the lanes' clock pins stand early, so their outputs leave
+late); hold -34.6 ps at FF on the table's responses, whose nets keep no
+repair buffer; 669 pins over the slew limit on chains of repair buffers; IR
+drop with the bumps as sources of 5.40% (VDD) and 1.79% (VSS) at the table
+and 1.73% on each PLL rail; and the lane's GDS of L5, which no run of its
+own has judged. The excerpts are ``signoff_qrr_lane.txt`` (S4),
+``signoff_qrr_table.txt`` (S5) and ``signoff_qrr_top.txt`` (S6).
+
+A bench extension for the table's surviving mutants was drafted, but the
+mutant run that would confirm it had not finished its build when the pass
+ended, so none of it is in the bench; the pending list gives what each
+survivor needs.

@@ -12,63 +12,64 @@ without fill, decap and taps. The records of the placement runs are in
 and sign-off*; the sign-off verdicts are in the latter. The bench, mutant and coverage runs
 are recorded in *Bench, mutants and coverage*.
 
-===  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
-Run  Level          Stage reached             WNS (ps)     TNS (ps)     Hold (ps)    Overflow     DRC     Cells, area (um²)
-===  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
-P0   ``qrr_lane``   placement                 +43.3        0            (none)       (none)       (none)  34,244, 5,332
-P1   ``qrr_table``  placement, checks failed  +47.4        0            (none)       (none)       (none)  41,231, 6,044
-P2   ``qrr_lane``   placement                 +49.5        0            (none)       (none)       (none)  34,664, 5,332
-P3   ``qrr_table``  placement                 +20.2        0            (none)       (none)       (none)  41,907, 6,077
-T2   ``qrr_top``    placement, checks failed  -457.7       -33,575      (none)       (none)       (none)  32,032, 4,114
-P4   ``qrr_lane``   placement                 +43.9        0            (none)       (none)       (none)  34,630, 5,329
-P5   ``qrr_table``  placement                 -8.5         -8.5         (none)       (none)       (none)  41,663, 6,081
-T3   ``qrr_top``    placement, checks failed  -540.0       -41,034      (none)       (none)       (none)  32,291, 4,080
-L1   ``qrr_lane``   clock tree; global route  +32.9        0            +12.0        (none)       (none)  (not taken)
-                    stopped (DRT-0073)
-L2   ``qrr_lane``   routed, GDS               +19.8        0            +10.5        0            0       37,342, 5,632
-L3   ``qrr_lane``   routed, GDS               +24.6        0            +8.3         0            0       36,631, 5,602
-L4   ``qrr_lane``   routed, GDS, sign-off S1  +25.3        0            +10.8        0            0       35,948, 5,544
-B1   ``qrr_table``  clock tree                +3.7         0            -405.4       (none)       (none)  (not taken)
-B2   ``qrr_table``  global route failed       +12.1        0            +12.0        45,481       (none)  (not taken)
-                    (GRT-0116)
-B3   ``qrr_table``  routed, GDS, sign-off S2  +42.9        0            +4.9         28,579       0       47,098, 6,557
-T4   ``qrr_top``    placement                 -534.6       -66,139      (none)       (none)       (none)  31,154, 3,814
-T8   ``qrr_top``    clock tree                +3.9         0            +12.0        (none)       (none)  (not taken)
-T9   ``qrr_top``    global route stopped      +9.2         0            +12.0        (none)       (none)  (not taken)
-                    (DRT-0073, PLL pins)
-T11  ``qrr_top``    global route failed       (not taken)  (not taken)  (not taken)  237,068      (none)  (not taken)
-                    (GRT-0116)
-T12  ``qrr_top``    global route failed       +1.3         0            +12.0        125,285      (none)  (not taken)
-                    (GRT-0116)
-T13  ``qrr_top``    global route failed       +2.5         0            +5.5         46,492       (none)  (not taken)
-                    after repair (GRT-0232)
-T14  ``qrr_top``    detailed route, no        (not taken)  (not taken)  (not taken)  75           365     (not taken)
-                    extraction (RCX-0577)
-T16  ``qrr_top``    routed, GDS               -587.0       -1,513       -39.9        75           34      34,987, 4,425
-T17  ``qrr_top``    global route failed       -136.8       (not taken)  +11.5        20,716       (none)  (not taken)
-                    (GRT-0116)
-T18  ``qrr_top``    routed, GDS               -74.9        -926         -39.9        75           34      34,987, 4,425
-T19  ``qrr_top``    routed, repaired on       -79.8        -2,490       +3.1         75           34      37,698, 4,817
-                    extracted wires, GDS
-T20  ``qrr_top``    global route failed       -563.7       (not taken)  +10.0        (not taken)  (none)  (not taken)
-                    (GRT-0116)
-T21  ``qrr_top``    T19 rebuilt, sign-off S3  -79.8        -2,490       +3.1         75           34      37,698, 4,817
-T23  ``qrr_top``    global route failed       -470.3       (not taken)  -53.2        4,182,686    (none)  (not taken)
-                    after repair (GRT-0232)
-L5   ``qrr_lane``   routed, GDS               +26.5        0            +10.3        0            0       36,063, 5,545
-B4   ``qrr_table``  routed, GDS               +48.4        0            +11.1        33,448       0       47,161, 6,570
-T24  ``qrr_top``    routed, GDS; pre-tree     -606.8       -132,177     -135.0       1,012        0       48,729, 5,366
-                    latency left on the pins
-T24b ``qrr_top``    T24 from the tree,        -287.4       -117,329     +0.3         826          0       38,422, 4,460
-                    routed, GDS
-T25  ``qrr_top``    global route failed       -418.9       (not taken)  -87.6        (not taken)  (none)  (not taken)
-                    (GRT-0232)
-T26  ``qrr_top``    clock tree, stopped       -401.6       (not taken)  -120.9       (not taken)  (none)  (not taken)
-T27  ``qrr_top``    clock tree, stopped       -405.4       (not taken)  -156.2       (not taken)  (none)  (not taken)
-T28  ``qrr_top``    routed, GDS               -148.8       -58,905      -10.9        1,336        73      46,064, 5,291
-T29  ``qrr_top``    global route failed       -198.2       (not taken)  -88.5        (not taken)  (none)  (not taken)
-                    (GRT-0232)
-===  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
+====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
+Run   Level          Stage reached             WNS (ps)     TNS (ps)     Hold (ps)    Overflow     DRC     Cells, area (um²)
+====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
+P0    ``qrr_lane``   placement                 +43.3        0            (none)       (none)       (none)  34,244, 5,332
+P1    ``qrr_table``  placement, checks failed  +47.4        0            (none)       (none)       (none)  41,231, 6,044
+P2    ``qrr_lane``   placement                 +49.5        0            (none)       (none)       (none)  34,664, 5,332
+P3    ``qrr_table``  placement                 +20.2        0            (none)       (none)       (none)  41,907, 6,077
+T2    ``qrr_top``    placement, checks failed  -457.7       -33,575      (none)       (none)       (none)  32,032, 4,114
+P4    ``qrr_lane``   placement                 +43.9        0            (none)       (none)       (none)  34,630, 5,329
+P5    ``qrr_table``  placement                 -8.5         -8.5         (none)       (none)       (none)  41,663, 6,081
+T3    ``qrr_top``    placement, checks failed  -540.0       -41,034      (none)       (none)       (none)  32,291, 4,080
+L1    ``qrr_lane``   clock tree; global route  +32.9        0            +12.0        (none)       (none)  (not taken)
+                     stopped (DRT-0073)
+L2    ``qrr_lane``   routed, GDS               +19.8        0            +10.5        0            0       37,342, 5,632
+L3    ``qrr_lane``   routed, GDS               +24.6        0            +8.3         0            0       36,631, 5,602
+L4    ``qrr_lane``   routed, GDS, sign-off S1  +25.3        0            +10.8        0            0       35,948, 5,544
+B1    ``qrr_table``  clock tree                +3.7         0            -405.4       (none)       (none)  (not taken)
+B2    ``qrr_table``  global route failed       +12.1        0            +12.0        45,481       (none)  (not taken)
+                     (GRT-0116)
+B3    ``qrr_table``  routed, GDS, sign-off S2  +42.9        0            +4.9         28,579       0       47,098, 6,557
+T4    ``qrr_top``    placement                 -534.6       -66,139      (none)       (none)       (none)  31,154, 3,814
+T8    ``qrr_top``    clock tree                +3.9         0            +12.0        (none)       (none)  (not taken)
+T9    ``qrr_top``    global route stopped      +9.2         0            +12.0        (none)       (none)  (not taken)
+                     (DRT-0073, PLL pins)
+T11   ``qrr_top``    global route failed       (not taken)  (not taken)  (not taken)  237,068      (none)  (not taken)
+                     (GRT-0116)
+T12   ``qrr_top``    global route failed       +1.3         0            +12.0        125,285      (none)  (not taken)
+                     (GRT-0116)
+T13   ``qrr_top``    global route failed       +2.5         0            +5.5         46,492       (none)  (not taken)
+                     after repair (GRT-0232)
+T14   ``qrr_top``    detailed route, no        (not taken)  (not taken)  (not taken)  75           365     (not taken)
+                     extraction (RCX-0577)
+T16   ``qrr_top``    routed, GDS               -587.0       -1,513       -39.9        75           34      34,987, 4,425
+T17   ``qrr_top``    global route failed       -136.8       (not taken)  +11.5        20,716       (none)  (not taken)
+                     (GRT-0116)
+T18   ``qrr_top``    routed, GDS               -74.9        -926         -39.9        75           34      34,987, 4,425
+T19   ``qrr_top``    routed, repaired on       -79.8        -2,490       +3.1         75           34      37,698, 4,817
+                     extracted wires, GDS
+T20   ``qrr_top``    global route failed       -563.7       (not taken)  +10.0        (not taken)  (none)  (not taken)
+                     (GRT-0116)
+T21   ``qrr_top``    T19 rebuilt, sign-off S3  -79.8        -2,490       +3.1         75           34      37,698, 4,817
+T23   ``qrr_top``    global route failed       -470.3       (not taken)  -53.2        4,182,686    (none)  (not taken)
+                     after repair (GRT-0232)
+L5    ``qrr_lane``   routed, GDS               +26.5        0            +10.3        0            0       36,063, 5,545
+B4    ``qrr_table``  routed, GDS               +48.4        0            +11.1        33,448       0       47,161, 6,570
+T24   ``qrr_top``    routed, GDS; pre-tree     -606.8       -132,177     -135.0       1,012        0       48,729, 5,366
+                     latency left on the pins
+T24b  ``qrr_top``    T24 from the tree,        -287.4       -117,329     +0.3         826          0       38,422, 4,460
+                     routed, GDS
+T25   ``qrr_top``    global route failed       -418.9       (not taken)  -87.6        (not taken)  (none)  (not taken)
+                     (GRT-0232)
+T26   ``qrr_top``    clock tree, stopped       -401.6       (not taken)  -120.9       (not taken)  (none)  (not taken)
+T27   ``qrr_top``    clock tree, stopped       -405.4       (not taken)  -156.2       (not taken)  (none)  (not taken)
+T28   ``qrr_top``    routed, GDS               -148.8       -58,905      -10.9        1,336        73      46,064, 5,291
+T29   ``qrr_top``    global route failed       -198.2       (not taken)  -88.5        (not taken)  (none)  (not taken)
+                     (GRT-0232)
+T30   ``qrr_top``    routed, GDS, sign-off S6  -239.9       -35,246      -21.4        833          0       45,668, 5,031
+====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
 lane ports (runs L1 and L2 the working files just before it). The lane of
@@ -83,6 +84,12 @@ discarded. T21, which rebuilt T19 with the same figures, is the top that
 sign-off judged. T23 kept the rows under hard blockages and fixed the scan
 exclusion; its clock-tree figures are given, and it was discarded. The placed WNS of T18 and
 T19, with ideal clocks, is -525.0 ps.
+
+Runs L5, B4 and T24 to T30 form the second pass, recorded in *Clock trees,
+routing and sign-off* (section Second pass). L5 and B4 rebuilt the partitions
+from the frozen RTL with the denser macro grid; the top runs from T25 on read
+their views. For T25 to T27 and T29 the figures are those after the tree
+step. T24b rebuilt T24 from the tree; T30 is the top that sign-off judged.
 
 Sign-off runs:
 
