@@ -22,8 +22,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # built they get a negative ideal latency, which placement and its repair see, and which the tree builder builds into
 # the tree as skew (tools/level.mk). Without it the tree reached the lanes' pins with the top's registers, and the
 # lanes' registers came 131 ps late (run T26). With these figures the lanes' pins came 226 ps before the top's
-# registers at FF, where 90 ps were due (run T28); half of them (run T29) left global routing short of tracks in the
-# strip above lane 3. The figures stay until the tree's offsets are set per corner.
+# registers at FF, where 90 ps were due (run T28). Half of them (run T29) failed global routing in the crowded strip
+# above lane 3, as T25 had with the full figures. The figures stay until the tree's offsets are set per corner.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_latency -145 [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
   set_clock_latency -232 [get_pins u_table/clk]

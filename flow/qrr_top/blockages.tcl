@@ -1,4 +1,5 @@
-# Top, after the taps: hard placement blockages where no cell may stand
+# Top, after the taps: hard placement blockages where no cell may stand, and
+# the nets between partitions held as the partitions drive them
 #
 # Over a partition only M7 is free, and it runs north and south, so the top's
 # wires run east and west only in the south strip, the channels and the strip
