@@ -358,3 +358,14 @@ A bench extension for the table's surviving mutants was drafted, but the
 mutant run that would confirm it had not finished its build when the pass
 ended, so none of it is in the bench; the pending list gives what each
 survivor needs.
+
+Scan shift on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift-qrr_top`` ran with ``BUILD`` pointed at a scratch folder
+whose top ``placed.def`` was the routed DEF of T28 and then of T30, beside
+the placed lane L5 and table B4. On T28 the trace stopped at the top's first
+lock-up latch (the chain from ``scan_in[42]`` broken, 415 flops on no chain),
+because it did not pass a latch; it now passes D to Q. On T30 the simulation
+then passed: 50 chains, 40,616 flops, 1,795 shifts. With the latch's output
+left open in a copy of that netlist, the trace fails again on the same chain.
