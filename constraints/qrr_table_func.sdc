@@ -24,6 +24,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 set_load 10 [all_outputs]
 
+# The top sees each output as a pin of the table's timing view, with the kit's
+# 320 ps slew limit. Without a limit at the ports the crossbar's responses left
+# through output buffers up to 60 fF of wire away, and 50 of them reached the
+# top with 540 to 650 ps at the least load (layout B4).
+set_max_transition 320 [all_outputs]
+
 # Port budgets, derived from the top's in the budgets document
 set core [at_mean_arrival core_clk]
 
