@@ -52,9 +52,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LAYPNR = laypnr -threads $(THREADS) -exit
 
-# At the top, laypnr's noise cures stay off (tools/noise_cures_off.tcl)
+# At the top, laypnr settings of its own (tools/top_settings.tcl)
 ifeq ($(LEVEL),qrr_top)
-ORFS += PRE_FLOORPLAN_TCL=$(PROJECT_DIR)/tools/noise_cures_off.tcl
+ORFS += PRE_FLOORPLAN_TCL=$(PROJECT_DIR)/tools/top_settings.tcl
 endif
 
 $(BUILD_DIR)/1_2_yosys.v: $(BUILD_DIR)/synth.v
