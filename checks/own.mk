@@ -155,3 +155,52 @@ idle-power:
 	  $(level):$(POWER_COPIES_$(level)):$(call POWER_RUN,$(level),idle):$(call POWER_RUN,$(level),workload))
 
 .PHONY: idle-power
+
+# Top IR with the partitions' current along their straps
+# -----------------------------------------------------------------------------
+# Each partition copy draws its own level's power along its M6 supply straps,
+# through a load over each piece of strap at the top's M7 pitch. The solver
+# puts a whole instance's power on one sink tied to the middle of every pin
+# shape, so cutting the pin shapes alone would not spread it.
+# TOP_IR_MODE=point gives the sign-off command's model for comparison, and
+# cut that model with the pin shapes cut.
+TOP_IR_DEF ?= $(BUILD)/qrr_top/final.def
+TOP_IR_POWER ?= $(SIGNOFF_OUT)/qrr_top/power/instances.tsv
+TOP_IR_CONFIG ?= signoff/qrr_top.toml
+TOP_IR_LEF_qrr_lane ?= $(BUILD)/qrr_lane/qrr_lane.lef
+TOP_IR_LEF_qrr_table ?= $(BUILD)/qrr_table/qrr_table.lef
+TOP_IR_REPORT_qrr_lane ?= $(SIGNOFF_OUT)/qrr_lane/report.json
+TOP_IR_REPORT_qrr_table ?= $(SIGNOFF_OUT)/qrr_table/report.json
+TOP_IR_MODE ?= spread
+TOP_IR_LIMIT ?= $(shell sed -n "s/^ir_drop_pct *= *//p" signoff/qrr_top.limits.toml)
+TOP_IR_PITCH ?= 10.8
+TOP_IR_OUT ?= $(OWN)/top_ir
+TOP_IR_RAILS := VDD VSS VDD_PLL VSS_PLL
+TOP_IR_PARTITIONS := qrr_lane qrr_table
+TOP_IR_SUMMARY = $(TOP_IR_OUT)/summary$(if $(filter spread,$(TOP_IR_MODE)),,_$(TOP_IR_MODE)).txt
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+TOP_IR_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) views/qrr_pll.lef \
+  $(if $(filter point,$(TOP_IR_MODE)),$(foreach part,$(TOP_IR_PARTITIONS),$(TOP_IR_LEF_$(part))), \
+    $(foreach part,$(TOP_IR_PARTITIONS),$(TOP_IR_OUT)/inputs/lef/$(part).$(TOP_IR_MODE).lef))
+
+top-ir-inputs:
+	rm -rf $(TOP_IR_OUT)/inputs $(TOP_IR_OUT)/$(TOP_IR_MODE)
+	mkdir -p $(TOP_IR_OUT)/$(TOP_IR_MODE)
+	test -f $(TOP_IR_DEF)
+	python3 scripts/top_ir_check.py prepare --config $(TOP_IR_CONFIG) --instances $(TOP_IR_POWER) \
+	  --pitch $(TOP_IR_PITCH) --out $(TOP_IR_OUT)/inputs \
+	  $(foreach part,$(TOP_IR_PARTITIONS),--partition $(part) $(TOP_IR_LEF_$(part)) $(TOP_IR_REPORT_$(part)))
+
+top-ir-rail-%: top-ir-inputs
+	TOP_IR_NET=$* TOP_IR_MODE=$(TOP_IR_MODE) TOP_IR_INPUTS=$(TOP_IR_OUT)/inputs TOP_IR_OUT=$(TOP_IR_OUT)/$(TOP_IR_MODE) \
+	  TOP_IR_SUPPLY=0.7 TOP_IR_DEF=$(TOP_IR_DEF) TOP_IR_LEFS="$(TOP_IR_LEFS)" \
+	  $(OWN_OPENROAD) scripts/top_ir.tcl > $(TOP_IR_OUT)/$(TOP_IR_MODE)/$*.log 2>&1 \
+	  || { grep -v 'INFO ODB' $(TOP_IR_OUT)/$(TOP_IR_MODE)/$*.log | tail -20; exit 1; }
+	grep -E '^(top ir|Total power|Worstcase IR|Percentage)' $(TOP_IR_OUT)/$(TOP_IR_MODE)/$*.log
+
+top-ir: $(addprefix top-ir-rail-,$(TOP_IR_RAILS))
+	python3 scripts/top_ir_check.py judge --results $(TOP_IR_OUT)/$(TOP_IR_MODE) --mode $(TOP_IR_MODE) \
+	  --limit $(TOP_IR_LIMIT) --supply 0.7 --summary $(TOP_IR_SUMMARY)
+
+.PHONY: top-ir top-ir-inputs
