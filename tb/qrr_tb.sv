@@ -15,6 +15,7 @@ module qrr_tb;
   localparam logic [15:0] ACK_COUNT = 16'h0038;
   localparam logic [15:0] TABLE_CMD = 16'h0100;
   localparam logic [15:0] TABLE_FLAGS = 16'h0104;
+  localparam logic [15:0] TABLE_PN = 16'h0140;
   localparam logic [15:0] PLL_CONFIG = 16'h1000;
   localparam logic [31:0] PLL_CONFIG_RESET = 32'h0000_0522;
 
@@ -828,6 +829,22 @@ module qrr_tb;
     check_counters();
   endtask
 
+  // Six connections in each bank read twice in turn, so that the second pass misses in the buffer again. A read
+  // changes nothing, neither in the live word nor in the DCID and key, whatever the staging registers hold.
+  task automatic reads_in_every_bank();
+    int crowd [$];
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 6; i++) begin
+        int c = unused_connection(b);
+        longint unsigned pn = random_range(1000, 60000);
+        setup_connection(c, random_range(0, 20), pn, pn - random_range(1, 999), 1);
+        void'(active.pop_back());
+        crowd.push_back(c);
+      end
+    for (int pass = 0; pass < 2; pass++)
+      foreach (crowd[i]) check_connection(crowd[i]);
+  endtask
+
   task automatic run_one_connection();
     real interval;
     real goal = 2.0 + 10.0 * real'(cycles_per_round);
@@ -849,6 +866,7 @@ module qrr_tb;
     operation_pairs(c);
     check_counters();
     bank_misses();
+    reads_in_every_bank();
   endtask
 
   task automatic run_long_packets();
@@ -891,6 +909,33 @@ module qrr_tb;
     drain(40000);
     check_counters();
     expect_cut_through();
+  endtask
+
+  // In every bank: packet number 2^60 - 1 and the refused packet after it, and ACKs whose Largest Acknowledged
+  // uses all 60 bits, alternating ones and zeros in both phases
+  task automatic limits_in_every_bank();
+    longint unsigned patterns [2] = '{64'h0aaa_aaaa_aaaa_aaaa, 64'h0555_5555_5555_5555};
+    for (int b = 0; b < BANKS; b++) begin
+      int c = unused_connection(b);
+      int id;
+      setup_connection(c, random_range(0, 20), PN_LIMIT, PN_LIMIT - 5000, 1);
+      id = packets.size();
+      deal(c, -1, 4, 1, 20, -1, -1, 0);
+      deal(c, -1, 4, 1, 20, -1, -1, 0);
+      drain(20000);
+      if (packets[id].drop || packets[id].pn != PN_LIMIT || !packets[id + 1].drop)
+        fail("bench: 2^60 - 1 not expected to be sent, or the packet after it not expected to drop");
+      check_connection(c);
+      foreach (patterns[k]) begin
+        c = unused_connection(b);
+        setup_connection(c, random_range(0, 20), patterns[k] + 9, patterns[k] - 2000, 1);
+        send_ack(c, 8'h02, patterns[k], 0);
+        wait_acks_sent();
+        wait_cycles(20);
+        check_connection(c);
+      end
+    end
+    check_counters();
   endtask
 
   task automatic run_short_packets();
@@ -970,6 +1015,7 @@ module qrr_tb;
     if (!packets[last_id + 1].drop) fail("bench: packet after 2^60 - 1 not expected to drop");
     check_connection(last_number);
     check_counters();
+    limits_in_every_bank();
   endtask
 
   task automatic run_sleep_wake();
@@ -1126,6 +1172,32 @@ module qrr_tb;
     check_counters();
   endtask
 
+  // Table reads of connections that carry no traffic, while packets and ACKs of one connection in every bank
+  // flow. Every read must return its own connection's state, whichever bank answers other operations meanwhile.
+  task automatic reads_among_traffic();
+    int quiet [BANKS];
+    int busy [BANKS];
+    quiet_partners();
+    cfg_ack_pct = 50;
+    for (int b = 0; b < BANKS; b++) begin
+      quiet[b] = unused_connection(b);
+      setup_connection(quiet[b], random_range(0, 20), random_range(1, 60000), 0, 0);
+      void'(active.pop_back());
+      busy[b] = unused_connection(b);
+      setup_connection(busy[b], random_range(0, 20), 0, 0, 0);
+      void'(active.pop_back());
+    end
+    fork
+      for (int i = 0; i < 600 && !flush; i++) deal(busy[i % BANKS], i % LANES, 3, 1, 20, -1, -1, 0);
+    join_none
+    while (delivered_count < 20) @(posedge core_clk_out);
+    for (int round = 0; round < 3; round++)
+      foreach (quiet[b]) check_connection(quiet[b]);
+    drain(40000);
+    foreach (busy[b]) check_connection(busy[b]);
+    check_counters();
+  endtask
+
   task automatic run_register_traffic();
     int target;
     static_state_t state;
@@ -1175,6 +1247,7 @@ module qrr_tb;
     check_counters();
     expect_cut_through();
     lane_disable(active[1]);
+    reads_among_traffic();
   endtask
 
   // A core reset from rst_core_n alone, at its minimum length, with an access in the first reg_clk cycle after it
@@ -1307,6 +1380,31 @@ module qrr_tb;
     check_counters();
   endtask
 
+  // The last and first addresses of the reset sweep in every bank, read back as invalid with packet number 0.
+  // The buffer entries held valid words before the reset, and none of them may answer for a swept address. The
+  // last addresses go first, because a read that misses takes an entry and overwrites what it held.
+  task automatic sweep_ends_cleared();
+    int addresses [8] = '{255, 254, 253, 252, 0, 1, 2, 3};
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (addresses[i]) begin
+        int c = 4 * addresses[i] + b;
+        logic [31:0] flags;
+        logic [31:0] pn_low;
+        logic [31:0] pn_high;
+        bit refused;
+        real issued;
+        real done;
+        u_reg.command(CMD_READ, c, refused, issued, done);
+        u_reg.read(TABLE_FLAGS, flags);
+        u_reg.read(TABLE_PN, pn_low);
+        u_reg.read(TABLE_PN + 16'h4, pn_high);
+        if (flags[10:8] !== 3'b000 || pn_low !== '0 || pn_high[27:0] !== '0)
+          fail($sformatf("table read of connection %0d after the core reset: flags %h, packet number %h_%h, expected invalid at 0",
+                         c, flags, pn_high[27:0], pn_low));
+      end
+    end
+  endtask
+
   task automatic run_reset_core();
     int old;
     int old_lane;
@@ -1339,6 +1437,7 @@ module qrr_tb;
     if (data[4:0] !== 5'h1f && data[4:0] !== 5'h0f)
       fail($sformatf("CONTROL %h after a write during core reset: expected the reset value or the written one", data));
     u_reg.write(CONTROL, 32'h1f);
+    sweep_ends_cleared();
 
     // Valid flags cleared: the old connection drops, at sequence 0, and takes an initialize
     check_connection(old);

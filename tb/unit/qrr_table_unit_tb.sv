@@ -519,6 +519,194 @@ module qrr_table_unit_tb;
     next_seq++;
   endtask
 
+
+  // Command fields are taken in the transfer cycle. A requester may change them as soon as the transfer is done,
+  // so the bench moves every field to another connection's values and the command must still act on its own.
+  task automatic cfg_fields_moved(input logic [1:0] cmd, input int conn, input int other,
+                                  input logic [DCID_BITS-1:0] dcid, input logic [DCID_LEN_BITS-1:0] len,
+                                  input logic [KEY_BITS-1:0] key, input logic [PN_BITS-1:0] pn);
+    #0.1;
+    cfg_req_valid = 1'b1;
+    cfg_req_cmd = cmd;
+    cfg_req_conn = CONN_BITS'(conn);
+    cfg_req_dcid = dcid;
+    cfg_req_dcid_len = len;
+    cfg_req_key = key;
+    cfg_req_conn_valid = 1'b1;
+    cfg_req_pn = pn;
+    cfg_req_largest = '0;
+    cfg_req_acked = 1'b0;
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (!cfg_req_ready_seen);
+    #0.1;
+    cfg_req_valid = 1'b0;
+    cfg_req_cmd = CMD_READ;
+    cfg_req_conn = CONN_BITS'(other);
+    cfg_req_dcid = ~dcid;
+    cfg_req_dcid_len = ~len;
+    cfg_req_key = ~key;
+    cfg_req_conn_valid = 1'b0;
+    cfg_req_pn = ~pn;
+    cfg_req_largest = ~pn;
+    cfg_req_acked = 1'b1;
+    while (!cfg_rsp_valid) begin
+      @(posedge clk);
+      #0.1;
+    end
+    if (cfg_rsp_refused) fail($sformatf("command %0d on connection %0d refused", cmd, conn));
+    m_valid[conn] = 1'b1;
+    m_len[conn] = len;
+    m_dcid[conn] = dcid;
+    m_key[conn] = key;
+    if (cmd == CMD_INIT) begin
+      m_error[conn] = 1'b0;
+      m_next[conn] = pn;
+      m_largest[conn] = '0;
+      m_acked[conn] = 1'b0;
+      m_seen_largest[conn] = '0;
+    end
+    repeat (4) @(posedge clk);
+    cfg_read_check(conn);
+    cfg_read_check(other);
+  endtask
+
+  // Sleep requested while a command, a lane request and an ACK are still in the table. The readies fall at once,
+  // and sleep_ack waits until every one of them has answered.
+  task automatic sleep_in_flight(input int conn, input int lane_conn, input int ack_conn);
+    int   guard;
+    int   last_event;
+    int   applied_before;
+    logic command_done;
+    logic [PN_BITS-1:0] read_pn;
+    logic read_valid;
+    applied_before = seen_applied;
+    @(posedge clk);
+    #0.15;
+    cfg_req_valid = 1'b1;
+    cfg_req_cmd = CMD_READ;
+    cfg_req_conn = CONN_BITS'(conn);
+    lane_sent_seq[2] = next_seq;
+    lane_sent_conn[2] = lane_conn;
+    lane_req_valid[2] = 1'b1;
+    lane_req_conn[CONN_BITS*2 +: CONN_BITS] = CONN_BITS'(lane_conn);
+    lane_req_seq[SEQ_BITS*2 +: SEQ_BITS] = SEQ_BITS'(next_seq);
+    next_seq++;
+    ack_tvalid = 1'b1;
+    ack_tuser = ACK_USER_BITS'(ack_conn);
+    ack_tlast = 1'b1;
+    ack_tdata = {48'd0, 8'd40, 8'h02};
+    ack_tkeep = 8'h03;
+    @(posedge clk);
+    #0.15;
+    if (!cfg_req_ready_seen || !lane_req_ready_seen[2] || !ack_tready_seen) fail("table not ready for the sleep case");
+    cfg_req_valid = 1'b0;
+    ack_tvalid = 1'b0;
+    sleep_req = 1'b1;
+    expected_applied++;
+    m_acked[ack_conn] = 1'b1;
+    if (60'd40 > m_largest[ack_conn]) m_largest[ack_conn] = 60'd40;
+    ack_conn_log.push_back(ack_conn);
+    ack_value_log.push_back(60'd40);
+    ack_cycle_log.push_back(cycle - 1);
+
+    // Every event of the three must come before sleep_ack
+    command_done = 1'b0;
+    last_event = cycle;
+    guard = 0;
+    while (!sleep_ack && guard < 40) begin
+      @(posedge clk);
+      #0.2;
+      guard++;
+      if ((lane_req_ready != '0 || ack_tready || cfg_req_ready)) fail("ready high while sleep_req is held");
+      if (cfg_rsp_valid || lane_rsp_valid != '0 || cfg_ack_applied) last_event = cycle;
+      if (cfg_rsp_valid) begin
+        command_done = 1'b1;
+        read_pn = cfg_rsp_pn;
+        read_valid = cfg_rsp_conn_valid;
+      end
+    end
+    if (!sleep_ack) fail("no sleep_ack after the table emptied");
+    if (!command_done || lane_busy[2] != 0 || seen_applied == applied_before)
+      fail($sformatf("sleep_ack with work in the table: command done %b, lane request open %0d, ACK applied %0d",
+                     command_done, lane_busy[2], seen_applied - applied_before));
+    if (cycle - last_event < 2)
+      fail($sformatf("sleep_ack %0d cycles after the last response", cycle - last_event));
+    if (command_done && (read_pn !== m_next[conn] || read_valid !== m_valid[conn])) fail("read under sleep_req");
+    $display("sleep_ack %0d cycles after sleep_req, %0d after the last response", guard, cycle - last_event);
+    repeat (4) begin
+      @(posedge clk);
+      #0.2;
+      if (!sleep_ack || cfg_rsp_valid || lane_rsp_valid != '0 || cfg_ack_applied) fail("output activity while asleep");
+    end
+    sleep_req = 1'b0;
+    @(posedge clk);
+    #0.1;
+    if (sleep_ack) fail("sleep_ack after sleep_req fell");
+    if (lane_req_ready != '1 || !ack_tready || !cfg_req_ready) fail("readies not back one cycle after sleep_req fell");
+  endtask
+
+  // Four operations in one bank in four cycles: ACK, lane, ACK, lane. The first ACK dirties its entry and the next
+  // two are in R and X, so the last request, a miss, needs the fourth buffer entry to issue without a stall.
+  // Expected cycles, from the ACK's beat in t: ACK issues in t + 2 and t + 4, lane requests in t + 3 and t + 5,
+  // and every result appears 4 cycles after its issue.
+  task automatic fourth_entry(input int first, input int second, input int third, input int missing);
+    int t;
+    int rsp_cycle [2];
+    int applied_cycle [$];
+    rsp_cycle = '{-1, -1};
+    @(posedge clk);
+    #0.15;
+    t = cycle;
+    ack_tvalid = 1'b1;
+    ack_tuser = ACK_USER_BITS'(first);
+    ack_tlast = 1'b1;
+    ack_tdata = {48'd0, 8'd50, 8'h02};
+    ack_tkeep = 8'h03;
+    @(posedge clk);
+    #0.15;
+    if (!ack_tready_seen) fail("first ACK beat not taken");
+    ack_tuser = ACK_USER_BITS'(third);
+    lane_sent_seq[0] = next_seq;
+    lane_sent_conn[0] = second;
+    lane_req_valid[0] = 1'b1;
+    lane_req_conn[0 +: CONN_BITS] = CONN_BITS'(second);
+    lane_req_seq[0 +: SEQ_BITS] = SEQ_BITS'(next_seq);
+    next_seq++;
+    @(posedge clk);
+    #0.15;
+    if (!ack_tready_seen || !lane_req_ready_seen[0]) fail("second ACK beat or first request not taken");
+    ack_tvalid = 1'b0;
+    lane_sent_seq[1] = next_seq;
+    lane_sent_conn[1] = missing;
+    lane_req_valid[1] = 1'b1;
+    lane_req_conn[CONN_BITS +: CONN_BITS] = CONN_BITS'(missing);
+    lane_req_seq[SEQ_BITS +: SEQ_BITS] = SEQ_BITS'(next_seq);
+    next_seq++;
+    for (int k = 0; k < 2; k++) begin
+      int c = (k == 0) ? first : third;
+      expected_applied++;
+      m_acked[c] = 1'b1;
+      if (60'd50 > m_largest[c]) m_largest[c] = 60'd50;
+      ack_conn_log.push_back(c);
+      ack_value_log.push_back(60'd50);
+      ack_cycle_log.push_back(t + k);
+    end
+    for (int k = 0; k < 16; k++) begin
+      @(posedge clk);
+      #0.2;
+      for (int l = 0; l < 2; l++) if (lane_rsp_valid[l]) rsp_cycle[l] = cycle;
+      if (cfg_ack_applied) applied_cycle.push_back(cycle);
+    end
+    if (lane_sent_cycle[1] != t + 2) fail("second request not taken in its cycle");
+    if (applied_cycle.size() != 2 || applied_cycle[0] != t + 6 || applied_cycle[1] != t + 8)
+      fail($sformatf("ACK events at %p, expected t + 6 and t + 8 (t = %0d)", applied_cycle, t));
+    if (rsp_cycle[0] != t + 7 || rsp_cycle[1] != t + 9)
+      fail($sformatf("lane responses in t + %0d and t + %0d, expected t + 7 and t + 9", rsp_cycle[0] - t, rsp_cycle[1] - t));
+    $display("four operations in one bank: responses in t + %0d and t + %0d", rsp_cycle[0] - t, rsp_cycle[1] - t);
+  endtask
+
   initial begin
     int latency;
     int conns [$];
@@ -694,6 +882,31 @@ module qrr_table_unit_tb;
     foreach (conns[i]) begin
       cfg_read_check(conns[i]);
     end
+
+    // Fields moved after the transfer, for a write and for an initialize
+    cfg_fields_moved(CMD_WRITE, 8, 37, {$urandom, $urandom, $urandom, $urandom, $urandom}, 5'd11,
+                     {$urandom, $urandom, $urandom, $urandom}, PN_MAX);
+    cfg_fields_moved(CMD_INIT, 45, 8, {$urandom, $urandom, $urandom, $urandom, $urandom}, 5'd17,
+                     {$urandom, $urandom, $urandom, $urandom}, 60'd3000);
+    wait_lanes();
+
+    // Sleep with work in flight
+    sleep_in_flight(13, 32, 45);
+    wait_lanes();
+
+    // Buffer depth, from an empty buffer after reset
+    reset_table(3);
+    cfg_init(1, 60'd100, 60'd0, 1'b0, 1'b0);
+    cfg_init(5, 60'd100, 60'd0, 1'b0, 1'b0);
+    cfg_init(9, 60'd100, 60'd0, 1'b0, 1'b0);
+    repeat (10) @(posedge clk);
+    fourth_entry(1, 5, 9, 13);
+    wait_lanes();
+    cfg_read_check(1);
+    cfg_read_check(5);
+    cfg_read_check(9);
+    cfg_read_check(13);
+
     $display("responses %0d, drops %0d, latency %0d to %0d cycles", responses, drops, latency_min, latency_max);
     $display("ACK events applied %0d (model %0d), ignored %0d (model %0d)", seen_applied, expected_applied, seen_ignored, expected_ignored);
     if (seen_applied != expected_applied || seen_ignored != expected_ignored) fail("ACK event counts");
