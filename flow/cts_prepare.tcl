@@ -23,3 +23,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: [llength $::macro_clock_pins] memory clock pins held off the tree"
+
+# Partition clock pins: replace the placement's pre-tree latency with the skew
+# that the tree is to build in (CTS_PIN_LATENCY, pattern and latency pairs)
+if { [info exists ::env(CTS_PIN_LATENCY)] } {
+  foreach { pattern latency } $::env(CTS_PIN_LATENCY) {
+    set pins [get_pins $pattern]
+    unset_clock_latency $pins
+    if { $latency != 0 } {
+      set_clock_latency $latency $pins
+    }
+    puts "Clock tree: latency $latency ps on [llength $pins] pins $pattern"
+  }
+}

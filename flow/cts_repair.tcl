@@ -95,7 +95,8 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-repair_timing_helper
+# CTS_REPAIR_ARGS: the level's own options to the repair
+repair_timing_helper {*}[expr { [info exists ::env(CTS_REPAIR_ARGS)] ? $::env(CTS_REPAIR_ARGS) : {} }]
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -2,11 +2,14 @@
 """Write the hard PLL's abstract (qrr_pll.lef) and timing views (qrr_pll_{ss,tt,ff}.lib).
 
 The figures are the specification's: 36 x 28 um, pins on the north edge,
-blockage on M1 to M7, a supply pair of its own (VDD_PLL, VSS_PLL), 3 mW,
+blockage on M1 to M7, a supply pair of its own (VDD_PLL, VSS_PLL),
 70 ps output source latency, configuration pins sampled on ref_clk with
 120 ps setup and 40 ps hold, and an asynchronous lock. The pin capacitance
 and transition limits are not among those figures; the values below are
-placeholders of the size of an ASAP7 gate input.
+placeholders of the size of an ASAP7 gate input. The PLL's 3 mW is not in the
+views: the sign-off configuration gives it as the macro's power and adds it to
+the view's own, so with it here the PLL was counted twice (run S6: 1.73% of
+static drop on each PLL rail, 0.86% with 3 mW).
 Run from this folder: python3 qrr_pll_views.py
 """
 
@@ -50,7 +53,6 @@ CORNERS = {
 SOURCE_LATENCY_PS = 70
 SETUP_PS = 120
 HOLD_PS = 40
-POWER_MW = 3.0
 INPUT_CAP_FF = 1.0
 MAX_TRANSITION_PS = 320
 OUTPUT_MAX_CAP_FF = 40.0
@@ -251,7 +253,6 @@ def write_lib(path, corner):
         "    is_macro_cell : true ;",
         "    dont_touch : true ;",
         "    dont_use : true ;",
-        "    cell_leakage_power : %.1f ;" % (POWER_MW * 1e9),
         "    pg_pin (VDD_PLL) {",
         "      voltage_name : VDD_PLL ;",
         "      pg_type : primary_power ;",

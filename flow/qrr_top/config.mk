@@ -43,6 +43,29 @@ export GDS_ALLOW_EMPTY = fake.*|qrr_pll
 export SCAN_CHAINS = 8
 export SCAN_EXCLUDE = *stage[0]*
 
+# Ports: each stands beside its slice register or partition pin, so none gets
+# a buffer. Buffered, the 320 seal ports above the lanes filled the 9 um strip,
+# and lane 3's output buffers stood up to 400 um from their pins (run T30:
+# -240 ps at seal_req3_tdata[122], 83 fF on the lane's pin).
+export DONT_BUFFER_PORTS = 1
+
+# Clock tree: the builder balances each partition's pin by its timing view's
+# insertion delay, and builds a latency set on the pin as skew on top of that.
+# The placement constraints' pin latencies (the whole insertion delay) were so
+# counted twice (run T30: the lanes' pins 320 ps before the slices at SS where
+# 145 ps were due, the table's 505 where 255 were). The last stretch to a
+# lane's pin is wire over the table, which scales less across corners than the
+# registers' buffers, so no one figure balances both corners: -55 ps left the
+# lanes' registers 100 ps early at SS and 30 ps early at FF (run T31), none
+# left them about 80 ps late at FF (run T32), and the hold buffers at the seal
+# response ports then crowded the strip above the lanes: -40 ps overflowed it
+# at global routing (run T33). The lanes stay early at both corners.
+export CTS_PIN_LATENCY = {u_lane*/clk} -55 {u_table/clk} -15
+
+# No cell is sized down in the tree step's repair (see place_repair.tcl)
+export CTS_REPAIR_ARGS = -skip_size_down
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/qrr_top/grt_repair.tcl
+
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/qrr_top/place_repair.tcl

@@ -9,11 +9,26 @@
 # since the climb over the table (128 um) can hold no buffer. The partitions'
 # clock pins carry their negative pre-tree latency from the constraints, so
 # the setup repair then sees the top as the tree will leave it.
+set block [ord::get_db_block]
+
+# Forwarded clock: a buffer at its port, which the tree builder balances like
+# a register. With no port buffer the port hung on the root net, and its edge
+# came 680 ps before the slices' at SS (run T31).
+set port [$block findBTerm core_clk_out]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set x [ord::dbu_to_microns [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]]
+set y [ord::dbu_to_microns [expr { max([$pin_box yMin], [[$block getCoreArea] yMin]) }]]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports core_clk_out] -location [list $x [expr { $y + 1.0 }]] \
+  -buffer_name core_clk_out_buffer -net_name core_clk_out_tree
+detailed_placement
+
 estimate_parasitics -placement
 repair_design -max_wire_length 150
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+# No cell is sized down: the down-sizing put 7,000 HB1xp67 delay cells on the
+# long stream wires (run T30), whose chains then missed setup by up to 150 ps.
+repair_timing -setup -repair_tns 100 -skip_size_down
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
