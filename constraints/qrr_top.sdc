@@ -53,9 +53,9 @@ set core [at_mean_arrival core_clk]
 # ports that enter a lane or a slice register directly missed hold by up to 22 ps in func and 27 ps in shift at
 # sign-off (run S3) where the flow read them as met with its 12 ps margin. Their minimum input delay is 25 ps lower
 # here, so that the repair pads them that much further; sign-off's constraints keep 0. (40 ps, in run T25, took
-# 15,000 hold buffers, and those of the seal ports crowded the strip above the lanes. 25 ps, in run T34, put four
-# delay cells on ack_tvalid's paths, which then missed setup at SS by 177 ps.)
-set hold_margin -15
+# 15,000 hold buffers, and those of the seal ports crowded the strip above the lanes. 15 ps, in run T35, left 400
+# shift hold misses at sign-off and setup no better.)
+set hold_margin -25
 
 # Ingress (west)
 set ingress_in [get_ports {ingress*_tdata* ingress*_tkeep* ingress*_tlast ingress*_tuser* ingress*_tvalid}]
