@@ -369,3 +369,85 @@ lock-up latch (the chain from ``scan_in[42]`` broken, 415 flops on no chain),
 because it did not pass a latch; it now passes D to Q. On T30 the simulation
 then passed: 50 chains, 40,616 flops, 1,795 shifts. With the latch's output
 left open in a copy of that netlist, the trace fails again on the same chain.
+
+Third pass: partition grids, the top's tree and repair
+------------------------------------------------------
+
+Partitions
+~~~~~~~~~~
+
+The worst drop of both partitions sat at clock buffers at row ends beside
+the macros (L5: ``clkbuf_macro_0`` at 76.1 127.2 um; B4: clock buffers beside
+the live macro of bank 1 and in the channel between banks 1 and 2). The core
+M5 straps stop 2 um from a macro and the rows 2 um from it, so those row ends
+hung on the 0.018 um M1 and M2 rails up to 5.4 um from the next strap. The
+core M5 straps now come every 2.7 um (``flow/partition_pdn.tcl``), and both
+partitions were rebuilt (L6, B5); both route with no router marker.
+
+The table's crossbar responses left through output buffers up to 60 fF of
+wire from their pins (B4: 890 ps at ``lane_rsp_dcid[546]`` in the table's
+own timing, 653 ps in its SS view at the least load), which the top then
+counted as 669 slew misses. Sign-off's own check of the table does not limit
+slew at ports, so the table's constraints now give its outputs the kit's
+320 ps (B5: no output of the SS view over 320 ps).
+
+==========  =================  ==========  ==========  ============================
+Layout      Whole run          VDD         VSS         Verdict
+==========  =================  ==========  ==========  ============================
+L6          S7, 65 min         0.309%      0.318%      every check passed; FAIL only
+                                                       on the lane's IR pending row,
+                                                       which no longer covered a
+                                                       failure (removed since)
+B5          S8                 see S8      see S8      see the sign-off table
+==========  =================  ==========  ==========  ============================
+
+Top
+~~~
+
+S6's top misses were traced as follows, each on T30 with the project's own
+timing of the sign-off constraints (one corner loaded):
+
+* The tree builder already balances a hardened block's clock pin by the
+  insertion delay of its timing view, and builds a latency set on the pin as
+  skew on top of it. The placement constraints' pre-tree latency (the whole
+  insertion delay) was so counted twice: at SS the lanes' pins came 320 ps
+  before the slices where 145 ps were due, the table's 505 ps where 255 were.
+  The latency is now replaced before the tree (``CTS_PIN_LATENCY``).
+* The seal request outputs of lane 3 ran through an output buffer and five
+  hold buffers 400 um from the lane's pin (83 fF on the pin, -240 ps): the
+  strip above the lane held 320 port buffers. The top's ports now get none.
+* The repair after placement sized 10,152 cells down, among them buffers on
+  the long stream wires into HB1xp67 delay cells (7,000 in T30), which gave
+  the ingress of lane 3 a chain of 30 cells (-151 ps). No repair of the top
+  sizes down now.
+
+T31 to T37 then tried these and their follow-ups:
+
+* T31 (lanes' skew -55 ps, table -15 ps): every output missed by about
+  330 ps, because ``core_clk_out`` without its port buffer hung on the root
+  net and reached the port 680 ps before the slices. The internal paths
+  were at worst -85 ps. A buffer at the port, which the builder balances
+  like a register, cured it from T32 on.
+* The last stretch of each lane's clock is wire over the table, which scales
+  less across corners than the registers' buffers, so no one skew balances
+  both corners. With none (T32) the lanes' registers came about 80 ps late
+  at FF; the hold buffers at the seal response ports crowded the strip above
+  the lanes, and detailed routing did not converge (about 260 markers after
+  24 iterations, stopped). -40 ps (T33) overflowed global routing there
+  (285% near 286, 383 um). -55 ps stays: the lanes' registers come about
+  100 ps early at SS and 30 ps early at FF.
+* T34 (-55 ps, port buffer, M8 and M9 straps at 2.0 um every 10.8 um)
+  routed with 0 markers at -174.5 ps in the flow. Sign-off (``--only
+  slack,electrical``): setup -255.1 ps at SS, output setup met, output hold
+  -17.9 ps at SS, hold -3.0 ps at FF and -20.6 ps in shift, 376 slew pins.
+* T35, with the flow's stream hold margin at 15 ps instead of 25, was worse
+  at sign-off (setup -353 ps, 400 hold misses in shift) and was discarded.
+* T36 opened the channel between the table and the lanes to cells; global
+  routing overflowed at the west end (979 nets across an edge of 1,216
+  tracks) and it was discarded.
+* In T34, 5,300 of the repair's buffers stood in the 9 um strip above the
+  lanes: buffers for the lanes' south-edge pins, which face the blocked
+  channel, were legalized there, 130 um from their pins, and their wires ran
+  back along the strip and down the east end strip (lane 1 to its egress
+  slice, -255 ps). T37 blocks that strip but for a 4 um band at the die edge
+  and the regions of the seal reset synchronizers and the ACK slice.

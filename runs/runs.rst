@@ -69,6 +69,17 @@ T28   ``qrr_top``    routed, GDS               -148.8       -58,905      -10.9  
 T29   ``qrr_top``    global route failed       -198.2       (not taken)  -88.5        (not taken)  (none)  (not taken)
                      (GRT-0232)
 T30   ``qrr_top``    routed, GDS, sign-off S6  -239.9       -35,246      -21.4        833          0       45,668, 5,031
+L6    ``qrr_lane``   routed, GDS, sign-off S7  +29.0        0            +11.1        0            0       36,216, 5,543
+B5    ``qrr_table``  routed, GDS, sign-off S8  +24.4        0            +9.6         41,716       0       49,671, 6,851
+T31   ``qrr_top``    routed, GDS               -357.2       -8,516       +0.6         103          0       43,502, 5,453
+T32   ``qrr_top``    detailed route stopped    (not taken)  (not taken)  (not taken)  (not taken)  ~260    (not taken)
+                     by hand (no convergence)
+T33   ``qrr_top``    global route failed       -401.7       (not taken)  (not taken)  (not taken)  (none)  (not taken)
+                     (GRT-0232)
+T34   ``qrr_top``    routed, GDS               -174.5       -16,126      -1.7         550          0       39,750, 5,642
+T35   ``qrr_top``    routed, GDS               -264.1       -3,301       +2.6         1,290        0       37,069, 4,733
+T36   ``qrr_top``    global route failed       (not taken)  (not taken)  (not taken)  (not taken)  (none)  (not taken)
+                     (GRT-0116)
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the

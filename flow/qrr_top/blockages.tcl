@@ -52,6 +52,32 @@ for { set lane 0 } { $lane < 3 } { incr lane } {
   lappend boxes [list [$west_box xMax] [$west_box yMin] [$east_box xMin] $top]
 }
 
+# The strip above the lanes, but for a band of 4 um at the die edge and for the
+# seal reset synchronizers' and ACK slice's regions (regions.tcl). The repair's
+# buffers for the lanes' south-edge pins, which face the blocked channel, were
+# legalized into it, 130 um from their pins (run T34: 5,300 of them there, and
+# -255 ps from lane 1 to its egress slice); the band keeps the seal ports'
+# hold buffers.
+set band [dbu 4.0]
+set ack_middle [expr { ([[[lindex $lanes 1] getBBox] xMax] + [[[lindex $lanes 2] getBBox] xMin]) / 2 }]
+set ack_west [expr { $ack_middle - [dbu 12.0] }]
+set ack_east [expr { $ack_middle + [dbu 12.0] }]
+foreach lane_inst $lanes {
+  set lane_box [$lane_inst getBBox]
+  set width [$lane_box dx]
+  set y0 [$lane_box yMax]
+  set y1 [expr { [$core yMax] - $band }]
+  set spans [list [list [$lane_box xMin] [expr { [$lane_box xMin] + int(0.4 * $width) }]] \
+    [list [expr { [$lane_box xMin] + int(0.6 * $width) }] [$lane_box xMax]]]
+  foreach span $spans {
+    lassign $span x0 x1
+    if { $x1 > $ack_west && $x0 < $ack_east } {
+      if { $x0 < $ack_west } { set x1 $ack_west } else { set x0 $ack_east }
+    }
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+}
+
 foreach box $boxes {
   lassign $box x0 y0 x1 y1
   if { $x1 <= $x0 || $y1 <= $y0 } {
