@@ -120,6 +120,11 @@ S5   ``qrr_table``  B4      whole run, 65 min     +51.6       +10.8      FAIL (m
                                                                          open: ir 0.75%)
 S6   ``qrr_top``    T30     whole run, 112 min    -325.4      -34.6      FAIL (slack, electrical,
                                                                          ir 5.40%, levels)
+S7   ``qrr_lane``   L6      whole run, 65 min     +36.5       +10.8      FAIL only by a stale
+                                                                         pending row (IR 0.32%
+                                                                         passes)
+S8   ``qrr_table``  B5      whole run, 92 min     +28.7       +8.9       FAIL (ir: VSS 0.716%;
+                                                                         record: figures of B4)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all

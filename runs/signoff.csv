@@ -24,16 +24,16 @@ qrr_table,bench_idle_start_ns,6676.4
 qrr_table,bench_ingress_beats_per_cycle,0.9996
 qrr_table,bench_one_connection_interval_cycles,10.999
 qrr_table,bench_packet_interval_cycles,11
-qrr_table,cell_area_um2,6570.11
+qrr_table,cell_area_um2,6851.07
 qrr_table,core_area_um2,48139.4
 qrr_table,die_area_um2,49243.7
 qrr_table,excepted_endpoints,20
 qrr_table,exceptions,6
-qrr_table,hold_slack_ns,0.010755
+qrr_table,hold_slack_ns,0.008873
 qrr_table,max_delays_ns,0.941
 qrr_table,period_ns,0.941176
-qrr_table,power_mw,80.0467
-qrr_table,setup_slack_ns,0.051599
+qrr_table,power_mw,80.3731
+qrr_table,setup_slack_ns,0.028683
 qrr_table,synth_cells,32309
 qrr_table,timed_endpoints,40008
-qrr_table,wire_length_um,1.03224e+06
+qrr_table,wire_length_um,1.06243e+06
