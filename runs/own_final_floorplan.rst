@@ -84,3 +84,28 @@ its target: the routed lane lies 0.9 points above 54% and the table 0.1
 points above 52%, both within the 3 points that the check allows. The
 outlines are frozen as they are (see the specification, RTL freeze). T28,
 the top before the root clock region, passed the same items.
+
+Final layouts L6, B5 and T37
+----------------------------
+
+``make -k final-floorplan`` on the layouts of the third pass (whole runs S7
+and S8, and the top of run S9):
+
+=====================  ==========================  ==========================  ==========================
+Item                   ``qrr_lane`` (L6)           ``qrr_table`` (B5)          ``qrr_top`` (T37)
+=====================  ==========================  ==========================  ==========================
+Utilization            54.8% (target 54%), FAIL    52.7% (target 52%), FAIL    (none)
+With hold buffers      55.4%                       54.1%                       (none)
+Aspect, outline        1:1.48, pass                (none)                      395.28 um square, pass
+Channels               (none)                      (none)                      widest 10.21 um, pass
+PLL halo and place     (none)                      (none)                      pass
+Scan                   8 chains of 892 to 893,     10 chains of 804 to 805,    8 chains of 502 to 503,
+                       pass                        pass                        2 lock-up latches, pass
+Layers                 pass                        pass                        pass
+SLVT share             4.8%, pass                  8.7%, pass                  34.2%, FAIL
+=====================  ==========================  ==========================  ==========================
+
+The top's SLVT share rose from 14.4% (T30) to 34.2% (12,259 of 35,882
+cells): its repairs now price area low against period and size nothing
+down, and they chose SLVT buffers. No top run since limits them to LVT; the
+miss stands in the pending list.
