@@ -66,3 +66,20 @@ its whole sign-off run S6) passed in all four sessions. The configuration
 pins meet the view's 120 ps setup with 6,079.3 ps to spare in func (9,679.3
 ps in shift) and its 40 ps hold with 5.4 ps (``u_pll/cfg_fbdiv[4]``), and
 the core clock's source latency is the view's 70.0 ps.
+
+Top T37
+-------
+
+``make -k pll-pins`` on the routed top T37, with the netlist and parasitics
+of its whole run S9 and the views of L6 and B5, passed all four sessions:
+
+=============  ============================  ===========================
+Session        Configuration margin          Registers' latency (ps)
+=============  ============================  ===========================
+func, SS       setup +6,074.1 ps             609.7 to 665.7, mean 620.8
+func, FF       hold +4.6 ps                  385.3 to 452.5, mean 393.6
+shift, SS      setup +9,674.1 ps             (not printed)
+shift, FF      hold +4.6 ps                  (not printed)
+=============  ============================  ===========================
+
+The core clock's source latency reads 70.0 ps, as the view gives it.
