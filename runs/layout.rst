@@ -451,3 +451,17 @@ T31 to T37 then tried these and their follow-ups:
   back along the strip and down the east end strip (lane 1 to its egress
   slice, -255 ps). T37 blocks that strip but for a 4 um band at the die edge
   and the regions of the seal reset synchronizers and the ACK slice.
+
+T37 routed with no router marker at +0.4 ps setup and -26.8 ps hold in the
+flow, with 35,882 cells against T34's 39,750. Sign-off (``--only
+slack,electrical``, then the whole run S9): setup -42.6 ps at SS (283
+endpoints, lane 1 to its egress slice) and met at TT and FF, output setup
+met, output hold -20.2 ps at SS (134 endpoints, the lanes' seal request
+ports), hold -28.9 ps at FF (76 endpoints, the ACK inputs into the ACK
+slice), which the repair after routing left, and 191 slew pins (T34: 376).
+The own floorplan check then found 34.2% of the top's cells SLVT against
+25%. T38, which kept the repairs' buffers and inverters LVT and swapped no
+thresholds, placed at -728.6 ps and was -274.2 ps after global routing, and
+was stopped there: without SLVT the repairs do not close the long streams.
+A threshold recovery on the routed database, by slack, is the next step for
+that item.

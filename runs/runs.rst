@@ -80,6 +80,9 @@ T34   ``qrr_top``    routed, GDS               -174.5       -16,126      -1.7   
 T35   ``qrr_top``    routed, GDS               -264.1       -3,301       +2.6         1,290        0       37,069, 4,733
 T36   ``qrr_top``    global route failed       (not taken)  (not taken)  (not taken)  (not taken)  (none)  (not taken)
                      (GRT-0116)
+T37   ``qrr_top``    routed, GDS, sign-off S9  +0.4         0            -26.8        606          0       35,882, 4,929
+T38   ``qrr_top``    global route, stopped     -274.2       (not taken)  (not taken)  (not taken)  (none)  (not taken)
+                     by hand
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
