@@ -176,3 +176,25 @@ between the partitions keep no repair buffer since T27, and the lanes' port
 inputs (-18.9 to -37.7 ps). The port-budget check found 66 groups outside
 their budgets (53 on T19); the budgets still rest on the slices under their
 lanes, and are not yet derived again for the slices at the die edges.
+
+Top T37 with lane L6 and table B5
+---------------------------------
+
+``make -k flat-timing`` with each level's final netlist and parasitics from
+its whole run (S7, S8, and S9 for the top):
+
+==========  =======  ==========  =========  ==================================
+Session     Check    Worst (ps)  TNS (ps)   Verdict
+==========  =======  ==========  =========  ==================================
+func, SS    setup    -39.1       -796.0     fail
+func, FF    hold     -28.9       -1,015.6   fail
+shift, SS   setup    +4,735.2    0          pass
+shift, FF   hold     -35.9       -2,089.7   fail
+==========  =======  ==========  =========  ==================================
+
+Every path was annotated and clocked. The worst paths across the lanes'
+boundaries at SS run through their output buffers (lane 1: -39.1 ps), those
+at FF through their input buffers (lane 1: -10.1 ps in func, -17.1 ps in
+shift); the table's boundary has +25.8 ps and +23.0 ps. The figures agree
+with the top's sign-off within 4 ps (setup -42.6 ps, hold -28.9 ps and
+-35.9 ps), against -379.4 ps and -37.7 ps on T30.
