@@ -133,3 +133,25 @@ belongs to its own 0.5% share. The loads add no resistance, the bumps and
 package none either, and current density is not judged. Power is each run's
 workload at TT. The check was run on T30 only, and the lane's figure is that
 of its power run on L5, not of a whole run.
+
+Top T37
+-------
+
+``make top-ir`` on T37 (M8 and M9 straps at 2.0 um every 10.8 um), with the
+top's power from its whole run S9 and the partitions' from S7 (lane, 28.75 mW)
+and S8 (table, 80.37 mW):
+
+::
+
+   VDD         9.11 mV  1.301 %  pass  at load_slew44901 M1 393.282 393.390
+   VSS        14.39 mV  2.056 %  fail  at load_slew44893 M1 393.282 393.120
+   VDD_PLL     0.00 mV  0.000 %  pass  at u_pll M1 183.388 28.580
+   VSS_PLL     0.00 mV  0.000 %  pass  at u_pll M1 211.388 28.580
+   TOP IR FAIL
+
+The denser straps did not lower the VSS drop: its worst node is the
+north-east corner, about 60 um from the nearest VSS bump, outside the square
+that the VSS bumps span. The PLL rails read 0 because the PLL's views no
+longer carry its 3 mW (the sign-off configuration adds it) and this check
+takes the PLL's power from ``instances.tsv`` alone; on T37 the check does not
+judge the PLL rails, and the sign-off run's figure stands for them.
