@@ -128,6 +128,10 @@ S7   ``qrr_lane``   L6      whole run, 65 min     +36.5       +10.8      FAIL on
                                                                          passes)
 S8   ``qrr_table``  B5      whole run, 92 min     +28.7       +8.9       FAIL (ir: VSS 0.716%;
                                                                          record: figures of B4)
+S9   ``qrr_top``    T37     whole run, 87 min     -42.6       -35.9      FAIL (slack, electrical,
+                                                                         clocks: ACK port skew,
+                                                                         ir, drc: 1 marker,
+                                                                         levels, record)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
