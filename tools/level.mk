@@ -81,11 +81,10 @@ place: floorplan
 # -----------------------------------------------------------------------------
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
 # bound is the sign-off port-skew window of ASAP7 (30 ps of the mean).
-# It balanced the top's partition clock pins like registers, so that the
-# partitions' own trees (145 ps in a lane, 232 ps in the table, by their
-# views) came on top (run T26: the lanes' registers 131 ps after the top's).
-# The top's constraints give those pins that insertion delay as a negative
-# latency, which -latency_as_skew builds into the tree and then removes.
+# It balances a hardened partition's clock pin by the insertion delay of its
+# timing view, and -latency_as_skew builds a latency set on the pin as skew on
+# top of that and then removes it; the top sets a small one before the tree
+# (CTS_PIN_LATENCY in its configuration, flow/cts_prepare.tcl).
 # After detailed routing, timing is repaired on extracted wires by laypnr's
 # own command (post_route_repair.tcl).
 CTS_MAX_SKEW ?= 30
