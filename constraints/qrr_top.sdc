@@ -17,13 +17,11 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Before the clock tree the clocks are ideal, yet each partition's registers stand behind the partition's own tree,
-# whose insertion delay its timing view states as its clock tree path (lane about 140 ps at SS and 90 ps at FF,
-# table about 255 ps and 160 ps). The pins are to be reached that much before the top's registers. Until the tree is
-# built they get a negative ideal latency, which placement and its repair see, and which the tree builder builds into
-# the tree as skew (tools/level.mk). Without it the tree reached the lanes' pins with the top's registers, and the
-# lanes' registers came 131 ps late (run T26). With these figures the lanes' pins came 226 ps before the top's
-# registers at FF, where 90 ps were due (run T28). Half of them (run T29) failed global routing in the crowded strip
-# above lane 3, as T25 had with the full figures. The figures stay until the tree's offsets are set per corner.
+# whose insertion delay its timing view states as its clock tree path (lane about 145 ps at SS and 90 ps at FF,
+# table about 255 ps and 160 ps). Placement and its repair see the pins that much early through a negative ideal
+# latency. The tree step replaces it by the small skew of CTS_PIN_LATENCY (flow/cts_prepare.tcl): the tree builder
+# balances a partition's pin by its view's insertion delay itself, and with this latency on top it counted the
+# delay twice (run T30: the lanes' pins 320 ps before the top's registers at SS, where 145 ps were due).
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_latency -145 [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
   set_clock_latency -232 [get_pins u_table/clk]
