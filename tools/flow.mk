@@ -1,7 +1,7 @@
 # Flow targets: synthesis (gatesyn), ORFS on laypnr, equivalence (eqcheck)
 
-# Every run is pinned to this many threads
-FLOW_THREADS ?= 4
+# Every run is pinned to this many threads; the layouts on record were made at 6
+FLOW_THREADS ?= 6
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/tools/level.mk \
   PROJECT_DIR=$(PROJECT_DIR) THREADS=$(FLOW_THREADS)
