@@ -153,10 +153,15 @@ between lanes 1 and 2. Cells placed there drew the streams between the edge
 slices and the lanes along the channels, and global routing overflowed.
 
 Ingress enters on the west edge and egress leaves on the east edge, inside
-the south strip, each lane's stream in its own 20 um of the edge. The slices
-stand in regions beside their ports: each lane's ingress slice with its
-port's reset synchronizer in that lane's band of the west edge, each egress
-slice in the same band of the east edge. The seal-response synchronizers
+the south strip, each lane's stream in its own 20 um of the edge. Each slice
+stands in a region halfway along the way from its port to its lane's pins,
+which runs east or west along the south strip in the lane's band and then
+north over the table. The ingress slice keeps its port's reset synchronizer.
+A slice beside its port left the far lanes a second cycle of about 500 um
+(lane 3's ingress, lane 0's egress) and a first cycle of a few microns; placed
+halfway, no cycle is much over 270 um. A region is 20 um tall and three times
+its cells' area wide, and stays north of the PLL's halo and the root clock
+region. The seal-response synchronizers
 stand in the strip above their lanes, under the seal pins, and the ACK slice
 with its synchronizer at the north end of the channel between lanes 1 and 2,
 under the ACK pins. Each lane's

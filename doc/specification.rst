@@ -383,9 +383,9 @@ never holds a stale ready:
    that slice. The table wakes on the same terms for the ACK slice, on a
    pending table command, and whenever any lane runs. The wake term also
    cancels a sleep request that has not yet closed the gate. Each wake term
-   is registered beside its slice, because the slices sit at the die edges
-   and the sleep controllers beside the gates in the south strip, so the term
-   crosses the die in a cycle of its own.
+   is registered beside its slice, because the slices sit away from the
+   sleep controllers beside the gates in the south strip, so the term
+   crosses the strip in a cycle of its own.
 4. The top opens the gate, then drops ``sleep_req``. The readies return on the
    next cycle, and the first transfer waits at most 2 cycles after the
    registered term rises. The 8-cycle and
@@ -718,10 +718,9 @@ We place the streams from the data flow:
   88.29 um edge.
 * Ingress enters on the west edge and egress leaves on the east edge, both
   inside the south strip, each lane's stream in its own 20 um of the edge.
-  The register slices sit at their port edges, ingress on the west edge and
-  egress on the east edge. From the slice a stream runs east-west in the
-  strip on M4 and M6 and climbs over the table on M7 to the lane's south
-  edge.
+  Each register slice sits halfway along its stream's way from the port to
+  the lane's pins. A stream runs east-west in the strip on M4 and M6 and
+  climbs over the table on M7 to the lane's south edge.
 * Each lane's south edge carries its table request and response, ingress and
   egress, about 800 pins on 88.29 um.
 * The ACK slice sits at the north end of the channel between lane 1 and lane
@@ -735,9 +734,12 @@ external budget (491 ps for ingress, 531 ps for egress, see `Budgets at a
 glance`_). In placement run T2 lane 0's egress slice, at the west end, drove
 ``egress0_tdata`` across the die to the east edge and missed setup by 306 ps
 (*Synthesis to placement*, section T2 and T3: top). With each slice at its
-port edge, the port side is a short path from the pin, and the run along the
-strip falls in the cycle from the slice to the lane. The top's floorplan
-scripts place the slices (*Yonne-QRR floorplan*, section Top).
+port edge instead, the whole run fell in the cycle from the slice to the
+lane, up to 500 um for the far lanes, which missed by 289 ps at placement
+and by 43 ps at sign-off (runs T37 and S9). Halfway along, each side of the
+slice takes at most about 270 um, which the port side's budget holds. The
+top's floorplan scripts place the slices (*Yonne-QRR floorplan*, section
+Top).
 
 The busiest cut of the south strip is just east of lane 0's x-range, where
 ingress to lanes 1 to 3 (3 x 179 signals) and egress from lane 0 (164) pass,

@@ -31,7 +31,10 @@ SIGNAL_SPACING = 0.120
 ACCESS_LAYER = "M6"
 ACCESS_MARGIN = 0.480
 SUPPLY_LAYER = "M7"
-SUPPLY_WIDTH = 2.000
+# M7 may be at most 0.64 um wide across its direction (rule M7.W.2), and the
+# strap that the top draws from each supply pin takes the pin's width, so the
+# pins are as wide as the top's M7 straps.
+SUPPLY_WIDTH = 0.544
 SUPPLY_DEPTH = 1.000
 SUPPLY_SPACING = 0.096
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]

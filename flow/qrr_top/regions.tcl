@@ -55,20 +55,94 @@ set core_north [um [$core yMax]]
 # area at the density of the south strip, so each region is sized to that.
 set spread 3.0
 
-# Ingress slices on the west edge and egress slices on the east edge, each in
-# its lane's 20 um band of the edge (as the pins are placed), with the ingress
-# port's reset synchronizer
+# Stream slices halfway between their ports and their lane's pins
+#
+# A slice splits the way from the die edge to the lane into two cycles. Beside
+# its port, it left the far lanes' second cycle about 500 um long (lane 3's
+# ingress from the west edge and lane 0's egress to the east edge), which
+# missed by 289 ps at placement and still by 43 ps after routing (runs T37 and
+# S9), while the first cycle was a few microns. Each slice now stands halfway
+# along the way, which runs along the south strip in its lane's band and then
+# north over the table to the lane's pins, and no cycle is much over 270 um.
+set table [lindex [lmap inst [$block getInsts] { expr { [[$inst getMaster] getName] eq "qrr_table" ? $inst : [continue] } }] 0]
+set pll [lindex [lmap inst [$block getInsts] { expr { [[$inst getMaster] getName] eq "qrr_pll" ? $inst : [continue] } }] 0]
+set pll_box [$pll getBBox]
+set ::slice_keep_out [list [expr { [um [$pll_box xMin]] - 9.0 }] [expr { [um [$pll_box yMax]] + 15.0 }] \
+  [expr { [um [$pll_box xMax]] + 9.0 }]]
+set ::slice_strip_north [expr { [um [[$table getBBox] yMin]] - 10.0 - 1.0 }]
+set ::slice_band 20.0
+
+proc mean_port_y { pattern } {
+  set sum 0.0
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [string match $pattern [$bterm getName]] } {
+      set box [$bterm getBBox]
+      set sum [expr { $sum + [um [expr { ([$box yMin] + [$box yMax]) / 2 }]] }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    error "no port matches $pattern"
+  }
+  return [expr { $sum / $count }]
+}
+
+proc mean_pin_x { inst pattern } {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if { [string match $pattern [[$iterm getMTerm] getName]] } {
+      set box [$iterm getBBox]
+      set sum [expr { $sum + [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    error "no pin matches $pattern on [$inst getName]"
+  }
+  return [expr { $sum / $count }]
+}
+
+# Box of width w and the band's height around the halfway point from a port
+# at (px, py) to a lane pin at (qx, qy), kept in the south strip and north of
+# the PLL's halo and the root clock region
+proc halfway_box { px py qx qy width } {
+  set strip_north $::slice_strip_north
+  set band $::slice_band
+  set keep_out $::slice_keep_out
+  set run [expr { abs($qx - $px) }]
+  set half [expr { ($run + $qy - $py) / 2.0 }]
+  if { $half <= $run } {
+    set x [expr { $px + ($qx > $px ? $half : -$half) }]
+    set y $py
+  } else {
+    set x $qx
+    set y [expr { $py + $half - $run }]
+  }
+  set y [expr { min($y, $strip_north - $band / 2) }]
+  lassign $keep_out west north east
+  if { $x + $width / 2 > $west && $x - $width / 2 < $east } {
+    set y [expr { max($y, $north + $band / 2) }]
+  }
+  set x0 [expr { max([um [[[ord::get_db_block] getCoreArea] xMin]], $x - $width / 2) }]
+  set x1 [expr { min([um [[[ord::get_db_block] getCoreArea] xMax]], $x0 + $width) }]
+  return [list [expr { $x1 - $width }] [expr { $y - $band / 2 }] $x1 [expr { $y + $band / 2 }]]
+}
+
 for { set lane 0 } { $lane < 4 } { incr lane } {
-  set top [expr { 100 - 20 * $lane }]
-  set bottom [expr { $top - 20 }]
+  set lane_inst [lindex $lanes $lane]
+  set lane_south [um [[$lane_inst getBBox] yMin]]
 
   set ingress [concat [instances "^u_ingress_slice$lane\\."] [instances "^u_reset\\.g_port_reset\\\[$lane\\\]\\."]]
-  set width [expr { $spread * [cell_area $ingress] / 20.0 }]
-  region ingress_slice$lane [list [list $core_west $bottom [expr { $core_west + $width }] $top]] $ingress
+  set width [expr { $spread * [cell_area $ingress] / $::slice_band }]
+  region ingress_slice$lane [list [halfway_box $core_west [mean_port_y "ingress${lane}_*"] \
+    [mean_pin_x $lane_inst "ingress_*"] $lane_south $width]] $ingress
 
   set egress [instances "^u_egress_slice$lane\\."]
-  set width [expr { $spread * [cell_area $egress] / 20.0 }]
-  region egress_slice$lane [list [list [expr { $core_east - $width }] $bottom $core_east $top]] $egress
+  set width [expr { $spread * [cell_area $egress] / $::slice_band }]
+  region egress_slice$lane [list [halfway_box $core_east [mean_port_y "egress${lane}_*"] \
+    [mean_pin_x $lane_inst "egress_*"] $lane_south $width]] $egress
 }
 
 # Seal response readies: each synchronizer in the strip above its lane, under
