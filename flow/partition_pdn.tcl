@@ -13,8 +13,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 straps every 2.7 um: the M1 and M2 rails (0.018 um) drop about 30 ohm/um,
 # and at a 5.4 um pitch the row ends beside the macros, which no strap crosses,
-# hung up to 5.4 um from the nearest strap. Their clock buffers took the worst
-# drop of both partitions (layouts L5 and B4, 0.57% to 0.75%).
+# hung up to 5.4 um from the nearest strap. Their clock buffers took the lane's
+# worst drop (layout L5, 0.57%). The table's worst spot was a rail under its
+# macros that had no vias at all (see the table's MACRO_ROWS_HALO_Y).
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}

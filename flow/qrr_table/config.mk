@@ -18,7 +18,11 @@ export CORE_AREA = 1.08 1.08 382.08 127.44
 export FOOTPRINT_TCL = $(FLOW_DIR)/qrr_table/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/qrr_table/macros.tcl
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+# Rows end one row height outside the power grid's 2 um keep-out around the
+# macros, so that the outermost rail keeps its vias to the M5 straps. At 2 um
+# the top rail of the last row under the macros lay 0.04 um from the keep-out,
+# lost those vias and ran 24 to 35 um unfed under the macros.
+export MACRO_ROWS_HALO_Y = 2.27
 export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
 
 # Routing: the top routes over the partition on M7 only
