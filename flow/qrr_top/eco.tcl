@@ -1,0 +1,132 @@
+# Top ECO on the routed layout, ahead of fill
+
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_2_eco.spef
+
+# Timing on extracted wires, with the port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+
+proc ::eco_extract { spef } {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc ::eco_report { label } {
+  puts [format "ECO %s: setup %.1f ps (SS), hold %.1f ps (FF), hold %.1f ps (SS)" $label \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+}
+
+proc ::eco_location { bterm } {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) }]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+eco_extract $spef
+eco_report "before"
+
+# Cells on the layout before the ECO stay where they are
+set old_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    lappend old_cells $inst
+  }
+}
+
+global_route -start_incremental
+
+# Port buffers
+#
+# Every switching port meets a buffer or an inverter and nothing else. The
+# flow leaves the ports unbuffered, since buffers at the 320 seal ports filled
+# the strip above the lanes (run T30), and the repairs buffer most of them on
+# the way. The rest get one here, beside the pin, in SLVT, since most of them
+# lead to a slice register or a lane pin across the strip and every
+# picosecond counts there.
+set port_buffers 0
+set seal_outputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  if { [llength [$net getITerms]] == 0 } {
+    continue
+  }
+  set plain 1
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      set plain 0
+    }
+  }
+  if { $plain } {
+    continue
+  }
+  set name [$bterm getName]
+  if { [$bterm getIoType] eq "INPUT" } {
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [$net getName] -location [eco_location $bterm] \
+      -buffer_name port_buffer -net_name port_net
+  } else {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_ports $name] \
+      -location [eco_location $bterm] -buffer_name port_buffer -net_name port_net]
+    if { [string match seal_req* $name] } {
+      lappend seal_outputs $name
+    }
+  }
+  incr port_buffers
+}
+puts "ECO: $port_buffers port buffers"
+
+# Seal request outputs
+#
+# Sign-off also times the stream ports against the forwarded clock at its pin,
+# which the flow's constraints leave out. That edge comes after the lanes'
+# registers at SS, and the seal request outputs that no repair had buffered
+# missed hold there by up to 29 ps (run T40). Each gets a second buffer.
+foreach name $seal_outputs {
+  set bterm [$block findBTerm $name]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports $name] -location [eco_location $bterm] \
+    -buffer_name seal_hold -net_name seal_hold_net
+}
+puts "ECO: [llength $seal_outputs] seal request outputs with a second buffer"
+
+# Slew and load limits on the extracted wires
+repair_design
+
+# Only the new and resized cells move
+foreach inst $old_cells {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $old_cells {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+eco_extract $spef
+eco_report "after the port buffers and limits"
+
+# Timing repair on the extracted wires of the new layout
+if { [info exists ::env(ECO_REPAIR_TCL)] } {
+  source $::env(ECO_REPAIR_TCL)
+  eco_extract $spef
+  eco_report "after the repair"
+}
+
+# Threshold recovery. The repairs took SLVT wherever it was cheapest, and the
+# top's share must come under 25%. The margin of 50 ps covers the stream
+# ports' checks against the forwarded clock, which only sign-off makes.
+source $::env(FLOW_DIR)/vt_recover.tcl
+vt_recover 0.24 50 2000
+eco_report "after threshold recovery"
