@@ -86,8 +86,10 @@ place: floorplan
 # top of that and then removes it; the top sets a small one before the tree
 # (CTS_PIN_LATENCY in its configuration, flow/cts_prepare.tcl).
 # After detailed routing, timing is repaired on extracted wires by laypnr's
-# own command (post_route_repair.tcl).
+# own command (post_route_repair.tcl), and again after a level's ECO, which
+# finds the script as ECO_REPAIR_TCL.
 CTS_MAX_SKEW ?= 30
+export ECO_REPAIR_TCL := $(PROJECT_DIR)/tools/post_route_repair.tcl
 ORFS_LATE = $(ORFS) CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW) -latency_as_skew" \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/post_route_repair.tcl
 
