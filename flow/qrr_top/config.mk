@@ -64,7 +64,13 @@ export DONT_BUFFER_PORTS = 1
 # left them about 80 ps late at FF (run T32), and the hold buffers at the seal
 # response ports then crowded the strip above the lanes: -40 ps overflowed it
 # at global routing (run T33). The lanes stay early at both corners.
-export CTS_PIN_LATENCY = {u_lane*/clk} -55 {u_table/clk} -15
+#
+# The forwarded clock's port buffer is balanced like a register, so the edge
+# at the port came its own delay after the registers' mean: 115 ps at SS and
+# 63 ps at FF (run T40). The stream ports are timed against that edge too,
+# and the seal inputs into the lanes missed setup and the seal request
+# outputs hold at SS. The buffer's input takes the edge 100 ps early.
+export CTS_PIN_LATENCY = {u_lane*/clk} -55 {u_table/clk} -15 {core_clk_out_buffer*/A} -100
 
 # No cell is sized down in the tree step's repair (see place_repair.tcl)
 export CTS_REPAIR_ARGS = -skip_size_down

@@ -44,14 +44,15 @@ global_route -start_incremental
 
 # Port buffers
 #
-# Every switching port meets a buffer or an inverter and nothing else. The
+# A switching port should meet a buffer or an inverter and nothing else. The
 # flow leaves the ports unbuffered, since buffers at the 320 seal ports filled
-# the strip above the lanes (run T30), and the repairs buffer most of them on
-# the way. The rest get one here, beside the pin, in SLVT, since most of them
-# lead to a slice register or a lane pin across the strip and every
-# picosecond counts there.
+# the strip above the lanes (run T30), and the repairs buffer many of them on
+# the way. The ports that meet top logic get one here, beside the pin, in
+# SLVT, since most of them lead to a slice register across the strip and
+# every picosecond counts there. Those that run straight to a partition's pin
+# are left: with a buffer at each of them too (773 in all), detailed routing
+# left over 300 markers in the strip above lane 2 (run T41).
 set port_buffers 0
-set seal_outputs {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
@@ -62,7 +63,8 @@ foreach bterm [$block getBTerms] {
   }
   set plain 1
   foreach iterm [$net getITerms] {
-    if { ![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]] } {
+    set master [[$iterm getInst] getMaster]
+    if { ![$master isBlock] && ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]] } {
       set plain 0
     }
   }
@@ -74,28 +76,12 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [$net getName] -location [eco_location $bterm] \
       -buffer_name port_buffer -net_name port_net
   } else {
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_ports $name] \
-      -location [eco_location $bterm] -buffer_name port_buffer -net_name port_net]
-    if { [string match seal_req* $name] } {
-      lappend seal_outputs $name
-    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_ports $name] \
+      -location [eco_location $bterm] -buffer_name port_buffer -net_name port_net
   }
   incr port_buffers
 }
 puts "ECO: $port_buffers port buffers"
-
-# Seal request outputs
-#
-# Sign-off also times the stream ports against the forwarded clock at its pin,
-# which the flow's constraints leave out. That edge comes after the lanes'
-# registers at SS, and the seal request outputs that no repair had buffered
-# missed hold there by up to 29 ps (run T40). Each gets a second buffer.
-foreach name $seal_outputs {
-  set bterm [$block findBTerm $name]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports $name] -location [eco_location $bterm] \
-    -buffer_name seal_hold -net_name seal_hold_net
-}
-puts "ECO: [llength $seal_outputs] seal request outputs with a second buffer"
 
 # Slew and load limits on the extracted wires
 repair_design
