@@ -5,9 +5,9 @@ The bumps are modelled as the architecture plans them: each core rail on its
 own 50 um grid, the VSS grid offset from the VDD grid by half a pitch in both
 directions, and one bump for each of VDD_PLL and VSS_PLL at the north end of
 its strap through the PLL's halo. A bump's 16 um pad lands on the top's M8
-and M9 straps of its net: the feed points are the points every 4 um along the
-nearest strap of each direction within the pad (or within half a strap pitch,
-10.8 um, of the pad's centre, where no strap crosses the pad). A bump whose
+and M9 straps of its net: the feed points are the points every 4 um along each strap of the
+net that crosses the pad (or along the nearest strap of a direction within
+10.8 um of the pad's centre, where none crosses it). A bump whose
 pad would fall on the PLL or its halo, where no strap runs, is left out.
 
 Feed points must lie on the net's wires, so they are taken from the routed
@@ -60,14 +60,17 @@ def on_wire(wires, layer, x, y):
 
 def points_for_bump(wires, bx, by):
     points = []
-    # M9 runs north and south, M8 east and west
+    # M9 runs north and south, M8 east and west; every strap of the net under
+    # the pad takes the bump's current
     m9 = sorted({round((w[1] + w[3]) / 2, 3) for w in wires if w[0] == "M9"}, key=lambda x: abs(x - bx))
     m8 = sorted({round((w[2] + w[4]) / 2, 3) for w in wires if w[0] == "M8"}, key=lambda y: abs(y - by))
     steps = [i * STEP - PAD / 2 for i in range(int(PAD / STEP) + 1)]
-    if m9 and abs(m9[0] - bx) <= REACH:
-        points += [("M9", m9[0], by + d) for d in steps if on_wire(wires, "M9", m9[0], by + d)]
-    if m8 and abs(m8[0] - by) <= REACH:
-        points += [("M8", bx + d, m8[0]) for d in steps if on_wire(wires, "M8", bx + d, m8[0])]
+    m9_under = [x for x in m9 if abs(x - bx) <= PAD / 2] or [x for x in m9[:1] if abs(x - bx) <= REACH]
+    m8_under = [y for y in m8 if abs(y - by) <= PAD / 2] or [y for y in m8[:1] if abs(y - by) <= REACH]
+    for x in m9_under:
+        points += [("M9", x, by + d) for d in steps if on_wire(wires, "M9", x, by + d)]
+    for y in m8_under:
+        points += [("M8", bx + d, y) for d in steps if on_wire(wires, "M8", bx + d, y)]
     return points
 
 
@@ -79,15 +82,22 @@ def main():
 
     wires, die = special_wires(open(args.def_file).read())
     lines = [BEGIN, "[power]"]
-    for net, offset in (("VDD", PITCH / 2), ("VSS", PITCH)):
+    # The two grids together are centred on the die, with as many bumps a row
+    # as fit with their pads inside it. A VDD grid starting half a pitch from
+    # the edge left the VSS grid a row short, its pads ending 37 um from the north and east
+    # edges, where the drop was worst (run S9).
+    width = die[2] - die[0]
+    rows = int((width - PAD - PITCH / 2) // PITCH) + 1
+    first = (width - (rows - 1) * PITCH - PITCH / 2) / 2
+    for net, offset in (("VDD", first), ("VSS", first + PITCH / 2)):
         if net not in wires:
             sys.exit(f"bump_sources: {net} has no stripes in {args.def_file}")
         bumps = 0
         points = []
         y = die[1] + offset
-        while y < die[3]:
+        while y + PAD / 2 <= die[3]:
             x = die[0] + offset
-            while x < die[2]:
+            while x + PAD / 2 <= die[2]:
                 found = points_for_bump(wires[net], x, y)
                 if found:
                     bumps += 1
