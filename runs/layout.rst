@@ -465,3 +465,74 @@ thresholds, placed at -728.6 ps and was -274.2 ps after global routing, and
 was stopped there: without SLVT the repairs do not close the long streams.
 A threshold recovery on the routed database, by slack, is the next step for
 that item.
+
+Fourth pass: slices halfway, the table's rail, the forwarded clock, ECO
+-----------------------------------------------------------------------
+
+The build folder was empty at the start of this pass. Lane L6 and table B5
+were rebuilt from their commits at 6 threads and came out with the recorded
+figures (L6: +29.0 ps and +11.1 ps; B5: +24.4 ps and +9.6 ps); T37's
+placement also came out exactly (-288.69 ps). The lane's whole run S10 on L6
+signed off (SIGNOFF PASS).
+
+* T39 took T37 with the PLL's supply pins at 0.544 um and the M8 and M9
+  straps at 2.0 um every 6.2 um, for the VSS drop at the north-east corner.
+  It placed at -767.4 ps and global routing stopped with an overflow of
+  7,542 (310% near 288, 383 um, the strip above lane 2). A placement with the
+  PLL pins alone (trial E1) came out exactly as T37's, so the denser grid was
+  what moved the placement, and it was dropped. The PLL pins stayed: the
+  2 um pins broke M7's maximum width (M7.W.2), the one DRC marker of S9.
+* The placed miss of T37 is mostly the placement's wire model. A separate
+  study routed T37's global-route database and compared each stage on the
+  same endpoint (``u_lane3/ingress_tdata[27]``): -288.7 ps placed, -276.7
+  after the tree step's netlist with ideal clocks, -247.6 with the built
+  tree, -6.3 ps detail-routed and extracted. About 256 ps come from the wire
+  model, which puts the platform's low-layer mean (32 ohm/um) on nets that
+  route on M6 and M7: over 200 um it gives 2.21 times the extracted wire
+  delay, under 50 um 1.03 times. A model correlated to the extraction (18
+  ohm/um, 0.16 fF/um) placed the same netlist at -65.6 ps but routed at
+  -126.1 ps with 37 router markers, because the optimistic ideal clocks at
+  placement (lane-launched paths about 150 ps, ACK input paths about 220 ps)
+  were then no longer covered by the pessimistic wires. It was not adopted.
+* T40 (trial E2) put each stream slice halfway between its port and its
+  lane's pins, so that neither cycle is much over 270 um. It placed at
+  -80.3 ps at one endpoint (lane 3's egress ready, the next at +23.1 ps) and
+  routed at -19.9 ps with hold at -0.3 ps in the flow, 34,599 cells,
+  4,252 um² and an overflow of 31. Sign-off (``--only slack,electrical``):
+  hold passes at every corner, setup -35.6 ps at SS (385 endpoints: the seal
+  response and ready inputs into the lanes and the ACK inputs), output hold
+  -29.3 ps at SS (17 seal request outputs), 97 slew pins and 113 ports
+  without a buffer. The stream ports are also timed against the forwarded
+  clock at its pin, and that edge came 115 ps after the registers' mean at
+  SS and 63 ps at FF: the tree balances the port buffer's input like a
+  register's clock pin, and the buffer's own delay comes on top.
+* B6, the table with its rows' keep-out at 2.27 um under the macros: the
+  last row's VSS rail had been 0.04 um from the grid's keep-out and had no
+  vias for 24 to 35 um under each macro (S8's 0.716%). A trial build read
+  0.297% VSS and 0.323% VDD. Rebuilt at 6 threads: +20.0 ps setup, +5.5 ps
+  hold, 50,907 cells.
+* T41, T40's floorplan on B6's views, placed at -39.7 ps (one endpoint, lane
+  3's egress ready) and routed with no marker. The first ECO stage put a
+  buffer at 773 ports (it counted a port that meets a partition pin as
+  unbuffered) and then one at 235 ports with two more at 24 seal request
+  outputs; both times detailed routing after the ECO left over 300 markers
+  in the strip above lane 2 and extraction stopped (RCX-0577). The ECO now
+  takes a partition pin like a buffer, as sign-off does, and has no seal
+  output rule: the forwarded clock's port buffer gets its input 100 ps early
+  in the tree instead (``CTS_PIN_LATENCY``).
+* T42 is T41 with the forwarded clock's port buffer taking its edge 100 ps
+  early in the tree and the ECO leaving the ports that run straight to a
+  partition's pin. Placed at -39.7 ps (one endpoint, lane 3's egress ready),
+  routed with no marker, then the ECO: 358 port buffers, the routed repair
+  again, and no threshold swap, since 12.1% of the cells are SLVT. In the
+  flow it ends at +2.0 ps setup and -0.3 ps hold with 34,450 cells. Sign-off
+  (``--only slack,electrical``): hold met at every corner; setup -37.5 ps at
+  SS (150 endpoints, the seal response inputs into the lanes), output hold
+  -34.5 ps at SS (16 seal request outputs), both against the forwarded clock;
+  84 slew pins at SS on wires across the table and the lanes; 251 ports that
+  run straight to a partition's pin without a buffer. The forwarded clock's
+  edge now comes 100 ps earlier at SS (0.750 ns against T40's 0.849 ns at the
+  port), but the lanes' pins came earlier too (lane 0 at 0.390 ns), so the
+  seal ports gained nothing. The lanes' early clock at SS, set by their
+  wire-heavy last stretch and the -55 ps pin skew, is what still stands.
+  T42 rebuilt from its commit came out with exactly the trial's figures.

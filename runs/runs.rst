@@ -83,6 +83,14 @@ T36   ``qrr_top``    global route failed       (not taken)  (not taken)  (not ta
 T37   ``qrr_top``    routed, GDS, sign-off S9  +0.4         0            -26.8        606          0       35,882, 4,929
 T38   ``qrr_top``    global route, stopped     -274.2       (not taken)  (not taken)  (not taken)  (none)  (not taken)
                      by hand
+T39   ``qrr_top``    global route failed       -767.4       (not taken)  (not taken)  7,542        (none)  (not taken)
+                     (GRT-0232)
+E1    ``qrr_top``    placement (trial)         -288.7       -12,266      (none)       (none)       (none)  (not taken)
+T40   ``qrr_top``    routed, GDS (trial E2)    -19.9        -65.0        -0.3         31           0       34,599, 4,252
+B6    ``qrr_table``  routed, GDS               +20.0        0            +5.5         (not taken)  0       50,907, 6,943
+T41   ``qrr_top``    ECO route failed          -34.1        (not taken)  -1.2         (not taken)  361     (not taken)
+                     (RCX-0577)
+T42   ``qrr_top``    routed, ECO, GDS          +2.0         0            -0.3         (not taken)  0       34,450, 4,339
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
@@ -104,6 +112,16 @@ routing and sign-off* (section Second pass). L5 and B4 rebuilt the partitions
 from the frozen RTL with the denser macro grid; the top runs from T25 on read
 their views. For T25 to T27 and T29 the figures are those after the tree
 step. T24b rebuilt T24 from the tree; T30 is the top that sign-off judged.
+
+Runs T39 to T42 and B6 form the fourth pass (*Clock trees, routing and
+sign-off*, section Fourth pass). E1 placed T37's flow with the PLL's new
+supply pins only. T40 and T42 were first built in folders of their own from
+the working files of the commits that followed them (f13a87f, 774ed91), and
+T42 was then rebuilt from its commit in the project's build folder with the
+same figures. T41's figures are those before its failed ECO. T42's routed
+figures are after its ECO; its placed WNS is -39.7 ps (one endpoint), T40's
+-80.3 ps, and the lane's and the table's +47.7 ps (L6) and -21.8 ps (B6),
+from their placed checks.
 
 Sign-off runs:
 
@@ -132,6 +150,8 @@ S9   ``qrr_top``    T37     whole run, 87 min     -42.6       -35.9      FAIL (s
                                                                          clocks: ACK port skew,
                                                                          ir, drc: 1 marker,
                                                                          levels, record)
+S10  ``qrr_lane``   L6      whole run, 84 min,    +36.5       +10.8      SIGNOFF PASS
+                            --record
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
