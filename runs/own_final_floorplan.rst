@@ -109,3 +109,32 @@ The top's SLVT share rose from 14.4% (T30) to 34.2% (12,259 of 35,882
 cells): its repairs now price area low against period and size nothing
 down, and they chose SLVT buffers. No top run since limits them to LVT; the
 miss stands in the pending list.
+
+Final layouts L6, B6 and T42
+----------------------------
+
+``make final-floorplan-qrr_lane``, ``-qrr_table`` and ``-qrr_top`` on the
+layouts of the fourth pass (the lane's whole run S10, the table's rebuild
+with its rows' keep-out at 2.27 um, and the top with the slices halfway and
+the ECO stage):
+
+=====================  ==========================  ==========================  ==========================
+Item                   ``qrr_lane`` (L6)           ``qrr_table`` (B6)          ``qrr_top`` (T42)
+=====================  ==========================  ==========================  ==========================
+Utilization            54.8% (target 54%), FAIL    52.9% (target 52%), FAIL    (none)
+With hold buffers      55.4%                       54.3%                       (none)
+Aspect, outline        1:1.48, pass                (none)                      395.28 um square, pass
+Channels               (none)                      (none)                      widest 10.21 um, pass
+PLL halo and place     (none)                      (none)                      pass
+Scan                   8 chains of 892 to 893,     10 chains of 804 to 805,    8 chains of 502 to 503,
+                       pass                        pass                        2 lock-up latches, pass
+Layers                 pass                        pass                        pass
+SLVT share             4.8%, pass                  13.2%, pass                 12.1%, pass
+=====================  ==========================  ==========================  ==========================
+
+With the slices halfway along the streams the top's repairs need far fewer
+SLVT buffers, and its share fell from 34.2% (T37) to 12.1% (4,179 of 34,450
+cells); the threshold recovery of the ECO stage found it under its 24% aim
+and swapped nothing. The table's utilization rose by 0.2 points with B6's
+rows. Both partitions still fail only on the rule that a routed layout may
+not lie above its target.
