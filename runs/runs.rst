@@ -152,6 +152,8 @@ S9   ``qrr_top``    T37     whole run, 87 min     -42.6       -35.9      FAIL (s
                                                                          levels, record)
 S10  ``qrr_lane``   L6      whole run, 84 min,    +36.5       +10.8      SIGNOFF PASS
                             --record
+S11  ``qrr_table``  B6      whole run, 98 min,    +25.0       +4.7       SIGNOFF PASS
+                            --record
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
