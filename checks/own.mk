@@ -28,8 +28,8 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_LIB)/asap7sc7p5t_
 # unclocked. The run-time copy drops the condition of that arc.
 $(OWN)/liberty/%.lib: $(PLATFORM_LIB)/%.lib
 	mkdir -p $(@D)
-	perl -0pe 's/(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.$$$$.tmp
-	mv $@.$$$$.tmp $@
+	perl -0pe 's/(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.tmp
+	mv $@.tmp $@
 
 lower = $(subst SS,ss,$(subst FF,ff,$(subst TT,tt,$(1))))
 corner_spef = $(subst CORNER,$(2),$(FINAL_SPEF_$(1)))

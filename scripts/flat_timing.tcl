@@ -85,8 +85,8 @@ record check $check
 report_checks -path_delay $side -group_path_count 5 -format end > $out/$check.ends.rpt
 report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $out/$check.rpt
-record worst_slack_ps [format %.1f [sta::worst_slack -$side]]
-record total_negative_ps [format %.1f [sta::total_negative_slack -$side]]
+record worst_slack_ps [format %.3f [sta::worst_slack -$side]]
+record total_negative_ps [format %.3f [sta::total_negative_slack -$side]]
 
 # Clocks: every register must see one
 check_setup -no_clock > $out/unclocked.rpt
@@ -234,7 +234,7 @@ foreach instance $partitions {
       [expr { $required eq "" ? "" : [format %.1f $required] }] [expr { $slack eq "" ? "" : [format %.1f $slack] }]] \t]
   }
   if { $worst_pin ne "" } {
-    record cross_worst_ps $instance [format %.1f $worst_slack] [get_full_name $worst_pin]
+    record cross_worst_ps $instance [format %.3f $worst_slack] [get_full_name $worst_pin]
     report_checks -path_delay $side -through $worst_pin -format full_clock_expanded \
       -fields {slew cap input_pins fanout} -digits 1 > $out/cross_[string map {/ _} $instance].rpt
   }

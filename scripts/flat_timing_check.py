@@ -45,7 +45,7 @@ def timing(results, sessions):
         unclocked = int(one(entries, "unclocked_pins"))
         ok = worst >= 0 and unannotated == 0 and partial == 0 and unclocked == 0
         failures += not ok
-        print(f"{session:<10} {one(entries, 'check'):<6} {worst:>9.1f} {float(one(entries, 'total_negative_ps')):>10.1f} "
+        print(f"{session:<10} {one(entries, 'check'):<6} {worst:>9.2f} {float(one(entries, 'total_negative_ps')):>10.1f} "
               f"{unannotated:>11} {partial:>8} {unclocked:>9}  {'pass' if ok else 'FAIL'}")
         for name, *_ in entries.get("unannotated", [])[:5]:
             print(f"    unannotated driver {name}")

@@ -5,6 +5,7 @@ import argparse
 import csv
 import json
 import math
+import statistics
 import re
 import sys
 import tomllib
@@ -61,17 +62,31 @@ def voltage_at(run, rail, instance, supply):
     raise Unmeasured(f"{path} has no row for {instance}")
 
 
-def bumps(points, pad):
-    """Centres of the bumps, taking every feed point within one pad of a bump's first point as that bump's."""
+def bumps(points, pad, pitch):
+    """Centres of the bumps and the problems with them. A bump's feed points lie on the straps that cross its
+    pad, so every point within a pad's diagonal of a bump's first point is that bump's. Straps that end inside a
+    pad leave its points off centre, so each centre is put on the rail's grid, whose origin is the median over
+    the bumps, and every point must then lie within that bump's pad."""
     groups = []
     for point in points:
         for group in groups:
-            if math.dist(group[0], point) <= pad:
+            if math.dist(group[0], point) <= pad * math.sqrt(2):
                 group.append(point)
                 break
         else:
             groups.append([point])
-    return [(sum(x for x, _ in group) / len(group), sum(y for _, y in group) / len(group)) for group in groups]
+    rough = [((min(x for x, _ in group) + max(x for x, _ in group)) / 2,
+              (min(y for _, y in group) + max(y for _, y in group)) / 2) for group in groups]
+    origin = [statistics.median(centre[axis] % pitch for centre in rough) for axis in (0, 1)]
+    centres = []
+    problems = []
+    for group, centre in zip(groups, rough):
+        snapped = tuple(origin[axis] + round((centre[axis] - origin[axis]) / pitch) * pitch for axis in (0, 1))
+        outside = [point for point in group if max(abs(point[0] - snapped[0]), abs(point[1] - snapped[1])) > pad / 2 + 0.01]
+        if outside:
+            problems.append(f"{len(outside)} feed points lie outside the pad of the bump at {snapped[0]:.2f} {snapped[1]:.2f}")
+        centres.append(snapped)
+    return centres, problems
 
 
 def bump_grids(config, pitch, pad):
@@ -84,7 +99,8 @@ def bump_grids(config, pitch, pad):
         if not sources.get(rail):
             problems.append(f"{config} gives no [power] sources for {rail}")
             continue
-        centres[rail] = bumps([(float(x), float(y)) for _, x, y in sources[rail]], pad)
+        centres[rail], misplaced = bumps([(float(x), float(y)) for _, x, y in sources[rail]], pad, pitch)
+        problems += [f"{rail}: {problem}" for problem in misplaced]
         print(f"     bumps      {rail}: {len(centres[rail])} bumps from {len(sources[rail])} feed points")
     for rail in PLL_RAILS:
         if rail in centres and len(centres[rail]) != 1:

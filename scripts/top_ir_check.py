@@ -72,6 +72,15 @@ def prepare(args):
             for layer, x, y in points:
                 file.write(f"{net}\t{layer}\t{x}\t{y}\n")
 
+    # Macro power that the configuration adds to each instance of a macro, as
+    # the sign-off command does (the PLL's 3 mW is in no view)
+    macro_mw = {}
+    includes = config.get("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        included = tomllib.loads(Path(name).read_text())
+        macro_mw.update(included.get("power", {}).get("macro_mw", {}))
+    macro_mw.update(config.get("power", {}).get("macro_mw", {}))
+
     # Top cells
     partition_masters = {master for master, _, _ in args.partition}
     total = 0.0
@@ -84,7 +93,7 @@ def prepare(args):
         for row in reader:
             if row["cell"] in partition_masters:
                 continue
-            watts = float(row["total_w"])
+            watts = float(row["total_w"]) + macro_mw.get(row["cell"], 0.0) * 1e-3
             if watts > 0:
                 file.write(f"{row['instance']}\t{watts!r}\n")
                 total += watts
