@@ -198,3 +198,28 @@ at FF through their input buffers (lane 1: -10.1 ps in func, -17.1 ps in
 shift); the table's boundary has +25.8 ps and +23.0 ps. The figures agree
 with the top's sign-off within 4 ps (setup -42.6 ps, hold -28.9 ps and
 -35.9 ps), against -379.4 ps and -37.7 ps on T30.
+
+Final layouts L6, B6 and T42
+----------------------------
+
+``make flat-timing`` with each level's netlist and parasitics from its
+whole run (S10, S11, S12), one session a mode and corner at two threads:
+
+=========  ======  ============  ===========  =====================================
+Session    Check   Worst (ps)    TNS (ps)     Worst across a partition's boundary
+=========  ======  ============  ===========  =====================================
+func-SS    setup   -35.1, FAIL   -1,743.6     u_lane0 -35.1, lane 3 -27.0,
+                                              lane 2 -23.7, lane 1 -4.4, table +89.0
+func-FF    hold    -0.007, FAIL  -0.0         u_lane0 -0.0, table +1.2
+shift-SS   setup   +4,852.4      0            every partition over +6,129
+shift-FF   hold    +0.1, pass    0            u_table +1.2, u_lane1 +7.1
+=========  ======  ============  ===========  =====================================
+
+No net was left unannotated and no endpoint unclocked. Setup fails on the
+seal inputs into the lanes (through ``u_lane0/input793/A``), within 2.4 ps of
+S12's -37.5 ps. Hold, which failed by 28.9 ps (func) and 35.9 ps (shift) on
+T37, fails in func by 0.007 ps at ``seal_req0_tuser[4]``, an output timed
+against the forwarded clock, and meets in shift. The first run of the check
+wrote the worst slack rounded to 0.1 ps and so judged -0.007 ps as met; the
+sessions now write it to 0.001 ps, and the func-FF session, run again,
+fails as it should.

@@ -83,3 +83,21 @@ shift, FF      hold +4.6 ps                  (not printed)
 =============  ============================  ===========================
 
 The core clock's source latency reads 70.0 ps, as the view gives it.
+
+Top T42
+-------
+
+``make pll-pins`` on the routed top T42, with the netlist and parasitics of
+its whole run S12 and the views of L6 and B6, passed all four sessions:
+
+=============  ============================  ===========================
+Session        Configuration margin          Registers' latency (ps)
+=============  ============================  ===========================
+func, SS       setup +6,032.1 ps             651.4 to 678.4, mean 660.0
+func, FF       hold +3.0 ps                  411.4 to 448.4, mean 423.3
+shift, SS      setup +9,632.1 ps             (not printed)
+shift, FF      hold +3.0 ps                  (not printed)
+=============  ============================  ===========================
+
+The core clock's source latency reads 70.0 ps, as the view gives it. The
+hold margin at ``u_pll/cfg_fbdiv[0]`` is 3.0 ps, 1.6 ps less than T37's.
