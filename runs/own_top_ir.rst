@@ -155,3 +155,26 @@ that the VSS bumps span. The PLL rails read 0 because the PLL's views no
 longer carry its 3 mW (the sign-off configuration adds it) and this check
 takes the PLL's power from ``instances.tsv`` alone; on T37 the check does not
 judge the PLL rails, and the sign-off run's figure stands for them.
+
+Top T42
+-------
+
+``make -k top-ir`` on T42 (the bump grids of both rails centred on the die
+together, feed points on every strap under a pad, M8 and M9 as on T37), with
+the top's power from its whole run S12 and the partitions' from S10 (lane,
+28.75 mW) and S11 (table, 80.53 mW). The check now adds the configuration's
+macro power, so the PLL's 3 mW is in:
+
+::
+
+   VDD         5.56 mV  0.794 %  pass  at load_slew9167 M1 102.168 386.370
+   VSS         4.36 mV  0.622 %  pass  at load_slew9167 M1 102.168 386.640
+   VDD_PLL    25.85 mV  3.693 %  fail  at u_pll M1 183.388 28.580
+   VSS_PLL    25.85 mV  3.693 %  fail  at u_pll M1 211.388 28.580
+   TOP IR FAIL
+
+Both core rails now lie within the top's 1.5% share; the north-east corner,
+which had VSS's worst drop (2.06% on T37), is within 10 um of a VSS bump.
+The worst nodes sit in the strip above lane 1. The PLL rails read the same
+25.85 mV as sign-off's S12 (25.9 mV): the supply straps from the PLL's pins
+are 0.544 um wide since T40, against 2 um before, to keep M7's width rule.
