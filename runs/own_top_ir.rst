@@ -175,6 +175,6 @@ macro power, so the PLL's 3 mW is in:
 
 Both core rails now lie within the top's 1.5% share; the north-east corner,
 which had VSS's worst drop (2.06% on T37), is within 10 um of a VSS bump.
-The worst nodes sit in the strip above lane 1. The PLL rails read the same
+The worst nodes sit at the north end of the channel between lanes 0 and 1. The PLL rails read the same
 25.85 mV as sign-off's S12 (25.9 mV): the supply straps from the PLL's pins
 are 0.544 um wide since T40, against 2 um before, to keep M7's width rule.
