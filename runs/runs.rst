@@ -154,6 +154,10 @@ S10  ``qrr_lane``   L6      whole run, 84 min,    +36.5       +10.8      SIGNOFF
                             --record
 S11  ``qrr_table``  B6      whole run, 98 min,    +25.0       +4.7       SIGNOFF PASS
                             --record
+S12  ``qrr_top``    T42     whole run, 86 min,    -37.5       -34.5      FAIL (levels: the lane's
+                            --record                                     GDS merged again after
+                                                                         S10); open: slack,
+                                                                         electrical, ir
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
