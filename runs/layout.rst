@@ -536,3 +536,12 @@ signed off (SIGNOFF PASS).
   seal ports gained nothing. The lanes' early clock at SS, set by their
   wire-heavy last stretch and the -55 ps pin skew, is what still stands.
   T42 rebuilt from its commit came out with exactly the trial's figures.
+
+The whole run S12 on T42 confirmed the ``--only`` figures: slack, electrical
+and IR open, drc passing (the M7 width marker gone), the ACK slice's port
+skew within its window, and 25 checks passing. Its IR check, retried as a
+'tool:' row, still puts each partition's power at the middle of its supply
+pins (VDD 2.80% and VSS 2.09% at the table's centre), and it shows the PLL's
+rails at 3.69%: the narrowed M7 straps from its supply pins. Its levels item
+failed on the lane, whose GDS a later top build had merged again after the
+lane's run S10.
