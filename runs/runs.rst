@@ -158,6 +158,9 @@ S12  ``qrr_top``    T42     whole run, 86 min,    -37.5       -34.5      FAIL (l
                             --record                                     GDS merged again after
                                                                          S10); open: slack,
                                                                          electrical, ir
+S13  ``qrr_lane``   L6      whole run, 54 min,    +36.5       +10.8      SIGNOFF PASS; the top's
+                            --record                                     levels then pass
+                                                                         (``--only levels``)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
