@@ -5,19 +5,19 @@ qrr_lane,bench_idle_start_ns,6676.4
 qrr_lane,bench_ingress_beats_per_cycle,0.9996
 qrr_lane,bench_one_connection_interval_cycles,10.999
 qrr_lane,bench_packet_interval_cycles,11
-qrr_lane,cell_area_um2,5543.65
+qrr_lane,cell_area_um2,5542.46
 qrr_lane,core_area_um2,11046.2
 qrr_lane,die_area_um2,11513.9
 qrr_lane,excepted_endpoints,16
 qrr_lane,exceptions,6
-qrr_lane,hold_slack_ns,0.010533
+qrr_lane,hold_slack_ns,0.010838
 qrr_lane,max_delays_ns,0.941
 qrr_lane,period_ns,0.941176
-qrr_lane,power_mw,28.7915
-qrr_lane,setup_slack_ns,0.031877
+qrr_lane,power_mw,28.7541
+qrr_lane,setup_slack_ns,0.036545
 qrr_lane,synth_cells,30185
 qrr_lane,timed_endpoints,29712
-qrr_lane,wire_length_um,215900
+qrr_lane,wire_length_um,217469
 qrr_table,bench_aes_rounds_per_cycle,1
 qrr_table,bench_idle_end_ns,26676.4
 qrr_table,bench_idle_start_ns,6676.4
