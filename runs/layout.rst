@@ -524,7 +524,9 @@ signed off (SIGNOFF PASS).
   early in the tree and the ECO leaving the ports that run straight to a
   partition's pin. Placed at -39.7 ps (one endpoint, lane 3's egress ready),
   routed with no marker, then the ECO: 358 port buffers, the routed repair
-  again, and no threshold swap, since 12.1% of the cells are SLVT. In the
+  again, and no threshold swap, since 12.1% of the cells are SLVT (the
+  recovery by slack, which never had to act, was later taken out of the
+  stage). In the
   flow it ends at +2.0 ps setup and -0.3 ps hold with 34,450 cells. Sign-off
   (``--only slack,electrical``): hold met at every corner; setup -37.5 ps at
   SS (150 endpoints, the seal response inputs into the lanes), output hold

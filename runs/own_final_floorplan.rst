@@ -134,7 +134,7 @@ SLVT share             4.8%, pass                  13.2%, pass                 1
 
 With the slices halfway along the streams the top's repairs need far fewer
 SLVT buffers, and its share fell from 34.2% (T37) to 12.1% (4,179 of 34,450
-cells); the threshold recovery of the ECO stage found it under its 24% aim
-and swapped nothing. The table's utilization rose by 0.2 points with B6's
+cells). The ECO stage's threshold recovery by slack found it under its 24%
+aim on T40 and T42 and swapped nothing, so it was taken out of the stage. The table's utilization rose by 0.2 points with B6's
 rows. Both partitions still fail only on the rule that a routed layout may
 not lie above its target.

@@ -34,8 +34,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/qrr_top/pll_supply.tcl
 # Routing: M7 over the partitions, power on M8 and M9
 export MAX_ROUTING_LAYER = M7
 
-# ECO on the routed layout, ahead of fill: port buffers, the seal request
-# outputs' hold at SS, limits and threshold recovery
+# ECO on the routed layout, ahead of fill: port buffers, limits and the
+# routed repair again
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/qrr_top/eco.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/qrr_top/final_rc.tcl
 

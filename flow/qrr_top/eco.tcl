@@ -109,10 +109,3 @@ if { [info exists ::env(ECO_REPAIR_TCL)] } {
   eco_extract $spef
   eco_report "after the repair"
 }
-
-# Threshold recovery. The repairs took SLVT wherever it was cheapest, and the
-# top's share must come under 25%. The margin of 50 ps covers the stream
-# ports' checks against the forwarded clock, which only sign-off makes.
-source $::env(FLOW_DIR)/vt_recover.tcl
-vt_recover 0.24 50 2000
-eco_report "after threshold recovery"

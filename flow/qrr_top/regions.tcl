@@ -176,8 +176,6 @@ region ack_slice [list \
 # halo, as the specification places them: the gated branches then leave the
 # root where the tree begins. Placement had put lane 3's gate in the strip
 # above the lane (run T29), whose gated branch then ran back across the die.
-set pll [lindex [lmap inst [$block getInsts] { expr { [[$inst getMaster] getName] eq "qrr_pll" ? $inst : [continue] } }] 0]
-set pll_box [$pll getBBox]
 set root_west [expr { [um [$pll_box xMin]] - 8.0 }]
 set root_east [expr { [um [$pll_box xMax]] + 8.0 }]
 set root_south [expr { [um [$pll_box yMax]] + 8.0 + 0.5 }]
