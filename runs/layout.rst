@@ -547,3 +547,9 @@ pins (VDD 2.80% and VSS 2.09% at the table's centre), and it shows the PLL's
 rails at 3.69%: the narrowed M7 straps from its supply pins. Its levels item
 failed on the lane, whose GDS a later top build had merged again after the
 lane's run S10.
+
+E5 tried T42 with the lanes' pin skew at -30 ps in place of -55 ps, to clock
+the lanes later at SS. The flow read +5.1 ps and +3.8 ps, but sign-off read
+setup -29.1 ps at SS on 313 endpoints, output hold -35.2 ps at SS on 81, a
+shift hold miss of -8.6 ps at FF and 105 slew pins, all worse than T42, and
+it was discarded: the tree moved as a whole rather than the lanes alone.

@@ -91,6 +91,8 @@ B6    ``qrr_table``  routed, GDS               +20.0        0            +5.5   
 T41   ``qrr_top``    ECO route failed          -34.1        (not taken)  -1.2         (not taken)  361     (not taken)
                      (RCX-0577)
 T42   ``qrr_top``    routed, ECO, GDS          +2.0         0            -0.3         (not taken)  0       34,450, 4,339
+W1    ``qrr_top``    routed, GDS (trial)       -126.1       -6,968       (not taken)  (not taken)  37      37,373, 4,818
+E5    ``qrr_top``    routed, ECO, GDS (trial)  +5.1         0            +3.8         (not taken)  0       35,631, 4,391
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
@@ -121,7 +123,12 @@ T42 was then rebuilt from its commit in the project's build folder with the
 same figures. T41's figures are those before its failed ECO. T42's routed
 figures are after its ECO; its placed WNS is -39.7 ps (one endpoint), T40's
 -80.3 ps, and the lane's and the table's +47.7 ps (L6) and -21.8 ps (B6),
-from their placed checks.
+from their placed checks. W1 is T37's netlist placed with a wire model
+correlated to the routed extraction (placed -65.6 ps), and was not adopted.
+E5 is T42 with the lanes' pin skew at -30 ps instead of -55 ps, rebuilt from
+the tree: sign-off (``--only slack,electrical``) read setup -29.1 ps at SS on
+313 endpoints, output hold -35.2 ps on 81, a shift hold miss of -8.6 ps at
+FF and 105 slew pins, worse than T42, and it was discarded.
 
 Sign-off runs:
 
