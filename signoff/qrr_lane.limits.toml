@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 88.29 x 130.41 um
+[[goal]]
+figure = "die_area_um2"
+min = 11513.0
+max = 11515.0

@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 383.16 x 128.52 um
+[[goal]]
+figure = "die_area_um2"
+min = 49243.0
+max = 49245.0

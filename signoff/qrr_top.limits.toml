@@ -79,3 +79,9 @@ load_ff = 10
 figure = "packet_interval_excess_cycles"
 value = "bench_packet_interval_cycles - 10.0 / bench_aes_rounds_per_cycle"
 max = 2.0
+
+# Outline fixed at RTL freeze: 395.28 um square
+[[goal]]
+figure = "die_area_um2"
+min = 156245.0
+max = 156247.0
