@@ -104,10 +104,17 @@ route: cts
 	$(ORFS_LATE) route
 
 # The sign-off configuration reads final.def, final.gds and synth.v
+# ORFS's GDS merge hangs on a phony check, so its finish target merges the
+# GDS again on every call, and a top build that passes through a partition's
+# finish wrote a new GDS (with a new time stamp) under the partition's
+# sign-off. The merge here runs only for a GDS older than its DEF, and the
+# copies are made only where the content changed.
 finish: route
-	$(ORFS_LATE) finish
-	cp $(BUILD_DIR)/6_final.def $(BUILD_DIR)/final.def
-	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.gds
+	$(ORFS_LATE) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc
+	if [ ! -f $(BUILD_DIR)/6_final.gds ] || [ $(BUILD_DIR)/6_final.gds -ot $(BUILD_DIR)/6_final.def ]; then \
+	  $(ORFS_LATE) finish; fi
+	cmp -s $(BUILD_DIR)/6_final.def $(BUILD_DIR)/final.def || cp $(BUILD_DIR)/6_final.def $(BUILD_DIR)/final.def
+	cmp -s $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.gds || cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.gds
 	if [ ! $(BUILD_DIR)/reports/final_summary.txt -nt $(BUILD_DIR)/6_final.odb ]; then \
 	  cd $(BUILD_DIR) && LEVEL=$(LEVEL) SDC=$(SDC_FILE) \
 	  SLOW_LIBS="$(call VT_LIBS,LVT SLVT,SS) $(SLOW_MACRO_LIBS)" FAST_LIBS="$(call VT_LIBS,LVT SLVT,FF) $(FAST_MACRO_LIBS)" \
