@@ -36,3 +36,8 @@ if { [info exists ::env(CTS_PIN_LATENCY)] } {
     puts "Clock tree: latency $latency ps on [llength $pins] pins $pattern"
   }
 }
+
+# The level's own clock trunks, built ahead of the tree
+if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
+  source $::env(CLOCK_TRUNK_TCL)
+}

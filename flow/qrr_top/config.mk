@@ -70,7 +70,12 @@ export DONT_BUFFER_PORTS = 1
 # 63 ps at FF (run T40). The stream ports are timed against that edge too,
 # and the seal inputs into the lanes missed setup and the seal request
 # outputs hold at SS. The buffer's input takes the edge 100 ps early.
-export CTS_PIN_LATENCY = {u_lane*/clk} -55 {u_table/clk} -15 {core_clk_out_buffer*/A} -100
+export CTS_PIN_LATENCY = {u_lane*/clk} -215 {u_table/clk} -15 {core_clk_out_buffer*/A} -160
+
+# Each lane's clock goes round the table through buffers (clock_trunk.tcl)
+export CLOCK_TRUNK_TCL = $(FLOW_DIR)/qrr_top/clock_trunk.tcl
+export TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export TRUNK_STEP = 80
 
 # No cell is sized down in the tree step's repair (see place_repair.tcl)
 export CTS_REPAIR_ARGS = -skip_size_down

@@ -1,0 +1,185 @@
+# Lane clock trunks around the table
+
+# Each lane's clock runs from its clock gate in the south strip through a
+# chain of buffers up the nearer side strip and along the channel between the
+# table and the lanes to the lane's pin. Routed straight over the table, the
+# last stretch was 140 um of unbuffered wire (about 110 ps that do not scale
+# with the corner), so the lanes' registers ran 140 ps ahead of the forwarded
+# clock at SS and 48 ps at FF (run S12). Through buffers that stand at most
+# TRUNK_STEP apart, the lanes' clock path has the same make-up as the rest of
+# the tree, and the tree builder balances it as the design's own buffers.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set trunk_cell [[ord::get_db] findMaster $::env(TRUNK_CELL)]
+set step [ord::microns_to_dbu $::env(TRUNK_STEP)]
+if { $trunk_cell eq "NULL" } {
+  error "no cell $::env(TRUNK_CELL) for the clock trunks"
+}
+
+set lanes {}
+set table ""
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    qrr_lane { lappend lanes [list [$inst getName] $inst] }
+    qrr_table { set table $inst }
+  }
+}
+set lanes [lmap pair [lsort -dictionary -index 0 $lanes] { lindex $pair 1 }]
+set table_box [$table getBBox]
+set lane_south [[[lindex $lanes 0] getBBox] yMin]
+set channel_y [expr { ([$table_box yMax] + $lane_south) / 2 }]
+set below_table [expr { [$table_box yMin] - [ord::microns_to_dbu 3.0] }]
+set west_x [expr { ([$core xMin] + [$table_box xMin]) / 2 }]
+set east_x [expr { ([$core xMax] + [$table_box xMax]) / 2 }]
+
+# A legal site for a cell centred near x y, on the nearest part of the row
+# that holds y
+proc legal_site { master x y } {
+  set block [ord::get_db_block]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { $y < [$box yMin] || $y >= [$box yMax] } {
+      continue
+    }
+    set distance [expr { max(0, [$box xMin] - $x, $x - [$box xMax]) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    error "no row at [ord::dbu_to_microns $y] um for a trunk cell"
+  }
+  set box [$best getBBox]
+  set spacing [$best getSpacing]
+  set left [expr { $x - [$master getWidth] / 2 }]
+  set left [expr { max([$box xMin], min([$box xMax] - [$master getWidth], $left)) }]
+  set left [expr { [$box xMin] + (($left - [$box xMin]) / $spacing) * $spacing }]
+  return [list $left [$box yMin] [$best getOrient]]
+}
+
+# Points every step or less along a straight run, its end included
+proc run_points { x0 y0 x1 y1 step } {
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set pieces [expr { max(1, int(ceil(double($length) / $step))) }]
+  set points {}
+  for { set piece 1 } { $piece <= $pieces } { incr piece } {
+    lappend points [list [expr { $x0 + ($x1 - $x0) * $piece / $pieces }] [expr { $y0 + ($y1 - $y0) * $piece / $pieces }]]
+  }
+  return $points
+}
+
+# Placement blockages keep the strips and the channel free of the placer's
+# cells, and a fixed cell must not lie under one: each is cut around the
+# trunk's buffers.
+proc clear_blockages { inst } {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    lassign [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] a0 b0 a1 b1
+    if { $x1 <= $a0 || $x0 >= $a1 || $y1 <= $b0 || $y0 >= $b1 } {
+      continue
+    }
+    odb::dbBlockage_destroy $blockage
+    foreach piece [list [list $a0 $b0 $a1 $y0] [list $a0 $y1 $a1 $b1] \
+        [list $a0 [expr { max($b0, $y0) }] $x0 [expr { min($b1, $y1) }]] \
+        [list $x1 [expr { max($b0, $y0) }] $a1 [expr { min($b1, $y1) }]]] {
+      lassign $piece p0 q0 p1 q1
+      if { $p1 > $p0 && $q1 > $q0 } {
+        odb::dbBlockage_create $block $p0 $q0 $p1 $q1
+      }
+    }
+  }
+}
+
+# Two lanes share each side strip, so their runs keep 1.8 um apart
+set offset [ord::microns_to_dbu 0.9]
+set west_lanes 0
+set east_lanes 0
+foreach lane $lanes {
+  set name [$lane getName]
+  set pin [$lane findITerm clk]
+  set net [$pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    error "no driver on the clock of $name"
+  }
+  set pin_box [$pin getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  if { $pin_x < ([$core xMin] + [$core xMax]) / 2 } {
+    set side west
+    set shift [expr { $west_lanes == 0 ? -$offset : $offset }]
+    set side_x [expr { $west_x + $shift }]
+    incr west_lanes
+  } else {
+    set side east
+    set shift [expr { $east_lanes == 0 ? $offset : -$offset }]
+    set side_x [expr { $east_x + $shift }]
+    incr east_lanes
+  }
+  set run_y [expr { $channel_y + $shift }]
+
+  # The lane's clock gate starts the trunk under the table's end, with the
+  # trunk's first buffer beside it; the tree builder brings the clock to the
+  # gate through the south strip.
+  set gate [$driver getInst]
+  if { [string match ICG* [[$gate getMaster] getName]] } {
+    lassign [legal_site [$gate getMaster] $side_x $below_table] left bottom orient
+    $gate setOrient $orient
+    $gate setLocation $left $bottom
+    $gate setPlacementStatus PLACED
+    set from [list $side_x $below_table]
+  } else {
+    lassign [$gate getLocation] start_x start_y
+    set from [list $start_x [expr { min($start_y, $below_table) }]]
+  }
+
+  # Corners of the run: in the side strip at the channel, and in the channel
+  # under the lane's pin
+  set corners [list [list $side_x $below_table] [list $side_x $run_y] [list $pin_x $run_y]]
+  set points [list $from]
+  foreach corner $corners {
+    lassign $from x0 y0
+    lassign $corner x1 y1
+    if { $x0 != $x1 || $y0 != $y1 } {
+      set points [concat $points [run_points $x0 $y0 $x1 $y1 $step]]
+    }
+    set from $corner
+  }
+
+  $pin disconnect
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    lassign [legal_site $trunk_cell $x $y] left bottom orient
+    set buffer [odb::dbInst_create $block $trunk_cell clock_trunk_${name}_$index]
+    $buffer setOrient $orient
+    $buffer setLocation $left $bottom
+
+    # In the strips and the channel nothing else stands, so those buffers
+    # stay where they are. In the south strip they are legalized with the
+    # tree's buffers.
+    if { $y >= [$table_box yMin] } {
+      $buffer setPlacementStatus FIRM
+      clear_blockages $buffer
+    } else {
+      $buffer setPlacementStatus PLACED
+    }
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_trunk_${name}_net$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    incr index
+  }
+  $pin connect $net
+  puts [format "Clock trunk: %s through %d buffers from %s, by the %s strip" $name $index [$gate getName] $side]
+}
+global_connect
