@@ -84,6 +84,33 @@ set_input_delay {*}$core -min $hold_margin $ack_in
 set_output_delay {*}$core -max 470 [get_ports ack_tready]
 set_output_delay {*}$core -min 0 [get_ports ack_tready]
 
+# The same stream budgets again at the pin, against the forwarded clock that the partners run on, as sign-off
+# times them. With both corners in one session the forwarded clock's latency mixes them, so these read a little
+# pessimistic here; sign-off judges them one corner at a time.
+set forwarded [list -clock core_clk_out -add_delay]
+set_input_delay {*}$forwarded -max 420 $ingress_in
+set_input_delay {*}$forwarded -min $hold_margin $ingress_in
+set_output_delay {*}$forwarded -max 420 [get_ports ingress*_tready]
+set_output_delay {*}$forwarded -min 0 [get_ports ingress*_tready]
+set_output_delay {*}$forwarded -max 380 $egress_out
+set_output_delay {*}$forwarded -min 0 $egress_out
+set_input_delay {*}$forwarded -max 380 [get_ports egress*_tready]
+set_input_delay {*}$forwarded -min $hold_margin [get_ports egress*_tready]
+set_input_delay {*}$forwarded -max 470 $seal_in
+set_input_delay {*}$forwarded -min $hold_margin $seal_in
+set_output_delay {*}$forwarded -max 470 $seal_out
+set_output_delay {*}$forwarded -min 0 $seal_out
+set_input_delay {*}$forwarded -max 470 $ack_in
+set_input_delay {*}$forwarded -min $hold_margin $ack_in
+set_output_delay {*}$forwarded -max 470 [get_ports ack_tready]
+set_output_delay {*}$forwarded -min 0 [get_ports ack_tready]
+
+# With test_mode free, ref_clk also reaches the core registers through the root multiplexers, and the timer pairs it
+# with the forwarded clock at a common edge 32 ns out (-967 ps at ack_wake in trial T43a). The partners run on the
+# forwarded clock in functional mode only, where ref_clk never clocks the core, so those pairs are cut.
+set_false_path -from [get_clocks core_clk_out] -to [get_clocks ref_clk]
+set_false_path -from [get_clocks ref_clk] -to [get_clocks core_clk_out]
+
 # Core reset to the partners, timed at the pin against the forwarded clock
 set_output_delay -clock core_clk_out -max 470 [get_ports core_rst_out_n]
 set_output_delay -clock core_clk_out -min 0 [get_ports core_rst_out_n]

@@ -166,11 +166,18 @@ The stream budgets against the mean arrival assume that the edge at
 sign-off command does not measure the offset, so the functional constraints
 time every stream port a second time (``-add_delay``), with the same budget,
 against ``core_clk_out`` at its pin. That is the edge the partners really use,
-so the stream ports hold wherever the forwarded edge lands. The flow's own
-constraints leave these out, since a multi-corner session mixes a generated
-clock's corners. For example, if the forwarded edge leaves the pin 40 ps after
+so the stream ports hold wherever the forwarded edge lands. For example, if the forwarded edge leaves the pin 40 ps after
 the mean, an egress output gains 40 ps of setup against it and an ingress
 input loses 40 ps, and the second set of delays shows both.
+
+The flow's constraints carry the same second set, so that placement and every
+repair work on those paths too (the first layouts left them out and read the
+seal ports as met by 2 ps where sign-off found them 37.5 ps short, run S12).
+They differ from sign-off's constraints in two ways only. Their minimum input
+delays are 25 ps lower, a hold margin for the repair, and the flow times both
+corners in one session, where the forwarded clock's latency mixes the corners,
+so it reads these paths a little pessimistic. Sign-off loads one corner at a
+time.
 
 Crossings and asynchronous inputs
 ---------------------------------
