@@ -204,3 +204,22 @@ top-ir: $(addprefix top-ir-rail-,$(TOP_IR_RAILS))
 	  --limit $(TOP_IR_LIMIT) --supply 0.7 --summary $(TOP_IR_SUMMARY)
 
 .PHONY: top-ir top-ir-inputs
+
+# Clock arrivals
+# -----------------------------------------------------------------------------
+# Mean clock arrival at each port register group, the partitions' clock pins
+# and the forwarded clock's pin, per corner, from the last whole run's top
+CLOCK_CORNERS := SS TT FF
+
+clock-arrivals-%: $(foreach vt,RVT LVT SLVT,$(OWN)/liberty/asap7sc7p5t_SEQ_$(vt)_$$*_nldm_220123.lib)
+	mkdir -p $(OWN)/clock
+	CLOCK_CORNER=$* CLOCK_OUT=$(OWN)/clock/$*.tsv \
+	  CLOCK_LIBS="$(call corner_libs,$*) $(call view_libs,$*)" \
+	  CLOCK_NETLIST=$(FINAL_NETLIST_qrr_top) CLOCK_SPEF=$(call corner_spef,qrr_top,$*) \
+	  $(OWN_STA) scripts/clock_arrivals.tcl > $(OWN)/clock/$*.log 2>&1 \
+	  || { tail -20 $(OWN)/clock/$*.log; exit 1; }
+
+clock-arrivals: $(addprefix clock-arrivals-,$(CLOCK_CORNERS))
+	cat $(foreach corner,$(CLOCK_CORNERS),$(OWN)/clock/$(corner).tsv)
+
+.PHONY: clock-arrivals

@@ -1,0 +1,58 @@
+# Clock arrival at each port register group and at the forwarded clock pin,
+# on the routed top at one corner
+
+set corner $::env(CLOCK_CORNER)
+suppress_msg 1212
+foreach lib $::env(CLOCK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CLOCK_NETLIST)
+link_design qrr_top
+read_spef $::env(CLOCK_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/qrr_top_func.sdc
+set_propagated_clock [all_clocks]
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival eq "" || $arrival eq "INF" } {
+      continue
+    }
+    set sum [expr { $sum + $arrival }]
+    incr count
+  }
+  if { $count == 0 } {
+    error "no clocked pin in the group"
+  }
+  return [list [expr { $sum / $count }] $count]
+}
+
+set out [open $::env(CLOCK_OUT) w]
+puts $out "group\tcorner\tpins\tarrival_ps"
+set groups {
+  core_clk_out {port core_clk_out}
+  ingress_slices {cells u_ingress_slice*}
+  egress_slices {cells u_egress_slice*}
+  ack_slice {cells u_ack_slice*}
+  seal_resets {cells u_reset.g_port_reset*}
+  all_top_registers {cells *}
+  u_lane0_pin {pin u_lane0/clk}
+  u_lane1_pin {pin u_lane1/clk}
+  u_lane2_pin {pin u_lane2/clk}
+  u_lane3_pin {pin u_lane3/clk}
+  u_table_pin {pin u_table/clk}
+}
+foreach { name spec } $groups {
+  lassign $spec kind pattern
+  switch $kind {
+    port { set pins [get_ports $pattern] }
+    pin { set pins [get_pins $pattern] }
+    cells { set pins [get_pins -of_objects [get_cells $pattern] -filter "name==CLK"] }
+  }
+  lassign [mean_arrival $pins] arrival count
+  puts $out [format "%s\t%s\t%d\t%.1f" $name $corner $count $arrival]
+}
+close $out
