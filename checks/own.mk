@@ -107,16 +107,29 @@ ir-sum:
 
 # Floorplan targets on the final layouts
 # -----------------------------------------------------------------------------
+# Utilization is judged on the placed layout that each final layout was routed
+# from, and the routed figure is only reported.
 FINAL_DEF_qrr_lane ?= $(BUILD)/qrr_lane/final.def
 FINAL_DEF_qrr_table ?= $(BUILD)/qrr_table/final.def
 FINAL_DEF_qrr_top ?= $(BUILD)/qrr_top/final.def
+PLACED_DEF_qrr_lane ?= $(BUILD)/qrr_lane/placed.def
+PLACED_DEF_qrr_table ?= $(BUILD)/qrr_table/placed.def
+UTILIZATION_LEVELS := qrr_lane qrr_table
 
 final-floorplan-%:
 	mkdir -p $(OWN)/floorplan
 	test -f $(FINAL_DEF_$*)
+	$(if $(filter $*,$(UTILIZATION_LEVELS)),test -f $(PLACED_DEF_$*))
+	$(if $(filter $*,$(UTILIZATION_LEVELS)),LEVEL=$* DEF=$(PLACED_DEF_$*) LAYOUT_STAGE=placed \
+	  SETTINGS="flow/common.mk flow/$*/config.mk" \
+	  $(OWN_OPENROAD) flow/check_floorplan.tcl > $(OWN)/floorplan/$*.placed.log 2>&1; \
+	  grep -A1 -E '^(PASS|FAIL) utilization' $(OWN)/floorplan/$*.placed.log \
+	  || { tail -20 $(OWN)/floorplan/$*.placed.log; exit 1; })
 	LEVEL=$* DEF=$(FINAL_DEF_$*) SETTINGS="flow/common.mk flow/$*/config.mk" \
 	  $(OWN_OPENROAD) scripts/final_floorplan.tcl > $(OWN)/floorplan/$*.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|     |final|$*:)' $(OWN)/floorplan/$*.log; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL|INFO|     |final|$*:)' $(OWN)/floorplan/$*.log; \
+	  $(if $(filter $*,$(UTILIZATION_LEVELS)),grep -q '^PASS utilization' $(OWN)/floorplan/$*.placed.log || status=1;) \
+	  exit $$status
 
 final-floorplan: $(addprefix final-floorplan-,qrr_lane qrr_table qrr_top)
 

@@ -3,6 +3,10 @@
 source [file dirname [info script]]/read_layout.tcl
 
 set level $::env(LEVEL)
+set stage [expr { [info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "placed" }]
+if { $stage ni {placed routed} } {
+  error "LAYOUT_STAGE $stage is neither placed nor routed"
+}
 set settings [read_settings $::env(SETTINGS)]
 read_layout $settings $::env(DEF)
 set block [ord::get_db_block]
@@ -87,8 +91,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization, with the hold buffers that every driven macro input will need
-if { [dict exists $target utilization] } {
+# Utilization, with the hold buffers that every driven macro input will need.
+# The target sizes an outline at placement, so a routed layout, which holds
+# its clock tree, hold buffers and repairs, only reports its figure.
+if { [dict exists $target utilization] && $stage eq "routed" } {
+  puts [format "INFO %-22s routed %.1f%%, target %.0f%% judged on the placed layout" utilization \
+    [expr { 100 * ($cell_area + $macro_area) / $core_area }] [expr { 100 * [dict get $target utilization] }]]
+  puts [format "     cells and taps %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
+} elseif { [dict exists $target utilization] } {
   set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set hold_area [expr { [um [$hold_master getWidth]] * [um [$hold_master getHeight]] }]
   set macro_inputs 0
@@ -563,4 +573,8 @@ result [expr { $share <= $slvt_limit }] slvt_share \
 if { $failures > 0 } {
   error "$level: $failures floorplan and scan targets missed"
 }
-puts "$level: every floorplan and scan target met"
+if { $stage eq "routed" && [dict exists $target utilization] } {
+  puts "$level: every floorplan and scan target met on the routed layout, utilization aside"
+} else {
+  puts "$level: every floorplan and scan target met"
+}

@@ -13,4 +13,5 @@ proc drop_fill { command code result op } {
   puts "final layout: $removed fill and decap cells left out"
 }
 trace add execution read_def leave drop_fill
+set ::env(LAYOUT_STAGE) routed
 source [file dirname [info script]]/../flow/check_floorplan.tcl
