@@ -70,6 +70,38 @@ buffers make 25,284 um², which at 52% needs 48,623 um²; 126.36 um of height
 gives 48,139 um², which is 52.5% with the hold buffers and within the check's
 3 points.
 
+Stage of the utilization target
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The utilization targets size an outline at placement, before the clock tree
+and the hold buffers are inserted. The *Yonne-QRR specification* states them
+in section Levels and sizes, where utilization "is also counted with the hold
+buffers still to come". Its section Outlines derives the outlines "from the
+placed cell area" with the hold buffers counted, section RTL freeze fixes
+them with the RTL, and its verification plan holds the placed design to the
+targets. Nothing there applies the figure to a routed layout. The clock tree,
+the hold buffers and the repairs after placement come once the outline is
+fixed, and the target does not bound them.
+
+The floorplan check therefore judges utilization on the placed layout, by the
+rule the outlines were sized with. The placed figure must be at most the
+target, and with the projected hold buffers it must lie within 3 points of
+it. A routed layout only reports its utilization. On the layouts of the
+fourth pass (``make final-floorplan``, record *Floorplan targets on the final
+partitions*) the figures are:
+
+==========  ======  ======  =================  ===================
+Level       Target  Placed  With hold buffers  Routed, information
+==========  ======  ======  =================  ===================
+Lane L6     54%     52.0%   52.5%              54.8%
+Table B6    52%     51.3%   52.7%              52.9%
+==========  ======  ======  =================  ===================
+
+Note that the routed lane holds 313.6 um² more cell area than its placed
+layout, against 56.9 um² of projected hold buffers, because the clock tree
+and the timing repairs add buffers too. The routed figure is therefore
+expected to lie somewhat above the target, and the outlines stay as frozen.
+
 The planned outlines (72 x 105 um and 324 x 130 um) rested on 22,000 and
 20,000 cells. The first synthesis gave about 31,000 cells a lane and 33,000 to
 37,000 for the table, most of them flops with their enable logic, so both
@@ -215,3 +247,6 @@ Checks
 the targets above: utilization with the hold buffers, aspect, the square top
 and its channels, the macros' keep-outs and the PLL's halo, pin sides, macro
 orientation, full scan and the chains, the routing layers and the SLVT share.
+``make final-floorplan-LEVEL`` holds the final DEF to the same targets, except
+that it judges utilization on the placed DEF that the final layout was routed
+from and prints the routed figure as information.

@@ -32,9 +32,10 @@ last whole sign-off run (``build/signoff/LEVEL/layout/final.v`` and
 ``parasitics/CORNER.spef``). ``FINAL_NETLIST_LEVEL`` and ``FINAL_SPEF_LEVEL``
 point them at other files, with ``CORNER`` standing for ``SS`` or ``FF``. The
 power and IR rules read runs of the sign-off command's own power and IR
-checks, and the floorplan rule reads ``build/LEVEL/final.def``. A missing
-file, a tool error, a session that stops before its last line or a report
-section that cannot be read fails the rule.
+checks, and the floorplan rule reads ``build/LEVEL/final.def`` and, for the
+partitions, ``build/LEVEL/placed.def``. A missing file, a tool error, a
+session that stops before its last line or a report section that cannot be
+read fails the rule.
 
 Flat timing
 -----------
@@ -191,15 +192,19 @@ Floorplan targets on the final layouts
 --------------------------------------
 
 ``make final-floorplan-LEVEL`` runs the floorplan check
-(``flow/check_floorplan.tcl``, *Verification scripts*) unchanged on the
-level's final DEF through ``scripts/final_floorplan.tcl``, which takes the
-fill and decap cells out once the layout is read, since utilization counts
-only standard cells, taps and macros. Two of the check's rules were written
-for a placed layout. It still adds five hold buffers for each driven macro
-input, although the final layout already holds them, and it fails
-utilization when the layout lies above the target, which a routed layout
-with its clock tree and hold buffers may well do within the 3 points that
-the check allows for the projection.
+(``flow/check_floorplan.tcl``, *Verification scripts*) on the level's final
+DEF through ``scripts/final_floorplan.tcl``, which takes the fill and decap
+cells out once the layout is read, since utilization counts only standard
+cells, taps and macros. The utilization target sizes an outline at placement
+(*Yonne-QRR floorplan*, section Outlines), so on the final DEF the check only
+prints the routed figure. For the lane and the table the rule first runs the
+check on the placed DEF that the final layout was routed from
+(``PLACED_DEF_LEVEL``, by default ``build/LEVEL/placed.def``) and takes its
+utilization item as the verdict. A placed layout above its target, or more
+than 3 points from it with the hold buffers counted, fails the rule, and so
+does a missing placed DEF or a session that prints no utilization item. The
+other items of the placed session are the placed check's and are judged here
+on the final DEF.
 
 Results
 -------

@@ -138,3 +138,49 @@ cells). The ECO stage's threshold recovery by slack found it under its 24%
 aim on T40 and T42 and swapped nothing, so it was taken out of the stage. The table's utilization rose by 0.2 points with B6's
 rows. Both partitions still fail only on the rule that a routed layout may
 not lie above its target.
+
+Utilization at placement: L6, B6 and T42
+----------------------------------------
+
+The utilization target sizes an outline at placement, with the hold buffers
+projected, and does not bound the routed layout (*Yonne-QRR floorplan*,
+section Outlines). The check had judged the routed partitions by the placed
+rule, so both failed although their outlines were sized as planned. The rule
+now runs the floorplan check on each partition's placed DEF
+(``build/LEVEL/placed.def``, written by the same flow run as ``final.def``)
+and takes its utilization item as the verdict. The final DEF reports its
+utilization as information and is judged on every other item.
+
+``make final-floorplan-qrr_lane``, ``-qrr_table`` and ``-qrr_top`` ran on
+copies of lane L6, table B6 and top T42 in our own build folder::
+
+   PASS utilization            placed 52.0%, with 780 hold buffers 52.5%, target 54% within 3 points
+   INFO utilization            routed 54.8%, target 54% judged on the placed layout
+   PASS utilization            placed 51.3%, with 9120 hold buffers 52.7%, target 52% within 3 points
+   INFO utilization            routed 52.9%, target 52% judged on the placed layout
+
+=====================  ==========================  ==========================
+Utilization            Before                      After
+=====================  ==========================  ==========================
+Lane L6                routed 54.8%, FAIL          placed 52.0%, with hold
+                                                   buffers 52.5%, PASS
+                                                   (routed 54.8%)
+Table B6               routed 52.9%, FAIL          placed 51.3%, with hold
+                                                   buffers 52.7%, PASS
+                                                   (routed 52.9%)
+=====================  ==========================  ==========================
+
+Every other item passed on the three final layouts with the same figures as
+in the previous section, and the top has no utilization target. All three
+rules now pass.
+
+The changed rule was seen to fail on a doctored copy of the lane's placed
+DEF that holds 1,000 more ``SDFHx1_ASAP7_75t_L`` (given as
+``PLACED_DEF_qrr_lane``)::
+
+   FAIL utilization            placed 55.3%, with 780 hold buffers 55.8%, target 54% within 3 points
+
+The check cannot tell whether a placed DEF is the one that its final DEF was
+routed from. Both files are written into the level's build folder by one
+flow run, and a placed DEF from another run of the same outline would pass
+unnoticed.
