@@ -139,12 +139,13 @@ final-floorplan: $(addprefix final-floorplan-,qrr_lane qrr_table qrr_top)
 # -----------------------------------------------------------------------------
 # The sign-off command's power check alone, on a level's final layout, once
 # with the bench's idle run over its quiet window and once with the workload,
-# which also gives the level's static IR drop at that power.
-# The bench takes +period_ns as the period of ref_clk, and a partition's
-# configuration would pass its own clock's 0.941 ns, which runs the core 6.8
-# times too fast, so every run is given the top's 6.4 ns first.
+# which also gives the level's static IR drop at that power. Every level runs
+# the bench with ref_clk at the top's 6.4 ns.
+# POWER_RUN_LEVEL_WINDOW names another run, such as the level's whole sign-off
+# run for the workload.
 POWER_PERIOD_NS := 6.4
-POWER_RUN = $(OWN)/power/$(1)-$(2)
+POWER_JOBS ?= 2
+POWER_RUN = $(or $(POWER_RUN_$(1)_$(2)),$(OWN)/power/$(1)-$(2))
 POWER_COPIES_qrr_lane := 4
 POWER_COPIES_qrr_table := 1
 POWER_COPIES_qrr_top := 1
@@ -157,15 +158,20 @@ POWER_CHECKS_workload := power$(comma)ir
 level_of = $(firstword $(subst -, ,$(1)))
 window_of = $(lastword $(subst -, ,$(1)))
 
+# The top's clock root, its forwarded clock and its tree, listed apart
+POWER_GROUPS := qrr_top:clock_root=u_core_clock_mux*,u_lane?_clock_gate*,u_table_clock_gate* \
+  qrr_top:forwarded_clock=core_clk_out_buffer* qrr_top:clock_tree=clkbuf_*
+
 power-run-%:
 	mkdir -p $(OWN)/power
 	printf '%s\n' 'include = "signoff/$(call level_of,$*).toml"' 'name = "$(call level_of,$*)"' '' '[power]' \
 	  'workload = "test=$(call window_of,$*) +period_ns=$(POWER_PERIOD_NS)"' $(POWER_WINDOW_$(call window_of,$*)) > $(OWN)/power/$*.toml
-	signoff run $(OWN)/power/$*.toml --only $(POWER_CHECKS_$(call window_of,$*)) -j 2 --out $(OWN)/power/$*
+	signoff run $(OWN)/power/$*.toml --only $(POWER_CHECKS_$(call window_of,$*)) -j $(POWER_JOBS) --out $(OWN)/power/$*
 
 idle-power:
-	python3 scripts/idle_power.py $(foreach level,$(POWER_LEVELS),--level \
-	  $(level):$(POWER_COPIES_$(level)):$(call POWER_RUN,$(level),idle):$(call POWER_RUN,$(level),workload))
+	python3 scripts/idle_power.py --block qrr_top,qrr_lane,qrr_table $(foreach level,$(POWER_LEVELS),--level \
+	  $(level):$(POWER_COPIES_$(level)):$(call POWER_RUN,$(level),idle):$(call POWER_RUN,$(level),workload)) \
+	  $(addprefix --group ,$(filter $(addsuffix :%,$(POWER_LEVELS)),$(POWER_GROUPS)))
 
 .PHONY: idle-power
 
