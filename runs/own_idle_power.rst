@@ -1,52 +1,85 @@
-Idle power, partitions only
-===========================
+Idle power of the whole block: T42, L6 and B6
+=============================================
 
-``make power-run-qrr_lane-idle`` and ``power-run-qrr_lane-workload`` ran the
-sign-off command's power check alone on the routed lane
-(``build/qrr_lane/final.def``, the same layout in both runs) with the top's
-bench, ``u_lane0`` as its final netlist with parasitics and the rest of the
-design as RTL, at the typical corner. The idle window was 6,676.4 to
-26,676.4 ns of the ``idle`` run, in which every partition is asleep. The
-workload counts over its whole run (101.8 us).
+``make idle-power`` now sums the routed top with the four lanes and the
+table. Each level's idle figure comes from the sign-off command's power check
+alone (``make power-run-LEVEL-idle``, ``--only power``) on a copy of its
+final layout in our own build folder: top T42, lane L6 and table B6. The idle
+run counts over the bench's quiet window (``FIGURE idle_start_ns`` to
+``FIGURE idle_end_ns``, 20 us with every partition asleep). The workload
+figures come from the power checks of the whole runs on the same layouts
+(S12 for T42, S13 for L6, S11 for B6), given as
+``POWER_RUN_LEVEL_workload``. Their ``final.def`` hashes match those of the
+idle runs, which the script checks. All figures are at the typical corner.
 
-==========================  ===========  ============
-Figure (mW)                 ``idle``     ``workload``
-==========================  ===========  ============
-power                       1.744        28.792
-macros                      1.658        11.331
-standard cells              0.086        17.460
-of which clock              0.002        3.607
-of which sequential         0.024        8.596
-of which combinational      0.061        5.258
-leakage, cells and macros   0.344        0.317
-==========================  ===========  ============
+::
 
-With the lane's clock stopped at its root gate, its cells draw only leakage.
-The same two runs on the routed table (``build/qrr_table/final.def``) gave
-0.141 mW idle against 17.576 mW of standard cells (80.09 mW in all with its
-16 macros). ``make idle-power`` still fails, because the top has no runs::
+   level      copies   idle mW   work mW  ratio %
+   qrr_top         1     8.779    19.425    45.19
+   qrr_lane        4     0.086    17.420     0.49
+   qrr_table       1     0.179    18.020     0.99
 
-   qrr_lane        4     0.086    17.460     0.49
-   qrr_table       1     0.141    17.576     0.80
-   sum                   0.485    87.417     0.55  limit 15%, levels qrr_lane, qrr_table
-   IDLE POWER FAIL: build/own/power/qrr_top-idle/report.json is missing
+   level      group                cells   idle mW   work mW
+   qrr_top    clock_root               6     0.009     0.015
+   qrr_top    forwarded_clock          1     0.007     0.007
+   qrr_top    clock_tree             567     3.420     3.699
+   qrr_top    other               191690     5.343    15.703
 
-The idle figure of the whole block is not known from these 0.55%. The top's slices,
-control registers, sleep controllers and its ungated clock tree keep running
-in idle and are likely most of it. The workload run took 25 minutes on two
-threads, most of it compiling the bench. The idle run took 37 minutes, since
-it was paused while the flat sessions ran.
+   sum                   9.301   107.126     8.68  limit 15%, levels qrr_top, qrr_lane, qrr_table
+   IDLE POWER PASS
+
+==========================  ==========================  ==========================
+Idle ratio                  Before                      After
+==========================  ==========================  ==========================
+Levels                      lanes (L4) and table (B3)   top T42, lanes L6, table B6
+Idle, standard cells        0.485 mW                    9.301 mW
+Workload, standard cells    87.42 mW                    107.13 mW
+Ratio                       0.55%, FAIL (top missing)   8.68%, PASS
+==========================  ==========================  ==========================
+
+The top draws almost all of the idle power. Its own cells stay at 45% of
+their workload figure, because the root gates stop only the partitions'
+clocks. The top's 4,060 flops (stream slices, control and status registers,
+sleep controllers) still see every edge and draw 5.23 mW, nearly all of it
+clock-pin power (5.81 mW in the workload). The top's clock tree draws
+3.42 mW, since nearly all of its 567 buffers feed those flops and few lie
+behind the root gates. The ingress slices draw 1.92 mW idle (2.25 mW in the
+workload), the egress slices 1.75 mW (2.02 mW) and the control and status
+registers 1.07 mW. The root multiplexer and the five root gates
+(``u_core_clock_mux``, ``u_lane*_clock_gate``, ``u_table_clock_gate``) draw
+9 uW, and the forwarded clock's port buffer 7 uW. Leakage is 0.13 mW at the
+top, 0.34 mW in a lane with its register files and most of the table's idle
+figure.
+
+The script takes each level's standard-cell power as ``power_mw`` less
+``macro_power_mw`` and ``pad_power_mw``. It checks that the cells in
+``power/instances.tsv`` add up to the same figure, that the idle run is
+``test=idle`` and counts exactly the quiet window that its own bench log
+prints, and that the workload run is ``test=workload`` over its whole length.
+It fails when a level of the block has no runs.
 
 Failures seen
 -------------
 
-The first idle run passed the bench the lane's own clock period and failed
-on it (see *IR sum, first attempt*). The script itself failed on the
-workload run given as its own idle run (ratio 100%) and on a limit
-tightened to 0.4%::
+* A copy of the top's idle report with ``power_mw`` raised by 10 mW:
+  ``standard cells add up to 8.779 mW in power/instances.tsv against
+  18.779 mW; only 2 of 3 levels measured``.
+* ``POWER_LEVELS="qrr_lane qrr_table"``: ``no runs given for qrr_top; only
+  2 of 3 levels measured``.
+* The same runs with ``--limit 8``: ``ratio 8.68% above 8%``.
+* The first version of the new test-name check read ``test=idle,`` and
+  rejected the idle runs, whose name is ``test=idle +period_ns=6.4``.
 
-   IDLE POWER FAIL: ratio 0.49% above 0.4%
+Not measured
+------------
 
-Each power check also reports ``fail pending/*``, because
-``signoff/pending`` still lists ``qrr_*:power`` while the power check now
-passes. The script leaves that bookkeeping item out and judges the others.
+The workload runs were not repeated in our folder. Their power checks are
+those of the whole runs S11, S12 and S13, copied before the top is rebuilt.
+In S12 the lane counted by its Liberty only and the table with its own run,
+but the script subtracts every macro's power, so the top's cell figure does
+not depend on it. The lane's power is that of ``u_lane0`` and counts for all
+four copies. Glitch power is left out, as the check notes. The PLL's 3 mW is
+macro power and is not part of the ratio. The idle run of the top took
+about 100 minutes, most of it compiling the bench's netlist file on one
+thread. The lane's idle run took about 95 minutes and the table's about
+100 minutes.
