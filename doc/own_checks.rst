@@ -159,13 +159,17 @@ and ``to_ns`` set in a configuration that ``make power-run-LEVEL-WINDOW``
 writes into ``build/own/power/``. Standard-cell power is the check's
 ``power_mw`` less its ``macro_power_mw`` and ``pad_power_mw``, at the typical
 corner, which is the check's default. ``scripts/idle_power.py`` adds the
-levels up, the lane four times, and fails above 15%, when a level's power
-check did not pass, or when the two runs of a level read different layouts.
+top, the lane four times and the table, and fails above 15%, when a level of
+the block has no runs or its power check did not pass, when the two runs of a
+level read different layouts, when the idle run does not count exactly the
+quiet window that its bench printed, when the workload run counts less than
+its whole length, or when the cells in ``power/instances.tsv`` do not add up
+to the check's figure. It lists the top's clock root, forwarded clock and
+clock tree apart. ``POWER_RUN_LEVEL_WINDOW`` names another run, such as a
+whole sign-off run on the same layout.
 
-The bench takes ``+period_ns`` as the period of ``ref_clk``. A partition's
-configuration hands it the partition's own clock period (0.941 ns), which
-runs the core at 6.8 times its frequency, so each of these runs passes
-``+period_ns=6.4`` ahead of it.
+Each of these runs passes ``+period_ns=6.4`` ahead of the period that the
+configuration adds, so that every level runs ``ref_clk`` at 6.4 ns.
 
 The lane's power is that of ``u_lane0`` in the top's bench, with the rest of
 the design as RTL, and counts for all four copies. The workload's whole run
@@ -226,19 +230,19 @@ Port budgets        53 of 178 groups outside their budget          fail      the
 IR sum              no sum: no bump sources at the top, no top     fail      *IR sum, first attempt*
                     drop; the lane drops 1.05% and 1.06%, the
                     table 0.81% and 0.77%, against their 0.5%
-Idle power          lanes and table 0.485 mW idle against          fail      *Idle power, partitions only*
-                    87.42 mW, 0.55%; the top not measured
+Idle power          top, lanes and table 9.301 mW idle against     pass      *Idle power of the whole
+                    107.13 mW, 8.68% (T42, L6, B6)                           block*
 PLL pin timing      setup +6,059.0 ps, hold +9.5 ps in both        pass      *PLL pin timing on top runs
                     modes; 70 ps source latency, 22.2 ps of                  T16 and T19*
                     tree to the root at SS
-Floorplan           lane and table miss only the placed-layout     fail      *Floorplan targets on the
-                    rule on utilization (54.8%, 52.1%); the top              final partitions*
-                    fails the chains item on synchronizer first
-                    stages; SLVT 4.7%, 10.2% and 17.5%
+Floorplan           every item passes on L6, B6 and T42; placed    pass      *Floorplan targets on the
+                    utilization 52.0% and 51.3% (routed 54.8%                final partitions*
+                    and 52.9%); SLVT 4.8%, 13.2% and 12.1%
 ==================  =============================================  ========  ===============================
 
 Each check was also seen to fail on a bad input of its own: flat timing on
 the placed top without its parasitics (32,855 unannotated drivers), the PLL
 check on a copy of the PLL's FF view with 60 ps of hold, the IR sum on
-bump grids whose ``VSS`` offset was wrong, and the idle power on a workload
-run given as its own idle run (100%).
+bump grids whose ``VSS`` offset was wrong, the idle power on a copy of the
+top's idle report with 10 mW added, and the floorplan rule on a copy of the
+lane's placed DEF with 1,000 more flops (55.3%).

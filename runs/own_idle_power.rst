@@ -79,7 +79,6 @@ In S12 the lane counted by its Liberty only and the table with its own run,
 but the script subtracts every macro's power, so the top's cell figure does
 not depend on it. The lane's power is that of ``u_lane0`` and counts for all
 four copies. Glitch power is left out, as the check notes. The PLL's 3 mW is
-macro power and is not part of the ratio. The idle run of the top took
-about 100 minutes, most of it compiling the bench's netlist file on one
-thread. The lane's idle run took about 95 minutes and the table's about
-100 minutes.
+macro power and is not part of the ratio. The idle runs took 24 minutes (top), 31 minutes (lane, beside the
+top's run, on one core) and 27 minutes (table), most of it compiling the
+bench's netlist file on one thread.
