@@ -10,9 +10,11 @@ placeholders of the size of an ASAP7 gate input. The PLL's 3 mW is not in the
 views: the sign-off configuration gives it as the macro's power and adds it to
 the view's own, so with it here the PLL was counted twice (run S6: 1.73% of
 static drop on each PLL rail, 0.86% with 3 mW).
-Run from this folder: python3 qrr_pll_views.py
+Run as python3 qrr_pll_views.py [FOLDER]; the views go beside the script
+unless a folder is given.
 """
 
+import sys
 from pathlib import Path
 
 WIDTH = 36.0
@@ -289,7 +291,8 @@ def write_lib(path, corner):
 
 
 if __name__ == "__main__":
-    here = Path(__file__).resolve().parent
-    write_lef(here / "qrr_pll.lef")
+    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lef(folder / "qrr_pll.lef")
     for corner in CORNERS:
-        write_lib(here / ("qrr_pll_%s.lib" % corner), corner)
+        write_lib(folder / ("qrr_pll_%s.lib" % corner), corner)
