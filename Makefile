@@ -8,6 +8,8 @@ BUILD := build
 include tools/flow.mk
 -include tools/checks.mk
 include checks/own.mk
+include flow/handoff.mk
+include tools/handoff.mk
 -include model/model.mk
 
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
