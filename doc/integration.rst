@@ -9,10 +9,58 @@ scan ports and the PLL's supply pads are on the south edge. The ports, stream
 formats and registers are given in the *Yonne-QRR interface specification*.
 These notes give what the chip must provide around the block.
 
-The block is delivered as GDS with its LEF, Liberty for each corner, netlist,
-extracted parasitics and SDC, together with the PLL's abstract and timing
-views. The outline is a square of 395.28 um (*Yonne-QRR floorplan*, section
+The outline is a square of 395.28 um (*Yonne-QRR floorplan*, section
 Outlines), derived from the placed partitions and frozen at RTL freeze.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff/`` from the final
+databases and the last sign-off run of each level, so it runs after ``make
+signoff``. The inputs are make variables (``HANDOFF_*`` in
+``flow/handoff.mk``). The target first empties the folder, and it fails when
+an input is missing or empty, when a view comes out missing, empty or without
+its header, when the PLL's committed views differ from what their generator
+writes, and when a layout or partition view that it reads is not the file
+that the level's last sign-off run judged (by the checksums in that run's
+report). ``MANIFEST.tsv`` lists each view with its checksum and each level's
+last sign-off verdict.
+
+=========================  ==============================================  ==========================================
+View                       Built from                                      Note
+=========================  ==============================================  ==========================================
+``qrr_top.gds``            the top's merged ``final.gds``, checked         the PLL is its abstract: outline, pins
+                           against each partition's own ``final.gds``      and labels, no drawn metal
+``qrr_top.lef``            ``build/qrr_top/6_final.odb``                   every layer blocked over the die, pins
+                                                                           open, supplies on M9 and the PLL pair on M7
+``qrr_top_{ss,tt,ff}.lib`` ``6_final.odb``, the top's sign-off SPEF, the   functional mode, one session a corner,
+                           functional SDC without its driving cells        no driving cell on any arc
+``qrr_top_{func,shift}``   the sign-off SDC of the mode, read on the       helper calls resolved, library names
+``.sdc``                   final top at all three corners                  removed so any corner's views read it
+``qrr_{top,lane,table}``   the last sign-off run's ``layout/final.v``
+``.v``
+``LEVEL_{ss,tt,ff}.spef``  the last sign-off run's ``parasitics``          ASAP7 has one RC set, so the three
+                                                                           corners' files are the same
+``qrr_pll.lef``,           ``views/qrr_pll_views.py``                      from the PLL's data-sheet figures
+``qrr_pll_*.lib``
+=========================  ==============================================  ==========================================
+
+The top's Liberty has arcs for the register port (``reg_clk``) and the
+``ref_clk`` pins only. The stream ports are timed to ``core_clk``, which starts
+at the PLL's output inside the block, and Liberty cannot relate them to the
+generated clock on ``core_clk_out``. Their timing at chip level is the
+partner budgets below, against ``core_clk_out``, as the sign-off constraints
+give them.
+
+These figures are estimates, because they rest on views that were not
+characterized:
+
+* all timing through the SRAMs and register files, whose ``fakeram`` views
+  are typical only (derated by 10% at every corner),
+* everything at the PLL's pins (its 70 ps source latency, 120 ps setup and
+  40 ps hold, pin loads), which come from its data sheet, not from its
+  layout,
+* the PLL's supply current (3 mW) in the IR figures.
 
 Clocks
 ------
