@@ -1,0 +1,55 @@
+Hand-off views of top T42
+=========================
+
+``make handoff`` ran on the routed top T42 with lane L6 and table B6, each
+level's netlist and parasitics taken from its last whole sign-off run (top
+S12, lane S13, table S11). The build folder held copies of those layouts and
+runs, and the hand-off target read them through its default variables. The
+whole target took 45 s on two threads.
+
+::
+
+   qrr_lane: 4 placed, 358225 shapes and 472241 instances of 167 cells, as in build/qrr_lane/final.gds
+   qrr_table: 1 placed, 901817 shapes and 1064584 instances of 187 cells, as in build/qrr_table/final.gds
+   qrr_pll: 1 placed, abstract (0,0;36,28), 235/0 1, 50/2 14, 50/251 14, 70/2 2, 70/251 2
+   qrr_lane   last sign-off run: SIGNOFF PASS
+   qrr_table  last sign-off run: SIGNOFF PASS
+   qrr_top    last sign-off run: SIGNOFF FAIL
+   HANDOFF PASS: 23 views in build/handoff
+
+Every layout and partition view that the target read has the checksum that
+the last sign-off run of its level recorded. The top's run S12 failed, so
+these views are of the best routed top, not of a signed-off one. In the
+Liberty sessions only ``reg_addr[0]`` and ``reg_addr[1]`` were left without
+parasitics, two inputs that nothing reads.
+
+The merged GDS that the flow writes holds each library cell's shapes once
+for every GDS that held it (three times over for cells used in the top and
+in both partitions). The copies lie on top of each other and change no
+geometry, so the hand-off GDS compares library cells by their extent and
+the partitions by their own shapes and instances.
+
+Failures seen
+-------------
+
+A missing database and an empty netlist each stopped the target before any
+view was written::
+
+   HANDOFF FAIL: input build/qrr_top/absent.odb is missing or empty
+   HANDOFF FAIL: input build/scratch/empty.v is missing or empty
+
+On a copy of the hand-off folder with ``qrr_top_tt.lib`` emptied, and the
+lane's DEF given in place of the top's, the check failed on both::
+
+   fail build/qrr_lane/final.def is not the build/qrr_top/final.def that the last qrr_top sign-off run judged
+   fail view qrr_top_tt.lib is missing or empty
+   HANDOFF FAIL: 2 problems
+
+Not checked
+-----------
+
+The hand-off GDS was not run through DRC or LVS again. It differs from the
+judged ``final.gds`` only by the PLL's outline, pin and label shapes. The
+database being newer than the judged DEF was not tried as a failure. The
+top's Liberty was not read back into a timing run against the top's own
+sign-off figures.
