@@ -230,7 +230,7 @@ top-ir: $(addprefix top-ir-rail-,$(TOP_IR_RAILS))
 # and the forwarded clock's pin, per corner, from the last whole run's top
 CLOCK_CORNERS := SS TT FF
 
-clock-arrivals-%: $(foreach vt,RVT LVT SLVT,$(OWN)/liberty/asap7sc7p5t_SEQ_$(vt)_$$*_nldm_220123.lib)
+clock-arrivals-%: $(foreach corner,$(CLOCK_CORNERS),$(foreach vt,RVT LVT SLVT,$(OWN)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 	mkdir -p $(OWN)/clock
 	CLOCK_CORNER=$* CLOCK_OUT=$(OWN)/clock/$*.tsv \
 	  CLOCK_LIBS="$(call corner_libs,$*) $(call view_libs,$*)" \

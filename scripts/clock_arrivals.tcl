@@ -1,5 +1,5 @@
-# Clock arrival at each port register group and at the forwarded clock pin,
-# on the routed top at one corner
+# Clock arrival at each port register group and at the forwarded clock's
+# port driver, on the routed top at one corner
 
 set corner $::env(CLOCK_CORNER)
 suppress_msg 1212
@@ -33,7 +33,7 @@ proc mean_arrival { pins } {
 set out [open $::env(CLOCK_OUT) w]
 puts $out "group\tcorner\tpins\tarrival_ps"
 set groups {
-  core_clk_out {port core_clk_out}
+  core_clk_out_driver {driver core_clk_out}
   ingress_slices {cells u_ingress_slice*}
   egress_slices {cells u_egress_slice*}
   ack_slice {cells u_ack_slice*}
@@ -48,7 +48,7 @@ set groups {
 foreach { name spec } $groups {
   lassign $spec kind pattern
   switch $kind {
-    port { set pins [get_ports $pattern] }
+    driver { set pins [get_pins -of_objects [get_nets $pattern] -filter "direction==output"] }
     pin { set pins [get_pins $pattern] }
     cells { set pins [get_pins -of_objects [get_cells $pattern] -filter "name==CLK"] }
   }
