@@ -95,6 +95,29 @@ proc clear_blockages { inst } {
   }
 }
 
+# The strips and the channel lost their tap cells with their rows' blockages,
+# so each trunk buffer there gets one beside it on its row
+set ::tap_cell [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+proc add_tap { buffer name } {
+  set block [ord::get_db_block]
+  set tap [odb::dbInst_create $block $::tap_cell $name]
+  set box [$buffer getBBox]
+  set width [$::tap_cell getWidth]
+  set x [expr { [$box xMin] - $width }]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax] } {
+      if { $x < [$row_box xMin] } {
+        set x [$box xMax]
+      }
+    }
+  }
+  $tap setOrient [$buffer getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus FIRM
+  clear_blockages $tap
+}
+
 # Two lanes share each side strip, so their runs keep 1.8 um apart
 set offset [ord::microns_to_dbu 0.9]
 set west_lanes 0
@@ -170,6 +193,7 @@ foreach lane $lanes {
     if { $y >= [$table_box yMin] } {
       $buffer setPlacementStatus FIRM
       clear_blockages $buffer
+      add_tap $buffer clock_trunk_${name}_tap$index
     } else {
       $buffer setPlacementStatus PLACED
     }
