@@ -90,18 +90,19 @@ pll-pins: $(addprefix pll-session-,$(PLL_SESSIONS))
 
 # Summed IR drop
 # -----------------------------------------------------------------------------
-# Each level's drop from its workload power run below, the partitions' added
-# to the top's at each partition copy. IR_RUN_LEVEL names another run, such
-# as the level's whole sign-off run.
-IR_LIMIT ?= 2.0
-IR_RUN_qrr_top ?= $(OWN)/power/qrr_top-workload
-IR_RUN_qrr_lane ?= $(OWN)/power/qrr_lane-workload
-IR_RUN_qrr_table ?= $(OWN)/power/qrr_table-workload
+# Each level's drop from its last whole sign-off run, the partitions' added to
+# the top's at each partition copy, against the specification's limit on each
+# rail. IR_RUN_LEVEL names another run of the same layouts.
+IR_LIMIT := 2.0
+IR_RUN_qrr_top ?= $(SIGNOFF_OUT)/qrr_top
+IR_RUN_qrr_lane ?= $(SIGNOFF_OUT)/qrr_lane
+IR_RUN_qrr_table ?= $(SIGNOFF_OUT)/qrr_table
+IR_TOP_CONFIG ?= signoff/qrr_top.toml
 
 ir-sum:
-	python3 scripts/ir_sum.py --top $(IR_RUN_qrr_top) --top-config signoff/qrr_top.toml --limit $(IR_LIMIT) \
-	  $(foreach lane,0 1 2 3,--partition u_lane$(lane)=$(IR_RUN_qrr_lane)) \
-	  --partition u_table=$(IR_RUN_qrr_table)
+	python3 scripts/ir_sum.py --top $(IR_RUN_qrr_top) --top-config $(IR_TOP_CONFIG) --limit $(IR_LIMIT) \
+	  $(foreach lane,0 1 2 3,--partition u_lane$(lane)=qrr_lane=$(IR_RUN_qrr_lane)) \
+	  --partition u_table=qrr_table=$(IR_RUN_qrr_table)
 
 .PHONY: ir-sum
 
