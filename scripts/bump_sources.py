@@ -3,12 +3,13 @@
 
 The bumps are modelled as the architecture plans them: each core rail on its
 own 50 um grid, the VSS grid offset from the VDD grid by half a pitch in both
-directions, and one bump for each of VDD_PLL and VSS_PLL at the north end of
-its strap through the PLL's halo. A bump's 16 um pad lands on the top's M8
-and M9 straps of its net: the feed points are the points every 4 um along each strap of the
-net that crosses the pad (or along the nearest strap of a direction within
-10.8 um of the pad's centre, where none crosses it). A bump whose
-pad would fall on the PLL or its halo, where no strap runs, is left out.
+directions, and one bump for each of VDD_PLL and VSS_PLL over the north ends
+of the straps that run from the PLL's supply fingers through its halo. A
+bump's 16 um pad lands on the top's M8 and M9 straps of its net: the feed
+points are the points every 4 um along each strap of the net that crosses the
+pad (or along the nearest strap of a direction within 10.8 um of the pad's
+centre, where none crosses it). A bump whose pad would fall on the PLL or its
+halo, where no strap runs, is left out.
 
 Feed points must lie on the net's wires, so they are taken from the routed
 DEF, and the script fails if a rail gets no point. It rewrites the block
@@ -110,16 +111,18 @@ def main():
         lines.append(f"sources.{net} = [")
         lines += [f'  ["{layer}", {x:.3f}, {y:.3f}],' for layer, x, y in points]
         lines.append("]")
-    # The PLL's pair: one bump each at the north end of its strap through the halo
+    # The PLL's pair: one bump each over the north ends of its fingers' straps
+    # through the halo, with a feed point on every finger
     for net in ("VDD_PLL", "VSS_PLL"):
         straps = [w for w in wires.get(net, []) if w[0] == "M7"]
         if not straps:
             sys.exit(f"bump_sources: {net} has no M7 strap in {args.def_file}")
-        strap = max(straps, key=lambda w: w[4])
-        x = (strap[1] + strap[3]) / 2
-        y = strap[4] - 0.5
-        lines.append(f"# {net}: its own bump at the north end of its strap")
-        lines.append(f'sources.{net} = [["M7", {x:.3f}, {y:.3f}]]')
+        north = max(w[4] for w in straps)
+        ends = sorted({round((w[1] + w[3]) / 2, 3) for w in straps if abs(w[4] - north) < 0.001})
+        if max(ends) - min(ends) > PAD:
+            sys.exit(f"bump_sources: the {net} straps span {max(ends) - min(ends):.2f} um, more than one pad")
+        lines.append(f"# {net}: its own bump, a feed point at the north end of each of its {len(ends)} straps")
+        lines.append(f"sources.{net} = [" + ", ".join(f'["M7", {x:.3f}, {north - 0.5:.3f}]' for x in ends) + "]")
     lines.append(END)
 
     text = open(args.toml).read()

@@ -37,6 +37,14 @@ SUPPLY_LAYER = "M7"
 SUPPLY_WIDTH = 0.544
 SUPPLY_DEPTH = 1.000
 SUPPLY_SPACING = 0.096
+# One strap of that width through the 8 um halo dropped 25.9 mV (3.69%) at the
+# PLL's 3 mW (run S12), so each supply is four fingers ten M7 tracks apart, and
+# each finger's strap gets its own feed point under the bump. The first
+# centres keep the fingers at least 0.5 um clear, across their direction, of
+# the top's core M7 straps that end just north of the halo (0.58 um with the
+# PLL at x = 179.388 um, top T42).
+SUPPLY_FINGERS = 4
+SUPPLY_PITCH = 0.640
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 # West to east; clk_out sits at the centre of the edge
@@ -46,7 +54,7 @@ SIGNALS = (
     + [("ref_clk", "INPUT"), ("clk_out", "OUTPUT"), ("lock", "OUTPUT")]
 )
 SIGNAL_STEP_TRACKS = 20
-SUPPLIES = [("VDD_PLL", "POWER", 4.0), ("VSS_PLL", "GROUND", 32.0)]
+SUPPLIES = [("VDD_PLL", "POWER", 4.0), ("VSS_PLL", "GROUND", 31.36)]
 
 CORNERS = {
     "ss": ("PVT_0P63V_100C", 0.63, 100),
@@ -80,6 +88,15 @@ def signal_shapes():
         shapes.append((name, direction, x - SIGNAL_WIDTH / 2, x + SIGNAL_WIDTH / 2))
     assert count == len(shapes)
     return shapes
+
+
+def supply_fingers():
+    fingers = []
+    for name, use, first in SUPPLIES:
+        for index in range(SUPPLY_FINGERS):
+            x = first + index * SUPPLY_PITCH
+            fingers.append((name, use, x - SUPPLY_WIDTH / 2, x + SUPPLY_WIDTH / 2))
+    return fingers
 
 
 def band_gaps(spans, spacing):
@@ -121,17 +138,18 @@ def write_lef(path):
             "    END",
             "  END %s" % name,
         ]
-    for name, use, x in SUPPLIES:
+    fingers = supply_fingers()
+    for name, use, _ in SUPPLIES:
         lines += [
             "  PIN %s" % name,
             "    DIRECTION INOUT ;",
             "    USE %s ;" % use,
             "    PORT",
             "      LAYER %s ;" % SUPPLY_LAYER,
-            "        " + rect(x - SUPPLY_WIDTH / 2, HEIGHT - SUPPLY_DEPTH, x + SUPPLY_WIDTH / 2, HEIGHT),
-            "    END",
-            "  END %s" % name,
         ]
+        lines += ["        " + rect(x0, HEIGHT - SUPPLY_DEPTH, x1, HEIGHT)
+                  for pin, _, x0, x1 in fingers if pin == name]
+        lines += ["    END", "  END %s" % name]
 
     # Full blockage except a band along the north edge on the pin layers,
     # which is itself blocked everywhere but at the pins. The layer above the
@@ -140,7 +158,7 @@ def write_lef(path):
     # via and found no access to pins whose only way out was a planar wire.
     lines.append("  OBS")
     signal_spans = [(x0, x1) for _, _, x0, x1 in signals]
-    supply_spans = [(x - SUPPLY_WIDTH / 2, x + SUPPLY_WIDTH / 2) for _, _, x in SUPPLIES]
+    supply_spans = [(x0, x1) for _, _, x0, x1 in fingers]
     for layer in BLOCKED_LAYERS:
         lines.append("    LAYER %s ;" % layer)
         if layer == SIGNAL_LAYER:

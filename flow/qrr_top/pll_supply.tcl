@@ -65,4 +65,28 @@ foreach { net_name pin_name type } {VDD_PLL VDD_PLL POWER VSS_PLL VSS_PLL GROUND
   $bpin setPlacementStatus FIRM
 }
 
+# The PLL's supply fingers stand side by side, and their straps end at the
+# halo's edge, close below the cut ends of the core M7 straps. Their places in
+# the PLL's abstract are chosen against this floorplan, so the grid stops here
+# if one comes within 0.5 um of a core strap.
+set clearance [ord::microns_to_dbu 0.5]
+foreach pll_net {VDD_PLL VSS_PLL} {
+  foreach pll_wire [[$block findNet $pll_net] getSWires] {
+    foreach finger [$pll_wire getWires] {
+      if { [$finger isVia] } { continue }
+      foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+          foreach box [$swire getWires] {
+            if { [$box isVia] || [[$box getTechLayer] getName] ne [[$finger getTechLayer] getName] } { continue }
+            if { [$box xMin] < [$finger xMax] + $clearance && [$box xMax] > [$finger xMin] - $clearance
+                 && [$box yMin] < [$finger yMax] + $clearance && [$box yMax] > [$finger yMin] - $clearance } {
+              error "the $pll_net strap at x [ord::dbu_to_microns [$finger xMin]] um comes within 0.5 um of a $net_name strap"
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
 source $::env(FLOW_DIR)/check_supplies.tcl
