@@ -122,15 +122,20 @@ IR drop over both levels
 
 The sign-off command's IR check computes the static drop of each supply net
 of a level at its workload's power. The partitions are fed at their M6 strap
-pins, the top at its bumps. ``make power-run-LEVEL-workload`` runs that check
-with the power check alone, and ``IR_RUN_LEVEL`` can name another run, such
-as the level's whole sign-off run, once its workload runs at the right
-period (see `Idle power`_). The drops add, so ``scripts/ir_sum.py`` takes the
-top's drop at each partition copy, from the row of that instance in the
-top's ``ir/NET.voltage.csv``, adds that partition's own worst drop from its
-run's report, and holds the sum to 2% of the supply on each rail. The four
-lanes share one partition run. ``VDD_PLL`` and ``VSS_PLL`` are nets of the
-top alone, so their drop is the top's.
+pins, the top at its bumps, and at the top each partition copy draws its own
+run's power through the pieces of its straps that its abstract gives.
+``make ir-sum`` reads each level's last whole sign-off run, and
+``IR_RUN_LEVEL`` can name another run of the same layouts. The drops add,
+so ``scripts/ir_sum.py`` takes the top's drop at each partition copy, from
+the row of that instance in the top's ``ir/NET.voltage.csv``, adds that
+partition's own worst drop from its run's report, and holds the sum to the
+specification's 2% of the supply on each rail. The four lanes share one
+partition run. ``VDD_PLL`` and ``VSS_PLL`` are nets of the top alone, so
+their drop is the top's. The check fails when a partition's run judged
+another GDS than the one the top's run read, and when a core rail's solve in
+the top's run (``ir/NET.log``) drew less power than the partition copies'
+own runs give, which is what happens when the top could not match a copy to
+its own run.
 
 The drops are only as good as the feed points. The script therefore also
 reads ``[power] sources`` of ``signoff/qrr_top.toml`` and fails when a rail
@@ -141,10 +146,11 @@ to the nearest), or when a PLL rail has other than one bump. A missing
 report, a report without its ``ir`` items, an item that it cannot read or a
 voltage file without the partition's row fails the check.
 
-The top's voltage file gives one voltage for each partition instance, at one
-node of its pins, and not the worst over the partition's area. The sum is
-therefore the drop at that node plus the partition's worst, and a partition
-whose worst cell lies under a weaker part of the top's grid is not seen.
+The top's voltage file gives one voltage for each partition instance, at
+the node that ties its current to all of its pin pieces. That node behaves as
+if the partition's own grid were ideal, so the sum is the drop at that node
+plus the partition's worst, and can read up to about 0.2 points low
+(*Top IR drop and the partitions' supply pins, top T42*).
 
 Idle power
 ----------
