@@ -312,3 +312,159 @@ form, with the case that failed.
      - The root multiplexers and gates stand in a region just north of the
        PLL's halo, as the plan has them.
      - The routed top T30 and its sign-off run S6.
+
+Review of the first pass
+------------------------
+
+After the first full pass (lane L6 and table B6 signed off in runs S13 and
+S11, top T42 open in run S12), the landed files were reviewed for the top's
+misses and for what the sign-off and the own checks leave open. Nothing was
+run for that review; each finding was then worked on the layouts named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP-1
+     - Seal ports at the top: setup -37.5 ps at SS on 150 seal inputs into
+       the lanes and output hold -34.5 ps at SS on the seal request outputs,
+       both against ``core_clk_out`` (run S12). The lanes' clock reached
+       their pins over 140 um of unbuffered wire across the table, while the
+       forwarded clock is a buffered path, so the two drifted apart from FF
+       to SS.
+     - serious
+     - Fixed for the lanes: each lane's clock runs from its gate through
+       buffers round the table (floorplan document, section Clock
+       distribution). The ACK slice and the seal-response synchronizers
+       north of the lanes are still fed over the partitions; their ports
+       meet, and this is listed as open (CR-3).
+     - Sign-off ``slack`` on T43 (folder so_t43, seal ports met at every
+       corner) and the whole run on the final top.
+   * - FP-2
+     - The flow's constraints left out the stream budgets against
+       ``core_clk_out`` that sign-off's functional constraints check, so the
+       flow read T42 at +2.0 ps where sign-off read -37.5 ps.
+     - serious
+     - Fixed: the flow's constraints carry the same second set of budgets;
+       ``ref_clk`` to forwarded-clock pairs are cut (test mode only). The
+       budgets document says how the two sets of constraints differ.
+     - Flow and sign-off on T43: +11.4 ps and -9.1 ps (one reset bound).
+   * - FP-3
+     - Electrical at the top: 84 slew pins at SS on wires over the
+       partitions and 251 switching ports without a buffer. The partitions'
+       port budgets (10 fF, ``BUFx4`` drive) do not match the top's long
+       wires, and the 9 um strip above the lanes has no room for port
+       buffers.
+     - serious
+     - Partly fixed: on T43 the ECO stage leaves 15 ``scan_in`` ports
+       without a buffer and 63 slew pins. Budgets derived from the routed
+       top, the partitions' boundary drivers and moving the lanes and table
+       south are still open.
+     - Sign-off ``electrical`` (pending row).
+   * - FP-4
+     - Top IR: the PLL rails drop 3.69% through one 0.544 um M7 strap a pin,
+       and VDD and VSS read 2.80% and 2.09% at the table's centre.
+     - serious
+     - The partitions' abstracts give each M6 strap in pieces one top M7
+       pitch apart, so that the check spreads a partition's current over
+       the straps where the top lands (the IR check alone on a copy of T42:
+       VDD 0.754%, VSS 0.611%). The PLL's supply pins are four fingers each,
+       every strap with its own feed point. The IR sum now sums the runs'
+       own figures at 2% a rail.
+     - Record of the top IR supply pins; the whole run on the final top.
+   * - FP-5
+     - A top build passed through each partition's finish and merged its GDS
+       again, which voided the partition's sign-off for the top's levels
+       check (S12).
+     - serious
+     - Fixed: the flow's GDS merge hangs on a phony check; the finish step
+       now merges only a GDS older than its DEF, and copies only changed
+       content.
+     - The top's ``levels`` check in the whole run on the final top.
+   * - FP-6
+     - Flat timing (-35.1 ps setup in func at SS, -0.007 ps hold at FF) and
+       58 partition port groups outside their budgets on T42.
+     - serious
+     - Open: the budgets are to be derived again from the final top and the
+       partitions closed against them.
+     - ``make flat-timing``, ``make port-budgets`` (pending row).
+   * - FP-7
+     - Idle power was measured on the lanes and the table only.
+     - minor
+     - Fixed: the check sums the routed top with its own cells, the clock
+       root and the forwarded clock: 8.68% of the workload (T42, L6, B6),
+       against the 15% limit.
+     - ``make idle-power``.
+   * - FP-8
+     - The floorplan check judged the routed utilization of the partitions.
+     - minor
+     - Fixed: the specification's utilization sizes an outline at
+       placement, with the hold buffers still to come counted in; the check
+       judges the placed layout and reports the routed figure.
+     - ``make final-floorplan``.
+   * - FP-9
+     - 34,450 cells on T42 against 13,686 synthesized, about 20,000 of them
+       buffers.
+     - minor
+     - Open: T43 has 41,393 cells (16,921 hold buffers against 9,952). The
+       forwarded clock leaves 73 ps after the registers' mean at SS, so the
+       stream outputs are padded for hold against it.
+     - Cell counts in the run records.
+   * - FP-10
+     - CI took about an hour and was not run on the last submission.
+     - minor
+     - See the CI note in the README.
+     - ``.ci/run`` from a fresh clone.
+
+The changed clock plan was then reviewed once by a reviewer who had no part
+in it, given only the requirements and the plan's text with the T42 arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The trunk keeps some fixed wire delay: at least 240 um for lanes 1
+       and 2 and 142 um for lanes 0 and 3, so some drift from FF to SS
+       remains, and one latency for all four lanes leaves the inner lanes
+       about 19 ps apart from the outer ones.
+     - serious
+     - Open. The T43 arrivals put the lanes 24 to 59 ps before the
+       forwarded clock at SS and 22 to 46 ps at FF, so the drift left is
+       small; per-lane latencies from both corners are the next step.
+     - Clock arrivals per corner on the final top.
+   * - CR-2
+     - The lanes' -215 ps counts the trunk on top of the lane's own tree,
+       which the tree builder already counts; the lanes would land 60 ps
+       early, and seal output hold would need padding.
+     - serious
+     - Measured instead of fixed: on T43 the lanes' registers came 14 to
+       49 ps after the registers' mean at SS, and seal output hold meets at
+       every corner in sign-off.
+     - Sign-off ``slack`` on T43.
+   * - CR-3
+     - The ACK slice and the seal-response synchronizers are fed over a lane
+       (at least 135 um unbuffered), the same kind of stretch the trunk
+       removed.
+     - serious
+     - Open: branch buffered feeds up the side strips and along the north
+       strip.
+     - Clock arrivals per corner; sign-off ``slack``.
+   * - CR-4
+     - The plan does not show that a corrected pin latency alone could not
+       balance T42: a 121 ps shift would leave about 26 ps at both corners.
+     - minor
+     - Noted: T31 to T33 tried pin latencies alone and left the lanes early
+       at SS or late at FF, and the hold buffers that the latency needed at
+       the seal inputs overflowed the strip above the lanes.
+     - Runs T31 to T33 in the run records.

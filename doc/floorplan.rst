@@ -201,6 +201,49 @@ seal streams enter on the north edge directly above that lane, and the ACK
 stream above the channel between lanes 1 and 2. The register port, clocks,
 resets and test pins are on the south edge, west and east of the PLL's halo.
 
+Clock distribution
+------------------
+
+The core clock leaves the PLL at the centre of the south edge and passes the
+root multiplexer. The tree builder then buffers it to the top's registers,
+the table's clock gate and the forwarded clock's port buffer in the south
+strip. Every stream partner times its ports against ``core_clk_out``, so each
+port register group must see the clock at about the time that edge leaves the
+block, at every corner. That holds only where the two paths are built alike,
+from buffers with short wires between them, because a buffer's delay grows
+from FF to SS by about half while a wire's stays put.
+
+The lanes' registers are the port registers of the seal streams, and they
+stand north of the table, where no top cell can go. In the first layouts the
+tree's last buffer stood in the south strip and reached each lane's pin over
+140 um of unbuffered M7 across the table. About 110 ps of that stretch did not
+scale with the corner. The lanes' registers were 140 ps ahead of
+``core_clk_out`` at SS and 48 ps ahead at FF (run S12), and no pin latency
+could balance both corners, since moving one moved the other too.
+
+Each lane's clock gate now stands at the foot of the nearer side strip, just
+under the table's end (lanes 0 and 1 on the west, 2 and 3 on the east). From
+there a trunk of ``BUFx12f_ASAP7_75t_L`` buffers, at most 80 um apart, runs up
+the side strip and along the channel between the table and the lanes to the
+lane's clock pin (``flow/qrr_top/clock_trunk.tcl``). The two lanes on one side
+keep 1.8 um apart. The trunk is built ahead of the tree, so the tree builder
+counts its delay and brings the clock to the gate early enough. Each lane's
+pin carries a latency of -215 ps, the lane's own tree (about 155 ps at SS)
+and a margin for the trunk, and the forwarded clock's port buffer -160 ps.
+The table's clock pin is reached in the south strip, and the ACK slice and
+the seal-response synchronizers in the strip above the lanes are still fed
+over the partitions. Their ports meet, but the same drift applies to them.
+
+Mean clock arrival in ps, from ``make clock-arrivals`` on the sign-off
+parasitics of each layout (run S12 for T42, S14 for T43). A lane's registers
+see their pin's edge after the lane's own tree, which its timing view gives as
+about 155 ps at SS, 115 ps at TT and 90 ps at FF.
+
+CLOCK_TABLE
+
+Run T43 left the seal ports with positive setup and output hold at every
+corner in sign-off, where T42 missed by 37.5 ps and 34.5 ps.
+
 Layers and supply
 -----------------
 

@@ -553,3 +553,80 @@ the lanes later at SS. The flow read +5.1 ps and +3.8 ps, but sign-off read
 setup -29.1 ps at SS on 313 endpoints, output hold -35.2 ps at SS on 81, a
 shift hold miss of -8.6 ps at FF and 105 slew pins, all worse than T42, and
 it was discarded: the tree moved as a whole rather than the lanes alone.
+
+Fifth pass: the lanes' clock round the table
+--------------------------------------------
+
+Sign-off run S12 had the seal ports missing at SS only (setup -37.5 ps on
+150 seal inputs into the lanes, output hold -34.5 ps on 16 seal request
+outputs), both against ``core_clk_out``. The mean clock arrivals on T42
+(``make clock-arrivals`` on S12's parasitics) show the cause:
+
+==================  =======  =======  =======
+Arrival (ps)        SS       TT       FF
+==================  =======  =======  =======
+``core_clk_out``    748.0    565.8    461.5
+Top registers       685.2    526.6    436.0
+Lane pins           433-466  358-381  313-333
+==================  =======  =======  =======
+
+With the lane's own tree (152 to 181 ps at SS, 117 to 136 at TT, 98 to 110 at
+FF in its view) the lanes' registers ran about 140 ps ahead of the forwarded
+clock at SS and 48 ps at FF. Taken as buffer delay that grows by the top
+tree's SS to FF ratio (1.57) plus fixed wire delay, the lanes' path held
+about 110 ps more of fixed delay, which is the last stretch of M7 over the
+table from a buffer in the south strip to the lane's pin.
+
+The lanes' clock now runs round the table through buffers
+(``flow/qrr_top/clock_trunk.tcl``, see the floorplan document, section Clock
+distribution). Trials on T42's placement, tree step only (``ctsarr`` probe,
+placement parasitics, sign-off's functional constraints):
+
+======  ==============================================  ===========================
+Trial   Change                                          Lane registers at SS
+======  ==============================================  ===========================
+T43a    trunk from each gate where the placer put it,   no result: 26 trunk cells
+        45 um steps, 11 to 14 buffers                   under placement blockages
+T43b    gate moved under the table's end, 80 um steps,  pins at mean + 0 to +80;
+        lanes' pin latency 0                            registers 240 ps late
+T43c    lanes -230 ps, forwarded clock -100 ps           registers at mean -25 ps;
+                                                        tree latency 900 ps
+T43d    lanes -205, forwarded -160; a buffer beside     registers at mean +14 to
+        the gate (a long gate output had cost 270 ps)   +49, forwarded at mean +73
+======  ==============================================  ===========================
+
+At FF the lanes of T43d came 22 to 46 ps before the forwarded clock, against
+24 to 59 ps at SS: the two paths now move together across the corners.
+
+The flow's constraints gained the stream budgets against the forwarded clock
+that sign-off's carry. In a session with ``test_mode`` free, ``ref_clk``
+reaches the core through the root multiplexer, and the timer paired it with
+the forwarded clock at a common edge 32 ns out (-967 ps at ``ack_wake``),
+which took the repair's effort; those pairs are cut, since the partners run on
+the forwarded clock in functional mode only.
+
+T43, the whole flow from synthesis with lanes at -215 ps: routed at +11.4 ps
+setup (SS) and -4.6 ps hold (FF) in the flow, no router marker, 41,393 cells.
+Sign-off (``--only slack,electrical``, folder so_t43):
+
+=============================  ============================  ============================
+Item                           T42 (S12)                     T43
+=============================  ============================  ============================
+Setup, func                    -37.5 ps, 150 seal inputs     -9.1 ps, 1 endpoint
+                                                             (``rst_ref_n`` bound)
+Output hold, func              -34.5 ps, 16 seal outputs     met
+Hold, shift                    met                           -9.0 ps, 9 ends at
+                                                             ``reg_addr`` (SS)
+Slew pins (SS, TT, FF)         84, 19, 16                    63, 28, 28
+Ports without a buffer         251                           15 (``scan_in``)
+Cells                          34,450                        41,393
+Hold buffers                   9,952                         16,921
+=============================  ============================  ============================
+
+The hold buffers grew, where a fall was expected. The forwarded clock leaves
+the port 73 ps after the registers' mean at SS, and the flow now times every
+stream output against it, so outputs launched at the mean are padded for
+hold against the later edge; that reading of the count was not traced
+further. The whole run S14 on T43 stopped at its placement check: 15 trunk
+buffers stood in rows whose tap cells the blockages had removed. Each trunk
+buffer in a strip or the channel now gets a tap cell beside it.
