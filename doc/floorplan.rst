@@ -235,14 +235,35 @@ the seal-response synchronizers in the strip above the lanes are still fed
 over the partitions. Their ports meet, but the same drift applies to them.
 
 Mean clock arrival in ps, from ``make clock-arrivals`` on the sign-off
-parasitics of each layout (run S12 for T42, S14 for T43). A lane's registers
+parasitics of each layout (run S12 for T42, folder so_t45 for T45). A lane's registers
 see their pin's edge after the lane's own tree, which its timing view gives as
-about 155 ps at SS, 115 ps at TT and 90 ps at FF.
+about 155 ps at SS, 120 ps at TT and 100 ps at FF; the last four rows add
+those figures to the pin's arrival and subtract the forwarded clock's.
 
-CLOCK_TABLE
+==============================  ========  ========  ========  ========  ========  ========
+Group                           T42 SS    T42 TT    T42 FF    T45 SS    T45 TT    T45 FF
+==============================  ========  ========  ========  ========  ========  ========
+``core_clk_out`` driver         748       566       462       814       651       563
+Top registers, mean             685       527       436       778       616       528
+Ingress slices                  700       537       444       783       624       536
+Egress slices                   701       539       447       813       640       545
+ACK slice                       706       556       468       815       646       548
+Seal-response synchronizers     705       548       458       799       633       539
+Table pin                       396       311       263       459       379       336
+Lane 0 pin                      436       358       313       631       509       445
+Lane 1 pin                      466       381       333       596       483       423
+Lane 2 pin                      446       366       320       613       491       426
+Lane 3 pin                      433       360       318       665       520       443
+Lane 0 registers less fwd.      -156      -88       -49       -28       -22       -18
+Lane 1 registers less fwd.      -127      -65       -28       -63       -48       -40
+Lane 2 registers less fwd.      -146      -80       -42       -46       -40       -37
+Lane 3 registers less fwd.      -160      -85       -44       +6        -11       -20
+==============================  ========  ========  ========  ========  ========  ========
 
-Run T43 left the seal ports with positive setup and output hold at every
-corner in sign-off, where T42 missed by 37.5 ps and 34.5 ps.
+On T42 the lanes' registers ran 127 to 160 ps ahead of the forwarded clock at
+SS and 28 to 49 ps at FF. On T45 they lie between 63 ps ahead and 6 ps behind
+at SS and 18 to 40 ps ahead at FF, and the seal ports meet setup and output
+hold at every corner in sign-off, where T42 missed by 37.5 ps and 34.5 ps.
 
 Layers and supply
 -----------------

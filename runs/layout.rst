@@ -630,3 +630,16 @@ hold against the later edge; that reading of the count was not traced
 further. The whole run S14 on T43 stopped at its placement check: 15 trunk
 buffers stood in rows whose tap cells the blockages had removed. Each trunk
 buffer in a strip or the channel now gets a tap cell beside it.
+
+T45 is T43 with those tap cells, the partitions' abstracts with their supply
+straps in pieces (so that the IR check spreads a partition's current over the
+straps where the top lands) and the PLL's supply pins as four fingers each.
+Its placement came out exactly as T43's (same placed report). Routed at
++6.6 ps setup and +1.7 ps hold in the flow, 40,960 cells, no router marker.
+Sign-off (``--only slack,electrical``, folder so_t45): setup -13.3 ps at SS on
+two endpoints (``u_lane0/egress_tdata[13]`` to lane 0's egress slice, about
+300 um away, now that the lanes are no longer clocked early), shift hold
+-11.5 ps at SS on 20 ``reg_addr`` inputs of the register port, 81 slew pins
+at SS (14 at TT, 12 at FF) and 17 ``scan_in`` ports without a buffer. The
+seal ports meet at every corner. The clock arrivals of T45 are in the
+floorplan document (section Clock distribution).

@@ -93,6 +93,9 @@ T41   ``qrr_top``    ECO route failed          -34.1        (not taken)  -1.2   
 T42   ``qrr_top``    routed, ECO, GDS          +2.0         0            -0.3         (not taken)  0       34,450, 4,339
 W1    ``qrr_top``    routed, GDS (trial)       -126.1       -6,968       (not taken)  (not taken)  37      37,373, 4,818
 E5    ``qrr_top``    routed, ECO, GDS (trial)  +5.1         0            +3.8         (not taken)  0       35,631, 4,391
+T43   ``qrr_top``    routed, ECO, GDS          +11.4        0            -4.6         (not taken)  0       41,393, 4,849
+T44   ``qrr_top``    stopped in routing        (not taken)  (not taken)  (not taken)  (not taken)  (none)  (not taken)
+T45   ``qrr_top``    routed, ECO, GDS          +6.6         0            +1.7         (not taken)  0       40,960, 4,781
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
@@ -129,6 +132,17 @@ E5 is T42 with the lanes' pin skew at -30 ps instead of -55 ps, rebuilt from
 the tree: sign-off (``--only slack,electrical``) read setup -29.1 ps at SS on
 313 endpoints, output hold -35.2 ps on 81, a shift hold miss of -8.6 ps at
 FF and 105 slew pins, worse than T42, and it was discarded.
+
+T43 to T45 form the fifth pass (*The lanes' clock round the table* in
+``runs/layout.rst``); their figures are the flow's routed report. T43 is the
+first top with the lanes' clock trunks and the forwarded-clock budgets in the
+flow's constraints, built from synthesis; the tree-step trials T43a to T43d
+before it are in the run record. T44 was T43 with tap cells beside the trunk
+buffers, rebuilt from the tree; it stopped in detailed routing when the
+partitions' views were written again under it, and was dropped. T45 is T43
+with those tap cells, the partitions' views with pieced supply pins and the
+PLL's supply fingers, built from synthesis; its placement came out exactly
+as T43's.
 
 Sign-off runs:
 
@@ -168,6 +182,9 @@ S12  ``qrr_top``    T42     whole run, 86 min,    -37.5       -34.5      FAIL (l
 S13  ``qrr_lane``   L6      whole run, 54 min,    +36.5       +10.8      SIGNOFF PASS; the top's
                             --record                                     levels then pass
                                                                          (``--only levels``)
+S14  ``qrr_top``    T43     whole run, stopped    (not taken) (not       FAIL (placement: 15
+                            after 2 min                       taken)     trunk buffers on wells
+                                                                         with no tap cell)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
