@@ -34,27 +34,48 @@ place: $(addprefix place-,$(LEVELS))
 
 # Continuous integration
 # -----------------------------------------------------------------------------
-# The bench, its mutants and coverage (from RTL freeze on) on the RTL, the lane through global placement with
-# its hard checks and the equivalence proof, the floorplan and scan check, and
-# the early sign-off of every level's constraints. Each sign-off call has its
-# own folder, because a run empties the one it writes.
+# The bench, its mutants and coverage on the RTL, the lane through global
+# placement with its hard checks and the equivalence proof, the floorplan and
+# scan check, the early sign-off of every level's constraints, the lane's scan
+# shift and the four-state reset check. Each sign-off call has its own folder,
+# because a run empties the one it writes.
+#
+# make ci runs them as one parallel graph on CI_JOBS cores and keeps going
+# past a failure, so that every check reports, and fails if any of them did.
+# The function checks set the wall time: the sign-off command compiles the
+# bench three times (bench, coverage, mutants), each build held up by one large
+# file on one core. At -j 4 it runs them one after another (23 minutes each
+# in run C1) and at -j 12 side by side, so its -j is 12 whatever the cores.
+# The layout side is finished long before.
 CI_DIR := $(BUILD)/ci
+CI_JOBS ?= $(shell nproc)
+CI_SIGNOFF_JOBS ?= 12
+CI_EARLY_JOBS ?= 4
+
+ci:
+	$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) ci-function ci-flow ci-early ci-own
 
 ci-function:
-	signoff run signoff/qrr_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/function
+	signoff run signoff/qrr_top.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/function
 
 # The top is synthesized against views of the placed partitions here, so that
 # CI needs no routing
-ci-early: place-qrr_lane place-qrr_table
-	$(MAKE) --no-print-directory VIEW_STAGE=3_place synth-qrr_top
-	signoff run signoff/qrr_lane.toml --early $(BUILD)/qrr_lane/placed.def -j 4 --out $(CI_DIR)/early_lane
-	signoff run signoff/qrr_table.toml --early $(BUILD)/qrr_table/placed.def -j 4 --out $(CI_DIR)/early_table
-	signoff run signoff/qrr_top.toml --early $(BUILD)/qrr_top/synth.v -j 4 --out $(CI_DIR)/early_top
+CI_VIEW_STAGE := 3_place
 
-ci: ci-function ci-flow ci-early
+ci-early: ci-early-qrr_lane ci-early-qrr_table ci-early-qrr_top
+
+ci-early-qrr_lane ci-early-qrr_table: ci-early-%: place-%
+	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(CI_EARLY_JOBS) --out $(CI_DIR)/early_$*
+
+ci-early-qrr_top: place-qrr_lane place-qrr_table
+	$(MAKE) --no-print-directory VIEW_STAGE=$(CI_VIEW_STAGE) synth-qrr_top
+	signoff run signoff/qrr_top.toml --early $(BUILD)/qrr_top/synth.v -j $(CI_EARLY_JOBS) --out $(CI_DIR)/early_qrr_top
+
+# The own simulations read the placed lane and the top's netlist
+ci-own: ci-flow ci-early-qrr_top
 	$(MAKE) --no-print-directory scan-shift-qrr_lane four-state
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-early-qrr_lane ci-early-qrr_table ci-early-qrr_top ci-own
 
 # Sign-off
 # -----------------------------------------------------------------------------
