@@ -42,7 +42,10 @@ synth: $(BUILD_DIR)/synth.v
 # -----------------------------------------------------------------------------
 # The netlist and constraints enter ORFS as its synthesis results. A new copy
 # drops every later stage, because ORFS is told (-o) not to rebuild them.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially (-j 1) even under a parallel make, since under -j it
+# asks for 2_1_floorplan.sdc, which no rule names, before the floorplan step
+# that writes it has finished.
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(LEVEL)/config.mk \
   WORK_HOME=$(BUILD_DIR) RESULTS_DIR=$(BUILD_DIR) LOG_DIR=$(BUILD_DIR)/logs \
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects \
