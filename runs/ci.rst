@@ -1,0 +1,98 @@
+CI wall time
+============
+
+``make ci`` is the test command that ``.ci/run`` calls. It aims at 20
+minutes. Run C1 timed its parts one at a time from an empty build folder, and
+run C2 timed the whole of ``.ci/run`` from a fresh clone after the changes
+below. Both ran on a shared 15-core machine, held to 4 threads.
+
+======  ===========================================  ============  =============================
+Run     What                                         Wall time     Threads
+======  ===========================================  ============  =============================
+C1      ``make ci-function`` (sign-off ``-j 4``)     75 min 24 s   4
+C1      ``make ci-flow``                             55 s          3, beside ``ci-function``
+C2      ``.ci/run``, fresh clone, empty build        41 min 30 s   4 cores (``taskset``), of 15
+======  ===========================================  ============  =============================
+
+C1: the bench is compiled three times in a row
+----------------------------------------------
+
+The function checks (lock, design, bench, coverage and mutants) took 75
+minutes, and the layout side (the lane's synthesis, placement, equivalence
+proof and floorplan check) under a minute. The sign-off command builds the
+bench three times, for the bench runs, for line coverage and for the mutants.
+At ``-j 4`` it compiled them one after another::
+
+   coverage/line0   10:56:23 to 11:19:49
+   bench            11:19:49 to 11:42:52
+   mutants/bench0   11:42:52 to 12:05:43
+
+Each build is held up by one file, ``Vbench_qrr_tb__6.cpp`` (18 MB), which
+compiles on one core for about 23 minutes while the rest of the build is done
+in the first minute. That file is the bench's main ``initial`` block: the
+simulator inlines every task of ``qrr_tb`` into it, which gives one coroutine
+of 250,000 lines. The runs themselves are short. The bench runs and
+coverage took under a minute, and the 108 mutant runs 5.5 minutes.
+
+Before the change, ``make ci`` ran its four parts in series: the function
+checks, then the lane's flow, then the table's placement, the views, the
+top's synthesis and the three early sign-off runs, then the lane's scan shift
+and the four-state check. The serial sum of C1's figures and C2's layout side
+is about 85 minutes on 4 threads. The whole serial target was not timed.
+
+Changes
+-------
+
+* ``make ci`` runs ``ci-function``, ``ci-flow``, ``ci-early`` and
+  ``ci-own`` as one graph under ``make -j CI_JOBS`` (``nproc`` unless set),
+  with ``--keep-going`` so that every check reports. It fails if any of them
+  fails. The table's placement, the views and the top's synthesis run beside
+  the lane's flow. Each level's early sign-off starts as soon as its own
+  placement or netlist is there, and the scan shift and four-state checks
+  start once the lane is placed and the top synthesized.
+* The function checks run with ``-j 12``. At that setting the sign-off
+  command compiles the three builds side by side (seen in a probe, three
+  compilers at once), so their 23 minutes are paid once.
+* ORFS is called with ``-j 1``. Under a parallel make it asked for
+  ``2_1_floorplan.sdc``, which no rule names, before the floorplan step had
+  written it, and both placements failed in the first attempt at C2.
+* ``.ci/run`` sets ``FLOW_HOME``, ``PDK_ROOT``, ``TMPDIR`` and
+  ``QT_QPA_PLATFORM`` itself, installs ``make``, ``python3``, ``perl`` and
+  ``patch`` where they are missing, and prints the cores and the wall time.
+
+Nothing was dropped. Every bench run, the 50 drawn mutants, coverage, the
+lane's flow with its hard checks, the equivalence proof, the floorplan and
+scan check, the three early sign-off runs, the scan shift and both
+four-state runs are still in ``make ci``.
+
+C2: the whole of CI from a fresh clone
+--------------------------------------
+
+``.ci/run`` ran from a fresh clone of commit 09c8f2b with an empty build
+folder, an empty ``HOME`` and only ``PATH`` in its environment, held by
+``taskset`` to 4 of the machine's 15 cores (so ``nproc`` and ``CI_JOBS``
+were 4), at the same time as other engineers' sign-off runs. Every check
+passed and it ended with ``ci: exit 0 after 2490 s``.
+
+==================================================  ==================
+Part                                                Finished after
+==================================================  ==================
+Lane synthesized, placed, equivalence proved        2 min 5 s
+Table placed, top synthesized on the placed views   5 min 38 s
+Early sign-off of the lane, top and table           7 to 9 min 17 s
+Scan shift of the lane, four-state RTL and netlist  8 min 58 s
+Bench builds (bench, mutants, coverage), together   33 to 36 min
+Function checks and all of CI                       41 min 30 s
+==================================================  ==================
+
+The three bench builds now overlap, so CI takes about one build and the
+runs, not three builds. It is still over 20 minutes. The three compilers
+shared 4 cores with the layout side for the first 9 minutes and with other
+users' jobs, and each took 31 to 36 minutes where C1's took 23. With a free
+core for each build the same graph would take one build (about 23 minutes)
+and the runs (about 6), near 30 minutes, whatever the core count. Only a
+smaller main block of the bench, whose tasks are inlined into one function,
+would bring that below 20 minutes, and the bench was not changed here.
+
+The lock check was N/A in the clone, since the clone lies outside the
+project's tree and finds no ``../shared/lock``. It passed in C1.
