@@ -343,8 +343,10 @@ run for that review; each finding was then worked on the layouts named here.
        distribution). The ACK slice and the seal-response synchronizers
        north of the lanes are still fed over the partitions; their ports
        meet, and this is listed as open (CR-3).
-     - Sign-off ``slack`` on T43 (folder so_t43, seal ports met at every
-       corner) and the whole run on the final top.
+     - Sign-off ``slack`` on T43 and T45 (seal ports met at every corner)
+       and the whole run S15. The longer tree of T45 left the egress
+       slices' registers 63 ps after the port registers' mean at SS, over
+       the port-skew window (S15, open).
    * - FP-2
      - The flow's constraints left out the stream budgets against
        ``core_clk_out`` that sign-off's functional constraints check, so the

@@ -643,3 +643,14 @@ two endpoints (``u_lane0/egress_tdata[13]`` to lane 0's egress slice, about
 at SS (14 at TT, 12 at FF) and 17 ``scan_in`` ports without a buffer. The
 seal ports meet at every corner. The clock arrivals of T45 are in the
 floorplan document (section Clock distribution).
+
+Own checks on T45 (top from the whole run S15, lane from S13, table from
+S11): flat timing setup -15.1 ps in func at SS (``u_lane0/output931``, the
+same egress path), hold +4.8 ps in func at FF (-0.007 ps on T42), shift
+passes; the PLL's pins pass in both modes (hold margin 10.4 ps); 69 of the
+partitions' port groups lie outside their budgets (58 on T42), since the
+budgets were not derived again. The whole run S15 found the port skew at SS
+over its window: the egress slices' registers came 63 ps after the port
+registers' mean (``u_egress_slice3``), where T42 had them within it. The tree
+of T45 waits for the lanes' trunks (mean insertion 778 ps at SS against
+685 ps), and the slices spread further from the mean.
