@@ -96,3 +96,8 @@ would bring that below 20 minutes, and the bench was not changed here.
 
 The lock check was N/A in the clone, since the clone lies outside the
 project's tree and finds no ``../shared/lock``. It passed in C1.
+
+C3 ran ``.ci/run`` the same way (a fresh clone, an empty HOME, four of the 15
+cores) on commit 26e9a22, the commit after the top's fifth pass, while a
+whole sign-off run of the top held most of the machine: exit 0 after
+2,368 s (39.5 min).

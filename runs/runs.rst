@@ -185,6 +185,11 @@ S13  ``qrr_lane``   L6      whole run, 54 min,    +36.5       +10.8      SIGNOFF
 S14  ``qrr_top``    T43     whole run, stopped    (not taken) (not       FAIL (placement: 15
                             after 2 min                       taken)     trunk buffers on wells
                                                                          with no tap cell)
+S15  ``qrr_top``    T45     whole run, 84 min,    -13.3       -11.5      FAIL (clocks: port skew
+                            --record                                     62.6 ps; ir: four stale
+                                                                         pending rows, every rail
+                                                                         passes); open: slack,
+                                                                         electrical; levels pass
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
