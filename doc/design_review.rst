@@ -378,7 +378,8 @@ run for that review; each finding was then worked on the layouts named here.
        VDD 0.754%, VSS 0.611%). The PLL's supply pins are four fingers each,
        every strap with its own feed point. The IR sum now sums the runs'
        own figures at 2% a rail.
-     - Record of the top IR supply pins; the whole run on the final top.
+     - Whole run S15 on T45: VDD 0.74%, VSS 0.70%, PLL rails 0.92%;
+       ``make ir-sum`` on S15 with S13 and S11 passes.
    * - FP-5
      - A top build passed through each partition's finish and merged its GDS
        again, which voided the partition's sign-off for the top's levels
@@ -387,7 +388,7 @@ run for that review; each finding was then worked on the layouts named here.
      - Fixed: the flow's GDS merge hangs on a phony check; the finish step
        now merges only a GDS older than its DEF, and copies only changed
        content.
-     - The top's ``levels`` check in the whole run on the final top.
+     - The top's ``levels`` check passes in the whole run S15.
    * - FP-6
      - Flat timing (-35.1 ps setup in func at SS, -0.007 ps hold at FF) and
        58 partition port groups outside their budgets on T42.
