@@ -35,8 +35,8 @@ View                       Built from                                      Note
                                                                            open, supplies on M9 and the PLL pair on M7
 ``qrr_top_{ss,tt,ff}.lib`` ``6_final.odb``, the top's sign-off SPEF, the   functional mode, one session a corner,
                            functional SDC without its driving cells        no driving cell on any arc
-``qrr_top_{func,shift}``   the sign-off SDC of the mode, read on the       helper calls resolved, library names
-``.sdc``                   final top at all three corners                  removed so any corner's views read it
+``qrr_top_{func,shift}``   the sign-off SDC of the mode, read on the       at_mean_arrival calls resolved, library
+``.sdc``                   final top at all three corners                  names removed so any corner's views read it
 ``qrr_{top,lane,table}``   the last sign-off run's ``layout/final.v``
 ``.v``
 ``LEVEL_{ss,tt,ff}.spef``  the last sign-off run's ``parasitics``          ASAP7 has one RC set, so the three

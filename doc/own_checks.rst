@@ -59,7 +59,7 @@ the top's sign-off run sees them:
 * The port budgets of the top count from the mean clock arrival at the top's
   registers. In the top's run the partitions are blocks and their registers
   do not count. In the flat session they would, and they sit behind the root
-  gates and their own trees, so the helper's register list is cut to the
+  gates and their own trees, so at_mean_arrival's register list is cut to the
   top's registers as soon as the constraints have sourced it.
 * The partitions' own constraints give the typical-only memory views
   (``fakeram_256x128``, ``fakeram7_256x32``, ``fakeregfile_64x64``) 10% more

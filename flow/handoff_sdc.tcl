@@ -12,7 +12,7 @@ foreach corner $::env(CORNERS) {
 }
 
 # Every corner is loaded, so that each port budget's reference pin is the
-# register nearest the mean arrival at all of them, as the helper picks it.
+# register nearest the mean arrival at all of them, as at_mean_arrival picks it.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -94,8 +94,8 @@ and the runs (about 6), near 30 minutes, whatever the core count. Only a
 smaller main block of the bench, whose tasks are inlined into one function,
 would bring that below 20 minutes, and the bench was not changed here.
 
-The lock check was N/A in the clone, since the clone lies outside the
-project's tree and finds no ``../shared/lock``. It passed in C1.
+The lock check was N/A in the clone, which has no copy of the locked limits
+beside it. It passed in C1.
 
 C3 ran ``.ci/run`` the same way (a fresh clone, an empty HOME, four of the 15
 cores) on commit 26e9a22, the commit after the top's fifth pass, while a
