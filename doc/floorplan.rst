@@ -226,10 +226,10 @@ under the table's end (lanes 0 and 1 on the west, 2 and 3 on the east). From
 there a trunk of ``BUFx12f_ASAP7_75t_L`` buffers, at most 80 um apart, runs up
 the side strip and along the channel between the table and the lanes to the
 lane's clock pin (``flow/qrr_top/clock_trunk.tcl``). The two lanes on one side
-keep 1.8 um apart. The trunk is built ahead of the tree, so the tree builder
-counts its delay and brings the clock to the gate early enough. Each lane's
-pin carries a latency of -215 ps, the lane's own tree (about 155 ps at SS)
-and a margin for the trunk, and the forwarded clock's port buffer -160 ps.
+keep 1.8 um apart. The trunk is built ahead of the tree. The tree builder
+counts the trunk's buffers but not the lane's own tree behind them (without
+a latency the lanes' registers came 240 ps late), so each lane's pin carries
+-215 ps, found by trial, and the forwarded clock's port buffer -160 ps.
 The table's clock pin is reached in the south strip, and the ACK slice and
 the seal-response synchronizers in the strip above the lanes are still fed
 over the partitions. Their ports meet, but the same drift applies to them.
@@ -248,7 +248,7 @@ Top registers, mean             685       527       436       778       616     
 Ingress slices                  700       537       444       783       624       536
 Egress slices                   701       539       447       813       640       545
 ACK slice                       706       556       468       815       646       548
-Seal-response synchronizers     705       548       458       799       633       539
+Seal-response synchronizers     708       557       468       810       640       542
 Table pin                       396       311       263       459       379       336
 Lane 0 pin                      436       358       313       631       509       445
 Lane 1 pin                      466       381       333       596       483       423

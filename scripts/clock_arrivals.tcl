@@ -32,12 +32,13 @@ proc mean_arrival { pins } {
 
 set out [open $::env(CLOCK_OUT) w]
 puts $out "group\tcorner\tpins\tarrival_ps"
+# Port reset synchronizers 4 to 7 serve the seal streams
 set groups {
   core_clk_out_driver {driver core_clk_out}
   ingress_slices {cells u_ingress_slice*}
   egress_slices {cells u_egress_slice*}
   ack_slice {cells u_ack_slice*}
-  seal_resets {cells u_reset.g_port_reset*}
+  seal_reset_syncs {match {u_reset.g_port_reset*} {g_port_reset\\?\[[4-7]\\?\]}}
   all_top_registers {cells *}
   u_lane0_pin {pin u_lane0/clk}
   u_lane1_pin {pin u_lane1/clk}
@@ -51,6 +52,15 @@ foreach { name spec } $groups {
     driver { set pins [get_pins -of_objects [get_nets $pattern] -filter "direction==output"] }
     pin { set pins [get_pins $pattern] }
     cells { set pins [get_pins -of_objects [get_cells $pattern] -filter "name==CLK"] }
+    match {
+      set cells {}
+      foreach cell [get_cells [lindex $spec 1]] {
+        if { [regexp [lindex $spec 2] [get_full_name $cell]] } {
+          lappend cells $cell
+        }
+      }
+      set pins [get_pins -of_objects $cells -filter "name==CLK"]
+    }
   }
   lassign [mean_arrival $pins] arrival count
   puts $out [format "%s\t%s\t%d\t%.1f" $name $corner $count $arrival]

@@ -7,7 +7,7 @@
 # with the corner), so the lanes' registers ran 140 ps ahead of the forwarded
 # clock at SS and 48 ps at FF (run S12). Through buffers that stand at most
 # TRUNK_STEP apart, the lanes' clock path has the same make-up as the rest of
-# the tree, and the tree builder balances it as the design's own buffers.
+# the tree.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set trunk_cell [[ord::get_db] findMaster $::env(TRUNK_CELL)]
@@ -154,16 +154,14 @@ foreach lane $lanes {
   # trunk's first buffer beside it; the tree builder brings the clock to the
   # gate through the south strip.
   set gate [$driver getInst]
-  if { [string match ICG* [[$gate getMaster] getName]] } {
-    lassign [legal_site [$gate getMaster] $side_x $below_table] left bottom orient
-    $gate setOrient $orient
-    $gate setLocation $left $bottom
-    $gate setPlacementStatus PLACED
-    set from [list $side_x $below_table]
-  } else {
-    lassign [$gate getLocation] start_x start_y
-    set from [list $start_x [expr { min($start_y, $below_table) }]]
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    error "the clock of $name comes from [$gate getName], not from its clock gate"
   }
+  lassign [legal_site [$gate getMaster] $side_x $below_table] left bottom orient
+  $gate setOrient $orient
+  $gate setLocation $left $bottom
+  $gate setPlacementStatus PLACED
+  set from [list $side_x $below_table]
 
   # Corners of the run: in the side strip at the channel, and in the channel
   # under the lane's pin

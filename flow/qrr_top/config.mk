@@ -53,26 +53,16 @@ export SCAN_EXCLUDE = *stage[0]*
 # -240 ps at seal_req3_tdata[122], 83 fF on the lane's pin).
 export DONT_BUFFER_PORTS = 1
 
-# Clock tree: the builder balances each partition's pin by its timing view's
-# insertion delay, and builds a latency set on the pin as skew on top of that.
-# The placement constraints' pin latencies (the whole insertion delay) were so
-# counted twice (run T30: the lanes' pins 320 ps before the slices at SS where
-# 145 ps were due, the table's 505 where 255 were). The last stretch to a
-# lane's pin is wire over the table, which scales less across corners than the
-# registers' buffers, so no one figure balances both corners: -55 ps left the
-# lanes' registers 100 ps early at SS and 30 ps early at FF (run T31), none
-# left them about 80 ps late at FF (run T32), and the hold buffers at the seal
-# response ports then crowded the strip above the lanes: -40 ps overflowed it
-# at global routing (run T33). The lanes stay early at both corners.
-#
-# The forwarded clock's port buffer is balanced like a register, so the edge
-# at the port came its own delay after the registers' mean: 115 ps at SS and
-# 63 ps at FF (run T40). The stream ports are timed against that edge too,
-# and the seal inputs into the lanes missed setup and the seal request
-# outputs hold at SS. The buffer's input takes the edge 100 ps early.
+# Clock tree: each lane's clock goes round the table through buffers from its
+# gate (clock_trunk.tcl), so the lanes' registers and the forwarded clock move
+# together across the corners. The builder does not count a lane's own tree
+# (about 155 ps at SS) behind the trunk, and without a latency the lanes'
+# registers came 240 ps late (trial T43b); -215 ps leaves them 14 to 49 ps
+# after the registers' mean at SS (T43d). The forwarded clock's port buffer
+# is balanced like a register and its own delay comes on top, so its input
+# takes the edge early; -160 ps still leaves the port 36 ps after the mean
+# at SS (T45), where -100 ps had left it 63 ps after (T42).
 export CTS_PIN_LATENCY = {u_lane*/clk} -215 {u_table/clk} -15 {core_clk_out_buffer*/A} -160
-
-# Each lane's clock goes round the table through buffers (clock_trunk.tcl)
 export CLOCK_TRUNK_TCL = $(FLOW_DIR)/qrr_top/clock_trunk.tcl
 export TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export TRUNK_STEP = 80
