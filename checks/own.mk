@@ -63,7 +63,17 @@ port-budgets:
 	python3 scripts/flat_timing_check.py --results $(OWN)/flat budgets \
 	  --budgets qrr_lane=signoff/qrr_lane.toml --budgets qrr_table=signoff/qrr_table.toml
 
-.PHONY: flat-timing port-budgets
+# The same figures as a report for integration, the worst lane copy for each
+# group, written to BUDGETS_REPORT
+BUDGETS_REPORT ?= $(OWN)/budgets/port_budgets.txt
+
+budgets-report:
+	python3 scripts/flat_timing_check.py --results $(OWN)/flat report --out $(BUDGETS_REPORT) \
+	  --budgets qrr_lane=signoff/qrr_lane.toml --budgets qrr_table=signoff/qrr_table.toml \
+	  $(foreach copy,$(filter u_lane%,$(PARTITION_COPIES)),--copy $(copy)=qrr_lane) \
+	  $(foreach copy,$(filter u_table,$(PARTITION_COPIES)),--copy $(copy)=qrr_table)
+
+.PHONY: flat-timing port-budgets budgets-report
 
 # PLL pin timing
 # -----------------------------------------------------------------------------

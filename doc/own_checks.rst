@@ -118,6 +118,20 @@ two is counted on the outside, which makes both figures a little pessimistic
 at SS. Ports without a budget row (``clk`` and, in ``func``, ``scan_in``,
 which has its own bound) are listed and not judged.
 
+``make budgets-report`` writes the same figures for chip integration into
+``build/own/budgets/port_budgets.txt`` (``BUDGETS_REPORT``). There each port
+group of the lane is given once, for the copy with the least margin, and
+the shift mode's ports are grouped by their functional budget row, so that a
+group can be followed through both modes. A row gives what the routed top
+takes for that group, the budget in the partition's sign-off configuration
+and the margin, negative when the group lies outside. The file opens with
+the parasitics that each session read and the mean clock arrivals that the
+figures count from. The target removes the old report first and writes none
+when a results folder, a session summary, a ports table, a budget
+configuration or any copy's figure for a budgeted group is missing. Like
+``make port-budgets`` it fails when a group lies outside its budget, but it
+still writes the report then.
+
 IR drop over both levels
 ------------------------
 
