@@ -223,3 +223,52 @@ against the forwarded clock, and meets in shift. The first run of the check
 wrote the worst slack rounded to 0.1 ps and so judged -0.007 ps as met; the
 sessions now write it to 0.001 ps, and the func-FF session, run again,
 fails as it should.
+
+Fifth pass: top T45 with lane L6 and table B6
+---------------------------------------------
+
+``make flat-timing`` on the routed top T45, with the netlist and parasitics
+of the top's whole run S15, the lane's S13 and the table's S11, one session a
+mode and corner at two threads. The figures below were read again from the
+sessions' ``summary.tsv`` and ``*.ends.rpt`` by ``scripts/flat_timing_check.py
+timing``; the sessions were not run again.
+
+=========  ======  ==========  ========  ===============================================
+Session    Check   Worst (ps)  TNS (ps)  Worst endpoint
+=========  ======  ==========  ========  ===============================================
+func-SS    setup   -15.1       -26.9     ``u_egress_slice0.main_data[16]``, from lane 0's
+                                         egress (``u_lane0/output931``)
+func-FF    hold    +4.8        0         ``u_ingress_slice1.main_data[74]/SI``
+shift-SS   setup   +4,768.7    0         ``u_ingress_slice3.main_data[16]/SI``
+shift-FF   hold    +4.8        0         ``u_ingress_slice1.main_data[74]/SI``
+=========  ======  ==========  ========  ===============================================
+
+No driver with a load was left without parasitics (89 without a load are
+counted), none partly annotated, and no register unclocked. Setup fails at
+four endpoints of lane 0's egress slice, -15.1 ps to -0.7 ps. The lane's
+output buffer drives 46 fF at a slew of 231 ps and the wire to the slice,
+about 300 um along the south strip, takes most of the path::
+
+   910.2 v u_lane0/output931/Y (BUFx2_ASAP7_75t_L)
+  1035.9 v wire75819/A (HB1xp67_ASAP7_75t_SL)
+  1607.1 v u_egress_slice0.main_data[16]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_L)
+   -15.1   slack (VIOLATED)
+
+Sign-off S15 gives -13.3 ps on the same kind of path. Hold, which failed by
+0.007 ps on T42, meets by 4.8 ps in both modes. The worst hold end inside a
+partition is ``u_lane2/u_request.response_largest[57]`` (+6.6 ps), a table
+response. The worst slack across each boundary in ``func`` at SS is lane 0
+-15.1 ps, lanes 1 to 3 +18.2 to +20.9 ps and the table +48.4 ps, and at FF
++6.6 ps (lane 2 and the table) to +14.7 ps.
+
+=========  ============  =============
+Session    T42 (ps)      T45 (ps)
+=========  ============  =============
+func-SS    -35.1         -15.1
+func-FF    -0.007        +4.8
+shift-SS   +4,852.4      +4,768.7
+shift-FF   +0.1          +4.8
+=========  ============  =============
+
+The port budgets of these sessions are in *Partition port budgets from the
+routed top T45*.

@@ -1,0 +1,103 @@
+Partition port budgets from the routed top T45
+==============================================
+
+``make budgets-report`` read the flat timing results of the routed top T45
+with lane L6 and table B6 (``build/own/flat``, the four sessions of
+*Flat timing and port budgets on top runs T16 and T19*, section Fifth pass).
+Those sessions read the netlists and parasitics of the top's whole run S15,
+the lane's S13 and the table's S11, and were not run again. The budgets are
+the rows of ``signoff/qrr_lane.toml`` and ``signoff/qrr_table.toml``, which
+give the same figures as the partitions' functional and shift constraints.
+The report gives each group once, for the lane copy with the least margin.
+
+31 of the 120 groups lie outside their budget. ``make port-budgets``, which
+counts each lane copy apart, finds 69, the figure in the README. The
+groups outside, with what the top gives, the budget and the margin in ps
+and the number of lane copies outside:
+
+=========  ==================  ==========  =========  =======  =======  ======
+Level      Group               Mode, side  Top gives  Budget   Margin   Copies
+=========  ==================  ==========  =========  =======  =======  ======
+lane       ``egress_*`` out    func SS     752.0      300      -452.0   4
+lane       ``ingress_*`` out   func SS     486.1      300      -186.1   4
+lane       ``ingress_*`` in    func SS     483.3      300      -183.3   4
+lane       ``rst_n`` in        func SS     453.7      300      -153.7   3
+lane       ``sleep_*`` in      func SS     452.2      300      -152.2   4
+lane       ``seal_req_*`` out  func SS     704.2      580      -124.2   4
+lane       ``seal_rsp_*`` in   func SS     698.6      580      -118.6   4
+lane       ``cfg_*`` out       func SS     416.3      300      -116.3   3
+lane       ``egress_*`` in     func SS     396.6      300      -96.6    3
+lane       ``cfg_*`` in        func SS     386.7      300      -86.7    4
+lane       ``seal_rsp_*`` out  func SS     662.0      580      -82.0    4
+lane       ``seal_req_*`` in   func SS     636.3      580      -56.3    4
+lane       ``idle`` out        func SS     320.6      300      -20.6    3
+lane       ``seal_req_*`` out  func FF     -43.8      0        -43.8    4
+lane       ``lane_rsp_*`` in   shift FF    -6.3       0        -6.3     3
+lane       ``seal_rsp_*`` out  func FF     -5.7       0        -5.7     1
+lane       ``lane_rsp_*`` in   func FF     -3.9       0        -3.9     2
+table      ``cfg_*`` out       func SS     535.8      300      -235.8   1
+table      ``ack_*`` in        func SS     464.7      300      -164.7   1
+table      ``cfg_*`` in        func SS     393.6      300      -93.6    1
+table      ``sleep_*`` in      func SS     354.0      300      -54.0    1
+table      ``lane_req_*`` in   func SS     343.5      320      -23.5    1
+table      ``ack_*`` out       func SS     316.2      300      -16.2    1
+table      ``cfg_*`` out       func FF     -41.2      0        -41.2    1
+table      ``cfg_*`` out       shift FF    -38.9      0        -38.9    1
+table      ``lane_rsp_*`` out  func FF     -27.3      0        -27.3    1
+table      ``lane_rsp_*`` out  shift FF    -24.9      0        -24.9    1
+table      ``lane_req_*`` out  func FF     -24.1      0        -24.1    1
+table      ``lane_req_*`` out  shift FF    -21.7      0        -21.7    1
+table      ``ack_*`` out       func FF     -18.6      0        -18.6    1
+table      ``ack_*`` out       shift FF    -16.3      0        -16.3    1
+=========  ==================  ==========  =========  =======  =======  ======
+
+::
+
+   level      group          dir     mode   corner top gives     budget   margin  out  worst copy, pin
+   qrr_lane   egress_*       output  func   SS         752.0  max   300   -452.0    4  u_lane0 egress_tdata[16]
+   qrr_lane   seal_req_*     output  func   FF         -43.8  min     0    -43.8    4  u_lane3 seal_req_tvalid
+   qrr_table  cfg_*          output  func   SS         535.8  max   300   -235.8    1  u_table cfg_rsp_valid
+   qrr_table  cfg_*          output  func   FF         -41.2  min     0    -41.2    1  u_table cfg_rsp_largest[21]
+   BUDGETS REPORT FAIL: 31 of 120 groups outside their budget
+
+Every shift group at SS lies within its 4.0 ns. The table-to-lane groups
+at SS (``lane_req_*`` out of the lane, ``lane_rsp_*`` into it and out of the
+table) hold with 123.9 ps and more. At FF a negative figure means that the
+top needs the data later than the budget's 0 ps minimum: an input that comes
+before the partition's mean edge, or an output that must stay longer after
+it. The table's mean clock arrival at FF is 464.5 ps, 24 to 45 ps before the
+lanes' (488.4 to 509.8 ps) and the top's (511.8 ps), which accounts for the
+table's outputs at FF.
+
+Most of these groups miss by far more than the flat timing does. Flat
+timing fails only on lane 0's egress (-15.1 ps) and meets hold by 4.8 ps,
+because the partitions' own paths at those ports are shorter (at SS) or
+longer (at FF) than their budgets demanded. The budgets themselves still
+rest on the planning figures of the *Yonne-QRR timing budgets* and are not
+derived again from T45, so the partitions were closed against a top kinder
+than the routed one.
+
+Failures seen
+-------------
+
+The report removes its old file first and writes none when an input is
+missing. On a missing results folder, on a copy of the results with
+``func-FF/ports.tsv`` removed, on a copy with lane 3's rows taken out of
+``shift-SS/ports.tsv``, and on a copy with the ``done`` line taken out of a
+session summary it stopped with::
+
+   BUDGETS REPORT FAIL: results folder build/own_absent/flat is missing
+   BUDGETS REPORT FAIL: build/scratch/flat/func-FF/ports.tsv is missing
+   BUDGETS REPORT FAIL: 19 figures missing, no report written
+   BUDGETS REPORT FAIL: build/scratch/flat/func-SS/summary.tsv ends before the session finished
+
+Not run or not checked
+----------------------
+
+The flat sessions were not run again, and there is no TT session. The
+budgets are taken from the sign-off configurations, not parsed from the
+constraints. The figures are read at the first leaf pin inside each
+partition (*Checks across the levels*, section Port budgets), so the
+top's short wire into that pin counts on the outside. All timing through the
+SRAMs and register files rests on their typical-only views and is an
+estimate. The report is not part of ``make handoff``.
