@@ -18,49 +18,109 @@ Hand-off views
 ``make handoff`` writes every view into ``build/handoff/`` from the final
 databases and the last sign-off run of each level, so it runs after ``make
 signoff``. The inputs are make variables (``HANDOFF_*`` in
-``flow/handoff.mk``). The target first empties the folder, and it fails when
-an input is missing or empty, when a view comes out missing, empty or without
-its header, when the PLL's committed views differ from what their generator
-writes, and when a layout or partition view that it reads is not the file
-that the level's last sign-off run judged (by the checksums in that run's
-report). ``MANIFEST.tsv`` lists each view with its checksum and each level's
-last sign-off verdict.
+``flow/handoff.mk``). The target first empties the folder and then calls one
+rule for each kind of view. It fails when an input is missing or empty, when
+a view comes out missing, empty or without its header, when the PLL's
+committed views differ from what their generator writes, and when a layout
+or partition view that it reads is not the file that the level's last
+sign-off run judged (by the checksums in that run's report).
+``MANIFEST.tsv`` lists each view with its checksum and each level's last
+sign-off verdict.
 
-=========================  ==============================================  ==========================================
-View                       Built from                                      Note
-=========================  ==============================================  ==========================================
-``qrr_top.gds``            the top's merged ``final.gds``, checked         the PLL is its abstract: outline, pins
-                           against each partition's own ``final.gds``      and labels, no drawn metal
-``qrr_top.lef``            ``build/qrr_top/6_final.odb``                   every layer blocked over the die, pins
-                                                                           open, supplies on M9 and the PLL pair on M7
-``qrr_top_{ss,tt,ff}.lib`` ``6_final.odb``, the top's sign-off SPEF, the   functional mode, one session a corner,
-                           functional SDC without its driving cells        no driving cell on any arc
-``qrr_top_{func,shift}``   the sign-off SDC of the mode, read on the       at_mean_arrival calls resolved, library
-``.sdc``                   final top at all three corners                  names removed so any corner's views read it
-``qrr_{top,lane,table}``   the last sign-off run's ``layout/final.v``
-``.v``
-``LEVEL_{ss,tt,ff}.spef``  the last sign-off run's ``parasitics``          ASAP7 has one RC set, so the three
-                                                                           corners' files are the same
-``qrr_pll.lef``,           ``views/qrr_pll_views.py``                      from the PLL's data-sheet figures
+The LEF, Liberty and SDC views of the top are written by a rule for their
+own file in ``build/handoff/``, in a session of the layout tool each.
+
+============================  ==================  =============================================  ===========================================
+View                          Rule                Built from                                     Note
+============================  ==================  =============================================  ===========================================
+``qrr_top.gds``               ``handoff-gds``     the top's merged ``final.gds``, checked        the PLL is its abstract: outline, pins
+                                                  against each partition's own ``final.gds``     and labels, no drawn metal
+``qrr_top.lef``               file rule           ``build/qrr_top/6_final.odb``                  every layer blocked over the die, pins
+                                                                                                 open, supplies on M9 and the PLL pair on M7
+``qrr_top_{ss,tt,ff}.lib``    file rule           ``6_final.odb``, the top's sign-off SPEF, the  functional mode, one session a corner,
+                                                  functional SDC without its driving cells       no driving cell on any arc
+``qrr_top_{func,shift}.sdc``  file rule           the sign-off SDC of the mode, read on the      at_mean_arrival calls resolved, library
+                                                  final top at all three corners                 names removed so any corner's views read it
+``qrr_{top,lane,table}.v``    ``handoff-copies``  the last sign-off run's ``layout/final.v``
+``LEVEL_{ss,tt,ff}.spef``     ``handoff-copies``  the last sign-off run's ``parasitics``         ASAP7 has one RC set, so the three
+                                                                                                 corners' files are the same
+``qrr_pll.lef``,              ``handoff-pll``     ``views/qrr_pll_views.py``                     from the PLL's data-sheet figures
 ``qrr_pll_*.lib``
-=========================  ==============================================  ==========================================
+``MANIFEST.tsv``              ``handoff``         the views above and each level's sign-off      checksums and verdicts
+                                                  report
+============================  ==================  =============================================  ===========================================
 
-The top's Liberty has arcs for the register port (``reg_clk``) and the
-``ref_clk`` pins only. The stream ports are timed to ``core_clk``, which starts
-at the PLL's output inside the block, and Liberty cannot relate them to the
-generated clock on ``core_clk_out``. Their timing at chip level is the
-partner budgets below, against ``core_clk_out``, as the sign-off constraints
-give them.
+The reports that go with the views are made by the project's own checks
+(*Checks across the levels*) into ``build/own/``. They read the final
+netlists and parasitics of each level's last whole sign-off run, which
+``FINAL_NETLIST_LEVEL`` and ``FINAL_SPEF_LEVEL`` in ``checks/own.mk`` can
+point elsewhere. ``make handoff`` does not copy them.
+
+=====================  =========================  ====================================  ==========================================
+Report                 Target                     Built from                            Output
+=====================  =========================  ====================================  ==========================================
+Flat timing            ``make flat-timing``       every level's final netlist and       ``build/own/flat/SESSION/``: worst paths,
+                                                  parasitics, the top's SDC of each     endpoints, ports and summary per session
+                                                  mode
+Port budgets           ``make budgets-report``    the flat timing results and the       ``build/own/budgets/port_budgets.txt``
+                                                  partitions' sign-off configurations
+PLL pin timing         ``make pll-pins``          the top's final netlist and           ``build/own/pll/SESSION/sta.log``
+                                                  parasitics, the partitions' views
+Clock arrivals         ``make clock-arrivals``    the same, at SS, TT and FF            ``build/own/clock/CORNER.tsv``
+IR sum                 ``make ir-sum``            each level's sign-off IR results      printed
+Idle power ratio       ``make idle-power``        each level's idle and workload        printed
+                                                  power runs
+=====================  =========================  ====================================  ==========================================
+
+Measured at hand-off
+~~~~~~~~~~~~~~~~~~~~
+
+The latest layouts are top T45, lane L6 and table B6. The lane (runs S10 and
+S13) and the table (S11) are signed off. The top is not: its whole run S15
+ends in SIGNOFF FAIL (port skew, with setup, hold in ``shift``, slew and
+port buffers open), so the views are those of the best routed top and not
+of a signed-off one. The open items stand in ``signoff/pending``.
+
+=============================  ==========================================  =========================================
+Figure                         Value                                       Run
+=============================  ==========================================  =========================================
+Flat timing, ``func``          setup -15.1 ps at SS (lane 0's egress to    ``make flat-timing`` on T45 (S15) with
+                               its slice), hold +4.8 ps at FF              L6 (S13) and B6 (S11)
+Flat timing, ``shift``         setup +4,768.7 ps, hold +4.8 ps             the same
+Partition port budgets         31 of 120 groups outside their budget       ``make budgets-report`` on those results
+                                                                           (*Partition port budgets from the routed
+                                                                           top T45*)
+PLL configuration pins,        setup +6,068.9 ps at SS, hold +10.4 ps at   ``make pll-pins`` on T45 (S15)
+``func``                       FF, source latency 70.0 ps
+PLL configuration pins,        setup +9,668.9 ps at SS, hold +10.4 ps at   the same
+``shift``                      FF
+Idle power ratio               8.68% (9.30 mW idle, 107.13 mW workload,    ``make idle-power`` on T42, L6 and B6;
+                               standard cells at TT)                       not measured on T45
+Static IR drop, summed         VDD 0.738%, VSS 0.702%, PLL rails 0.923%    ``make ir-sum`` on S15, S13 and S11
+=============================  ==========================================  =========================================
+
+Estimates
+~~~~~~~~~
 
 These figures are estimates, because they rest on views that were not
 characterized:
 
 * all timing through the SRAMs and register files, whose ``fakeram`` views
-  are typical only (derated by 10% at every corner),
+  are typical only (derated by 10% at every corner). That covers the
+  partitions' own slack, their timing views in the top, the flat timing and
+  the port budgets, wherever a path starts or ends at a macro,
 * everything at the PLL's pins (its 70 ps source latency, 120 ps setup and
-  40 ps hold, pin loads), which come from its data sheet, not from its
-  layout,
-* the PLL's supply current (3 mW) in the IR figures.
+  40 ps hold, pin loads), which comes from its data sheet and not from its
+  layout. The PLL pin timing rests on these alone, and every absolute core
+  clock arrival below includes the 70 ps,
+* the PLL's supply current (3 mW) in the IR figures of ``VDD_PLL`` and
+  ``VSS_PLL``, and the macros' power (the specification's full-load figures)
+  in those of ``VDD`` and ``VSS``,
+* the lanes' register arrivals in the clock table below, which add the lane
+  view's own tree delay to the arrival at the lane's clock pin.
+
+The hand-off GDS has no drawn metal inside the PLL, so DRC and LVS of the
+block say nothing about the PLL itself.
 
 Clocks
 ------
@@ -83,12 +143,48 @@ engine, AEAD engine, MAC and ACK source) must clock its interface registers
 from the ``core_clk_out`` of the same block. Each of the two blocks on the chip
 has its own clock, and the two are not related.
 
-The edge at ``core_clk_out`` is within the sign-off port-skew window of the
-mean clock arrival at the block's port registers, so the stream budgets below
-count from that edge. The chip's clock tree from ``core_clk_out`` to a
-partner's registers should be balanced so that those registers see the edge at
-the time it leaves the block. Any insertion delay that remains comes out of
-that partner's share.
+The stream budgets below count from the edge at ``core_clk_out``. The
+block's port registers are built to see the core clock at about the time
+that edge leaves the block, at every corner. The functional constraints time
+every stream port twice, against the mean clock arrival at the port
+registers and against ``core_clk_out`` at its pin, so each port holds its
+budget wherever the forwarded edge lands (*Yonne-QRR timing budgets*,
+section Top level). The chip's clock tree from ``core_clk_out`` to a
+partner's registers should be balanced so that those registers see the edge
+at the time it leaves the block. Any insertion delay that remains comes out
+of that partner's share.
+
+The table gives the arrival at the driver of ``core_clk_out`` and each port
+register group's mean clock arrival less that arrival, in ps. A negative
+figure means that the group sees the edge first. The figures come from ``make
+clock-arrivals`` on the sign-off parasitics of T45 (folder so_t45, the same
+extraction as the whole run S15), and the absolute arrivals are in the
+*Yonne-QRR floorplan*, section Clock distribution. The lanes' rows are the
+registers of the seal ports.
+
+==================================  ======  ======  ======
+Port register group                 SS      TT      FF
+==================================  ======  ======  ======
+``core_clk_out`` driver, arrival    814     651     563
+Top registers, mean                 -36     -35     -35
+Ingress slices                      -31     -27     -27
+Egress slices                       -1      -11     -18
+ACK slice                           +1      -5      -15
+Seal-response synchronizers         -4      -11     -21
+Lane 0 registers                    -28     -22     -18
+Lane 1 registers                    -63     -48     -40
+Lane 2 registers                    -46     -40     -37
+Lane 3 registers                    +6      -11     -20
+==================================  ======  ======  ======
+
+In S15 only two endpoints miss setup, both inside the block (lane 0's egress
+into its slice, -13.3 ps at SS), so every stream port meets its budget
+against ``core_clk_out`` at every corner. The least margin at a stream output
+is +24.1 ps for setup at SS (``ack_tready``) and +21.1 ps for output hold at
+FF (``seal_req2_tdata[56]``). The sign-off's port-skew check, which compares
+the port registers with their own mean, fails at SS: the egress slices'
+registers come up to 62.6 ps after the mean of 748.3 ps, against a 47.1 ps
+window (5% of the period). That is open in ``signoff/pending``.
 
 ``core_clk_out`` runs whenever the PLL runs, including while the block sleeps.
 Its frequency is not guaranteed while ``core_rst_out_n`` is low, because the
@@ -114,10 +210,34 @@ ACK frames                  North  AEAD engine    ``ack_*``                470 p
 The partner's share is the part of the 941 ps cycle that the partner and the
 chip's wiring may take, from the edge at ``core_clk_out`` to the block's pin
 for an input, and from the block's pin to the partner's capture edge for an
-output. The block needs no hold time beyond the edge from the partners, and
-its outputs do not change before the edge. Each block input is timed as
-driven by ``BUFx4_ASAP7_75t_L``, and each output with a 10 fF load. A larger
-load must be buffered on the chip side.
+output. Every edge here is the one at the ``core_clk_out`` pin. At its ports a
+partner must meet these rules:
+
+* Its interface registers are clocked from ``core_clk_out`` of the same
+  block, and any insertion delay of its tree beyond that pin counts in its
+  share.
+* An input to the block must be stable at the block's pin no later than the
+  share after the edge, and must not change before the edge. The block needs
+  no hold time beyond it.
+* An output of the block is stable at its pin 941 - 30 - share ps after the
+  edge at the latest (531 ps for egress, 491 ps for ingress ``tready``,
+  441 ps for the seal and ACK streams), and does not change before the edge.
+  The partner's wiring and setup must fit in the share, and its wiring's
+  minimum delay must cover its flops' hold time and any insertion delay of
+  its tree.
+* ``core_rst_out_n`` is timed like a seal stream output (470 ps), and with
+  3.0 ns in ``shift``.
+
+For example, the MAC captures ``egress0_tdata`` on the next edge and has
+380 ps for the wire from the block's east edge, its input buffering, any
+clock insertion beyond ``core_clk_out`` and its flops' setup. The 30 ps
+setup uncertainty, which holds the PLL's jitter, is the block's and not the
+partner's.
+
+Each block input is timed as driven by ``BUFx4_ASAP7_75t_L``, and each
+output with a 10 fF load. A larger load must be buffered on the chip side.
+The partitions' own port budgets are internal to the block and do not bind
+the partners.
 
 The partners must follow these rules, which the block relies on:
 
@@ -147,19 +267,29 @@ The partners must follow these rules, which the block relies on:
 Resets
 ------
 
-==================  ===========================  ==============================================
-Port                Domain                       Effect when asserted alone
-==================  ===========================  ==============================================
-``rst_core_n``      core (``core_clk``)          lanes, table, slices and core registers reset
-``rst_ref_n``       reference (``ref_clk``)      ``PLL_CONFIG`` reset, core held until relock
-``rst_reg_n``       register port (``reg_clk``)  register front end reset
-``core_rst_out_n``  output, on ``core_clk_out``  low while the core is held in reset
-==================  ===========================  ==============================================
+==================  ===========================  ========  ==============================================
+Port                Domain                       Length    Effect when asserted alone
+==================  ===========================  ========  ==============================================
+``rst_core_n``      core (``core_clk``)          16 ns     lanes, table, slices and core registers reset;
+                                                           every stream stops, ``core_rst_out_n`` falls,
+                                                           the PLL and ``PLL_CONFIG`` run on
+``rst_ref_n``       reference (``ref_clk``)      16 ns     ``PLL_CONFIG`` back to its reset value, the core
+                                                           held in reset until the PLL has relocked
+``rst_reg_n``       register port (``reg_clk``)  16 ns     register front end reset, ``reg_ack`` low;
+                                                           streams and the core run on
+``core_rst_out_n``  output, on ``core_clk_out``  (output)  low while the core is held in reset
+==================  ===========================  ========  ==============================================
 
 Each reset input is active low and asserted asynchronously, and must stay low
-for at least 16 ns with ``ref_clk`` and ``reg_clk`` running. The
-*Yonne-QRR specification* (section Resets) gives the reason for this length
-and what each reset does alone.
+for at least 16 ns with ``ref_clk`` and ``reg_clk`` running. That is two and
+a half ``ref_clk`` periods, the slowest clock that a reset must clear. While
+a domain is in reset its ports accept nothing. The *Yonne-QRR specification*
+(section Resets) derives the length and gives what each reset does alone in
+full. The testbench runs ``reset_core``, ``reset_ref`` and ``reset_reg``
+assert each reset alone in mid-traffic or mid-access, with an access in the
+first cycle after it ends, and ``reset_random`` asserts them alone and
+together at the minimum length from random start states. All four pass in
+the bench of sign-off run S15.
 
 ``core_rst_out_n`` is low whenever the core is in reset, from any cause:
 ``rst_core_n``, power-up until the PLL first locks, a loss of lock,
@@ -217,23 +347,56 @@ reset safe.
 Power
 -----
 
-=============  ==========================================================
-Net            Supply
-=============  ==========================================================
-VDD, VSS       core supply, from bumps on a 50 um grid for each rail, the
-               two grids offset by half a pitch in both directions
-VDD_PLL        PLL supply, from a bump of its own just north of the PLL halo
-VSS_PLL        PLL ground, from a bump of its own just north of the PLL halo
-=============  ==========================================================
+=============  ===========================================================  ======
+Net            Supply                                                       Bumps
+=============  ===========================================================  ======
+VDD, VSS       core supply, from bumps under 16 um pads on a 50 um grid     63, 64
+               for each rail, the two grids offset by half a pitch in both
+               directions, landing on the top's M9 straps
+VDD_PLL        PLL supply, from a bump of its own just north of the PLL     1
+               halo, fed to the PLL's four M7 supply fingers
+VSS_PLL        PLL ground, from a bump of its own just north of the PLL     1
+               halo, fed the same way
+=============  ===========================================================  ======
 
-VDD_PLL and VSS_PLL are separate nets from VDD and VSS in the block and must
-stay so at chip level. The PLL takes 3 mW. The block's static IR drop is held
-to 2% of the supply on each rail, counted from the bumps, so the package and
-the bumps themselves are outside that figure. The block's power on the
-sustained workload is reported at sign-off. The specification limits its
-standard-cell power with all streams idle to 15% of that figure, which the
-block meets by gating the lanes' and the table's clocks at the root while they
-sleep.
+VDD_PLL and VSS_PLL are nets of their own, separate from VDD and VSS in the
+block and in its LVS, and must stay so at chip level. No core strap crosses
+the PLL or its halo. The PLL takes 3 mW. The bump counts are those of the
+top's sign-off configuration (``[power] sources``) as ``make ir-sum`` groups
+them on run S15.
+
+Static IR drop is held to 2% of the supply on each rail, counted from the
+bumps, so the package and the bumps themselves are outside that figure. The
+drops of the two levels add, so the specification shares the 2% out as 1.5%
+for the top's grid and 0.5% inside each partition, and each level's sign-off
+holds it to its share. ``make ir-sum`` adds the top's drop at each
+partition copy to that partition's own worst drop. On the whole runs S15
+(top), S13 (lane) and S11 (table), with each level's workload power at TT:
+
+=======  ==========  ==============  ==============  ==============
+Rail     Where       Top, 1.5%       Partition,      Sum, 2%
+                                     0.5%
+=======  ==========  ==============  ==============  ==============
+VDD      lanes       0.121 to 0.265  0.309           0.431 to 0.574
+VSS      lanes       0.142 to 0.223  0.318           0.459 to 0.540
+VDD      table       0.191           0.323           0.514
+VSS      table       0.181           0.297           0.478
+VDD      top cells   0.738           (none)          0.738
+VSS      top cells   0.702           (none)          0.702
+VDD_PLL  PLL         0.923           (none)          0.923
+VSS_PLL  PLL         0.923           (none)          0.923
+=======  ==========  ==============  ==============  ==============
+
+Figures in % of 0.7 V, each column under its limit. The worst sums lie in
+the top's own cells, where no partition lies beneath. The PLL's own drop is
+in no run, since its views are a black box, so its rails carry the top's
+drop alone. The macros' and the PLL's currents are estimates (see
+Estimates above).
+
+The block's power on the sustained workload is reported at sign-off. The
+specification limits its standard-cell power with all streams idle to 15%
+of that figure, which the block meets by gating the lanes' and the table's
+clocks at the root while they sleep (8.68% on T42 with L6 and B6).
 
 Register port
 -------------
@@ -283,17 +446,42 @@ Port              Dir    Width  Meaning
 
 In scan test the tester drives ``ref_clk`` at 100 MHz, which the block puts
 on all of its clock trees in place of the PLL's output, and ``core_clk_out``
-carries the same clock. The scan ports are timed with 3.0 ns outside the
-block in each direction. The block has full scan in 50 chains, 8 for each
-lane, 10 for the table and 8 for the top, of at most 1,000 flops each. The
-lane chains hold 892 or 893 flops and the table chains 804 or 805. The top's
-own chains hold 502 or 503 flops (placement run T23), and the *Yonne-QRR
-specification* (section Modes and scan) gives them all. The longest chain is
-893 flops, so a full load takes 893 shifts. The tester must hold
-``rst_core_n``, ``rst_ref_n`` and ``rst_reg_n`` high while the chains shift:
-the shift mode's constraints hold them there and give them no recovery or
-removal check. They should stay high through capture too, so that capture
-sees the functional logic.
+carries the same clock. ``test_mode`` and ``scan_en`` are held at 1 while the
+chains shift, and capture uses the same clock with ``scan_en`` low. There is
+no at-speed capture. In shift every other input and output is timed with
+3.0 ns outside the block in each direction, counted from the mean arrival of the
+shift clock at the block's registers (731 ps after ``ref_clk`` at SS in the
+flat timing of T45).
+
+The block has full scan in 50 chains of at most 1,000 flops each. Only the
+first stages of the synchronizers and the asynchronous reset synchronizers
+stay off them. Every scan flop has only an inverted output, so a chain of odd
+length inverts its data. Each partition chain has its own pair of ports.
+
+======  ===========================  ======  =====  ================  ==================
+Level   Ports                        Chains  Flops  Lengths           Inverting chains
+======  ===========================  ======  =====  ================  ==================
+lane L  ``scan_in[8L]`` to           8       7,138  892 (6), 893 (2)  ``8L+3``, ``8L+7``
+        ``scan_in[8L+7]``
+table   ``scan_in[32]`` to ``[41]``  10      8,041  804 (9), 805 (1)  ``41``
+top     ``scan_in[42]`` to ``[49]``  8       4,023  502 (1), 503 (7)  ``43`` to ``49``
+======  ===========================  ======  =====  ================  ==================
+
+``scan_out[k]`` ends the chain that ``scan_in[k]`` starts. The top's chain
+from ``scan_in[42]`` starts on the reference tree and holds the two lock-up
+latches, where it passes to the register port's tree and then to the core's. The figures are from ``make scan-shift-qrr_top`` on
+the final layouts T45, L6 and B6, which traced every chain and shifted a
+random stream through all 50 in simulation (40,616 flops, 1,795 shifts,
+pass). The longest chain is 893 flops, so a full load takes 893 shifts
+(8.93 us).
+
+The tester must hold ``rst_core_n``, ``rst_ref_n`` and ``rst_reg_n`` high
+while the chains shift: the shift mode's constraints hold them there and
+give them no recovery or removal check. They should stay high through
+capture too, so that capture sees the functional logic. In the shift
+constraints 20 ``reg_addr`` inputs miss hold by up to 11.5 ps at SS (run
+S15). Until that is repaired, these inputs need 11.5 ps of hold beyond the
+constraints' 0 ps minimum.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low and
 ``scan_in`` tied to 0.
