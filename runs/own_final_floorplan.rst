@@ -184,3 +184,38 @@ The check cannot tell whether a placed DEF is the one that its final DEF was
 routed from. Both files are written into the level's build folder by one
 flow run, and a placed DEF from another run of the same outline would pass
 unnoticed.
+
+Final top T45
+-------------
+
+``make final-floorplan-qrr_top`` on the final DEF of T45, the DEF that the
+whole run S15 judged (same checksum), with the abstracts of L6 and B6:
+
+::
+
+   PASS chains                 8 chains (planned 8) over 4023 of 4023 scan flops, 2 lock-up latches
+   PASS chain_balance          lengths 502 to 503, spread 0.2%, limits 1000 flops and 10%
+   PASS slvt_share             4638 of 40960 cells SLVT, 11.3%, limit 25%
+   qrr_top: every floorplan and scan target met
+
+The square, the channels (widest 10.21 um), the keep-outs, the PLL's halo
+and place, the pin sides, the macros' orientation, full scan and the routing
+layers pass as on T42. The SLVT share fell from 12.1% to 11.3%.
+
+``make scan-shift-qrr_top`` then ran on the final layouts instead of the
+placed ones: a scratch build folder held links named ``placed.def`` to the
+final DEFs of T45, L6 and B6 (each the DEF of its level's last whole run),
+and the simulator ran with two threads. The trace found 8 lane chains of 892
+or 893 flops, 10 table chains of 804 or 805 and the top's 8 chains of 502 or
+503, 16 of them inverting (every chain of odd length). The simulation
+passed::
+
+   chain scan_in[42] -> scan_out[42] length 502 pass: 1293 bits unloaded
+   chain scan_in[49] -> scan_out[49] length 503 pass: 1292 bits unloaded
+   SCAN SHIFT PASS: 50 chains, 40616 flops, 1795 shifts
+
+Not checked: the trace does not report which chain holds the lock-up
+latches. The chain from ``scan_in[42]`` starts on the reference tree and
+ends on the core's, and the latches feed a register port flop and an
+ingress slice flop, which places both in it, but that was read from the
+netlist by hand.

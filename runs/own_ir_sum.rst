@@ -95,3 +95,28 @@ nearest M8 and M9 straps of each net, up to 10.8 um from the bump's place on
 the 50 um grid, so the bump places that the check derives from them stand 4 to
 47 um apart, and the VSS ones 20.7 to 37.5 um from the nearest VDD one, where
 35.4 um is planned.
+
+Fifth pass: top S15 with lane S13 and table S11
+-----------------------------------------------
+
+``make ir-sum`` with ``IR_RUN_qrr_top``, ``IR_RUN_qrr_lane`` and
+``IR_RUN_qrr_table`` pointed at the whole runs S15 (T45), S13 (L6) and S11
+(B6) passes. The bumps were grouped from the feed points as 63 for VDD (932
+points), 64 for VSS (860) and one of four points for each PLL rail. The
+top's solve draws 216.0 mW on each core rail, against 195.5 mW for the
+partition copies by their own runs.
+
+::
+
+   VDD      u_lane0      0.265   0.309   0.574   2.00  2.16 mV at u_buffer_low.u_macro  pass
+   VSS      u_lane0      0.223   0.318   0.540   2.00  2.22 mV at clkbuf_macro_0  pass
+   VDD      u_table      0.191   0.323   0.514   2.00  2.26 mV at clkbuf_5_2__f_clk  pass
+   VDD      top          0.738   0.000   0.738   2.00  5.16 mV at load_slew10188  pass
+   VSS      top          0.702   0.000   0.702   2.00  4.91 mV at clock_trunk_u_lane0_0  pass
+   VDD_PLL  top          0.923       -   0.923   2.00  6.46 mV at u_pll  pass
+   IR SUM PASS
+
+The other lanes sum to 0.431 to 0.555% on VDD and 0.459 to 0.539% on VSS,
+and the table to 0.478% on VSS. Each level also meets its own share: the
+lane 0.309% and 0.318% and the table 0.323% and 0.297% against 0.5%, the
+top 0.923% at most against 1.5%. The PLL's own drop is in no run.
