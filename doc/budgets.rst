@@ -218,8 +218,8 @@ with the least margin) and of the table, what the routed top takes at SS
 and FF in both modes, beside the budget above and the margin (*Checks across
 the levels*, section Port budgets). On T45 with L6 and B6, 31 of its 120
 groups lie outside these budgets (*Partition port budgets from the routed
-top T45*). The slice, seal and control groups at SS take 320 to 752 ps where
-300 or 580 ps was planned, and at FF the table's outputs need up to 41.2 ps
+top T45*). The groups outside at SS take 316 to 752 ps where 300, 320 or
+580 ps was planned, and at FF the table's outputs need up to 41.2 ps
 more hold than the 0 ps minimum. Flat timing over both levels still fails
 only by 15.1 ps, because the partitions' own paths at those ports leave more
 room than their budgets demanded. The budgets have not been derived again
