@@ -92,7 +92,7 @@
       "+test=reset_core",
       "+test=reset_ref",
       "+test=reset_reg",
-      "+test=reset_random",
+      "+test=reset_random +verilator+rand+reset+2",
       "+test=guards"
     ]
   },

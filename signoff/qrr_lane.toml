@@ -56,7 +56,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "qrr_pll"
 lef = "views/qrr_pll.lef"
 lib = { slow = "views/qrr_pll_ss.lib", typical = "views/qrr_pll_tt.lib", fast = "views/qrr_pll_ff.lib" }
-model = ["rtl/models/qrr_pll_model.sv"]
+model = ["tb/qrr_tb_pll_pkg.sv", "tb/qrr_tb_pll_model.sv"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -57,7 +57,7 @@ name = "fakeram7_256x32"
 name = "qrr_pll"
 lef = "views/qrr_pll.lef"
 lib = { slow = "views/qrr_pll_ss.lib", typical = "views/qrr_pll_tt.lib", fast = "views/qrr_pll_ff.lib" }
-model = ["rtl/models/qrr_pll_model.sv"]
+model = ["tb/qrr_tb_pll_pkg.sv", "tb/qrr_tb_pll_model.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"

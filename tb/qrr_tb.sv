@@ -15,6 +15,7 @@ module qrr_tb;
   localparam logic [15:0] ACK_COUNT = 16'h0038;
   localparam logic [15:0] TABLE_CMD = 16'h0100;
   localparam logic [15:0] TABLE_FLAGS = 16'h0104;
+  localparam logic [15:0] TABLE_DCID = 16'h0110;
   localparam logic [15:0] TABLE_PN = 16'h0140;
   localparam logic [15:0] PLL_CONFIG = 16'h1000;
   localparam logic [31:0] PLL_CONFIG_RESET = 32'h0000_0522;
@@ -42,9 +43,9 @@ module qrr_tb;
   end
 
   // Resets and block ports
-  logic rst_core_n = 0;
-  logic rst_ref_n = 0;
-  logic rst_reg_n = 0;
+  logic rst_core_n = 1;
+  logic rst_ref_n = 1;
+  logic rst_reg_n = 1;
   logic core_clk_out;
   logic core_rst_out_n;
 
@@ -360,6 +361,49 @@ module qrr_tb;
     reg_rst_sampled <= rst_reg_n;
   end
 
+  // Core hold against the PLL's lock
+  // The hold follows a loss of lock through the two-stage lock synchronizer
+  // and the run permission register, so the core can still see three
+  // ref_clk edges of an unlocked clock. The model stops its clock at once.
+  localparam int LOCK_STEADY_CYCLES = 4;
+  localparam int LOCK_HOLD_EDGES = 3;
+  real lock_fell_at = -1.0;
+  real lock_rose_at = -1.0;
+  real ref_reset_ended_at = -1.0;
+  bit lock_drop_expected = 0;
+  bit unheld_reported = 0;
+
+  always @(qrr_tb_pll_pkg::pll_locked) begin
+    if (qrr_tb_pll_pkg::pll_locked) begin
+      lock_rose_at = $realtime;
+    end else begin
+      lock_fell_at = $realtime;
+      if (checks_on && !lock_drop_expected && core_rst_out_n !== 1'b0)
+        fail("PLL lost lock after its pins moved while core_rst_out_n was high");
+      lock_drop_expected = 0;
+    end
+  end
+
+  always @(posedge rst_ref_n) ref_reset_ended_at = $realtime;
+
+  always @(posedge ref_clk) begin
+    if (checks_on && !qrr_tb_pll_pkg::pll_locked && lock_fell_at >= 0.0 && core_rst_out_n === 1'b1 && !unheld_reported
+        && $realtime - lock_fell_at > LOCK_HOLD_EDGES * ref_period + 1.0) begin
+      unheld_reported = 1;
+      fail($sformatf("core_rst_out_n still high %.1f ns after the PLL lost lock", $realtime - lock_fell_at));
+    end
+  end
+
+  always @(posedge core_rst_out_n) begin
+    if (checks_on && !qrr_tb_pll_pkg::pll_locked) fail("core_rst_out_n rose while the PLL is out of lock");
+    else if (checks_on && $realtime - lock_rose_at < LOCK_STEADY_CYCLES * ref_period)
+      fail($sformatf("core_rst_out_n rose %.1f ns after the PLL locked, under four ref_clk cycles",
+                     $realtime - lock_rose_at));
+    if (checks_on && ref_reset_ended_at >= 0.0 && $realtime - ref_reset_ended_at < LOCK_STEADY_CYCLES * ref_period)
+      fail($sformatf("core_rst_out_n rose %.1f ns after rst_ref_n ended, under four ref_clk cycles",
+                     $realtime - ref_reset_ended_at));
+  end
+
   // Four-phase register handshake
   logic reg_quiet;
 
@@ -486,6 +530,44 @@ module qrr_tb;
     u_reg.expect_read(CONTROL, 32'h1f, 32'h1f, "CONTROL");
     u_reg.expect_read(PLL_CONFIG, PLL_CONFIG_RESET, 32'h0f7f, "PLL_CONFIG");
   endtask
+
+  // Each reset alone at its minimum length, in random order, from whatever state the block powered up in. Checks
+  // start once every domain has been reset.
+  task automatic bring_up_one_by_one();
+    int order [3] = '{0, 1, 2};
+    flush = 1;
+    expect_core_reset = 1;
+    for (int k = 2; k > 0; k--) begin
+      int other = random_range(0, k);
+      int held = order[k];
+      order[k] = order[other];
+      order[other] = held;
+    end
+    for (int k = 0; k < 3; k++) begin
+      #(real'(random_range(100, 4000)) / 100.0);
+      if (order[k] == 0) rst_core_n = 0;
+      else if (order[k] == 1) rst_ref_n = 0;
+      else rst_reg_n = 0;
+      #(RESET_MIN);
+      rst_core_n = 1;
+      rst_ref_n = 1;
+      rst_reg_n = 1;
+    end
+    $display("qrr_tb: power-up resets one at a time: %s, %s, %s", reset_name(order[0]), reset_name(order[1]),
+             reset_name(order[2]));
+    checks_on = 1;
+    pll_config = PLL_CONFIG_RESET;
+    expected_core_period = pll_period(pll_config);
+    core_comes_up("power-up resets one at a time");
+    clear_lock_lost();
+    check_capability();
+    u_reg.expect_read(CONTROL, 32'h1f, 32'h1f, "CONTROL");
+    u_reg.expect_read(PLL_CONFIG, PLL_CONFIG_RESET, 32'h0f7f, "PLL_CONFIG");
+  endtask
+
+  function automatic string reset_name(input int kind);
+    return (kind == 0) ? "rst_core_n" : (kind == 1) ? "rst_ref_n" : "rst_reg_n";
+  endfunction
 
   task automatic quiet_partners();
     cfg_ingress_gap_pct = 0;
@@ -1465,7 +1547,105 @@ module qrr_tb;
 
     for (int round = 0; round < 3; round++) reset_with_dirty_entry(round);
     command_during_sweep();
+    setup_random_connections(4);
+    traffic_then(300, 60);
+    reset_with_first_accesses(0, "rst_core_n");
     long_core_reset();
+  endtask
+
+  // A beat waits on every stream port before the reset ends, so each is offered in the first cycle after it. The
+  // packets go to a connection that the reset left invalid and leave as drop markers, the ACK frame is ignored
+  // and the seal responses, which no packet asked for, are dropped and counted.
+  task automatic prime_partners();
+    int invalid;
+    reset_session();
+    active.delete();
+    quiet_partners();
+    invalid = unused_connection(random_range(0, BANKS - 1));
+    for (int l = 0; l < LANES; l++) begin
+      deal(invalid, l, 3, 1, 30, -1, -1, 0);
+      stray_responses[l] = 1;
+    end
+    ack_queue.push_back(make_ack(invalid, 8'h02, 3));
+    cfg_partners_ignore_reset = 1;
+    flush = 0;
+  endtask
+
+  task automatic expect_offers_waiting(input string cause);
+    @(posedge core_clk_out);
+    for (int l = 0; l < LANES; l++)
+      if (in_tvalid[l] !== 1'b1 || rsp_tvalid[l] !== 1'b1)
+        fail($sformatf("bench: lane %0d: ingress tvalid %b, seal_rsp tvalid %b at the first edge after %s", l,
+                       in_tvalid[l], rsp_tvalid[l], cause));
+    if (ack_tvalid !== 1'b1) fail($sformatf("bench: ack_tvalid low at the first edge after %s", cause));
+  endtask
+
+  // rst_core_n or rst_ref_n alone in mid-traffic, with every port accessed in the first cycle after it ends
+  task automatic reset_with_first_accesses(input bit reference, input string cause);
+    logic [31:0] data;
+    bit completed;
+    int falls = core_reset_falls;
+    flush = 1;
+    expect_core_reset = 1;
+    if (reference) rst_ref_n = 0;
+    else rst_core_n = 0;
+    #(RESET_MIN / 2);
+    prime_partners();
+    #(RESET_MIN / 2);
+    rst_core_n = 1;
+    rst_ref_n = 1;
+    if (reference) begin
+      pll_config = PLL_CONFIG_RESET;
+      expected_core_period = pll_period(pll_config);
+    end
+    fork
+      expect_offers_waiting(cause);
+      begin
+        if (reference) begin
+          u_reg.access(0, PLL_CONFIG, '0, data, completed);
+          if (!completed || ((data & 32'h0f7f) !== '0 && (data & 32'h0f7f) !== PLL_CONFIG_RESET))
+            fail($sformatf("PLL_CONFIG read in the first cycle after %s: completed %b data %h", cause, completed, data));
+        end
+        u_reg.access(0, CAPABILITY, '0, data, completed);
+        if (!completed || (data !== '0 && data !== capability_word))
+          fail($sformatf("CAPABILITY read just after %s: completed %b data %h", cause, completed, data));
+      end
+    join
+    wait_for_core_reset(falls, 500.0, cause);
+    poll_core_running(200000.0, cause);
+    wait_cycles(2);
+    expect_core_reset = 0;
+    wait_table_ready();
+    drain(4000);
+    cfg_partners_ignore_reset = 0;
+    check_counters();
+    if (expected_tag_drops != LANES) fail($sformatf("bench: %0d stray seal responses taken, expected %0d",
+                                                    expected_tag_drops, LANES));
+    clear_lock_lost();
+  endtask
+
+  // Loss of lock in mid-traffic. The core is held in reset until relock, and STATUS keeps the loss.
+  task automatic lose_lock();
+    logic [31:0] status;
+    int falls = core_reset_falls;
+    flush = 1;
+    expect_core_reset = 1;
+    lock_drop_expected = 1;
+    qrr_tb_pll_pkg::lock_drop_request = 1;
+    wait_for_core_reset(falls, 500.0, "a loss of lock");
+    core_comes_up("a loss of lock");
+    u_reg.read(STATUS, status);
+    if (!status[1]) fail($sformatf("STATUS %h after a loss of lock: lock lost not set", status));
+    u_reg.write(STATUS, 32'h2);
+    u_reg.expect_read(STATUS, 32'h0, 32'h2, "STATUS lock lost after writing 1");
+  endtask
+
+  task automatic traffic_then(input int count, input int delivered);
+    fork
+      traffic(count, 12);
+    join_none
+    while (delivered_count < delivered) @(posedge core_clk_out);
+    #(real'(random_range(0, 1000)) / 100.0);
   endtask
 
   task automatic change_pll(input logic [31:0] setting);
@@ -1473,6 +1653,8 @@ module qrr_tb;
     flush = 1;
     expect_core_reset = 1;
     u_reg.write(PLL_CONFIG, setting);
+    if (setting != pll_config && core_rst_out_n !== 1'b0)
+      fail($sformatf("core_rst_out_n high when the PLL_CONFIG change to %h was acknowledged", setting));
     pll_config = setting;
     expected_core_period = pll_period(setting);
     wait_for_core_reset(falls, 2000.0, "a PLL_CONFIG change");
@@ -1551,12 +1733,20 @@ module qrr_tb;
     join_none
     while (delivered_count < 120) @(posedge core_clk_out);
     #(real'(random_range(0, 1000)) / 100.0);
-    pulse_ref_reset("rst_ref_n");
+    reset_with_first_accesses(1, "rst_ref_n");
     setup_random_connections(4);
     traffic(120, 12);
     drain(40000);
     check_counters();
+    pulse_ref_reset("rst_ref_n at the reset setting");
+
+    // PLL_CONFIG change and loss of lock, each in traffic
+    setup_random_connections(4);
+    traffic_then(300, 60);
     change_pll(32'h0000_0a44);
+    setup_random_connections(4);
+    traffic_then(300, 60);
+    lose_lock();
     setup_random_connections(2);
     traffic(40, 12);
     drain(40000);
@@ -1572,6 +1762,9 @@ module qrr_tb;
   task automatic reg_reset_in_access(input bit write);
     logic [31:0] data;
     bit completed;
+    longint beats_before = 0;
+    longint beats_after = 0;
+    for (int l = 0; l < LANES; l++) beats_before += ingress_beats[l];
     fork
       begin
         u_reg.access(write, write ? CONTROL : CAPABILITY, 32'h1f, data, completed);
@@ -1584,10 +1777,19 @@ module qrr_tb;
         rst_reg_n = 1;
       end
     join
-    u_reg.access(0, CAPABILITY, '0, data, completed);
-    if (!completed || data !== capability_word)
-      fail($sformatf("CAPABILITY read in the first cycle after rst_reg_n: completed %b data %h, expected %h", completed,
-                     data, capability_word));
+    for (int l = 0; l < LANES; l++) beats_after += ingress_beats[l];
+    if (beats_after == beats_before) fail("no ingress beat taken while rst_reg_n was asserted");
+    if (write) begin
+      u_reg.access(0, PLL_CONFIG, '0, data, completed);
+      if (!completed || (data & 32'h0f7f) !== pll_config)
+        fail($sformatf("PLL_CONFIG read in the first cycle after rst_reg_n: completed %b data %h, expected %h",
+                       completed, data, pll_config));
+    end else begin
+      u_reg.access(0, CAPABILITY, '0, data, completed);
+      if (!completed || data !== capability_word)
+        fail($sformatf("CAPABILITY read in the first cycle after rst_reg_n: completed %b data %h, expected %h",
+                       completed, data, capability_word));
+    end
     u_reg.expect_read(CONTROL, 32'h1f, 32'h1f, "CONTROL after rst_reg_n");
   endtask
 
@@ -1606,11 +1808,108 @@ module qrr_tb;
     check_connection(active[0]);
   endtask
 
+  localparam int RESET_REG = 0;
+  localparam int RESET_CORE = 1;
+  localparam int RESET_REF = 2;
+  logic [31:0] staged_word;
+
+  task automatic pulse_at(input int kind, input real offset);
+    #(offset);
+    if (kind == RESET_REG) rst_reg_n = 0;
+    else if (kind == RESET_CORE) rst_core_n = 0;
+    else rst_ref_n = 0;
+    #(RESET_MIN);
+    rst_reg_n = 1;
+    rst_core_n = 1;
+    rst_ref_n = 1;
+  endtask
+
+  // A register access with a reset asserted offset ns after it starts: a read of CAPABILITY (target 0) or
+  // PLL_CONFIG (1), or a write of the first staging DCID word (2), which changes nothing else
+  task automatic register_across_reset(input int kind, input int target, input real offset);
+    logic [15:0] address = (target == 0) ? CAPABILITY : (target == 1) ? PLL_CONFIG : TABLE_DCID;
+    logic [31:0] value = random32();
+    logic [31:0] data;
+    logic [31:0] after;
+    bit completed;
+    bit core_held = (kind != RESET_REG);
+    int falls = core_reset_falls;
+    string cause = $sformatf("%s %.2f ns into an access to %h", reset_name(kind == RESET_CORE ? 0 : kind == RESET_REF ? 1 : 2),
+                             offset, address);
+    if (core_held) begin
+      flush = 1;
+      expect_core_reset = 1;
+    end
+    fork
+      u_reg.access(target == 2, address, value, data, completed);
+      pulse_at(kind, offset);
+    join
+    if (kind != RESET_REG && !completed) fail($sformatf("access cut off by %s", cause));
+    if (target == 0 && completed && data !== capability_word && !(core_held && data === '0))
+      fail($sformatf("CAPABILITY read %h with %s", data, cause));
+    if (target == 1 && completed && (data & 32'h0f7f) !== pll_config && !(kind == RESET_REF && data === '0))
+      fail($sformatf("PLL_CONFIG read %h with %s", data, cause));
+    if (kind == RESET_REF) begin
+      pll_config = PLL_CONFIG_RESET;
+      expected_core_period = pll_period(pll_config);
+    end
+    if (core_held) begin
+      wait_for_core_reset(falls, 500.0, cause);
+      core_comes_up(cause);
+    end
+    if (target == 2) begin
+      u_reg.read(TABLE_DCID, after);
+      if (after !== value && !(core_held ? after === '0 : after === staged_word))
+        fail($sformatf("staging DCID word %h after a write of %h with %s, expected it or %h", after, value, cause,
+                       core_held ? 32'h0 : staged_word));
+      staged_word = after;
+    end
+    if (target == 1) u_reg.expect_read(PLL_CONFIG, pll_config, 32'h0f7f, $sformatf("PLL_CONFIG after %s", cause));
+    else u_reg.expect_read(CAPABILITY, capability_word, '1, $sformatf("CAPABILITY after %s", cause));
+  endtask
+
+  // A PLL_CONFIG write that moves the PLL, with a reset offset ns after it starts (none for kind -1). The write
+  // may be lost to rst_reg_n and undone by rst_ref_n, and the core runs again at whichever setting is left.
+  task automatic pll_write_across_reset(input int kind, input real offset, output real transfer, output real relock);
+    logic [31:0] setting = (pll_config == PLL_CONFIG_RESET) ? 32'h0000_0521 : PLL_CONFIG_RESET;
+    logic [31:0] data;
+    logic [31:0] after;
+    bit completed;
+    real start = $realtime;
+    string cause = (kind < 0) ? "a PLL_CONFIG write" : $sformatf("%s %.2f ns into a PLL_CONFIG write of %h",
+                                                              reset_name(kind == RESET_CORE ? 0 : kind == RESET_REF ? 1 : 2),
+                                                              offset, setting);
+    flush = 1;
+    expect_core_reset = 1;
+    expected_core_period = 0.0;
+    fork
+      begin
+        u_reg.access(1, PLL_CONFIG, setting, data, completed);
+        transfer = $realtime - start;
+      end
+      if (kind >= 0) pulse_at(kind, offset);
+    join
+    if (kind != RESET_REG && !completed) fail($sformatf("access cut off by %s", cause));
+    poll_core_running(200000.0, cause);
+    relock = $realtime - start;
+    u_reg.read(PLL_CONFIG, after);
+    after &= 32'h0f7f;
+    if (after !== setting && !(kind == RESET_REG && after === pll_config)
+        && !(kind == RESET_REF && after === PLL_CONFIG_RESET))
+      fail($sformatf("PLL_CONFIG %h after %s (it was %h)", after, cause, pll_config));
+    pll_config = after;
+    expected_core_period = pll_period(after);
+    core_comes_up(cause);
+    clear_lock_lost();
+  endtask
+
   task automatic run_reset_random();
-    real transfer;
+    real core_transfer;
+    real ref_transfer;
+    real write_transfer;
+    real relock;
     real start;
     logic [31:0] data;
-    bit completed;
     busy_partners();
 
     // Resets alone and together, at their minimum length, in random traffic
@@ -1648,102 +1947,41 @@ module qrr_tb;
       end
     end
 
-    // A reset in each cycle of a register transfer between clocks
+    // A reset in each cycle of each transfer between clocks. The step is under half the period of the clocks
+    // that the reset clears (0.9 ns for rst_core_n on a core access), and the span runs on past the acknowledge
+    // until both handshakes are idle.
+    cfg_reg_release_max = 2;
+    u_reg.read(TABLE_DCID, staged_word);
     start = $realtime;
     u_reg.read(CAPABILITY, data);
-    transfer = $realtime - start;
-    for (real offset = 0.0; offset <= transfer + 5.0; offset += 1.25) begin
-      for (int kind = 0; kind < 2; kind++) begin
-        int falls = core_reset_falls;
-        if (kind == 1) begin
-          flush = 1;
-          expect_core_reset = 1;
-        end
-        fork
-          u_reg.access(0, CAPABILITY, '0, data, completed);
-          begin
-            #(offset);
-            if (kind == 0) rst_reg_n = 0;
-            else rst_core_n = 0;
-            #(RESET_MIN);
-            rst_reg_n = 1;
-            rst_core_n = 1;
-          end
-        join
-        if (kind == 0) begin
-          if (completed && data !== capability_word)
-            fail($sformatf("CAPABILITY read %h with rst_reg_n %.1f ns into it", data, offset));
-          u_reg.expect_read(CAPABILITY, capability_word, '1, "CAPABILITY after rst_reg_n");
-        end else begin
-          if (!completed || (data !== '0 && data !== capability_word))
-            fail($sformatf("CAPABILITY read with rst_core_n %.1f ns into it: completed %b data %h", offset, completed,
-                           data));
-          wait_for_core_reset(falls, 500.0, "rst_core_n in a transfer");
-          core_comes_up("rst_core_n in a transfer");
-          u_reg.expect_read(CAPABILITY, capability_word, '1, "CAPABILITY after rst_core_n");
-        end
+    core_transfer = $realtime - start;
+    start = $realtime;
+    u_reg.read(PLL_CONFIG, data);
+    ref_transfer = $realtime - start;
+    $display("qrr_tb: core register read %.1f ns, PLL_CONFIG read %.1f ns (at %.0f ns)", core_transfer, ref_transfer, $realtime);
+    for (int kind = RESET_REG; kind <= RESET_REF; kind++)
+      for (int target = 0; target < 3; target++) begin
+        real span = ((target == 1) ? ref_transfer : core_transfer) + 30.0;
+        real step = (kind == RESET_CORE && target != 1) ? 0.9 : 2.5;
+        for (real offset = 0.0; offset <= span; offset += step) register_across_reset(kind, target, offset);
       end
-    end
 
-    // A finer sweep over the part of a transfer in which the request crosses and is answered
-    for (real offset = 0.0; offset < 24.0; offset += 0.5) begin
-      int falls = core_reset_falls;
-      u_reg.expect_read(CAPABILITY, capability_word, '1, "CAPABILITY before rst_core_n in a transfer");
-      flush = 1;
-      expect_core_reset = 1;
-      fork
-        u_reg.access(0, CAPABILITY, '0, data, completed);
-        begin
-          #(offset);
-          rst_core_n = 0;
-          #(RESET_MIN);
-          rst_core_n = 1;
-        end
-      join
-      if (!completed || (data !== '0 && data !== capability_word))
-        fail($sformatf("CAPABILITY read with rst_core_n %.2f ns into it: completed %b data %h", offset, completed, data));
-      wait_for_core_reset(falls, 500.0, "rst_core_n in a transfer");
-      core_comes_up("rst_core_n in a transfer");
+    // The same for a PLL_CONFIG write, then one reset in each ref_clk cycle of the pin change, the relock and
+    // the lock synchronizers, where rst_reg_n has nothing to clear
+    pll_write_across_reset(-1, 0.0, write_transfer, relock);
+    $display("qrr_tb: PLL_CONFIG write %.1f ns, core running again %.1f ns after it started (at %.0f ns)", write_transfer, relock, $realtime);
+    for (int kind = RESET_REG; kind <= RESET_REF; kind++) begin
+      real phase = real'(random_range(0, 639)) / 100.0;
+      real ignored_transfer;
+      real ignored_relock;
+      for (real offset = 0.0; offset <= write_transfer + 30.0; offset += 2.5)
+        pll_write_across_reset(kind, offset, ignored_transfer, ignored_relock);
+      for (real offset = write_transfer + 30.0 + phase; kind != RESET_REG && offset <= relock + 10.0;
+           offset += ref_period)
+        pll_write_across_reset(kind, offset, ignored_transfer, ignored_relock);
     end
-    for (real offset = 0.0; offset < 24.0; offset += 2.0) begin
-      int falls = core_reset_falls;
-      u_reg.expect_read(PLL_CONFIG, PLL_CONFIG_RESET, 32'h0f7f, "PLL_CONFIG before rst_ref_n in a transfer");
-      flush = 1;
-      expect_core_reset = 1;
-      fork
-        u_reg.access(0, PLL_CONFIG, '0, data, completed);
-        begin
-          #(offset);
-          rst_ref_n = 0;
-          #(RESET_MIN);
-          rst_ref_n = 1;
-        end
-      join
-      if (!completed || ((data & 32'h0f7f) !== '0 && (data & 32'h0f7f) !== PLL_CONFIG_RESET))
-        fail($sformatf("PLL_CONFIG read with rst_ref_n %.1f ns into it: completed %b data %h", offset, completed, data));
-      wait_for_core_reset(falls, 500.0, "rst_ref_n in a transfer");
-      core_comes_up("rst_ref_n in a transfer");
-    end
-
-    // rst_ref_n across a PLL_CONFIG read at a few points
-    for (int k = 0; k < 4; k++) begin
-      int falls = core_reset_falls;
-      flush = 1;
-      expect_core_reset = 1;
-      fork
-        u_reg.access(0, PLL_CONFIG, '0, data, completed);
-        begin
-          #(transfer * k / 4.0);
-          rst_ref_n = 0;
-          #(RESET_MIN);
-          rst_ref_n = 1;
-        end
-      join
-      if (!completed || ((data & 32'h0f7f) !== '0 && (data & 32'h0f7f) !== PLL_CONFIG_RESET))
-        fail($sformatf("PLL_CONFIG read across rst_ref_n: completed %b data %h", completed, data));
-      wait_for_core_reset(falls, 500.0, "rst_ref_n in a transfer");
-      core_comes_up("rst_ref_n in a transfer");
-    end
+    cfg_reg_release_max = 0;
+    if (pll_config != PLL_CONFIG_RESET) change_pll(PLL_CONFIG_RESET);
 
     setup_random_connections(4);
     traffic(100, 12);
@@ -1874,7 +2112,9 @@ module qrr_tb;
     seed_random(seed);
     self_test();
     $display("qrr_tb: run %s, seed %0d, ref_clk %.3f ns", test_name, seed, ref_period);
-    bring_up();
+    if (test_name == "reset_random") watchdog_ns = 800000.0;
+    if (test_name == "reset_random") bring_up_one_by_one();
+    else bring_up();
     case (test_name)
       "workload": run_workload();
       "idle": run_idle();

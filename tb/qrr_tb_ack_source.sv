@@ -42,7 +42,7 @@ module qrr_tb_ack_source
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if ((!rst_n && !cfg_partners_ignore_reset) || flush) begin
       tvalid <= 0;
       sending = 0;
       beat = 0;

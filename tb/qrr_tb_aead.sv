@@ -112,8 +112,17 @@ module qrr_tb_aead
     end
   endfunction
 
+  function automatic void add_stray();
+    out_data.push_back({random32(), random32(), random32(), random32()});
+    out_keep.push_back(16'h00ff);
+    out_last.push_back(1);
+    out_tag.push_back(4'(random32()));
+    out_bogus.push_back(1);
+    out_ready.push_back(cycle);
+  endfunction
+
   always @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if ((!rst_n && !cfg_partners_ignore_reset) || flush) begin
       clear();
       req_tready <= 0;
       rsp_tvalid <= 0;
@@ -136,6 +145,11 @@ module qrr_tb_aead
         end
       end
       req_tready <= !chance(cfg_aead_stall_pct);
+
+      if (stray_responses[LANE] > 0 && out_data.size() == 0) begin
+        add_stray();
+        stray_responses[LANE]--;
+      end
 
       if (rsp_tvalid && rsp_tready) begin
         if (!out_bogus[0] && received.size() > 0 && out_tag[0] == request_user[SU_TAG_LSB +: TAG_BITS])

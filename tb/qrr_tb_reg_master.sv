@@ -66,6 +66,8 @@ module qrr_tb_reg_master
       return;
     end
     rdata = reg_rdata;
+    // A slower master holds reg_req for a few cycles after reg_ack
+    if (cfg_reg_release_max > 0) repeat (random_range(0, cfg_reg_release_max)) if (rst_reg_n) @(negedge reg_clk);
     reg_req = 0;
     waited = 0;
     do begin

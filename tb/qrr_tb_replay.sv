@@ -64,7 +64,7 @@ module qrr_tb_replay
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if ((!rst_n && !cfg_partners_ignore_reset) || flush) begin
       tvalid <= 0;
       current = -1;
       beat = 0;
