@@ -922,23 +922,136 @@ Each run is selected with ``+test=NAME`` and may take ``+seed=N``.
        all four lanes, with no packet number repeated, and an initialize
        refused on a valid connection.
    * - ``reset_core``
-     - ``rst_core_n`` alone in mid-traffic at its minimum length, an access
-       in the first cycle after it ends, the table's valid flags cleared, and
-       the partners restarting at sequence 0.
+     - ``rst_core_n`` alone in mid-traffic at its minimum length, with a
+       beat waiting on every stream port and a register access in the first
+       cycle after it ends, the table's valid flags cleared, and the partners
+       restarting at sequence 0.
    * - ``reset_ref``
-     - ``rst_ref_n`` alone in mid-traffic with a non-default PLL setting, and
-       a ``PLL_CONFIG`` change. The core is held in reset until relock, and
+     - ``rst_ref_n`` alone in mid-traffic with a non-default PLL setting and
+       the same first-cycle accesses, then a ``PLL_CONFIG`` change and a loss
+       of lock, each in traffic. The core is held in reset until relock, and
        ``core_rst_out_n`` shows it.
    * - ``reset_reg``
-     - ``rst_reg_n`` alone in mid-access at its minimum length, and an
-       access in the first cycle after it ends.
+     - ``rst_reg_n`` alone in mid-access at its minimum length while the
+       streams run on, and an access to each register domain in the first
+       cycle after it ends.
    * - ``reset_random``
-     - Resets from a random start state, alone and together at minimum
-       length, and a reset in each cycle of a register transfer between
-       clocks.
+     - Starts from a random state (``+verilator+rand+reset+2``) and brings
+       the block up with each reset alone at minimum length, in random
+       order. Then resets alone and together in random traffic, and each
+       reset in each cycle of every register transfer between clocks and of
+       a ``PLL_CONFIG`` write with its relock.
    * - ``guards``
      - Ingress beats before a start-of-packet flag, a seal response with a
        wrong tag, and ACK frames of another type or to an invalid connection.
+
+Reset and crossing cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below maps each reset case of `Resets`_ to the run that covers it.
+"Assertion" means that the bench fails the run when the rule is broken.
+"Reached" means that the run puts the block in that state, but no check
+looks at the state itself, so only the checks that follow (data, counters,
+recovery) would see a fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Case
+     - Run
+     - How it is checked
+   * - ``rst_core_n`` alone in mid-traffic
+     - ``reset_core``
+     - Assertion: readies low and outputs quiet while ``core_rst_out_n`` is
+       low, valid flags cleared, counters, every packet after the reset
+       against the model.
+   * - ``rst_ref_n`` alone in mid-traffic
+     - ``reset_ref``
+     - Assertion: as for ``rst_core_n``, with ``PLL_CONFIG`` back at 34 and
+       5, and the core period checked against it once the core runs.
+   * - ``rst_reg_n`` alone in mid-access
+     - ``reset_reg``
+     - Assertion: ``reg_ack`` low in reset, the register map unchanged, and
+       ingress beats taken while ``rst_reg_n`` is low.
+   * - A beat on every stream port in the first cycle after ``rst_core_n``
+       or ``rst_ref_n`` ends
+     - ``reset_core``, ``reset_ref``
+     - Assertion: the bench checks that each ingress, seal response and ACK
+       port has a beat waiting at that edge. The partners offer them from
+       within the reset, ignoring ``core_rst_out_n``. Each beat is taken once
+       the port leaves reset: the packets leave as drop markers, the ACK is
+       ignored and the four seal responses are counted in
+       ``TAG_DROP_COUNT``.
+   * - A register access in the first cycle after each reset ends
+     - ``reset_core``, ``reset_ref``, ``reset_reg``
+     - Assertion: the access completes, with read data 0 or the register's
+       value while the core is held.
+   * - Each reset alone at 16 ns, from a random start state
+     - ``reset_random``
+     - Assertion: after the resets, one at a time in random order, the
+       block comes up and every later check holds. The random start is
+       Verilator's, so the RTL bench reaches it in this run only.
+   * - All three resets together at 16 ns
+     - every run, ``reset_random``
+     - Assertion: the bring-up of every run, from the random start in
+       ``reset_random``, and rounds of two or three resets in traffic.
+   * - Each reset in each cycle of a register transfer (``CAPABILITY`` and
+       ``PLL_CONFIG`` reads, a staging register write)
+     - ``reset_random``
+     - Assertion on the outcome: the access completes unless ``rst_reg_n``
+       cut it off, reads 0 or the value, a write is kept or lost as
+       `Each reset alone`_ allows, and the next access is answered normally.
+       Reached only: the handshake state that each reset meets. The reset
+       moves in steps of 0.9 ns for ``rst_core_n`` on a core access and
+       2.5 ns otherwise, from the request until both handshakes are idle
+       again, so it falls in every cycle of every clock that the transfer
+       passes through. The bench does not see the states.
+   * - Each reset in each cycle of a ``PLL_CONFIG`` write, its pin change,
+       the relock and the lock synchronizers
+     - ``reset_random``
+     - Assertion on the outcome: ``PLL_CONFIG`` holds the written value, or
+       the old one after ``rst_reg_n``, or 34 and 5 after ``rst_ref_n``, and
+       the core runs again at that setting. Reached only: the state of the
+       lock synchronizers and the relock counter that each reset meets (one
+       reset per ``ref_clk`` cycle after the write).
+   * - A loss of lock in traffic
+     - ``reset_ref``
+     - Assertion: ``core_rst_out_n`` falls within three ``ref_clk`` cycles of
+       the fall of lock, stays low while the PLL is unlocked, and rises no
+       earlier than four ``ref_clk`` cycles after the relock. ``STATUS`` bit 1
+       reads 1 when the core is back and clears on writing 1.
+   * - A ``PLL_CONFIG`` change in traffic
+     - ``reset_ref``
+     - Assertion: ``core_rst_out_n`` is low when the write is acknowledged and
+       whenever lock falls after a change of the pins, and rises only as for
+       a loss of lock.
+
+The loss of lock comes from the testbench's PLL model, which drops its lock
+on a request from the bench and relocks after 32 ``ref_clk`` cycles. The
+frozen model of the PLL has no way to lose lock, so the sign-off
+configurations use the testbench's model.
+
+These limits of the checks are known:
+
+* The hold follows a loss of lock through the two-stage lock synchronizer
+  and the run permission register, three ``ref_clk`` cycles at most. The
+  core can therefore run that long on an unlocked clock, whereas `Core held
+  in reset`_ asks for the hold at once. Both PLL models stop their clock when
+  lock falls, so the bench never runs the core on an unlocked clock, and the
+  three-cycle bound is what it asserts.
+* The release bound of four ``ref_clk`` cycles after relock allows a count
+  one cycle short. A copy of the RTL that releases after one cycle of
+  synchronized lock passes, and one that releases at once fails.
+* Two reset paths of the register port could be removed without a failure
+  in any run: the return to the done state on a reference reset while the
+  port waits for the acknowledge, and the reset value 1 of the synchronized
+  core acknowledge. With a reset of at least 16 ns the target's acknowledge
+  has fallen before the port looks again, so neither path changes an
+  outcome that the bench can see.
+* gatesim starts every run from all ones as well. For ``reset_random`` its
+  own plusarg may override that start with a random one. This has not been
+  checked.
 
 The throughput goal holds ``packet_interval_cycles`` to at most
 2 + 10 / ``aes_rounds_per_cycle``, which is 12 at the chosen setting and 22
