@@ -73,7 +73,7 @@
       "+test=short_packets",
       "+test=sleep_wake",
       "+test=register_traffic",
-      "+test=reset_core",
+      "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_ref",
       "+test=reset_reg",
       "+test=reset_random +verilator+rand+reset+2",

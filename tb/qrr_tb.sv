@@ -555,6 +555,11 @@ module qrr_tb;
     end
     $display("qrr_tb: power-up resets one at a time: %s, %s, %s", reset_name(order[0]), reset_name(order[1]),
              reset_name(order[2]));
+
+    // A core hold that is low from power-up on gives the reset synchronizers no falling edge, and the RTL's
+    // asynchronous reset acts only on one, so they clear on the first core clock edges after the PLL locks.
+    // A flop held in reset in silicon needs no edge, so checks start after four of them.
+    repeat (4) @(posedge core_clk_out);
     checks_on = 1;
     pll_config = PLL_CONFIG_RESET;
     expected_core_period = pll_period(pll_config);
@@ -1868,6 +1873,21 @@ module qrr_tb;
     else u_reg.expect_read(CAPABILITY, capability_word, '1, $sformatf("CAPABILITY after %s", cause));
   endtask
 
+  task automatic reset_twice(input int kind, input real gap);
+    string cause = $sformatf("two %s pulses %.1f ns apart", reset_name(kind == RESET_CORE ? 0 : 1), gap);
+    int falls = core_reset_falls;
+    flush = 1;
+    expect_core_reset = 1;
+    pulse_at(kind, 0.0);
+    pulse_at(kind, gap);
+    pll_config = (kind == RESET_REF) ? PLL_CONFIG_RESET : pll_config;
+    expected_core_period = pll_period(pll_config);
+    wait_for_core_reset(falls, 500.0, cause);
+    core_comes_up(cause);
+    u_reg.expect_read(CAPABILITY, capability_word, '1, $sformatf("CAPABILITY after %s", cause));
+    u_reg.expect_read(PLL_CONFIG, pll_config, 32'h0f7f, $sformatf("PLL_CONFIG after %s", cause));
+  endtask
+
   // A PLL_CONFIG write that moves the PLL, with a reset offset ns after it starts (none for kind -1). The write
   // may be lost to rst_reg_n and undone by rst_ref_n, and the core runs again at whichever setting is left.
   task automatic pll_write_across_reset(input int kind, input real offset, output real transfer, output real relock);
@@ -1965,6 +1985,14 @@ module qrr_tb;
         real step = (kind == RESET_CORE && target != 1) ? 0.9 : 2.5;
         for (real offset = 0.0; offset <= span; offset += step) register_across_reset(kind, target, offset);
       end
+
+    // A second reset of the same domain in each cycle just after the first has ended, while a target's
+    // acknowledge is still high from its reset and it waits to see the request low
+    for (int kind = RESET_CORE; kind <= RESET_REF; kind++) begin
+      real step = (kind == RESET_CORE) ? 0.9 : 2.5;
+      real span = (kind == RESET_CORE) ? 12.0 : 50.0;
+      for (real gap = 0.5; gap <= span; gap += step) reset_twice(kind, gap);
+    end
 
     // The same for a PLL_CONFIG write, then one reset in each ref_clk cycle of the pin change, the relock and
     // the lock synchronizers, where rst_reg_n has nothing to clear
