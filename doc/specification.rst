@@ -922,7 +922,8 @@ Each run is selected with ``+test=NAME`` and may take ``+seed=N``.
        all four lanes, with no packet number repeated, and an initialize
        refused on a valid connection.
    * - ``reset_core``
-     - ``rst_core_n`` alone in mid-traffic at its minimum length, with a
+     - Starts from a random state. ``rst_core_n`` alone in mid-traffic at
+       its minimum length, with a
        beat waiting on every stream port and a register access in the first
        cycle after it ends, the table's valid flags cleared, and the partners
        restarting at sequence 0.
@@ -990,12 +991,15 @@ recovery) would see a fault there.
    * - Each reset alone at 16 ns, from a random start state
      - ``reset_random``
      - Assertion: after the resets, one at a time in random order, the
-       block comes up and every later check holds. The random start is
-       Verilator's, so the RTL bench reaches it in this run only.
-   * - All three resets together at 16 ns
-     - every run, ``reset_random``
-     - Assertion: the bring-up of every run, from the random start in
-       ``reset_random``, and rounds of two or three resets in traffic.
+       block comes up and every later check holds. The checks start four
+       core clock edges after the PLL first locks, because the RTL's
+       asynchronous reset acts only on a falling edge of the reset, and a
+       hold that is low from power-up on gives the reset synchronizers none.
+   * - All three resets together at 16 ns, from a random start state
+     - ``reset_core``, every run, ``reset_random``
+     - Assertion: the bring-up of every run, which ``reset_core`` makes from
+       a random start, and rounds of two or three resets in traffic in
+       ``reset_random``.
    * - Each reset in each cycle of a register transfer (``CAPABILITY`` and
        ``PLL_CONFIG`` reads, a staging register write)
      - ``reset_random``
