@@ -1010,7 +1010,9 @@ recovery) would see a fault there.
        moves in steps of 0.9 ns for ``rst_core_n`` on a core access and
        2.5 ns otherwise, from the request until both handshakes are idle
        again, so it falls in every cycle of every clock that the transfer
-       passes through. The bench does not see the states.
+       passes through. A second ``rst_core_n`` or ``rst_ref_n`` pulse, in
+       each cycle after the first ends, meets the targets just after their
+       own reset. The bench does not see the states.
    * - Each reset in each cycle of a ``PLL_CONFIG`` write, its pin change,
        the relock and the lock synchronizers
      - ``reset_random``
@@ -1030,6 +1032,16 @@ recovery) would see a fault there.
      - Assertion: ``core_rst_out_n`` is low when the write is acknowledged and
        whenever lock falls after a change of the pins, and rises only as for
        a loss of lock.
+
+A single run of ``reset_random`` in the simulator, with a probe that is not
+part of the bench, counted the state that each reset assertion met. Each of
+the three resets met all seven states of the register port's sequence. Each
+register target met its five handshake states under every reset, and its two
+states just after its own reset (acknowledge high, request not yet seen low)
+under the resets that clear it. In the PLL configuration block the resets met
+the relock count at zero, counting and at four, the first cycle of run
+permission, and the pins before and after they follow ``PLL_CONFIG``. Sign-off
+does not repeat this count.
 
 The loss of lock comes from the testbench's PLL model, which drops its lock
 on a request from the bench and relocks after 32 ``ref_clk`` cycles. The
