@@ -1065,6 +1065,12 @@ These limits of the checks are known:
   core acknowledge. With a reset of at least 16 ns the target's acknowledge
   has fallen before the port looks again, so neither path changes an
   outcome that the bench can see.
+* The stream partners are primed three core clock edges into the reset. A
+  seal response offered from the very edge at which ``rst_core_n`` or
+  ``rst_ref_n`` is asserted was counted in ``TAG_DROP_COUNT`` once or twice
+  more than the responses that the port took (5 or 6 against 4), in the
+  simulator on the RTL. The cause is not yet known, so this case is not yet a
+  bench case.
 * gatesim starts every run from all ones as well. For ``reset_random`` its
   own plusarg may override that start with a random one. This has not been
   checked.

@@ -1590,13 +1590,16 @@ module qrr_tb;
     logic [31:0] data;
     bit completed;
     int falls = core_reset_falls;
+    // The partners are primed three core edges into the reset. After rst_ref_n the PLL's clock can stop one
+    // ref_clk cycle after the assertion, and a partner moves only on its edges.
     flush = 1;
     expect_core_reset = 1;
+    wait_cycles(2);
     if (reference) rst_ref_n = 0;
     else rst_core_n = 0;
-    #(RESET_MIN / 2);
+    wait_cycles(3);
     prime_partners();
-    #(RESET_MIN / 2);
+    #(RESET_MIN - 4.0);
     rst_core_n = 1;
     rst_ref_n = 1;
     if (reference) begin

@@ -144,7 +144,8 @@ module qrr_tb_aead
           end
         end
       end
-      req_tready <= !chance(cfg_aead_stall_pct);
+      // Requests only from a lane out of reset, since outputs take a few edges to clear
+      req_tready <= rst_n && !chance(cfg_aead_stall_pct);
 
       if (stray_responses[LANE] > 0 && out_data.size() == 0) begin
         add_stray();

@@ -19,7 +19,7 @@ module qrr_tb_mac
   initial tready = '0;
 
   always @(posedge clk) begin
-    if ((!rst_n && !cfg_partners_ignore_reset) || flush) begin
+    if (!rst_n || flush) begin
       for (int l = 0; l < LANES; l++) queued[l].delete();
       next_sequence = 0;
       stall_reported = 0;

@@ -27,7 +27,7 @@ package qrr_tb_model_pkg;
   int cfg_mac_packets = 8;
   bit cfg_aead_cut_through = 0;
   int cfg_reg_release_max = 0;
-  // Partners that offer beats while core_rst_out_n is low, as a partner on another reset would
+  // Stream sources that offer beats while core_rst_out_n is low, as a partner on another reset would
   bit cfg_partners_ignore_reset = 0;
   // Seal responses that no request asked for, one beat each, per lane
   int stray_responses [LANES] = '{default: 0};
