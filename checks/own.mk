@@ -90,33 +90,47 @@ pll-pins: $(addprefix pll-session-,$(PLL_SESSIONS))
 
 # Summed IR drop
 # -----------------------------------------------------------------------------
-# Each level's drop from its workload power run below, the partitions' added
-# to the top's at each partition copy. IR_RUN_LEVEL names another run, such
-# as the level's whole sign-off run.
-IR_LIMIT ?= 2.0
-IR_RUN_qrr_top ?= $(OWN)/power/qrr_top-workload
-IR_RUN_qrr_lane ?= $(OWN)/power/qrr_lane-workload
-IR_RUN_qrr_table ?= $(OWN)/power/qrr_table-workload
+# Each level's drop from its last whole sign-off run, the partitions' added to
+# the top's at each partition copy, against the specification's limit on each
+# rail. IR_RUN_LEVEL names another run of the same layouts.
+IR_LIMIT := 2.0
+IR_RUN_qrr_top ?= $(SIGNOFF_OUT)/qrr_top
+IR_RUN_qrr_lane ?= $(SIGNOFF_OUT)/qrr_lane
+IR_RUN_qrr_table ?= $(SIGNOFF_OUT)/qrr_table
+IR_TOP_CONFIG ?= signoff/qrr_top.toml
 
 ir-sum:
-	python3 scripts/ir_sum.py --top $(IR_RUN_qrr_top) --top-config signoff/qrr_top.toml --limit $(IR_LIMIT) \
-	  $(foreach lane,0 1 2 3,--partition u_lane$(lane)=$(IR_RUN_qrr_lane)) \
-	  --partition u_table=$(IR_RUN_qrr_table)
+	python3 scripts/ir_sum.py --top $(IR_RUN_qrr_top) --top-config $(IR_TOP_CONFIG) --limit $(IR_LIMIT) \
+	  $(foreach lane,0 1 2 3,--partition u_lane$(lane)=qrr_lane=$(IR_RUN_qrr_lane)) \
+	  --partition u_table=qrr_table=$(IR_RUN_qrr_table)
 
 .PHONY: ir-sum
 
 # Floorplan targets on the final layouts
 # -----------------------------------------------------------------------------
+# Utilization is judged on the placed layout that each final layout was routed
+# from, and the routed figure is only reported.
 FINAL_DEF_qrr_lane ?= $(BUILD)/qrr_lane/final.def
 FINAL_DEF_qrr_table ?= $(BUILD)/qrr_table/final.def
 FINAL_DEF_qrr_top ?= $(BUILD)/qrr_top/final.def
+PLACED_DEF_qrr_lane ?= $(BUILD)/qrr_lane/placed.def
+PLACED_DEF_qrr_table ?= $(BUILD)/qrr_table/placed.def
+UTILIZATION_LEVELS := qrr_lane qrr_table
 
 final-floorplan-%:
 	mkdir -p $(OWN)/floorplan
 	test -f $(FINAL_DEF_$*)
+	$(if $(filter $*,$(UTILIZATION_LEVELS)),test -f $(PLACED_DEF_$*))
+	$(if $(filter $*,$(UTILIZATION_LEVELS)),LEVEL=$* DEF=$(PLACED_DEF_$*) LAYOUT_STAGE=placed \
+	  SETTINGS="flow/common.mk flow/$*/config.mk" \
+	  $(OWN_OPENROAD) flow/check_floorplan.tcl > $(OWN)/floorplan/$*.placed.log 2>&1; \
+	  grep -A1 -E '^(PASS|FAIL) utilization' $(OWN)/floorplan/$*.placed.log \
+	  || { tail -20 $(OWN)/floorplan/$*.placed.log; exit 1; })
 	LEVEL=$* DEF=$(FINAL_DEF_$*) SETTINGS="flow/common.mk flow/$*/config.mk" \
 	  $(OWN_OPENROAD) scripts/final_floorplan.tcl > $(OWN)/floorplan/$*.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|     |final|$*:)' $(OWN)/floorplan/$*.log; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL|INFO|     |final|$*:)' $(OWN)/floorplan/$*.log; \
+	  $(if $(filter $*,$(UTILIZATION_LEVELS)),grep -q '^PASS utilization' $(OWN)/floorplan/$*.placed.log || status=1;) \
+	  exit $$status
 
 final-floorplan: $(addprefix final-floorplan-,qrr_lane qrr_table qrr_top)
 
@@ -126,12 +140,13 @@ final-floorplan: $(addprefix final-floorplan-,qrr_lane qrr_table qrr_top)
 # -----------------------------------------------------------------------------
 # The sign-off command's power check alone, on a level's final layout, once
 # with the bench's idle run over its quiet window and once with the workload,
-# which also gives the level's static IR drop at that power.
-# The bench takes +period_ns as the period of ref_clk, and a partition's
-# configuration would pass its own clock's 0.941 ns, which runs the core 6.8
-# times too fast, so every run is given the top's 6.4 ns first.
+# which also gives the level's static IR drop at that power. Every level runs
+# the bench with ref_clk at the top's 6.4 ns.
+# POWER_RUN_LEVEL_WINDOW names another run, such as the level's whole sign-off
+# run for the workload.
 POWER_PERIOD_NS := 6.4
-POWER_RUN = $(OWN)/power/$(1)-$(2)
+POWER_JOBS ?= 2
+POWER_RUN = $(or $(POWER_RUN_$(1)_$(2)),$(OWN)/power/$(1)-$(2))
 POWER_COPIES_qrr_lane := 4
 POWER_COPIES_qrr_table := 1
 POWER_COPIES_qrr_top := 1
@@ -144,15 +159,20 @@ POWER_CHECKS_workload := power$(comma)ir
 level_of = $(firstword $(subst -, ,$(1)))
 window_of = $(lastword $(subst -, ,$(1)))
 
+# The top's clock root, its forwarded clock and its tree, listed apart
+POWER_GROUPS := qrr_top:clock_root=u_core_clock_mux*,u_lane?_clock_gate*,u_table_clock_gate* \
+  qrr_top:forwarded_clock=core_clk_out_buffer* qrr_top:clock_tree=clkbuf_*
+
 power-run-%:
 	mkdir -p $(OWN)/power
 	printf '%s\n' 'include = "signoff/$(call level_of,$*).toml"' 'name = "$(call level_of,$*)"' '' '[power]' \
 	  'workload = "test=$(call window_of,$*) +period_ns=$(POWER_PERIOD_NS)"' $(POWER_WINDOW_$(call window_of,$*)) > $(OWN)/power/$*.toml
-	signoff run $(OWN)/power/$*.toml --only $(POWER_CHECKS_$(call window_of,$*)) -j 2 --out $(OWN)/power/$*
+	signoff run $(OWN)/power/$*.toml --only $(POWER_CHECKS_$(call window_of,$*)) -j $(POWER_JOBS) --out $(OWN)/power/$*
 
 idle-power:
-	python3 scripts/idle_power.py $(foreach level,$(POWER_LEVELS),--level \
-	  $(level):$(POWER_COPIES_$(level)):$(call POWER_RUN,$(level),idle):$(call POWER_RUN,$(level),workload))
+	python3 scripts/idle_power.py --block qrr_top,qrr_lane,qrr_table $(foreach level,$(POWER_LEVELS),--level \
+	  $(level):$(POWER_COPIES_$(level)):$(call POWER_RUN,$(level),idle):$(call POWER_RUN,$(level),workload)) \
+	  $(addprefix --group ,$(filter $(addsuffix :%,$(POWER_LEVELS)),$(POWER_GROUPS)))
 
 .PHONY: idle-power
 
@@ -204,3 +224,22 @@ top-ir: $(addprefix top-ir-rail-,$(TOP_IR_RAILS))
 	  --limit $(TOP_IR_LIMIT) --supply 0.7 --summary $(TOP_IR_SUMMARY)
 
 .PHONY: top-ir top-ir-inputs
+
+# Clock arrivals
+# -----------------------------------------------------------------------------
+# Mean clock arrival at each port register group, the partitions' clock pins
+# and the forwarded clock's pin, per corner, from the last whole run's top
+CLOCK_CORNERS := SS TT FF
+
+clock-arrivals-%: $(foreach corner,$(CLOCK_CORNERS),$(foreach vt,RVT LVT SLVT,$(OWN)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+	mkdir -p $(OWN)/clock
+	CLOCK_CORNER=$* CLOCK_OUT=$(OWN)/clock/$*.tsv \
+	  CLOCK_LIBS="$(call corner_libs,$*) $(call view_libs,$*)" \
+	  CLOCK_NETLIST=$(FINAL_NETLIST_qrr_top) CLOCK_SPEF=$(call corner_spef,qrr_top,$*) \
+	  $(OWN_STA) scripts/clock_arrivals.tcl > $(OWN)/clock/$*.log 2>&1 \
+	  || { tail -20 $(OWN)/clock/$*.log; exit 1; }
+
+clock-arrivals: $(addprefix clock-arrivals-,$(CLOCK_CORNERS))
+	cat $(foreach corner,$(CLOCK_CORNERS),$(OWN)/clock/$(corner).tsv)
+
+.PHONY: clock-arrivals

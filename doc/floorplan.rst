@@ -70,6 +70,38 @@ buffers make 25,284 um², which at 52% needs 48,623 um²; 126.36 um of height
 gives 48,139 um², which is 52.5% with the hold buffers and within the check's
 3 points.
 
+Stage of the utilization target
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The utilization targets size an outline at placement, before the clock tree
+and the hold buffers are inserted. The *Yonne-QRR specification* states them
+in section Levels and sizes, where utilization "is also counted with the hold
+buffers still to come". Its section Outlines derives the outlines "from the
+placed cell area" with the hold buffers counted, section RTL freeze fixes
+them with the RTL, and its verification plan holds the placed design to the
+targets. Nothing there applies the figure to a routed layout. The clock tree,
+the hold buffers and the repairs after placement come once the outline is
+fixed, and the target does not bound them.
+
+The floorplan check therefore judges utilization on the placed layout, by the
+rule the outlines were sized with. The placed figure must be at most the
+target, and with the projected hold buffers it must lie within 3 points of
+it. A routed layout only reports its utilization. On the layouts of the
+fourth pass (``make final-floorplan``, record *Floorplan targets on the final
+partitions*) the figures are:
+
+==========  ======  ======  =================  ===================
+Level       Target  Placed  With hold buffers  Routed, information
+==========  ======  ======  =================  ===================
+Lane L6     54%     52.0%   52.5%              54.8%
+Table B6    52%     51.3%   52.7%              52.9%
+==========  ======  ======  =================  ===================
+
+Note that the routed lane holds 313.6 um² more cell area than its placed
+layout, against 56.9 um² of projected hold buffers, because the clock tree
+and the timing repairs add buffers too. The routed figure is therefore
+expected to lie somewhat above the target, and the outlines stay as frozen.
+
 The planned outlines (72 x 105 um and 324 x 130 um) rested on 22,000 and
 20,000 cells. The first synthesis gave about 31,000 cells a lane and 33,000 to
 37,000 for the table, most of them flops with their enable logic, so both
@@ -169,6 +201,70 @@ seal streams enter on the north edge directly above that lane, and the ACK
 stream above the channel between lanes 1 and 2. The register port, clocks,
 resets and test pins are on the south edge, west and east of the PLL's halo.
 
+Clock distribution
+------------------
+
+The core clock leaves the PLL at the centre of the south edge and passes the
+root multiplexer. The tree builder then buffers it to the top's registers,
+the table's clock gate and the forwarded clock's port buffer in the south
+strip. Every stream partner times its ports against ``core_clk_out``, so each
+port register group must see the clock at about the time that edge leaves the
+block, at every corner. That holds only where the two paths are built alike,
+from buffers with short wires between them, because a buffer's delay grows
+from FF to SS by about half while a wire's stays put.
+
+The lanes' registers are the port registers of the seal streams, and they
+stand north of the table, where no top cell can go. In the first layouts the
+tree's last buffer stood in the south strip and reached each lane's pin over
+140 um of unbuffered M7 across the table. About 110 ps of that stretch did not
+scale with the corner. The lanes' registers were 140 ps ahead of
+``core_clk_out`` at SS and 48 ps ahead at FF (run S12), and no pin latency
+could balance both corners, since moving one moved the other too.
+
+Each lane's clock gate now stands at the foot of the nearer side strip, just
+under the table's end (lanes 0 and 1 on the west, 2 and 3 on the east). From
+there a trunk of ``BUFx12f_ASAP7_75t_L`` buffers, at most 80 um apart, runs up
+the side strip and along the channel between the table and the lanes to the
+lane's clock pin (``flow/qrr_top/clock_trunk.tcl``). The two lanes on one side
+keep 1.8 um apart. The trunk is built ahead of the tree. The tree builder
+counts the trunk's buffers but not the lane's own tree behind them (without
+a latency the lanes' registers came 240 ps late), so each lane's pin carries
+-215 ps, found by trial, and the forwarded clock's port buffer -160 ps.
+The table's clock pin is reached in the south strip, and the ACK slice and
+the seal-response synchronizers in the strip above the lanes are still fed
+over the partitions. Their ports meet, but the same drift applies to them.
+
+Mean clock arrival in ps, from ``make clock-arrivals`` on the sign-off
+parasitics of each layout (run S12 for T42, folder so_t45 for T45). A lane's registers
+see their pin's edge after the lane's own tree, which its timing view gives as
+about 155 ps at SS, 120 ps at TT and 100 ps at FF; the last four rows add
+those figures to the pin's arrival and subtract the forwarded clock's.
+
+==============================  ========  ========  ========  ========  ========  ========
+Group                           T42 SS    T42 TT    T42 FF    T45 SS    T45 TT    T45 FF
+==============================  ========  ========  ========  ========  ========  ========
+``core_clk_out`` driver         748       566       462       814       651       563
+Top registers, mean             685       527       436       778       616       528
+Ingress slices                  700       537       444       783       624       536
+Egress slices                   701       539       447       813       640       545
+ACK slice                       706       556       468       815       646       548
+Seal-response synchronizers     708       557       468       810       640       542
+Table pin                       396       311       263       459       379       336
+Lane 0 pin                      436       358       313       631       509       445
+Lane 1 pin                      466       381       333       596       483       423
+Lane 2 pin                      446       366       320       613       491       426
+Lane 3 pin                      433       360       318       665       520       443
+Lane 0 registers less fwd.      -156      -88       -49       -28       -22       -18
+Lane 1 registers less fwd.      -127      -65       -28       -63       -48       -40
+Lane 2 registers less fwd.      -146      -80       -42       -46       -40       -37
+Lane 3 registers less fwd.      -160      -85       -44       +6        -11       -20
+==============================  ========  ========  ========  ========  ========  ========
+
+On T42 the lanes' registers ran 127 to 160 ps ahead of the forwarded clock at
+SS and 28 to 49 ps at FF. On T45 they lie between 63 ps ahead and 6 ps behind
+at SS and 18 to 40 ps ahead at FF, and the seal ports meet setup and output
+hold at every corner in sign-off, where T42 missed by 37.5 ps and 34.5 ps.
+
 Layers and supply
 -----------------
 
@@ -215,3 +311,6 @@ Checks
 the targets above: utilization with the hold buffers, aspect, the square top
 and its channels, the macros' keep-outs and the PLL's halo, pin sides, macro
 orientation, full scan and the chains, the routing layers and the SLVT share.
+``make final-floorplan-LEVEL`` holds the final DEF to the same targets, except
+that it judges utilization on the placed DEF that the final layout was routed
+from and prints the routed figure as information.

@@ -32,9 +32,10 @@ last whole sign-off run (``build/signoff/LEVEL/layout/final.v`` and
 ``parasitics/CORNER.spef``). ``FINAL_NETLIST_LEVEL`` and ``FINAL_SPEF_LEVEL``
 point them at other files, with ``CORNER`` standing for ``SS`` or ``FF``. The
 power and IR rules read runs of the sign-off command's own power and IR
-checks, and the floorplan rule reads ``build/LEVEL/final.def``. A missing
-file, a tool error, a session that stops before its last line or a report
-section that cannot be read fails the rule.
+checks, and the floorplan rule reads ``build/LEVEL/final.def`` and, for the
+partitions, ``build/LEVEL/placed.def``. A missing file, a tool error, a
+session that stops before its last line or a report section that cannot be
+read fails the rule.
 
 Flat timing
 -----------
@@ -58,7 +59,7 @@ the top's sign-off run sees them:
 * The port budgets of the top count from the mean clock arrival at the top's
   registers. In the top's run the partitions are blocks and their registers
   do not count. In the flat session they would, and they sit behind the root
-  gates and their own trees, so the helper's register list is cut to the
+  gates and their own trees, so at_mean_arrival's register list is cut to the
   top's registers as soon as the constraints have sourced it.
 * The partitions' own constraints give the typical-only memory views
   (``fakeram_256x128``, ``fakeram7_256x32``, ``fakeregfile_64x64``) 10% more
@@ -122,15 +123,20 @@ IR drop over both levels
 
 The sign-off command's IR check computes the static drop of each supply net
 of a level at its workload's power. The partitions are fed at their M6 strap
-pins, the top at its bumps. ``make power-run-LEVEL-workload`` runs that check
-with the power check alone, and ``IR_RUN_LEVEL`` can name another run, such
-as the level's whole sign-off run, once its workload runs at the right
-period (see `Idle power`_). The drops add, so ``scripts/ir_sum.py`` takes the
-top's drop at each partition copy, from the row of that instance in the
-top's ``ir/NET.voltage.csv``, adds that partition's own worst drop from its
-run's report, and holds the sum to 2% of the supply on each rail. The four
-lanes share one partition run. ``VDD_PLL`` and ``VSS_PLL`` are nets of the
-top alone, so their drop is the top's.
+pins, the top at its bumps, and at the top each partition copy draws its own
+run's power through the pieces of its straps that its abstract gives.
+``make ir-sum`` reads each level's last whole sign-off run, and
+``IR_RUN_LEVEL`` can name another run of the same layouts. The drops add,
+so ``scripts/ir_sum.py`` takes the top's drop at each partition copy, from
+the row of that instance in the top's ``ir/NET.voltage.csv``, adds that
+partition's own worst drop from its run's report, and holds the sum to the
+specification's 2% of the supply on each rail. The four lanes share one
+partition run. ``VDD_PLL`` and ``VSS_PLL`` are nets of the top alone, so
+their drop is the top's. The check fails when a partition's run judged
+another GDS than the one the top's run read, and when a core rail's solve in
+the top's run (``ir/NET.log``) drew less power than the partition copies'
+own runs give, which is what happens when the top could not match a copy to
+its own run.
 
 The drops are only as good as the feed points. The script therefore also
 reads ``[power] sources`` of ``signoff/qrr_top.toml`` and fails when a rail
@@ -141,10 +147,11 @@ to the nearest), or when a PLL rail has other than one bump. A missing
 report, a report without its ``ir`` items, an item that it cannot read or a
 voltage file without the partition's row fails the check.
 
-The top's voltage file gives one voltage for each partition instance, at one
-node of its pins, and not the worst over the partition's area. The sum is
-therefore the drop at that node plus the partition's worst, and a partition
-whose worst cell lies under a weaker part of the top's grid is not seen.
+The top's voltage file gives one voltage for each partition instance, at
+the node that ties its current to all of its pin pieces. That node behaves as
+if the partition's own grid were ideal, so the sum is the drop at that node
+plus the partition's worst, and can read up to about 0.2 points low
+(*Top IR drop and the partitions' supply pins, top T42*).
 
 Idle power
 ----------
@@ -158,13 +165,17 @@ and ``to_ns`` set in a configuration that ``make power-run-LEVEL-WINDOW``
 writes into ``build/own/power/``. Standard-cell power is the check's
 ``power_mw`` less its ``macro_power_mw`` and ``pad_power_mw``, at the typical
 corner, which is the check's default. ``scripts/idle_power.py`` adds the
-levels up, the lane four times, and fails above 15%, when a level's power
-check did not pass, or when the two runs of a level read different layouts.
+top, the lane four times and the table, and fails above 15%, when a level of
+the block has no runs or its power check did not pass, when the two runs of a
+level read different layouts, when the idle run does not count exactly the
+quiet window that its bench printed, when the workload run counts less than
+its whole length, or when the cells in ``power/instances.tsv`` do not add up
+to the check's figure. It lists the top's clock root, forwarded clock and
+clock tree apart. ``POWER_RUN_LEVEL_WINDOW`` names another run, such as a
+whole sign-off run on the same layout.
 
-The bench takes ``+period_ns`` as the period of ``ref_clk``. A partition's
-configuration hands it the partition's own clock period (0.941 ns), which
-runs the core at 6.8 times its frequency, so each of these runs passes
-``+period_ns=6.4`` ahead of it.
+Each of these runs passes ``+period_ns=6.4`` ahead of the period that the
+configuration adds, so that every level runs ``ref_clk`` at 6.4 ns.
 
 The lane's power is that of ``u_lane0`` in the top's bench, with the rest of
 the design as RTL, and counts for all four copies. The workload's whole run
@@ -191,15 +202,19 @@ Floorplan targets on the final layouts
 --------------------------------------
 
 ``make final-floorplan-LEVEL`` runs the floorplan check
-(``flow/check_floorplan.tcl``, *Verification scripts*) unchanged on the
-level's final DEF through ``scripts/final_floorplan.tcl``, which takes the
-fill and decap cells out once the layout is read, since utilization counts
-only standard cells, taps and macros. Two of the check's rules were written
-for a placed layout. It still adds five hold buffers for each driven macro
-input, although the final layout already holds them, and it fails
-utilization when the layout lies above the target, which a routed layout
-with its clock tree and hold buffers may well do within the 3 points that
-the check allows for the projection.
+(``flow/check_floorplan.tcl``, *Verification scripts*) on the level's final
+DEF through ``scripts/final_floorplan.tcl``, which takes the fill and decap
+cells out once the layout is read, since utilization counts only standard
+cells, taps and macros. The utilization target sizes an outline at placement
+(*Yonne-QRR floorplan*, section Outlines), so on the final DEF the check only
+prints the routed figure. For the lane and the table the rule first runs the
+check on the placed DEF that the final layout was routed from
+(``PLACED_DEF_LEVEL``, by default ``build/LEVEL/placed.def``) and takes its
+utilization item as the verdict. A placed layout above its target, or more
+than 3 points from it with the hold buffers counted, fails the rule, and so
+does a missing placed DEF or a session that prints no utilization item. The
+other items of the placed session are the placed check's and are judged here
+on the final DEF.
 
 Results
 -------
@@ -221,19 +236,19 @@ Port budgets        53 of 178 groups outside their budget          fail      the
 IR sum              no sum: no bump sources at the top, no top     fail      *IR sum, first attempt*
                     drop; the lane drops 1.05% and 1.06%, the
                     table 0.81% and 0.77%, against their 0.5%
-Idle power          lanes and table 0.485 mW idle against          fail      *Idle power, partitions only*
-                    87.42 mW, 0.55%; the top not measured
+Idle power          top, lanes and table 9.301 mW idle against     pass      *Idle power of the whole
+                    107.13 mW, 8.68% (T42, L6, B6)                           block*
 PLL pin timing      setup +6,059.0 ps, hold +9.5 ps in both        pass      *PLL pin timing on top runs
                     modes; 70 ps source latency, 22.2 ps of                  T16 and T19*
                     tree to the root at SS
-Floorplan           lane and table miss only the placed-layout     fail      *Floorplan targets on the
-                    rule on utilization (54.8%, 52.1%); the top              final partitions*
-                    fails the chains item on synchronizer first
-                    stages; SLVT 4.7%, 10.2% and 17.5%
+Floorplan           every item passes on L6, B6 and T42; placed    pass      *Floorplan targets on the
+                    utilization 52.0% and 51.3% (routed 54.8%                final partitions*
+                    and 52.9%); SLVT 4.8%, 13.2% and 12.1%
 ==================  =============================================  ========  ===============================
 
 Each check was also seen to fail on a bad input of its own: flat timing on
 the placed top without its parasitics (32,855 unannotated drivers), the PLL
 check on a copy of the PLL's FF view with 60 ps of hold, the IR sum on
-bump grids whose ``VSS`` offset was wrong, and the idle power on a workload
-run given as its own idle run (100%).
+bump grids whose ``VSS`` offset was wrong, the idle power on a copy of the
+top's idle report with 10 mW added, and the floorplan rule on a copy of the
+lane's placed DEF with 1,000 more flops (55.3%).

@@ -10,9 +10,11 @@ placeholders of the size of an ASAP7 gate input. The PLL's 3 mW is not in the
 views: the sign-off configuration gives it as the macro's power and adds it to
 the view's own, so with it here the PLL was counted twice (run S6: 1.73% of
 static drop on each PLL rail, 0.86% with 3 mW).
-Run from this folder: python3 qrr_pll_views.py
+Run as python3 qrr_pll_views.py [FOLDER]; the views go beside the script
+unless a folder is given.
 """
 
+import sys
 from pathlib import Path
 
 WIDTH = 36.0
@@ -37,6 +39,14 @@ SUPPLY_LAYER = "M7"
 SUPPLY_WIDTH = 0.544
 SUPPLY_DEPTH = 1.000
 SUPPLY_SPACING = 0.096
+# One strap of that width through the 8 um halo dropped 25.9 mV (3.69%) at the
+# PLL's 3 mW (run S12), so each supply is four fingers ten M7 tracks apart, and
+# each finger's strap gets its own feed point under the bump. The first
+# centres keep the fingers at least 0.5 um clear, across their direction, of
+# the top's core M7 straps that end just north of the halo (0.58 um with the
+# PLL at x = 179.388 um, top T42).
+SUPPLY_FINGERS = 4
+SUPPLY_PITCH = 0.640
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 # West to east; clk_out sits at the centre of the edge
@@ -46,7 +56,7 @@ SIGNALS = (
     + [("ref_clk", "INPUT"), ("clk_out", "OUTPUT"), ("lock", "OUTPUT")]
 )
 SIGNAL_STEP_TRACKS = 20
-SUPPLIES = [("VDD_PLL", "POWER", 4.0), ("VSS_PLL", "GROUND", 32.0)]
+SUPPLIES = [("VDD_PLL", "POWER", 4.0), ("VSS_PLL", "GROUND", 31.36)]
 
 CORNERS = {
     "ss": ("PVT_0P63V_100C", 0.63, 100),
@@ -80,6 +90,15 @@ def signal_shapes():
         shapes.append((name, direction, x - SIGNAL_WIDTH / 2, x + SIGNAL_WIDTH / 2))
     assert count == len(shapes)
     return shapes
+
+
+def supply_fingers():
+    fingers = []
+    for name, use, first in SUPPLIES:
+        for index in range(SUPPLY_FINGERS):
+            x = first + index * SUPPLY_PITCH
+            fingers.append((name, use, x - SUPPLY_WIDTH / 2, x + SUPPLY_WIDTH / 2))
+    return fingers
 
 
 def band_gaps(spans, spacing):
@@ -121,17 +140,18 @@ def write_lef(path):
             "    END",
             "  END %s" % name,
         ]
-    for name, use, x in SUPPLIES:
+    fingers = supply_fingers()
+    for name, use, _ in SUPPLIES:
         lines += [
             "  PIN %s" % name,
             "    DIRECTION INOUT ;",
             "    USE %s ;" % use,
             "    PORT",
             "      LAYER %s ;" % SUPPLY_LAYER,
-            "        " + rect(x - SUPPLY_WIDTH / 2, HEIGHT - SUPPLY_DEPTH, x + SUPPLY_WIDTH / 2, HEIGHT),
-            "    END",
-            "  END %s" % name,
         ]
+        lines += ["        " + rect(x0, HEIGHT - SUPPLY_DEPTH, x1, HEIGHT)
+                  for pin, _, x0, x1 in fingers if pin == name]
+        lines += ["    END", "  END %s" % name]
 
     # Full blockage except a band along the north edge on the pin layers,
     # which is itself blocked everywhere but at the pins. The layer above the
@@ -140,7 +160,7 @@ def write_lef(path):
     # via and found no access to pins whose only way out was a planar wire.
     lines.append("  OBS")
     signal_spans = [(x0, x1) for _, _, x0, x1 in signals]
-    supply_spans = [(x - SUPPLY_WIDTH / 2, x + SUPPLY_WIDTH / 2) for _, _, x in SUPPLIES]
+    supply_spans = [(x0, x1) for _, _, x0, x1 in fingers]
     for layer in BLOCKED_LAYERS:
         lines.append("    LAYER %s ;" % layer)
         if layer == SIGNAL_LAYER:
@@ -289,7 +309,8 @@ def write_lib(path, corner):
 
 
 if __name__ == "__main__":
-    here = Path(__file__).resolve().parent
-    write_lef(here / "qrr_pll.lef")
+    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lef(folder / "qrr_pll.lef")
     for corner in CORNERS:
-        write_lib(here / ("qrr_pll_%s.lib" % corner), corner)
+        write_lib(folder / ("qrr_pll_%s.lib" % corner), corner)
