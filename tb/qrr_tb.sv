@@ -1590,16 +1590,16 @@ module qrr_tb;
     logic [31:0] data;
     bit completed;
     int falls = core_reset_falls;
-    // The partners are primed three core edges into the reset. After rst_ref_n the PLL's clock can stop one
-    // ref_clk cycle after the assertion, and a partner moves only on its edges.
+    // The partners are primed on the core edge at which the reset is asserted, so that their beats wait through
+    // the whole reset. After rst_ref_n the PLL's clock can stop a ref_clk cycle later, and a partner moves only
+    // on its edges.
     flush = 1;
     expect_core_reset = 1;
     wait_cycles(2);
     if (reference) rst_ref_n = 0;
     else rst_core_n = 0;
-    wait_cycles(3);
     prime_partners();
-    #(RESET_MIN - 4.0);
+    #(RESET_MIN);
     rst_core_n = 1;
     rst_ref_n = 1;
     if (reference) begin

@@ -127,7 +127,12 @@ module qrr_tb_aead
       req_tready <= 0;
       rsp_tvalid <= 0;
     end else begin
-      if (req_tvalid && req_tready) begin
+      // A primed engine still keeps its request side to core_rst_out_n. Its ready was set on the edge before the
+      // reset, so a request beat can arrive on the first edge inside it, and that beat is dropped.
+      if (!rst_n) begin
+        received.delete();
+        sealed_beats = 0;
+      end else if (req_tvalid && req_tready) begin
         if (received.size() == 0) begin
           request_user = req_tuser;
           if (cfg_aead_cut_through) request_ready = cycle + random_range(cfg_aead_latency_min, cfg_aead_latency_max);
