@@ -319,9 +319,14 @@ module qrr_tb;
   real expected_core_period = 0.0;
   real last_core_edge = -1.0;
   real core_period;
+  int core_edges = 0;
 
+  // From a random start the core hold can be low from power-up on. The reset synchronizers then see no falling
+  // edge, and the RTL's asynchronous reset acts only on one, so they clear on the first core clock edge instead of
+  // at once. A flop held in reset in silicon needs no edge, so the readies are judged from the fourth edge on.
   always @(posedge core_clk_out) begin
-    if (checks_on && !core_rst_out_n && !core_rst_sampled && ready_in_reset_reports < 4) begin
+    if (core_edges < 4) core_edges++;
+    if (checks_on && core_edges >= 4 && !core_rst_out_n && !core_rst_sampled && ready_in_reset_reports < 4) begin
       for (int l = 0; l < LANES; l++) begin
         if (in_tready[l] !== 1'b0 || rsp_tready[l] !== 1'b0) begin
           ready_in_reset_reports++;
