@@ -953,61 +953,91 @@ Each run is selected with ``+test=NAME`` and may take ``+seed=N``.
 Reset and crossing cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table below maps each reset case of `Resets`_ to the run that covers it.
-"Assertion" means that the bench fails the run when the rule is broken.
-"Reached" means that the run puts the block in that state, but no check
-looks at the state itself, so only the checks that follow (data, counters,
-recovery) would see a fault there.
+The table below maps each reset case of `Resets`_ to the bench run that
+covers it. Every run named here is one of the twelve runs of the sign-off
+bench, so it runs at the top and in both partitions' sign-off
+configurations. "Asserted" means that the bench fails the run when the rule
+is broken. "Reached" means that the run puts the block in that state, but no
+check looks at the state itself, so only the checks that follow (data,
+counters, recovery) would see a fault there.
+
+The result column refers to the sign-off run of the bench, mutants and
+coverage in the top's configuration, ``so_bench_top`` of 24 December 2026
+on commit feba628, which is recorded in *Reset and crossing tests*. All
+twelve runs passed there. The same check in the lane's and the table's
+configurations has not been run on that commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 52
+   :widths: 26 12 46 16
 
    * - Case
      - Run
-     - How it is checked
+     - Check
+     - Result
    * - ``rst_core_n`` alone in mid-traffic
      - ``reset_core``
-     - Assertion: readies low and outputs quiet while ``core_rst_out_n`` is
-       low, valid flags cleared, counters, every packet after the reset
-       against the model.
+     - Asserted: readies low at every core edge while ``core_rst_out_n`` is
+       low, ``tvalid`` outputs low from the fourth edge, valid flags cleared,
+       counters, and every packet after the reset against the model.
+     - Pass, ``so_bench_top``
    * - ``rst_ref_n`` alone in mid-traffic
      - ``reset_ref``
-     - Assertion: as for ``rst_core_n``, with ``PLL_CONFIG`` back at 34 and
-       5, and the core period checked against it once the core runs.
+     - Asserted: as for ``rst_core_n``, with ``PLL_CONFIG`` back at 34 and
+       5 and the core period checked against that setting once the core
+       runs.
+     - Pass, ``so_bench_top``
    * - ``rst_reg_n`` alone in mid-access
      - ``reset_reg``
-     - Assertion: ``reg_ack`` low in reset, the register map unchanged, and
+     - Asserted: ``reg_ack`` low in reset, the register map unchanged, and
        ingress beats taken while ``rst_reg_n`` is low.
-   * - A beat on every stream port in the first cycle after ``rst_core_n``
-       or ``rst_ref_n`` ends
+     - Pass, ``so_bench_top``
+   * - An access on every input port in the first cycle after ``rst_core_n``
+       ends
+     - ``reset_core``
+     - Asserted: a beat waits at that edge on each ingress, seal response
+       and ACK port, offered from the edge at which the reset was asserted.
+       Each is taken exactly once after the reset: the packets leave as drop
+       markers, the ACK is ignored and the four seal responses are counted in
+       ``TAG_DROP_COUNT``. The register access in that cycle (a ``CONTROL``
+       write after one reset, a ``CAPABILITY`` read after the others)
+       completes, a read with 0 or the register's value.
+     - Pass, ``so_bench_top``
+   * - The same after ``rst_ref_n`` ends
+     - ``reset_ref``
+     - Asserted: as for ``rst_core_n``, with a ``PLL_CONFIG`` read ahead of
+       the ``CAPABILITY`` read.
+     - Pass, ``so_bench_top``
+   * - A register access to each domain in the first cycle after
+       ``rst_reg_n`` ends
+     - ``reset_reg``
+     - Asserted: a ``PLL_CONFIG`` read and a core register read complete
+       with the register's value.
+     - Pass, ``so_bench_top``
+   * - The output ports (egress, seal request) after each reset
      - ``reset_core``, ``reset_ref``
-     - Assertion: the bench checks that each ingress, seal response and ACK
-       port has a beat waiting at that edge. The partners offer them from
-       within the reset, ignoring ``core_rst_out_n``. Each beat is taken once
-       the port leaves reset: the packets leave as drop markers, the ACK is
-       ignored and the four seal responses are counted in
-       ``TAG_DROP_COUNT``.
-   * - A register access in the first cycle after each reset ends
-     - ``reset_core``, ``reset_ref``, ``reset_reg``
-     - Assertion: the access completes, with read data 0 or the register's
-       value while the core is held.
-   * - Each reset alone at 16 ns, from a random start state
+     - Reached: the MAC and the AEAD engine may raise their readies from the
+       first edge after ``core_rst_out_n`` rises, apart from their random
+       stalls. No output port has a beat to offer then, and the first packets
+       are checked against the model.
+     - Runs pass, ``so_bench_top``
+   * - Each reset alone at 16 ns from a random start state
      - ``reset_random``
-     - Assertion: after the resets, one at a time in random order, the
-       block comes up and every later check holds. The checks start four
-       core clock edges after the PLL first locks, because the RTL's
-       asynchronous reset acts only on a falling edge of the reset, and a
-       hold that is low from power-up on gives the reset synchronizers none.
-   * - All three resets together at 16 ns, from a random start state
+     - Asserted: the block comes up after the three resets, one at a time
+       in random order, and every later check holds. The checks start four
+       core clock edges after the PLL first locks (see the limits below).
+     - Pass, ``so_bench_top``
+   * - All three resets together at 16 ns from a random start state
      - ``reset_core``, every run, ``reset_random``
-     - Assertion: the bring-up of every run, which ``reset_core`` makes from
+     - Asserted: the bring-up of every run, which ``reset_core`` makes from
        a random start, and rounds of two or three resets in traffic in
        ``reset_random``.
+     - Pass, ``so_bench_top``
    * - Each reset in each cycle of a register transfer (``CAPABILITY`` and
-       ``PLL_CONFIG`` reads, a staging register write)
+       ``PLL_CONFIG`` reads, a staging register write), through the
+       request and acknowledge of both crossings
      - ``reset_random``
-     - Assertion on the outcome: the access completes unless ``rst_reg_n``
+     - Asserted on the outcome: the access completes unless ``rst_reg_n``
        cut it off, reads 0 or the value, a write is kept or lost as
        `Each reset alone`_ allows, and the next access is answered normally.
        Reached only: the handshake state that each reset meets. The reset
@@ -1016,36 +1046,42 @@ recovery) would see a fault there.
        again, so it falls in every cycle of every clock that the transfer
        passes through. A second ``rst_core_n`` or ``rst_ref_n`` pulse, in
        each cycle after the first ends, meets the targets just after their
-       own reset. The bench does not see the states.
+       own reset.
+     - Pass, ``so_bench_top``
    * - Each reset in each cycle of a ``PLL_CONFIG`` write, its pin change,
        the relock and the lock synchronizers
      - ``reset_random``
-     - Assertion on the outcome: ``PLL_CONFIG`` holds the written value, or
+     - Asserted on the outcome: ``PLL_CONFIG`` holds the written value, or
        the old one after ``rst_reg_n``, or 34 and 5 after ``rst_ref_n``, and
        the core runs again at that setting. Reached only: the state of the
        lock synchronizers and the relock counter that each reset meets (one
        reset per ``ref_clk`` cycle after the write).
-   * - A loss of lock in traffic
+     - Pass, ``so_bench_top``
+   * - A loss of lock in traffic, the core held until relock
      - ``reset_ref``
-     - Assertion: ``core_rst_out_n`` falls within three ``ref_clk`` cycles of
+     - Asserted: ``core_rst_out_n`` falls within three ``ref_clk`` cycles of
        the fall of lock, stays low while the PLL is unlocked, and rises no
-       earlier than four ``ref_clk`` cycles after the relock. ``STATUS`` bit 1
-       reads 1 when the core is back and clears on writing 1.
-   * - A ``PLL_CONFIG`` change in traffic
+       earlier than four ``ref_clk`` cycles after the relock. ``STATUS`` bit
+       1 reads 1 when the core is back and clears on writing 1.
+     - Pass, ``so_bench_top``
+   * - A ``PLL_CONFIG`` change in traffic, the core held until relock
      - ``reset_ref``
-     - Assertion: ``core_rst_out_n`` is low when the write is acknowledged and
+     - Asserted: ``core_rst_out_n`` is low when the write is acknowledged and
        whenever lock falls after a change of the pins, and rises only as for
        a loss of lock.
+     - Pass, ``so_bench_top``
 
-A single run of ``reset_random`` in the simulator, with a probe that is not
-part of the bench, counted the state that each reset assertion met. Each of
-the three resets met all seven states of the register port's sequence. Each
-register target met its five handshake states under every reset, and its two
-states just after its own reset (acknowledge high, request not yet seen low)
-under the resets that clear it. In the PLL configuration block the resets met
-the relock count at zero, counting and at four, the first cycle of run
-permission, and the pins before and after they follow ``PLL_CONFIG``. Sign-off
-does not repeat this count.
+The handshake states are reached, not asserted, because the bench does not
+look inside the block. We counted them once with a probe that is not part of
+the bench, in one simulator run of ``reset_random`` from a random start on
+commit feba628. Each of the three resets met all seven states of the
+register port's sequence. Each register target met its five handshake
+states under every reset, and its two states just after its own reset
+(acknowledge high, request not yet seen low) under the reset that clears it.
+In the PLL configuration block the resets met the relock count at zero,
+counting and at four, the first cycle of run permission, and the pins before
+and after they follow ``PLL_CONFIG``. Sign-off does not repeat this count, so
+a change of the bench or of the RTL can lose a state without any failure.
 
 The loss of lock comes from the testbench's PLL model, which drops its lock
 on a request from the bench and relocks after 32 ``ref_clk`` cycles. The
@@ -1069,12 +1105,24 @@ These limits of the checks are known:
   core acknowledge. With a reset of at least 16 ns the target's acknowledge
   has fallen before the port looks again, so neither path changes an
   outcome that the bench can see.
-* The stream partners are primed three core clock edges into the reset. A
-  seal response offered from the very edge at which ``rst_core_n`` or
-  ``rst_ref_n`` is asserted was counted in ``TAG_DROP_COUNT`` once or twice
-  more than the responses that the port took (5 or 6 against 4), in the
-  simulator on the RTL. The cause is not yet known, so this case is not yet a
-  bench case.
+* From a random start the core hold can be low from power-up on. The reset
+  synchronizers then see no falling edge in simulation and clear on the
+  first core clock edge, where a flop in silicon is held without one. The
+  readies in reset are therefore judged from the fourth core edge after
+  power-up, and ``reset_random`` starts its checks four core edges after the
+  first lock. A synchronizer that failed to clear on those first edges
+  would go unseen.
+* The stream partners are reset from ``core_rst_out_n`` as the integration
+  rule asks, apart from the sources primed for the first-cycle case, which
+  ignore it. The AEAD engine's request side keeps to ``core_rst_out_n`` even
+  then, so a seal request that a lane still drives in the first edges of the
+  reset is dropped by the engine, as it would be by a partner in reset.
+* In ``so_bench_top`` a port reset synchronizer with its first stage stuck
+  at 1 (lane 2's ingress) survived. By our reading of the RTL it lets the
+  ready rise one edge early only after a hold shorter than one core clock
+  cycle, since after a longer one the slice behind the port keeps its own
+  ready low for longer. No reset of the specified length shows it, and this
+  reading has not been proved.
 * gatesim starts every run from all ones as well. For ``reset_random`` its
   own plusarg may override that start with a random one. This has not been
   checked.
