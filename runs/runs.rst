@@ -10,7 +10,8 @@ after its last pass, DRC the detailed router's markers. Area is the cell area
 without fill, decap and taps. The records of the placement runs are in
 *Synthesis to placement*, those of the later runs in *Clock trees, routing
 and sign-off*; the sign-off verdicts are in the latter. The bench, mutant and coverage runs
-are recorded in *Bench, mutants and coverage*.
+are recorded in *Bench, mutants and coverage*, and those of the reset and
+crossing cases in *Reset and crossing tests*.
 
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 Run   Level          Stage reached             WNS (ps)     TNS (ps)     Hold (ps)    Overflow     DRC     Cells, area (um²)
