@@ -926,23 +926,206 @@ Each run is selected with ``+test=NAME`` and may take ``+seed=N``.
        all four lanes, with no packet number repeated, and an initialize
        refused on a valid connection.
    * - ``reset_core``
-     - ``rst_core_n`` alone in mid-traffic at its minimum length, an access
-       in the first cycle after it ends, the table's valid flags cleared, and
-       the partners restarting at sequence 0.
+     - Starts from a random state. ``rst_core_n`` alone in mid-traffic at
+       its minimum length, with a
+       beat waiting on every stream port and a register access in the first
+       cycle after it ends, the table's valid flags cleared, and the partners
+       restarting at sequence 0.
    * - ``reset_ref``
-     - ``rst_ref_n`` alone in mid-traffic with a non-default PLL setting, and
-       a ``PLL_CONFIG`` change. The core is held in reset until relock, and
+     - ``rst_ref_n`` alone in mid-traffic with a non-default PLL setting and
+       the same first-cycle accesses, then a ``PLL_CONFIG`` change and a loss
+       of lock, each in traffic. The core is held in reset until relock, and
        ``core_rst_out_n`` shows it.
    * - ``reset_reg``
-     - ``rst_reg_n`` alone in mid-access at its minimum length, and an
-       access in the first cycle after it ends.
+     - ``rst_reg_n`` alone in mid-access at its minimum length while the
+       streams run on, and an access to each register domain in the first
+       cycle after it ends.
    * - ``reset_random``
-     - Resets from a random start state, alone and together at minimum
-       length, and a reset in each cycle of a register transfer between
-       clocks.
+     - Starts from a random state (``+verilator+rand+reset+2``) and brings
+       the block up with each reset alone at minimum length, in random
+       order. Then resets alone and together in random traffic, and each
+       reset in each cycle of every register transfer between clocks and of
+       a ``PLL_CONFIG`` write with its relock.
    * - ``guards``
      - Ingress beats before a start-of-packet flag, a seal response with a
        wrong tag, and ACK frames of another type or to an invalid connection.
+
+Reset and crossing cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below maps each reset case of `Resets`_ to the bench run that
+covers it. Every run named here is one of the twelve runs of the sign-off
+bench, so it runs at the top and in both partitions' sign-off
+configurations. "Asserted" means that the bench fails the run when the rule
+is broken. "Reached" means that the run puts the block in that state, but no
+check looks at the state itself, so only the checks that follow (data,
+counters, recovery) would see a fault there.
+
+The result column refers to the sign-off run of the bench, mutants and
+coverage in the top's configuration, ``so_bench_top`` of 24 December 2026
+on commit feba628, which is recorded in *Reset and crossing tests*. All
+twelve runs passed there. The same check in the lane's and the table's
+configurations has not been run on that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 46 16
+
+   * - Case
+     - Run
+     - Check
+     - Result
+   * - ``rst_core_n`` alone in mid-traffic
+     - ``reset_core``
+     - Asserted: readies low at every core edge while ``core_rst_out_n`` is
+       low, ``tvalid`` outputs low from the fourth edge, valid flags cleared,
+       counters, and every packet after the reset against the model.
+     - Pass, ``so_bench_top``
+   * - ``rst_ref_n`` alone in mid-traffic
+     - ``reset_ref``
+     - Asserted: as for ``rst_core_n``, with ``PLL_CONFIG`` back at 34 and
+       5 and the core period checked against that setting once the core
+       runs.
+     - Pass, ``so_bench_top``
+   * - ``rst_reg_n`` alone in mid-access
+     - ``reset_reg``
+     - Asserted: ``reg_ack`` low in reset, the register map unchanged, and
+       ingress beats taken while ``rst_reg_n`` is low.
+     - Pass, ``so_bench_top``
+   * - An access on every input port in the first cycle after ``rst_core_n``
+       ends
+     - ``reset_core``
+     - Asserted: a beat waits at that edge on each ingress, seal response
+       and ACK port, offered from the edge at which the reset was asserted.
+       Each is taken exactly once after the reset: the packets leave as drop
+       markers, the ACK is ignored and the four seal responses are counted in
+       ``TAG_DROP_COUNT``. The register access in that cycle (a ``CONTROL``
+       write after one reset, a ``CAPABILITY`` read after the others)
+       completes, a read with 0 or the register's value.
+     - Pass, ``so_bench_top``
+   * - The same after ``rst_ref_n`` ends
+     - ``reset_ref``
+     - Asserted: as for ``rst_core_n``, with a ``PLL_CONFIG`` read ahead of
+       the ``CAPABILITY`` read.
+     - Pass, ``so_bench_top``
+   * - A register access to each domain in the first cycle after
+       ``rst_reg_n`` ends
+     - ``reset_reg``
+     - Asserted: a ``PLL_CONFIG`` read and a core register read complete
+       with the register's value.
+     - Pass, ``so_bench_top``
+   * - The output ports (egress, seal request) after each reset
+     - ``reset_core``, ``reset_ref``
+     - Reached: the MAC and the AEAD engine may raise their readies from the
+       first edge after ``core_rst_out_n`` rises, apart from their random
+       stalls. No output port has a beat to offer then, and the first packets
+       are checked against the model.
+     - Runs pass, ``so_bench_top``
+   * - Each reset alone at 16 ns from a random start state
+     - ``reset_random``
+     - Asserted: the block comes up after the three resets, one at a time
+       in random order, and every later check holds. The checks start four
+       core clock edges after the PLL first locks (see the limits below).
+     - Pass, ``so_bench_top``
+   * - All three resets together at 16 ns from a random start state
+     - ``reset_core``, every run, ``reset_random``
+     - Asserted: the bring-up of every run, which ``reset_core`` makes from
+       a random start, and rounds of two or three resets in traffic in
+       ``reset_random``.
+     - Pass, ``so_bench_top``
+   * - Each reset in each cycle of a register transfer (``CAPABILITY`` and
+       ``PLL_CONFIG`` reads, a staging register write), through the
+       request and acknowledge of both crossings
+     - ``reset_random``
+     - Asserted on the outcome: the access completes unless ``rst_reg_n``
+       cut it off, reads 0 or the value, a write is kept or lost as
+       `Each reset alone`_ allows, and the next access is answered normally.
+       Reached only: the handshake state that each reset meets. The reset
+       moves in steps of 0.9 ns for ``rst_core_n`` on a core access and
+       2.5 ns otherwise, from the request until both handshakes are idle
+       again, so it falls in every cycle of every clock that the transfer
+       passes through. A second ``rst_core_n`` or ``rst_ref_n`` pulse, in
+       each cycle after the first ends, meets the targets just after their
+       own reset.
+     - Pass, ``so_bench_top``
+   * - Each reset in each cycle of a ``PLL_CONFIG`` write, its pin change,
+       the relock and the lock synchronizers
+     - ``reset_random``
+     - Asserted on the outcome: ``PLL_CONFIG`` holds the written value, or
+       the old one after ``rst_reg_n``, or 34 and 5 after ``rst_ref_n``, and
+       the core runs again at that setting. Reached only: the state of the
+       lock synchronizers and the relock counter that each reset meets (one
+       reset per ``ref_clk`` cycle after the write).
+     - Pass, ``so_bench_top``
+   * - A loss of lock in traffic, the core held until relock
+     - ``reset_ref``
+     - Asserted: ``core_rst_out_n`` falls within three ``ref_clk`` cycles of
+       the fall of lock, stays low while the PLL is unlocked, and rises no
+       earlier than four ``ref_clk`` cycles after the relock. ``STATUS`` bit
+       1 reads 1 when the core is back and clears on writing 1.
+     - Pass, ``so_bench_top``
+   * - A ``PLL_CONFIG`` change in traffic, the core held until relock
+     - ``reset_ref``
+     - Asserted: ``core_rst_out_n`` is low when the write is acknowledged and
+       whenever lock falls after a change of the pins, and rises only as for
+       a loss of lock.
+     - Pass, ``so_bench_top``
+
+The handshake states are reached, not asserted, because the bench does not
+look inside the block. We counted them once with a probe that is not part of
+the bench, in one simulator run of ``reset_random`` from a random start on
+commit feba628. Each of the three resets met all seven states of the
+register port's sequence. Each register target met its five handshake
+states under every reset, and its two states just after its own reset
+(acknowledge high, request not yet seen low) under the reset that clears it.
+In the PLL configuration block the resets met the relock count at zero,
+counting and at four, the first cycle of run permission, and the pins before
+and after they follow ``PLL_CONFIG``. Sign-off does not repeat this count, so
+a change of the bench or of the RTL can lose a state without any failure.
+
+The loss of lock comes from the testbench's PLL model, which drops its lock
+on a request from the bench and relocks after 32 ``ref_clk`` cycles. The
+frozen model of the PLL has no way to lose lock, so the sign-off
+configurations use the testbench's model.
+
+These limits of the checks are known:
+
+* The hold follows a loss of lock through the two-stage lock synchronizer
+  and the run permission register, three ``ref_clk`` cycles at most. The
+  core can therefore run that long on an unlocked clock, whereas `Core held
+  in reset`_ asks for the hold at once. Both PLL models stop their clock when
+  lock falls, so the bench never runs the core on an unlocked clock, and the
+  three-cycle bound is what it asserts.
+* The release bound of four ``ref_clk`` cycles after relock allows a count
+  one cycle short. A copy of the RTL that releases after one cycle of
+  synchronized lock passes, and one that releases at once fails.
+* Two reset paths of the register port could be removed without a failure
+  in any run: the return to the done state on a reference reset while the
+  port waits for the acknowledge, and the reset value 1 of the synchronized
+  core acknowledge. With a reset of at least 16 ns the target's acknowledge
+  has fallen before the port looks again, so neither path changes an
+  outcome that the bench can see.
+* From a random start the core hold can be low from power-up on. The reset
+  synchronizers then see no falling edge in simulation and clear on the
+  first core clock edge, where a flop in silicon is held without one. The
+  readies in reset are therefore judged from the fourth core edge after
+  power-up, and ``reset_random`` starts its checks four core edges after the
+  first lock. A synchronizer that failed to clear on those first edges
+  would go unseen.
+* The stream partners are reset from ``core_rst_out_n`` as the integration
+  rule asks, apart from the sources primed for the first-cycle case, which
+  ignore it. The AEAD engine's request side keeps to ``core_rst_out_n`` even
+  then, so a seal request that a lane still drives in the first edges of the
+  reset is dropped by the engine, as it would be by a partner in reset.
+* In ``so_bench_top`` a port reset synchronizer with its first stage stuck
+  at 1 (lane 2's ingress) survived. By our reading of the RTL it lets the
+  ready rise one edge early only after a hold shorter than one core clock
+  cycle, since after a longer one the slice behind the port keeps its own
+  ready low for longer. No reset of the specified length shows it, and this
+  reading has not been proved.
+* gatesim starts every run from all ones as well. For ``reset_random`` its
+  own plusarg may override that start with a random one. This has not been
+  checked.
 
 The throughput goal holds ``packet_interval_cycles`` to at most
 2 + 10 / ``aes_rounds_per_cycle``, which is 12 at the chosen setting and 22

@@ -112,13 +112,27 @@ module qrr_tb_aead
     end
   endfunction
 
+  function automatic void add_stray();
+    out_data.push_back({random32(), random32(), random32(), random32()});
+    out_keep.push_back(16'h00ff);
+    out_last.push_back(1);
+    out_tag.push_back(4'(random32()));
+    out_bogus.push_back(1);
+    out_ready.push_back(cycle);
+  endfunction
+
   always @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if ((!rst_n && !cfg_partners_ignore_reset) || flush) begin
       clear();
       req_tready <= 0;
       rsp_tvalid <= 0;
     end else begin
-      if (req_tvalid && req_tready) begin
+      // A primed engine still keeps its request side to core_rst_out_n. Its ready was set on the edge before the
+      // reset, so a request beat can arrive on the first edge inside it, and that beat is dropped.
+      if (!rst_n) begin
+        received.delete();
+        sealed_beats = 0;
+      end else if (req_tvalid && req_tready) begin
         if (received.size() == 0) begin
           request_user = req_tuser;
           if (cfg_aead_cut_through) request_ready = cycle + random_range(cfg_aead_latency_min, cfg_aead_latency_max);
@@ -135,7 +149,13 @@ module qrr_tb_aead
           end
         end
       end
-      req_tready <= !chance(cfg_aead_stall_pct);
+      // Requests only from a lane out of reset, since outputs take a few edges to clear
+      req_tready <= rst_n && !chance(cfg_aead_stall_pct);
+
+      if (stray_responses[LANE] > 0 && out_data.size() == 0) begin
+        add_stray();
+        stray_responses[LANE]--;
+      end
 
       if (rsp_tvalid && rsp_tready) begin
         if (!out_bogus[0] && received.size() > 0 && out_tag[0] == request_user[SU_TAG_LSB +: TAG_BITS])
