@@ -91,9 +91,11 @@ place: floorplan
 # After detailed routing, timing is repaired on extracted wires by laypnr's
 # own command (post_route_repair.tcl), and again after a level's ECO, which
 # finds the script as ECO_REPAIR_TCL.
+# A level may name the tree's buffers (CTS_BUF_LIST); without it laypnr takes
+# them from every threshold loaded.
 CTS_MAX_SKEW ?= 30
 export ECO_REPAIR_TCL := $(PROJECT_DIR)/tools/post_route_repair.tcl
-ORFS_LATE = $(ORFS) CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW) -latency_as_skew" \
+ORFS_LATE = $(ORFS) CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW) -latency_as_skew$(if $(CTS_BUF_LIST), -buf_list {$(CTS_BUF_LIST)})" \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/post_route_repair.tcl
 
 cts: place
