@@ -143,6 +143,14 @@ set_input_delay {*}$test -min 0 [get_ports test_mode]
 set_output_delay {*}$test -max 300 [get_ports scan_out*]
 set_output_delay {*}$test -min 0 [get_ports scan_out*]
 
+# In shift the tester drives the register port on its own clock too, which then reaches the port's registers through
+# the root multiplexer, and sign-off's shift mode times those ports at ref_clk's mean arrival. The same budgets here
+# let the flow repair their hold (T45 missed it by 11.5 ps at SS in shift).
+set_input_delay {*}$test -max 3000 -add_delay $register_in
+set_input_delay {*}$test -min 0 -add_delay $register_in
+set_output_delay {*}$test -max 3000 -add_delay $register_out
+set_output_delay {*}$test -min 0 -add_delay $register_out
+
 # Asynchronous inputs
 # The flow's checks want an input delay on every input, so each reset gets one on its own domain's clock.
 # The bound below overrides it for setup, and hold is cut.

@@ -221,15 +221,29 @@ scale with the corner. The lanes' registers were 140 ps ahead of
 ``core_clk_out`` at SS and 48 ps ahead at FF (run S12), and no pin latency
 could balance both corners, since moving one moved the other too.
 
-Each lane's clock gate now stands at the foot of the nearer side strip, just
-under the table's end (lanes 0 and 1 on the west, 2 and 3 on the east). From
-there a trunk of ``BUFx12f_ASAP7_75t_L`` buffers, at most 80 um apart, runs up
-the side strip and along the channel between the table and the lanes to the
-lane's clock pin (``flow/qrr_top/clock_trunk.tcl``). The two lanes on one side
-keep 1.8 um apart. The trunk is built ahead of the tree. The tree builder
-counts the trunk's buffers but not the lane's own tree behind them (without
-a latency the lanes' registers came 240 ps late), so each lane's pin carries
--215 ps, found by trial, and the forwarded clock's port buffer -160 ps.
+Each lane's clock gate stands beside the PLL with the root multiplexers, so
+that its enable sees almost no insertion delay. From the gate a trunk of
+``BUFx12f_ASAP7_75t_L`` buffers, at most 80 um apart, runs along the south
+strip to the foot of the nearer side strip (lanes 0 and 1 on the west, 2 and
+3 on the east), up the side strip and along the channel between the table and
+the lanes to the lane's clock pin (``flow/qrr_top/clock_trunk.tcl``). The two
+lanes on one side keep 1.8 um apart. The trunk is built ahead of the tree and
+every buffer of it is fixed, because the tree builder gathers movable clock
+buffers towards their sinks: up to T46 it had put the gate and the south
+strip's trunk buffers back at the root or at the strip's foot, and the gate
+drove up to 240 um of bare wire (about 80 ps at SS and 55 ps at FF). The tree
+builder balances a lane's pin by the insertion delay of the lane's timing
+view, and a latency set on the pin (``CTS_PIN_LATENCY``) is built as skew on
+top of that; the forwarded clock's port buffer carries one as well.
+
+The tree and the trunks are built of LVT buffers only, as are the
+partitions' own trees. A tree of LVT and SLVT buffers mixed (T45) drifted
+apart between the corners, because an LVT buffer slows from FF to SS by about
+1.76 times and an SLVT buffer by about 1.61 times: branches balanced at FF
+with different shares of each came up to 80 ps apart at SS (egress slices 2
+and 3 against 0 and 1), and the port skew was 62.6 ps at SS against 17.5 ps
+at FF.
+
 The table's clock pin is reached in the south strip, and the ACK slice and
 the seal-response synchronizers in the strip above the lanes are still fed
 over the partitions. Their ports meet, but the same drift applies to them.

@@ -28,7 +28,6 @@ set lanes [lmap pair [lsort -dictionary -index 0 $lanes] { lindex $pair 1 }]
 set table_box [$table getBBox]
 set lane_south [[[lindex $lanes 0] getBBox] yMin]
 set channel_y [expr { ([$table_box yMax] + $lane_south) / 2 }]
-set below_table [expr { [$table_box yMin] - [ord::microns_to_dbu 3.0] }]
 set west_x [expr { ([$core xMin] + [$table_box xMin]) / 2 }]
 set east_x [expr { ([$core xMax] + [$table_box xMax]) / 2 }]
 
@@ -57,6 +56,47 @@ proc legal_site { master x y } {
   set left [expr { max([$box xMin], min([$box xMax] - [$master getWidth], $left)) }]
   set left [expr { [$box xMin] + (($left - [$box xMin]) / $spacing) * $spacing }]
   return [list $left [$box yMin] [$best getOrient]]
+}
+
+# A fixed cell must not overlap another fixed cell, such as a tap of the
+# south strip, so the buffer steps along its row towards the die's middle, a
+# site at a time, until it is clear of them
+proc set_clear_of_fixed { inst } {
+  set block [ord::get_db_block]
+  set row_step [[lindex [$block getRows] 0] getSpacing]
+  set core [$block getCoreArea]
+  if { [[$inst getBBox] xMin] > ([$core xMin] + [$core xMax]) / 2 } {
+    set row_step [expr { -$row_step }]
+  }
+  set fixed {}
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if { $other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER} } {
+      continue
+    }
+    set other_box [$other getBBox]
+    if { [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax] } {
+      continue
+    }
+    lappend fixed [list [$other_box xMin] [$other_box xMax]]
+  }
+  for { set tries 0 } { $tries < 200 } { incr tries } {
+    set box [$inst getBBox]
+    set overlap 0
+    foreach span $fixed {
+      lassign $span x0 x1
+      if { [$box xMin] < $x1 && [$box xMax] > $x0 } {
+        set overlap 1
+        break
+      }
+    }
+    if { !$overlap } {
+      return
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr { $x + $row_step }] $y
+  }
+  error "no place clear of fixed cells for [$inst getName]"
 }
 
 # Points every step or less along a straight run, its end included
@@ -150,22 +190,23 @@ foreach lane $lanes {
   }
   set run_y [expr { $channel_y + $shift }]
 
-  # The lane's clock gate starts the trunk under the table's end, with the
-  # trunk's first buffer beside it; the tree builder brings the clock to the
-  # gate through the south strip.
+  # The lane's clock gate stays beside the PLL, where the clock root region
+  # keeps it, so that its enable sees almost no insertion delay. The trunk
+  # starts beside the gate and runs along the south strip to the foot of the
+  # side strip. Moved to the strip's foot itself, the gate was put back near
+  # the root by the tree builder and drove up to 240 um of bare wire (T45).
   set gate [$driver getInst]
   if { ![string match ICG* [[$gate getMaster] getName]] } {
     error "the clock of $name comes from [$gate getName], not from its clock gate"
   }
-  lassign [legal_site [$gate getMaster] $side_x $below_table] left bottom orient
-  $gate setOrient $orient
-  $gate setLocation $left $bottom
-  $gate setPlacementStatus PLACED
-  set from [list $side_x $below_table]
+  set gate_box [$gate getBBox]
+  set gate_x [expr { ([$gate_box xMin] + [$gate_box xMax]) / 2 }]
+  set gate_y [expr { ([$gate_box yMin] + [$gate_box yMax]) / 2 }]
+  set from [list $gate_x $gate_y]
 
-  # Corners of the run: in the side strip at the channel, and in the channel
-  # under the lane's pin
-  set corners [list [list $side_x $below_table] [list $side_x $run_y] [list $pin_x $run_y]]
+  # Corners of the run: at the foot of the side strip, in the side strip at
+  # the channel, and in the channel under the lane's pin
+  set corners [list [list $side_x $gate_y] [list $side_x $run_y] [list $pin_x $run_y]]
   set points [list $from]
   foreach corner $corners {
     lassign $from x0 y0
@@ -185,15 +226,15 @@ foreach lane $lanes {
     $buffer setOrient $orient
     $buffer setLocation $left $bottom
 
-    # In the strips and the channel nothing else stands, so those buffers
-    # stay where they are. In the south strip they are legalized with the
-    # tree's buffers.
+    # Every trunk buffer is fixed: the tree builder gathers movable buffers
+    # on a clock net towards its sinks, and on T46 it stacked those of the
+    # south strip at the side strip's foot, 170 um from the gate. In the
+    # strips and the channel, where nothing else stands, each gets a tap.
+    set_clear_of_fixed $buffer
+    $buffer setPlacementStatus FIRM
+    clear_blockages $buffer
     if { $y >= [$table_box yMin] } {
-      $buffer setPlacementStatus FIRM
-      clear_blockages $buffer
       add_tap $buffer clock_trunk_${name}_tap$index
-    } else {
-      $buffer setPlacementStatus PLACED
     }
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block clock_trunk_${name}_net$index]

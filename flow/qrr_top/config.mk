@@ -23,6 +23,12 @@ export SYNTH_RESETS = rst_core_n rst_ref_n rst_reg_n
 export DIE_AREA = 0 0 395.28 395.28
 export CORE_AREA = 1.08 1.08 394.2 394.2
 export FOOTPRINT_TCL = $(FLOW_DIR)/qrr_top/pins.tcl
+# The strip above the lanes holds a buffer at each of the seal ports. At
+# 9 um (T45) only a 4 um band at the die edge was open for them, and 773 port
+# buffers there left over 300 router markers (T41). The lanes and the table
+# stand 10.8 um further south, two M6 strap pitches, so every grid stays on
+# its tracks, and the south strip keeps 96 um.
+export NORTH_MARGIN = 19.8
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/qrr_top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/qrr_top/regions.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/qrr_top/blockages.tcl
@@ -53,19 +59,28 @@ export SCAN_EXCLUDE = *stage[0]*
 # -240 ps at seal_req3_tdata[122], 83 fF on the lane's pin).
 export DONT_BUFFER_PORTS = 1
 
-# Clock tree: each lane's clock goes round the table through buffers from its
-# gate (clock_trunk.tcl), so the lanes' registers and the forwarded clock move
-# together across the corners. The builder does not count a lane's own tree
-# (about 155 ps at SS) behind the trunk, and without a latency the lanes'
-# registers came 240 ps late (trial T43b); -215 ps leaves them 14 to 49 ps
-# after the registers' mean at SS (T43d). The forwarded clock's port buffer
-# is balanced like a register and its own delay comes on top, so its input
-# takes the edge early; -160 ps still leaves the port 36 ps after the mean
-# at SS (T45), where -100 ps had left it 63 ps after (T42).
-export CTS_PIN_LATENCY = {u_lane*/clk} -215 {u_table/clk} -15 {core_clk_out_buffer*/A} -160
+# Clock tree: each lane's clock goes from its gate beside the PLL round the
+# table through fixed buffers (clock_trunk.tcl), so the lanes' registers and
+# the forwarded clock move together across the corners. The builder balances
+# a lane's pin by its timing view's insertion delay and builds the pin's
+# latency as skew on top: the lanes' registers then stand that far from the
+# registers' mean at SS (T47a, T47b). At -30 ps the lanes sit between the
+# slices and the forwarded clock's edge at SS and FF, and both the seal inputs
+# and lane 0's egress to its slice meet (T47f); at 0 ps the egress missed by
+# 61 ps (T47d). The latency on the forwarded clock's port buffer moved its
+# edge by nothing that the trials could see (-160 and -220 ps, T47d and T47e).
+export CTS_PIN_LATENCY = {u_lane*/clk} -30 {u_table/clk} -15 {core_clk_out_buffer*/A} -220
 export CLOCK_TRUNK_TCL = $(FLOW_DIR)/qrr_top/clock_trunk.tcl
 export TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export TRUNK_STEP = 80
+
+# The tree is built of LVT buffers only, like the trunks and the partitions'
+# own trees. With LVT and SLVT mixed (T45), a branch's delay grew from FF to
+# SS by 1.76 times on its LVT share and 1.61 times on its SLVT share, so the
+# branches balanced at FF drifted apart at SS: the egress slices 2 and 3
+# arrived 80 ps after slices 0 and 1 (port skew 62.6 ps at SS, 17.5 at FF).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # No cell is sized down in the tree step's repair (see place_repair.tcl)
 export CTS_REPAIR_ARGS = -skip_size_down

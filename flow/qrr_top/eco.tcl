@@ -34,9 +34,11 @@ eco_report "before"
 
 # Cells on the layout before the ECO stay where they are
 set old_cells {}
+set old_masters [dict create]
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
     lappend old_cells $inst
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -49,9 +51,11 @@ global_route -start_incremental
 # the strip above the lanes (run T30), and the repairs buffer many of them on
 # the way. The ports that meet top logic get one here, beside the pin, in
 # SLVT, since most of them lead to a slice register across the strip and
-# every picosecond counts there. Those that run straight to a partition's pin
-# are left: with a buffer at each of them too (773 in all), detailed routing
-# left over 300 markers in the strip above lane 2 (run T41).
+# every picosecond counts there. Those that reach a partition's pin through
+# the repairs' buffers are left: with a buffer at each of them too (773 in
+# all), detailed routing left over 300 markers in the strip above lane 2 (run
+# T41). The few that run to a partition's pin with no buffer at all (17 on
+# T45, most of them scan inputs, which no repair touches) get one.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -62,13 +66,16 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set plain 1
+  set buffered 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if { ![$master isBlock] && ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]] } {
+    if { [regexp {^(BUF|INV|CKINV|HB)} [$master getName]] } {
+      set buffered 1
+    } elseif { ![$master isBlock] } {
       set plain 0
     }
   }
-  if { $plain } {
+  if { $plain && $buffered } {
     continue
   }
   set name [$bterm getName]
@@ -87,9 +94,16 @@ puts "ECO: $port_buffers port buffers"
 repair_design
 
 # Only the new and resized cells move
+# A cell that the repair resized may have grown into its neighbour, so it
+# moves too (T47d: a resized buffer left overlapping a locked one)
+set locked {}
 foreach inst $old_cells {
-  $inst setPlacementStatus LOCKED
+  if { [[$inst getMaster] getName] eq [dict get $old_masters [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
+set old_cells $locked
 detailed_placement
 foreach inst $old_cells {
   $inst setPlacementStatus PLACED

@@ -10,7 +10,7 @@ set row_height [[$row getSite] getHeight]
 proc um { dbu } { return [ord::dbu_to_microns $dbu] }
 proc dbu { um } { return [ord::microns_to_dbu $um] }
 
-set north_margin 9.0
+set north_margin $::env(NORTH_MARGIN)
 set channel 10.0
 set pll_halo 8.0
 
@@ -57,8 +57,9 @@ set table_height [um [[$table getMaster] getHeight]]
 set die_width [um [$die dx]]
 
 # Each block stands on a site column where its M5 pins lie on the top's tracks.
-# Lanes 0 to 3 along the north edge, west to east, 10 um apart. The 9 um
-# above them carry the seal streams from the die edge to the lane pins.
+# Lanes 0 to 3 along the north edge, west to east, 10 um apart. The strip
+# above them (NORTH_MARGIN) carries the seal streams from the die edge to the
+# lane pins and their port buffers.
 set row_width [expr { 4 * $lane_width + 3 * $channel }]
 set lane_y [row_at [expr { [um [$die yMax]] - $north_margin - $lane_height }]]
 
