@@ -654,3 +654,75 @@ over its window: the egress slices' registers came 63 ps after the port
 registers' mean (``u_egress_slice3``), where T42 had them within it. The tree
 of T45 waits for the lanes' trunks (mean insertion 778 ps at SS against
 685 ps), and the slices spread further from the mean.
+
+The tree's thresholds and the lanes' gates (T46, T47)
+------------------------------------------------------
+
+S15 left three misses at the top that all came from the clock tree: port
+skew at SS, lane 0's egress into its slice, and shift hold at the register
+port. The tree of T45 mixed LVT and SLVT buffers, 27 to 29 stages deep. We
+split each slice register's clock path into its LVT, SLVT and wire shares on
+the S15 parasitics (a probe in the timer, one register at a time): from FF to
+SS an LVT stage grew by 1.76 times, an SLVT stage by 1.61 times and the wire
+not at all. The branches were balanced at FF, so those with the larger LVT
+share came late at SS.
+
+===================  ==========  ==========  ============  =============
+Group (T45, S15)     SS mean     FF mean     LVT at SS     SLVT at SS
+===================  ==========  ==========  ============  =============
+Egress slice 0       772 ps      536 ps      157 ps        460 ps
+Egress slice 2       855 ps      555 ps      307 ps        418 ps
+Ingress slice 1      771 ps      534 ps      169 ps        448 ps
+ACK slice            815 ps      548 ps      389 ps        251 ps
+===================  ==========  ==========  ============  =============
+
+T46 builds the tree of LVT buffers only (``CTS_BUF_LIST``), from T45's
+placement. The slices then spread over 39 ps at SS (778 to 817 ps) and 44 ps
+at FF, where T45 spread 93 ps at SS. But seal request outputs of lane 2
+missed setup by 308 ps in the flow's report: six hold buffers on each, placed
+130 um away, because lane 2's pin came 60 ps early. Reading the trunks showed
+why: the tree builder had moved each lane's clock gate back beside the PLL
+(the clock root region keeps it there, as the specification asks), so the
+gate drove 170 to 240 um of bare wire to the first trunk buffer at the side
+strip's foot (about 80 ps at SS, 55 at FF, slew 216 ps). This was true of T43
+and T45 as well. Fixing the gate where the trunk script put it broke the
+region check (T46b); starting the trunk at the gate with buffers along the
+south strip was undone by the tree builder, which gathered those movable
+buffers at the strip's foot (T46c). Every trunk buffer is now fixed, stepped
+clear of the strip's tap cells.
+
+T47 is built from synthesis with that trunk, the lanes and the table 10.8 um
+further south (the strip above the lanes 19.8 um, with a 14.8 um band at the
+edge for port buffers), a buffer on every port that reaches a partition pin
+with none (691 on T47, against 17 ports unbuffered on T45), and the register
+port timed in the flow's constraints against the tester's clock as shift
+sign-off does. With the trunk buffered, the tree builder places each lane's
+pin by the view's insertion delay and the requested latency exactly: the
+lanes' registers stood 105 ps before the slices' mean at SS with -110 ps
+(T47a) and with -80 ps (T47b), where the whole tree moved later instead. The
+trials from the placed T47a, rebuilt from the tree:
+
+=====  =====================  ==============  ========  ===========  ==========
+Trial  Lanes, forwarded clock  Flow setup, SS  Hold, FF  Lanes - mean  Fwd - mean
+                                                         SS / FF       SS / FF
+=====  =====================  ==============  ========  ===========  ==========
+T47a   -110, -160             -32.8 ps        +4.9 ps   -105 / -42   +45 / +26
+T47b   -80, -160              -31.4 ps        +4.7 ps   -105 / -46   +45 / +24
+T47d   0, -160                -61.4 ps        +2.7 ps   (not taken)  (not taken)
+T47e   0, -220                -61.4 ps        +2.7 ps   (not taken)  (not taken)
+T47f   -30, -220              +6.4 ps         +4.8 ps   -33 / -17    +40 / +22
+=====  =====================  ==============  ========  ===========  ==========
+
+The lanes' figures add the view's insertion (155 ps at SS, 100 ps at FF) to
+the pin's arrival. T47d and T47e came out the same to the picosecond, so the
+latency on the forwarded clock's port buffer does nothing that we could see;
+the forwarded clock stays about 40 ps after the slices' mean at SS. T47d and
+T47e first stopped in the ECO's legalization, where a buffer that the repair
+had resized stayed locked over its neighbour; the ECO now lets resized cells
+move. T47c (the old 9 um strip, lanes at -110 ps) was stopped unfinished.
+
+Sign-off on trial T47f (``--only slack,electrical``, folder so_t47f): every
+slack item met (setup +12.6 ps at SS on ``ack_tdata[0]``, hold +3.8 ps at FF,
+shift hold +17.9 ps at SS), every port meets a buffer, and 99 slew pins at SS
+remain (17 at TT, 10 at FF), most of them at lane 0's egress outputs, which
+the lane's boundary drivers feed across the table.
