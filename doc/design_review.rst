@@ -346,7 +346,9 @@ run for that review; each finding was then worked on the layouts named here.
      - Sign-off ``slack`` on T43 and T45 (seal ports met at every corner)
        and the whole run S15. The longer tree of T45 left the egress
        slices' registers 63 ps after the port registers' mean at SS, over
-       the port-skew window (S15, open).
+       the port-skew window (S15). On T47, with a tree of LVT buffers only
+       and the trunks buffered from the gates, every port check meets and
+       the groups' means lie within 16 ps (whole run S16).
    * - FP-2
      - The flow's constraints left out the stream budgets against
        ``core_clk_out`` that sign-off's functional constraints check, so the
@@ -363,10 +365,12 @@ run for that review; each finding was then worked on the layouts named here.
        wires, and the 9 um strip above the lanes has no room for port
        buffers.
      - serious
-     - Partly fixed: on T43 the ECO stage leaves 15 ``scan_in`` ports
-       without a buffer and 63 slew pins. Budgets derived from the routed
-       top, the partitions' boundary drivers and moving the lanes and table
-       south are still open.
+     - Partly fixed: on T47 the lanes and the table stand 10.8 um further
+       south and every switching port meets a buffer (691 port buffers). 99
+       slew pins remain at SS, 79 of them at the lanes' outputs, most at
+       lane 0's egress across the table. Budgets derived from the routed
+       top and the partitions' boundary drivers sized for them are still
+       open.
      - Sign-off ``electrical`` (pending row).
    * - FP-4
      - Top IR: the PLL rails drop 3.69% through one 0.544 um M7 strap a pin,
@@ -393,8 +397,11 @@ run for that review; each finding was then worked on the layouts named here.
      - Flat timing (-35.1 ps setup in func at SS, -0.007 ps hold at FF) and
        58 partition port groups outside their budgets on T42.
      - serious
-     - Open: the budgets are to be derived again from the final top and the
-       partitions closed against them.
+     - Partly fixed: flat timing meets on T47 in both modes (setup
+       +12.6 ps, hold +3.8 ps). ``make budgets-report`` derives the budgets
+       from the routed top: 20 of 120 groups lie outside those in the
+       partitions' constraints (31 on T45). The partitions are not yet
+       closed against new budgets.
      - ``make flat-timing``, ``make port-budgets`` (pending row).
    * - FP-7
      - Idle power was measured on the lanes and the table only.
@@ -414,9 +421,10 @@ run for that review; each finding was then worked on the layouts named here.
      - 34,450 cells on T42 against 13,686 synthesized, about 20,000 of them
        buffers.
      - minor
-     - Open: T43 has 41,393 cells (16,921 hold buffers against 9,952). The
-       forwarded clock leaves 73 ps after the registers' mean at SS, so the
-       stream outputs are padded for hold against it.
+     - Open: T43 has 41,393 cells (16,921 hold buffers against 9,952), T47
+       40,030 (15,928 hold buffers). The forwarded clock leaves about 40 ps
+       after the slices' mean at SS, so the stream outputs are padded for
+       hold against it.
      - Cell counts in the run records.
    * - FP-10
      - CI took about an hour and was not run on the last submission.
@@ -442,19 +450,24 @@ in it, given only the requirements and the plan's text with the T42 arrivals.
        remains, and one latency for all four lanes leaves the inner lanes
        about 19 ps apart from the outer ones.
      - serious
-     - Open. The T43 arrivals put the lanes 24 to 59 ps before the
-       forwarded clock at SS and 22 to 46 ps at FF, so the drift left is
-       small; per-lane latencies from both corners are the next step.
-     - Clock arrivals per corner on the final top.
+     - Partly fixed on T47: with every trunk buffer fixed and the gate's
+       bare wire gone, the four lanes' pins lie within 10 ps of each other
+       at every corner under one latency. The lanes' registers still run 69
+       to 79 ps ahead of the forwarded clock at SS and 35 to 42 ps at FF, so
+       some drift remains; per-lane latencies were not tried.
+     - Clock arrivals per corner on T47 (floorplan document, section Clock
+       distribution).
    * - CR-2
      - The lanes' -215 ps counts the trunk on top of the lane's own tree,
        which the tree builder already counts; the lanes would land 60 ps
        early, and seal output hold would need padding.
      - serious
-     - Measured instead of fixed: on T43 the lanes' registers came 14 to
-       49 ps after the registers' mean at SS, and seal output hold meets at
-       every corner in sign-off.
-     - Sign-off ``slack`` on T43.
+     - Right: once the gate's bare wire was buffered (T47), the tree builder
+       placed each lane's registers at the registers' mean plus the pin's
+       latency, exactly (trials T47a and T47b). The -215 ps of T43 and T45
+       had been covered by that wire. The lanes now carry -30 ps.
+     - Trials T47a, T47b and T47f in the run records; sign-off ``slack`` on
+       T47.
    * - CR-3
      - The ACK slice and the seal-response synchronizers are fed over a lane
        (at least 135 um unbuffered), the same kind of stretch the trunk
@@ -471,3 +484,75 @@ in it, given only the requirements and the plan's text with the T42 arrivals.
        at SS or late at FF, and the hold buffers that the latency needed at
        the seal inputs overflowed the strip above the lanes.
      - Runs T31 to T33 in the run records.
+
+The plan of T47 (a tree of LVT buffers only, each lane's trunk from its gate
+beside the PLL through fixed buffers, one lane latency of -30 ps) was then
+reviewed once by a reviewer who had no part in it, given only the
+requirements and the plan's text, before the T47 arrivals were written into
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-5
+     - One latency for all four lanes, found by trial: -30 ps gains setup on
+       lane 0's egress into its slice but costs it on the ingress into lane
+       3 and on the seal inputs at SS, and costs seal output hold at FF; the
+       inner lanes' trunks are about 100 um longer. The margins left
+       (+12.6 ps setup, +3.8 ps hold on T47f) can be lost in a rebuild.
+     - moderate
+     - Open. The four pins came within 10 ps of each other on T47, so the
+       trunks' lengths do not show; a window per lane and a check in the
+       tree step that fails outside it are not written.
+     - Sign-off ``slack`` on T47; clock arrivals per corner.
+   * - CR-6
+     - The root gates' enables are launched by registers on the balanced
+       tree (about 630 ps at SS) and captured at the gate near the root, so
+       they keep far less slack than the specification's figure, and less
+       as the tree grows.
+     - moderate
+     - Open: the enable paths meet in sign-off on T47, but the
+       specification's figure is not corrected and the enable registers are
+       still balanced with the rest.
+     - Sign-off ``slack`` (setup, func) on T47.
+   * - CR-7
+     - The ACK slice and the seal-response synchronizers are still clocked
+       over the table and a lane through at least 230 um of bare wire.
+     - moderate
+     - Open, as CR-3.
+     - Clock arrivals per corner.
+   * - CR-8
+     - The latency on the forwarded clock's port buffer seemed to do
+       nothing, and a pattern that matched no pin would look the same.
+     - moderate
+     - Found: the pattern matches its one pin, but the tree builder takes a
+       latency only on a register's clock pin and reports five of the six
+       pins as built (the four lanes and the table), so the forwarded
+       clock's figure has no effect. It is left in the configuration so
+       that T47 rebuilds exactly as it was made, and the configuration's
+       comment says so. The table's -15 ps has no written reason.
+     - The tree step's log of T47.
+   * - CR-9
+     - The trunk script can go wrong without a message: a buffer snapped to
+       a far row, a step past a row's end or onto a blockage, a span longer
+       than the step, a first buffer outside the clock root region.
+     - minor
+     - Open: no check after the trunk is built. The placement and routing
+       checks of T47 and its sign-off pass.
+     - Sign-off ``placement`` on T47.
+   * - CR-10
+     - The arrival table had no T47 figures, the floorplan's text on the
+       strips' rows disagrees with the trunk script, and the idle ratio was
+       not measured again on the new tree.
+     - minor
+     - The T47 arrivals are in the table and the floorplan's text now says
+       that the strips keep their rows under blockages. The idle ratio
+       (8.68%, T42) was not measured again on T47.
+     - Floorplan document, section Clock distribution.
+

@@ -109,10 +109,12 @@ partitions grew.
 
 The top is then fixed by the lane row. Four lanes and three 10 um channels
 are 4 x 88.29 + 3 x 10 = 383.16 um wide; with 6.06 um on each side the
-square is 395.28 um. From north to south it holds 9 um for the seal streams
-to reach the lane pins, the lanes (130.41 um), a 10 um channel, the table
-(128.52 um), a 10 um channel and the south strip, which takes the remaining
-107 um. The channels are within the 12 um limit for plain channels.
+square is 395.28 um. From north to south it holds 19.8 um for the seal
+streams to reach the lane pins and for their port buffers, the lanes
+(130.41 um), a 10 um channel, the table (128.52 um), a 10 um channel and the
+south strip, which takes the remaining 96 um. Up to T46 the north strip was
+9 um and the south strip 107 um; the 9 um left no room for a buffer at each
+seal port. The channels are within the 12 um limit for plain channels.
 
 ==================  ==========================  =====================
 Region              Place                       Size
@@ -121,7 +123,7 @@ Top                 die                         395.28 x 395.28 um
 Lanes 0 to 3        north edge, west to east    88.29 x 130.41 um
 Channels            between lanes and rows      10 um
 Table               under the lanes             383.16 x 128.52 um
-South strip         under the table             395.28 x 107 um
+South strip         under the table             395.28 x 96 um
 ``qrr_pll``         south edge, centre          36 x 28 um, 8 um halo
 ==================  ==========================  =====================
 
@@ -180,9 +182,14 @@ Over a partition only M7 is free, and it runs north and south, so the top's
 wires run east and west only in the south strip, the channels and the strip
 above the lanes. The 6 um strips between the die edge and the ends of the
 table and the lane row, the channel between the table and the lanes and the
-channels between the lanes have no rows, all but the north end of the channel
-between lanes 1 and 2. Cells placed there drew the streams between the edge
-slices and the lanes along the channels, and global routing overflowed.
+channels between the lanes keep their rows but lie under placement
+blockages, all but the north end of the channel between lanes 1 and 2. Cells
+placed there drew the streams between the edge slices and the lanes along
+the channels, and global routing overflowed. Only the lanes' clock trunks
+stand there, each buffer fixed with a tap cell beside it and the blockage cut
+round both. The strip above the lanes is 19.8 um tall: a 14.8 um band at the
+die edge holds the seal ports' buffers, and the 5 um over the lanes is
+blocked like the channels.
 
 Ingress enters on the west edge and egress leaves on the east edge, inside
 the south strip, each lane's stream in its own 20 um of the edge. Each slice
@@ -249,35 +256,44 @@ the seal-response synchronizers in the strip above the lanes are still fed
 over the partitions. Their ports meet, but the same drift applies to them.
 
 Mean clock arrival in ps, from ``make clock-arrivals`` on the sign-off
-parasitics of each layout (run S12 for T42, folder so_t45 for T45). A lane's registers
-see their pin's edge after the lane's own tree, which its timing view gives as
-about 155 ps at SS, 120 ps at TT and 100 ps at FF; the last four rows add
-those figures to the pin's arrival and subtract the forwarded clock's.
+parasitics of each layout (run S12 for T42, folder so_t45 for T45, folder
+so_t47f for T47, whose layout is the same). A lane's registers see their
+pin's edge after the lane's own tree, which its timing view gives as about
+155 ps at SS, 120 ps at TT and 100 ps at FF; the last four rows add those
+figures to the pin's arrival and subtract the forwarded clock's.
 
-==============================  ========  ========  ========  ========  ========  ========
-Group                           T42 SS    T42 TT    T42 FF    T45 SS    T45 TT    T45 FF
-==============================  ========  ========  ========  ========  ========  ========
-``core_clk_out`` driver         748       566       462       814       651       563
-Top registers, mean             685       527       436       778       616       528
-Ingress slices                  700       537       444       783       624       536
-Egress slices                   701       539       447       813       640       545
-ACK slice                       706       556       468       815       646       548
-Seal-response synchronizers     708       557       468       810       640       542
-Table pin                       396       311       263       459       379       336
-Lane 0 pin                      436       358       313       631       509       445
-Lane 1 pin                      466       381       333       596       483       423
-Lane 2 pin                      446       366       320       613       491       426
-Lane 3 pin                      433       360       318       665       520       443
-Lane 0 registers less fwd.      -156      -88       -49       -28       -22       -18
-Lane 1 registers less fwd.      -127      -65       -28       -63       -48       -40
-Lane 2 registers less fwd.      -146      -80       -42       -46       -40       -37
-Lane 3 registers less fwd.      -160      -85       -44       +6        -11       -20
-==============================  ========  ========  ========  ========  ========  ========
+==============================  ========  ========  ========  ========  ========  ========  ========  ========  ========
+Group                           T42 SS    T42 TT    T42 FF    T45 SS    T45 TT    T45 FF    T47 SS    T47 TT    T47 FF
+==============================  ========  ========  ========  ========  ========  ========  ========  ========  ========
+``core_clk_out`` driver         748       566       462       814       651       563       688       538       452
+Top registers, mean             685       527       436       778       616       528       634       497       420
+Ingress slices                  700       537       444       783       624       536       649       509       430
+Egress slices                   701       539       447       813       640       545       649       510       432
+ACK slice                       706       556       468       815       646       548       640       506       427
+Seal-response synchronizers     708       557       468       810       640       542       633       500       422
+Table pin                       396       311       263       459       379       336       346       275       236
+Lane 0 pin                      436       358       313       631       509       445       454       362       310
+Lane 1 pin                      466       381       333       596       483       423       462       368       315
+Lane 2 pin                      446       366       320       613       491       426       464       370       317
+Lane 3 pin                      433       360       318       665       520       443       462       368       314
+Lane 0 registers less fwd.      -156      -88       -49       -28       -22       -18       -79       -56       -42
+Lane 1 registers less fwd.      -127      -65       -28       -63       -48       -40       -71       -50       -37
+Lane 2 registers less fwd.      -146      -80       -42       -46       -40       -37       -69       -48       -35
+Lane 3 registers less fwd.      -160      -85       -44       +6        -11       -20       -71       -50       -38
+==============================  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
 On T42 the lanes' registers ran 127 to 160 ps ahead of the forwarded clock at
-SS and 28 to 49 ps at FF. On T45 they lie between 63 ps ahead and 6 ps behind
-at SS and 18 to 40 ps ahead at FF, and the seal ports meet setup and output
-hold at every corner in sign-off, where T42 missed by 37.5 ps and 34.5 ps.
+SS and 28 to 49 ps at FF. On T45 they lay between 63 ps ahead and 6 ps behind
+at SS and 18 to 40 ps ahead at FF, but only because each lane's gate drove
+its long bare wire, whose delay grew steeply with the corner, and the
+mixed-threshold tree let the slices drift 93 ps apart at SS. On T47 the four
+lanes' pins lie within 10 ps of each other at every corner and the port
+register groups within 16 ps of each other, and the lanes' registers run 69
+to 79 ps ahead of the forwarded clock at SS and 35 to 42 ps at FF. Sign-off
+meets every port check on T47 at every corner (trial T47f), where T42 missed
+the seal ports by 37.5 ps and 34.5 ps. The forwarded clock still leaves about
+40 ps after the slices' mean at SS and 22 ps at FF, whatever latency its port
+buffer is given.
 
 Layers and supply
 -----------------

@@ -97,6 +97,18 @@ E5    ``qrr_top``    routed, ECO, GDS (trial)  +5.1         0            +3.8   
 T43   ``qrr_top``    routed, ECO, GDS          +11.4        0            -4.6         (not taken)  0       41,393, 4,849
 T44   ``qrr_top``    stopped in routing        (not taken)  (not taken)  (not taken)  (not taken)  (none)  (not taken)
 T45   ``qrr_top``    routed, ECO, GDS          +6.6         0            +1.7         (not taken)  0       40,960, 4,781
+T46   ``qrr_top``    routed, ECO, GDS (trial)  -308.2       -23,576      -5.8         (not taken)  0       38,510, 4,813
+T46b  ``qrr_top``    ECO route failed          (not taken)  (not taken)  (not taken)  (not taken)  (none)  (not taken)
+                     (RCX-0577)
+T46c  ``qrr_top``    routed, ECO, GDS (trial)  -53.8        -720.4       +5.2         (not taken)  0       36,186, 4,478
+T47a  ``qrr_top``    routed, ECO, GDS (trial)  -32.8        -179.0       +4.9         (not taken)  0       39,721, 4,859
+T47b  ``qrr_top``    routed, ECO, GDS (trial)  -31.4        -123.5       +4.7         (not taken)  0       41,024, 4,975
+T47c  ``qrr_top``    stopped by hand in        (not taken)  (not taken)  (not taken)  (not taken)  (none)  (not taken)
+                     routing
+T47d  ``qrr_top``    routed, ECO, GDS (trial)  -61.4        -4,714       +2.7         (not taken)  0       41,035, 4,955
+T47e  ``qrr_top``    routed, ECO, GDS (trial)  -61.4        -4,714       +2.7         (not taken)  0       41,035, 4,955
+T47f  ``qrr_top``    routed, ECO, GDS (trial)  +6.4         0            +4.8         (not taken)  0       40,030, 4,740
+T47   ``qrr_top``    routed, ECO, GDS          +6.4         0            +4.8         (not taken)  0       40,030, 4,740
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
@@ -133,6 +145,16 @@ E5 is T42 with the lanes' pin skew at -30 ps instead of -55 ps, rebuilt from
 the tree: sign-off (``--only slack,electrical``) read setup -29.1 ps at SS on
 313 endpoints, output hold -35.2 ps on 81, a shift hold miss of -8.6 ps at
 FF and 105 slew pins, worse than T42, and it was discarded.
+
+T46 to T47 form the sixth pass (*The tree's thresholds and the lanes' gates*
+in ``runs/layout.rst``). T46 to T46c start from T45's placement with the
+tree of LVT buffers; T46b failed in the ECO's route with 564 extraction
+faults in the strip above lane 2 after 518 port buffers went in. T47a to T47c
+are built from synthesis with the lanes and the table moved south, T47d to
+T47f from T47a's placement with other lane latencies; T47d and T47e first
+stopped in the ECO's legalization and were finished after its fix. T47 is
+the committed flow built from synthesis at six threads; its DEF is the same
+byte for byte as T47f's, which ran at five.
 
 T43 to T45 form the fifth pass (*The lanes' clock round the table* in
 ``runs/layout.rst``); their figures are the flow's routed report. T43 is the

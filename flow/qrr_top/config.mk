@@ -67,8 +67,10 @@ export DONT_BUFFER_PORTS = 1
 # registers' mean at SS (T47a, T47b). At -30 ps the lanes sit between the
 # slices and the forwarded clock's edge at SS and FF, and both the seal inputs
 # and lane 0's egress to its slice meet (T47f); at 0 ps the egress missed by
-# 61 ps (T47d). The latency on the forwarded clock's port buffer moved its
-# edge by nothing that the trials could see (-160 and -220 ps, T47d and T47e).
+# 61 ps (T47d). The latency on the forwarded clock's port buffer does nothing:
+# the builder takes a latency only on a register's clock pin, and reports
+# five pins of the six as built (T47d and T47e, -160 and -220 ps, came out the
+# same). It is left in place so that T47 rebuilds exactly as it was made.
 export CTS_PIN_LATENCY = {u_lane*/clk} -30 {u_table/clk} -15 {core_clk_out_buffer*/A} -220
 export CLOCK_TRUNK_TCL = $(FLOW_DIR)/qrr_top/clock_trunk.tcl
 export TRUNK_CELL = BUFx12f_ASAP7_75t_L
