@@ -101,3 +101,10 @@ C3 ran ``.ci/run`` the same way (a fresh clone, an empty HOME, four of the 15
 cores) on commit 26e9a22, the commit after the top's fifth pass, while a
 whole sign-off run of the top held most of the machine: exit 0 after
 2,368 s (39.5 min).
+
+C4 ran ``.ci/run`` the same way (a fresh clone, an empty HOME, four of the 15
+cores) on commit a94393e, with the reset and crossing runs now in the bench,
+while the whole sign-off run S16 of the top held most of the machine: exit 0
+after 3,621 s (60.4 min). The bench's builds ran beside S16's own three
+builds of the same bench, so this says little about the time on a free
+machine; 20 minutes is still not reached.

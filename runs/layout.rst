@@ -726,3 +726,17 @@ slack item met (setup +12.6 ps at SS on ``ack_tdata[0]``, hold +3.8 ps at FF,
 shift hold +17.9 ps at SS), every port meets a buffer, and 99 slew pins at SS
 remain (17 at TT, 10 at FF), most of them at lane 0's egress outputs, which
 the lane's boundary drivers feed across the table.
+
+Own checks on T47, on the parasitics of folder so_t47f with S13 and S11:
+flat timing passes in both modes (setup +12.6 ps, hold +3.8 ps); the PLL's
+pins pass in both modes (setup margin 6,035 ps, hold margin 15.6 ps, against
+10.4 ps on T45); 20 of 120 partition port groups lie outside their budgets
+(31 on T45); the floorplan and scan targets pass on T47's final DEF (8
+chains of 502 to 503 flops, 2 lock-up latches, SLVT 4.3% against 11.3% on
+T45, since the tree is LVT now); scan shift passes through all 50 chains
+(40,616 flops). T47 placed at -81.5 ps (ideal clocks, estimated wires), over
+the -47 ps aimed at for placement and worse than T45's +26.0 ps; its 13
+failing ends are lane 2's sleep counter (``u_lane2_sleep.idle_count``), fed
+from the lane's idle output, and the repairs after the tree closed them. It
+routed at +6.4 ps.
+The idle ratio was not measured again.

@@ -101,3 +101,29 @@ partition (*Checks across the levels*, section Port budgets), so the
 top's short wire into that pin counts on the outside. All timing through the
 SRAMs and register files rests on their typical-only views and is an
 estimate. The report is not part of ``make handoff``.
+
+Top T47
+-------
+
+``make budgets-report`` on the T47 sessions above (folder so_t47f for the
+top, S13 and S11 for the partitions): BUDGETS REPORT FAIL, 20 of 120 groups
+outside their budget (31 on T45); ``make port-budgets``, which counts each
+lane copy apart, finds 50 (69 on T45). The worst groups:
+
+==========  ==============  =====  =======  ==============  =======  ========
+Partition   Group           Dir.   Corner   Top uses (ps)   Budget   Margin
+==========  ==============  =====  =======  ==============  =======  ========
+qrr_lane    ``egress_*``    out    SS       634.7           300      -334.7
+qrr_lane    ``ingress_*``   in     SS       562.8           300      -262.8
+qrr_table   ``cfg_*``       out    SS       501.0           300      -201.0
+qrr_lane    ``cfg_*``       in     SS       488.8           300      -188.8
+qrr_table   ``ack_*``       in     SS       440.5           300      -140.5
+qrr_lane    ``seal_rsp_*``  in     SS       692.3           580      -112.3
+qrr_table   ``cfg_*``       out    FF       -40.9           0        -40.9
+qrr_lane    ``seal_req_*``  out    FF       -7.4            0        -7.4
+==========  ==============  =====  =======  ==============  =======  ========
+
+Flat timing meets on the same sessions, so the partitions' internal paths
+cover what the top takes beyond their budgets; the budgets in their
+constraints are still not derived again, and the partitions are not closed
+against new ones.

@@ -272,3 +272,27 @@ shift-FF   +0.1          +4.8
 
 The port budgets of these sessions are in *Partition port budgets from the
 routed top T45*.
+
+Top T47 with lane L6 and table B6
+---------------------------------
+
+``make flat-timing`` with the top's netlist and parasitics from folder
+so_t47f (sign-off's export and extraction of trial T47f, whose DEF is the same
+byte for byte as T47's), the lane's from S13 and the table's from S11:
+
+=========  ============  =============  =============
+Session    T42 (ps)      T45 (ps)       T47 (ps)
+=========  ============  =============  =============
+func-SS    -35.1         -15.1          +12.6
+func-FF    -0.007        +4.8           +3.8
+shift-SS   +4,852.4      +4,768.7       +4,828.9
+shift-FF   +0.1          +4.8           +3.8
+=========  ============  =============  =============
+
+FLAT TIMING PASS, with no unannotated, partly annotated or unclocked
+endpoint. The worst slack across each boundary in ``func`` at SS is +16.9 ps
+(lane 2) to +28.2 ps (lane 3) for the lanes and +78.3 ps for the table, and
+at FF +26.1 ps (lane 2 and the table) to +39.0 ps. Lane 0's egress into its
+slice, which failed on T45, now meets: the lanes' registers stand 33 ps
+before the slices' mean at SS instead of at it. The whole run S16 was not
+yet read into these sessions; its layout is the same.
