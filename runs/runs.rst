@@ -213,6 +213,10 @@ S15  ``qrr_top``    T45     whole run, 84 min,    -13.3       -11.5      FAIL (c
                                                                          pending rows, every rail
                                                                          passes); open: slack,
                                                                          electrical; levels pass
+S16  ``qrr_top``    T47     whole run, 109 min,   +12.6       +3.8       OPEN (electrical: 99 slew
+                            --record                                     pins at SS); 28 checks
+                                                                         pass, levels, clocks, ir
+                                                                         and drc among them
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all

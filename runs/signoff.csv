@@ -43,17 +43,17 @@ qrr_top,bench_idle_start_ns,6676.4
 qrr_top,bench_ingress_beats_per_cycle,0.9996
 qrr_top,bench_one_connection_interval_cycles,10.999
 qrr_top,bench_packet_interval_cycles,11
-qrr_top,cell_area_um2,4781.04
+qrr_top,cell_area_um2,4739.61
 qrr_top,core_area_um2,154543
 qrr_top,die_area_um2,156246
 qrr_top,excepted_endpoints,498
 qrr_top,exceptions,19
-qrr_top,hold_slack_ns,-0.011458
+qrr_top,hold_slack_ns,0.003838
 qrr_top,max_delays_ns,12.341
 qrr_top,packet_interval_excess_cycles,1
 qrr_top,period_ns,6.4
-qrr_top,power_mw,218.619
-qrr_top,setup_slack_ns,-0.013326
+qrr_top,power_mw,217.697
+qrr_top,setup_slack_ns,0.012634
 qrr_top,synth_cells,15182
 qrr_top,timed_endpoints,26738
-qrr_top,wire_length_um,838258
+qrr_top,wire_length_um,838097
