@@ -12,7 +12,7 @@ How a budget is counted
 -----------------------
 
 At every level a port delay counts from the mean clock arrival at that
-level's own registers, which the constraints take from the sign-off helper
+level's own registers, which the constraints take from the sign-off command's SDC procedure
 ``at_mean_arrival``. An input budget is the time from that mean edge to the
 moment the data is stable at the pin. An output budget is the time that the
 outside needs between the pin and the next mean edge. The partition's own
