@@ -57,10 +57,9 @@ for { set lane 0 } { $lane < 3 } { incr lane } {
 # buffers for the lanes' south-edge pins, which face the blocked channel, were
 # legalized into it, 130 um from their pins (run T34: 5,300 of them there, and
 # -255 ps from lane 1 to its egress slice); the band keeps the seal ports'
-# hold buffers.
-# The band grows with the strip (NORTH_MARGIN, 9 um on T45), so that the port
-# buffers of the seal streams find room in it; the 5 um over the lanes stay.
-set band [dbu [expr { 4.0 + $::env(NORTH_MARGIN) - 9.0 }]]
+# hold and port buffers. Only the 5 um over the lanes is blocked, whatever the
+# strip's height (NORTH_MARGIN; 9 um with a 4 um band up to T46).
+set band [dbu [expr { $::env(NORTH_MARGIN) - 5.0 }]]
 set ack_middle [expr { ([[[lindex $lanes 1] getBBox] xMax] + [[[lindex $lanes 2] getBBox] xMin]) / 2 }]
 set ack_west [expr { $ack_middle - [dbu 12.0] }]
 set ack_east [expr { $ack_middle + [dbu 12.0] }]

@@ -1,8 +1,8 @@
 # Lane clock trunks around the table
 
-# Each lane's clock runs from its clock gate in the south strip through a
-# chain of buffers up the nearer side strip and along the channel between the
-# table and the lanes to the lane's pin. Routed straight over the table, the
+# Each lane's clock runs from its clock gate beside the PLL through a chain of
+# buffers along the south strip, up the nearer side strip and along the
+# channel between the table and the lanes to the lane's pin. Routed straight over the table, the
 # last stretch was 140 um of unbuffered wire (about 110 ps that do not scale
 # with the corner), so the lanes' registers ran 140 ps ahead of the forwarded
 # clock at SS and 48 ps at FF (run S12). Through buffers that stand at most

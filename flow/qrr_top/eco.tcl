@@ -53,9 +53,10 @@ global_route -start_incremental
 # SLVT, since most of them lead to a slice register across the strip and
 # every picosecond counts there. Those that reach a partition's pin through
 # the repairs' buffers are left: with a buffer at each of them too (773 in
-# all), detailed routing left over 300 markers in the strip above lane 2 (run
-# T41). The few that run to a partition's pin with no buffer at all (17 on
-# T45, most of them scan inputs, which no repair touches) get one.
+# all), detailed routing left over 300 markers in the 9 um strip above lane 2
+# (run T41). Those that reach a partition's pin with no buffer at all get one
+# (17 ports on T45, most of them scan inputs; on T47, with fewer hold buffers
+# and a wider strip, 691 port buffers went in and routed clean).
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -93,9 +94,8 @@ puts "ECO: $port_buffers port buffers"
 # Slew and load limits on the extracted wires
 repair_design
 
-# Only the new and resized cells move
-# A cell that the repair resized may have grown into its neighbour, so it
-# moves too (T47d: a resized buffer left overlapping a locked one)
+# Only the new and resized cells move. A resized cell may have grown into its
+# neighbour, and locked it stayed there (T47d).
 set locked {}
 foreach inst $old_cells {
   if { [[$inst getMaster] getName] eq [dict get $old_masters [$inst getName]] } {
@@ -103,9 +103,8 @@ foreach inst $old_cells {
     lappend locked $inst
   }
 }
-set old_cells $locked
 detailed_placement
-foreach inst $old_cells {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
