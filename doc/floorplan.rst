@@ -187,9 +187,9 @@ blockages, all but the north end of the channel between lanes 1 and 2. Cells
 placed there drew the streams between the edge slices and the lanes along
 the channels, and global routing overflowed. Only the lanes' clock trunks
 stand there, each buffer fixed with a tap cell beside it and the blockage cut
-round both. The strip above the lanes is 19.8 um tall: a 14.8 um band at the
-die edge holds the seal ports' buffers, and the 5 um over the lanes is
-blocked like the channels.
+round both. In the strip above the lanes a 14.8 um band at the die edge
+holds the seal ports' buffers, and the 5 um over the lanes is blocked like
+the channels.
 
 Ingress enters on the west edge and egress leaves on the east edge, inside
 the south strip, each lane's stream in its own 20 um of the edge. Each slice

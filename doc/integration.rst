@@ -75,28 +75,29 @@ Idle power ratio       ``make idle-power``        each level's idle and workload
 Measured at hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-The latest layouts are top T45, lane L6 and table B6. The lane (runs S10 and
-S13) and the table (S11) are signed off. The top is not: its whole run S15
-ends in SIGNOFF FAIL (port skew, with setup, hold in ``shift``, slew and
-port buffers open), so the views are those of the best routed top and not
-of a signed-off one. The open items stand in ``signoff/pending``.
+The latest layouts are top T47, lane L6 and table B6. The lane (runs S10 and
+S13) and the table (S11) are signed off. The top is not: its whole run S16
+ends in SIGNOFF OPEN, with only the slew limits open (99 pins at SS), so the
+views are those of the best routed top and not of a signed-off one. The open
+items stand in ``signoff/pending``.
 
 =============================  ==========================================  =========================================
 Figure                         Value                                       Run
 =============================  ==========================================  =========================================
-Flat timing, ``func``          setup -15.1 ps at SS (lane 0's egress to    ``make flat-timing`` on T45 (S15) with
-                               its slice), hold +4.8 ps at FF              L6 (S13) and B6 (S11)
-Flat timing, ``shift``         setup +4,768.7 ps, hold +4.8 ps             the same
-Partition port budgets         31 of 120 groups outside their budget       ``make budgets-report`` on those results
+Flat timing, ``func``          setup +12.6 ps at SS, hold +3.8 ps at FF    ``make flat-timing`` on T47 (folder
+                                                                           so_t47f, the same layout as S16) with
+                                                                           L6 (S13) and B6 (S11)
+Flat timing, ``shift``         setup +4,828.9 ps, hold +3.8 ps             the same
+Partition port budgets         20 of 120 groups outside their budget       ``make budgets-report`` on those results
                                                                            (*Partition port budgets from the routed
-                                                                           top T45*)
-PLL configuration pins,        setup +6,068.9 ps at SS, hold +10.4 ps at   ``make pll-pins`` on T45 (S15)
+                                                                           top*, section Top T47)
+PLL configuration pins,        setup +6,035.0 ps at SS, hold +15.6 ps at   ``make pll-pins`` on T47
 ``func``                       FF, source latency 70.0 ps
-PLL configuration pins,        setup +9,668.9 ps at SS, hold +10.4 ps at   the same
+PLL configuration pins,        setup +9,635.0 ps at SS, hold +15.6 ps at   the same
 ``shift``                      FF
 Idle power ratio               8.68% (9.30 mW idle, 107.13 mW workload,    ``make idle-power`` on T42, L6 and B6;
-                               standard cells at TT)                       not measured on T45
-Static IR drop, summed         VDD 0.738%, VSS 0.702%, PLL rails 0.923%    ``make ir-sum`` on S15, S13 and S11
+                               standard cells at TT)                       not measured on T45 or T47
+Static IR drop, summed         VDD 0.563%, VSS 0.549%, PLL rails 0.923%    ``make ir-sum`` on S16, S13 and S11
 =============================  ==========================================  =========================================
 
 Estimates
@@ -157,34 +158,32 @@ of that partner's share.
 The table gives the arrival at the driver of ``core_clk_out`` and each port
 register group's mean clock arrival less that arrival, in ps. A negative
 figure means that the group sees the edge first. The figures come from ``make
-clock-arrivals`` on the sign-off parasitics of T45 (folder so_t45, the same
-extraction as the whole run S15), and the absolute arrivals are in the
-*Yonne-QRR floorplan*, section Clock distribution. The lanes' rows are the
+clock-arrivals`` on the sign-off parasitics of T47 (folder so_t47f, the same
+layout and extraction as the whole run S16), and the absolute arrivals are in
+the *Yonne-QRR floorplan*, section Clock distribution. The lanes' rows are the
 registers of the seal ports.
 
 ==================================  ======  ======  ======
 Port register group                 SS      TT      FF
 ==================================  ======  ======  ======
-``core_clk_out`` driver, arrival    814     651     563
-Top registers, mean                 -36     -35     -35
-Ingress slices                      -31     -27     -27
-Egress slices                       -1      -11     -18
-ACK slice                           +1      -5      -15
-Seal-response synchronizers         -4      -11     -21
-Lane 0 registers                    -28     -22     -18
-Lane 1 registers                    -63     -48     -40
-Lane 2 registers                    -46     -40     -37
-Lane 3 registers                    +6      -11     -20
+``core_clk_out`` driver, arrival    688     538     452
+Top registers, mean                 -54     -41     -32
+Ingress slices                      -39     -29     -22
+Egress slices                       -39     -28     -20
+ACK slice                           -48     -32     -25
+Seal-response synchronizers         -55     -38     -30
+Lane 0 registers                    -79     -56     -42
+Lane 1 registers                    -71     -50     -37
+Lane 2 registers                    -69     -48     -35
+Lane 3 registers                    -71     -50     -38
 ==================================  ======  ======  ======
 
-In S15 only two endpoints miss setup, both inside the block (lane 0's egress
-into its slice, -13.3 ps at SS), so every stream port meets its budget
-against ``core_clk_out`` at every corner. The least margin at a stream output
-is +24.1 ps for setup at SS (``ack_tready``) and +21.1 ps for output hold at
-FF (``seal_req2_tdata[56]``). The sign-off's port-skew check, which compares
-the port registers with their own mean, fails at SS: the egress slices'
-registers come up to 62.6 ps after the mean of 748.3 ps, against a 47.1 ps
-window (5% of the period). That is open in ``signoff/pending``.
+In S16 every stream port meets its budget against ``core_clk_out`` at every
+corner. The least margin at a stream output is +47.0 ps for setup at SS
+(``seal_req3_tuser[39]``) and +36.9 ps for output hold at FF
+(``seal_req0_tkeep[15]``). The sign-off's port-skew check, which compares the
+port registers with their own mean, passes with 13.4 ps at SS against a
+47.1 ps window (5% of the period).
 
 ``core_clk_out`` runs whenever the PLL runs, including while the block sleeps.
 Its frequency is not guaranteed while ``core_rst_out_n`` is low, because the
@@ -289,7 +288,7 @@ full. The testbench runs ``reset_core``, ``reset_ref`` and ``reset_reg``
 assert each reset alone in mid-traffic or mid-access, with an access in the
 first cycle after it ends, and ``reset_random`` asserts them alone and
 together at the minimum length from random start states. All four pass in
-the bench of sign-off run S15.
+the bench of sign-off run S16.
 
 ``core_rst_out_n`` is low whenever the core is in reset, from any cause:
 ``rst_core_n``, power-up until the PLL first locks, a loss of lock,
@@ -363,32 +362,32 @@ VDD_PLL and VSS_PLL are nets of their own, separate from VDD and VSS in the
 block and in its LVS, and must stay so at chip level. No core strap crosses
 the PLL or its halo. The PLL takes 3 mW. The bump counts are those of the
 top's sign-off configuration (``[power] sources``) as ``make ir-sum`` groups
-them on run S15.
+them on run S16.
 
 Static IR drop is held to 2% of the supply on each rail, counted from the
 bumps, so the package and the bumps themselves are outside that figure. The
 drops of the two levels add, so the specification shares the 2% out as 1.5%
 for the top's grid and 0.5% inside each partition, and each level's sign-off
 holds it to its share. ``make ir-sum`` adds the top's drop at each
-partition copy to that partition's own worst drop. On the whole runs S15
+partition copy to that partition's own worst drop. On the whole runs S16
 (top), S13 (lane) and S11 (table), with each level's workload power at TT:
 
 =======  ==========  ==============  ==============  ==============
 Rail     Where       Top, 1.5%       Partition,      Sum, 2%
                                      0.5%
 =======  ==========  ==============  ==============  ==============
-VDD      lanes       0.121 to 0.265  0.309           0.431 to 0.574
-VSS      lanes       0.142 to 0.223  0.318           0.459 to 0.540
-VDD      table       0.191           0.323           0.514
-VSS      table       0.181           0.297           0.478
-VDD      top cells   0.738           (none)          0.738
-VSS      top cells   0.702           (none)          0.702
+VDD      lanes       0.118 to 0.253  0.309           0.427 to 0.563
+VSS      lanes       0.152 to 0.231  0.318           0.470 to 0.549
+VDD      table       0.180           0.323           0.503
+VSS      table       0.191           0.297           0.488
+VDD      top cells   0.537           (none)          0.537
+VSS      top cells   0.543           (none)          0.543
 VDD_PLL  PLL         0.923           (none)          0.923
 VSS_PLL  PLL         0.923           (none)          0.923
 =======  ==========  ==============  ==============  ==============
 
-Figures in % of 0.7 V, each column under its limit. The worst sums lie in
-the top's own cells, where no partition lies beneath. The PLL's own drop is
+Figures in % of 0.7 V, each column under its limit. The worst sums of VDD
+and VSS lie over lane 0 (0.563% and 0.549%). The PLL's own drop is
 in no run, since its views are a black box, so its rails carry the top's
 drop alone. The macros' and the PLL's currents are estimates (see
 Estimates above).
@@ -450,8 +449,8 @@ carries the same clock. ``test_mode`` and ``scan_en`` are held at 1 while the
 chains shift, and capture uses the same clock with ``scan_en`` low. There is
 no at-speed capture. In shift every other input and output is timed with
 3.0 ns outside the block in each direction, counted from the mean arrival of the
-shift clock at the block's registers (731 ps after ``ref_clk`` at SS in the
-flat timing of T45).
+shift clock at the block's registers (584 ps after ``ref_clk`` at SS in the
+flat timing of T47).
 
 The block has full scan in 50 chains of at most 1,000 flops each. Only the
 first stages of the synchronizers and the asynchronous reset synchronizers
@@ -470,7 +469,7 @@ top     ``scan_in[42]`` to ``[49]``  8       4,023  502 (1), 503 (7)  ``43`` to 
 ``scan_out[k]`` ends the chain that ``scan_in[k]`` starts. The top's chain
 from ``scan_in[42]`` starts on the reference tree and holds the two lock-up
 latches, where it passes to the register port's tree and then to the core's. The figures are from ``make scan-shift-qrr_top`` on
-the final layouts T45, L6 and B6, which traced every chain and shifted a
+the final layouts T47, L6 and B6, which traced every chain and shifted a
 random stream through all 50 in simulation (40,616 flops, 1,795 shifts,
 pass). The longest chain is 893 flops, so a full load takes 893 shifts
 (8.93 us).
@@ -478,10 +477,8 @@ pass). The longest chain is 893 flops, so a full load takes 893 shifts
 The tester must hold ``rst_core_n``, ``rst_ref_n`` and ``rst_reg_n`` high
 while the chains shift: the shift mode's constraints hold them there and
 give them no recovery or removal check. They should stay high through
-capture too, so that capture sees the functional logic. In the shift
-constraints 20 ``reg_addr`` inputs miss hold by up to 11.5 ps at SS (run
-S15). Until that is repaired, these inputs need 11.5 ps of hold beyond the
-constraints' 0 ps minimum.
+capture too, so that capture sees the functional logic. Every shift input,
+the register port's included, meets its 0 ps hold minimum in run S16.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low and
 ``scan_in`` tied to 0.

@@ -589,7 +589,7 @@ T43a    trunk from each gate where the placer put it,   no result: 26 trunk cell
         45 um steps, 11 to 14 buffers                   under placement blockages
 T43b    gate moved under the table's end, 80 um steps,  pins at mean + 0 to +80;
         lanes' pin latency 0                            registers 240 ps late
-T43c    lanes -230 ps, forwarded clock -100 ps           registers at mean -25 ps;
+T43c    lanes -230 ps, forwarded clock -100 ps          registers at mean -25 ps;
                                                         tree latency 900 ps
 T43d    lanes -205, forwarded -160; a buffer beside     registers at mean +14 to
         the gate (a long gate output had cost 270 ps)   +49, forwarded at mean +73
@@ -702,18 +702,17 @@ lanes' registers stood 105 ps before the slices' mean at SS with -110 ps
 (T47a) and with -80 ps (T47b), where the whole tree moved later instead. The
 trials from the placed T47a, rebuilt from the tree:
 
-=====  =====================  ==============  ========  ===========  ==========
-Trial  Lanes, forwarded clock  Flow setup, SS  Hold, FF  Lanes - mean  Fwd - mean
-                                                         SS / FF       SS / FF
-=====  =====================  ==============  ========  ===========  ==========
-T47a   -110, -160             -32.8 ps        +4.9 ps   -105 / -42   +45 / +26
-T47b   -80, -160              -31.4 ps        +4.7 ps   -105 / -46   +45 / +24
-T47d   0, -160                -61.4 ps        +2.7 ps   (not taken)  (not taken)
-T47e   0, -220                -61.4 ps        +2.7 ps   (not taken)  (not taken)
-T47f   -30, -220              +6.4 ps         +4.8 ps   -33 / -17    +40 / +22
-=====  =====================  ==============  ========  ===========  ==========
+=====  ========================  ==============  ========  =============  =============
+Trial  Lanes, forwarded clock    Flow setup, SS  Hold, FF  Lanes - mean   Fwd - mean
+=====  ========================  ==============  ========  =============  =============
+T47a   -110, -160                -32.8 ps        +4.9 ps   -105 / -42     +45 / +26
+T47b   -80, -160                 -31.4 ps        +4.7 ps   -105 / -46     +45 / +24
+T47d   0, -160                   -61.4 ps        +2.7 ps   (not taken)    (not taken)
+T47e   0, -220                   -61.4 ps        +2.7 ps   (not taken)    (not taken)
+T47f   -30, -220                 +6.4 ps         +4.8 ps   -33 / -17      +40 / +22
+=====  ========================  ==============  ========  =============  =============
 
-The lanes' figures add the view's insertion (155 ps at SS, 100 ps at FF) to
+Latencies are in ps; the last two columns give SS / FF in ps. The lanes' figures add the view's insertion (155 ps at SS, 100 ps at FF) to
 the pin's arrival. T47d and T47e came out the same to the picosecond, so the
 latency on the forwarded clock's port buffer does nothing that we could see;
 the forwarded clock stays about 40 ps after the slices' mean at SS. T47d and
@@ -740,3 +739,29 @@ failing ends are lane 2's sleep counter (``u_lane2_sleep.idle_count``), fed
 from the lane's idle output, and the repairs after the tree closed them. It
 routed at +6.4 ps.
 The idle ratio was not measured again.
+
+The whole run S16 on T47 (commit a94393e, 109 min at -j 12, beside CI run
+C4) gives SIGNOFF OPEN: 28 checks pass and only ``electrical`` is open, on
+its pending row. Against S15 on T45:
+
+=========================  ==========================  ==========================
+Item                       S15 (T45)                   S16 (T47)
+=========================  ==========================  ==========================
+Setup, worst               -13.3 ps at SS, 2 ends      +12.6 ps at SS
+Hold, worst                -11.5 ps at SS in shift     +3.8 ps at FF
+Port skew at SS            62.6 ps (window 47.1 ps)    13.4 ps
+Slew pins (SS, TT, FF)     81, 14, 12                  99, 17, 10
+Ports without a buffer     17                          0
+IR drop, VDD and VSS       0.74 %, 0.70 %              0.54 %, 0.54 %
+IR drop, PLL rails         0.92 %                      0.92 %
+Cells, of them hold        40,960, 16,462              40,030, 15,928
+Verdict                    FAIL (clocks, ir)           OPEN (electrical)
+=========================  ==========================  ==========================
+
+The slew pins rose by 18 at SS: 79 of the 99 are the lanes' outputs, most of
+them lane 0's egress, which the lane's boundary buffers drive across the
+table, and the other 20 are top buffers that drive across it. ``make ir-sum``
+on S16 with S13 and S11 passes (VDD 0.563 %, VSS 0.549 %, the PLL's rails
+0.923 %). The bench, with the reset and crossing runs, its mutants and
+coverage pass on the top; the partitions' runs S13 and S11 predate those
+runs and were not made again.

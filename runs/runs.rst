@@ -205,8 +205,8 @@ S12  ``qrr_top``    T42     whole run, 86 min,    -37.5       -34.5      FAIL (l
 S13  ``qrr_lane``   L6      whole run, 54 min,    +36.5       +10.8      SIGNOFF PASS; the top's
                             --record                                     levels then pass
                                                                          (``--only levels``)
-S14  ``qrr_top``    T43     whole run, stopped    (not taken) (not       FAIL (placement: 15
-                            after 2 min                       taken)     trunk buffers on wells
+S14  ``qrr_top``    T43     whole run, stopped    (not        (not       FAIL (placement: 15
+                            after 2 min           taken)      taken)     trunk buffers on wells
                                                                          with no tap cell)
 S15  ``qrr_top``    T45     whole run, 84 min,    -13.3       -11.5      FAIL (clocks: port skew
                             --record                                     62.6 ps; ir: four stale
