@@ -139,3 +139,7 @@ if { $held == 0 } {
   error "no net runs from partition to partition"
 }
 puts "Nets held between partitions: $held"
+
+# A repeater under each lane pin that leads to the top's own logic, and
+# under each lane output to the table
+source $::env(REPEATERS_TCL)

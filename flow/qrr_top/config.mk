@@ -32,6 +32,16 @@ export NORTH_MARGIN = 19.8
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/qrr_top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/qrr_top/regions.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/qrr_top/blockages.tcl
+# A fixed buffer in the channel under each lane pin that leads to the top's
+# logic, so that no net runs from a lane's south edge to the strip above the
+# lanes and back (repeaters.tcl); outputs drive the table's width of M7
+export REPEATERS_TCL = $(FLOW_DIR)/qrr_top/repeaters.tcl
+export REPEATER_OUT_CELL = BUFx6f_ASAP7_75t_L
+export REPEATER_IN_CELL = BUFx4f_ASAP7_75t_L
+export REPEATER_ROWS = 11
+export REPEATER_MARGIN = 1.1
+# The ECO's relays on long north-south nets (eco.tcl)
+export RELAY_SPAN = 200
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/qrr_top/pdn.tcl

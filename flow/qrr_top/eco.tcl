@@ -44,6 +44,136 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Relays on the long north-south nets
+#
+# Over the lanes and the table no cell can stand, so a top net between the
+# south strip and the ACK slice or the strip above the lanes runs 250 um or
+# more with no stage, and the repairs, which read such a wire gentler than
+# sign-off's extraction does, left it: the core reset into the ACK slice and
+# one of its control nets came to 0.42 and 0.35 ns at SS, over the 0.32 ns
+# limit (T48c, sign-off's slew check alone). Every net whose pins span more
+# than RELAY_SPAN from north to south gets a fixed buffer in the channel
+# between the table and the lanes, under the mean of its northern pins, which
+# drives the side that does not hold the driver. Nets to a port or a
+# partition pin are left: the port buffers and the lane repeaters serve them.
+source [file join [file dirname [info script]] channel_cells.tcl]
+set relay_cell [[ord::get_db] findMaster $::env(REPEATER_OUT_CELL)]
+set relay_span [ord::microns_to_dbu $::env(RELAY_SPAN)]
+set lanes {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    qrr_lane { lappend lanes $inst }
+    qrr_table { set table $inst }
+  }
+}
+set lane_south [[[lindex $lanes 0] getBBox] yMin]
+set table_north [[$table getBBox] yMax]
+set channel_y [expr { ($table_north + $lane_south) / 2 }]
+# Fixed cells in the channel, which the relays keep clear of
+set channel_fixed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && ![[$inst getMaster] isBlock]
+       && [$box yMax] > $table_north && [$box yMin] < $lane_south } {
+    lappend channel_fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set relays 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isDoNotTouch] } {
+    continue
+  }
+  set north {}
+  set south {}
+  set driver ""
+  set low ""
+  set high ""
+  set skip 0
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set skip 1
+      break
+    }
+    set box [$iterm getBBox]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { $low eq "" || $y < $low } { set low $y }
+    if { $high eq "" || $y > $high } { set high $y }
+    if { $y > $lane_south } {
+      lappend north $iterm
+    } elseif { $y < $table_north } {
+      lappend south $iterm
+    } else {
+      set skip 1
+    }
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $skip || $driver eq "" || ![llength $north] || ![llength $south] || $high - $low <= $relay_span } {
+    continue
+  }
+  set far [expr { [lsearch -exact $north $driver] >= 0 ? $south : $north }]
+  set x 0
+  foreach iterm $north {
+    set box [$iterm getBBox]
+    incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  }
+  set x [expr { $x / [llength $north] }]
+
+  # The relay and a tap west of it, together clear of the fixed cells, on
+  # the nearest free span of the row, east or west
+  lassign [legal_site $relay_cell $x $channel_y] left bottom orient
+  set top [expr { $bottom + [$relay_cell getHeight] }]
+  set fixed {}
+  foreach box $channel_fixed {
+    lassign $box x0 y0 x1 y1
+    if { $y1 > $bottom && $y0 < $top } {
+      lappend fixed [list $x0 $x1]
+    }
+  }
+  set width [expr { [$relay_cell getWidth] + [$::tap_cell getWidth] }]
+  set step [[lindex [$block getRows] 0] getSpacing]
+  set place ""
+  for { set tries 0 } { $tries < 4000 && $place eq "" } { incr tries } {
+    foreach sign {1 -1} {
+      set from [expr { $left + $sign * $tries * $step }]
+      set clear 1
+      foreach span $fixed {
+        lassign $span x0 x1
+        if { $x0 < $from + $width && $x1 > $from } {
+          set clear 0
+          break
+        }
+      }
+      if { $clear } {
+        set place $from
+        break
+      }
+    }
+  }
+  if { $place eq "" } {
+    error "no place clear of fixed cells for relay_$relays"
+  }
+  set relay [odb::dbInst_create $block $relay_cell relay_$relays]
+  $relay setOrient $orient
+  $relay setLocation [expr { $place + [$::tap_cell getWidth] }] $bottom
+  lappend channel_fixed [list $place $bottom [expr { $place + $width }] $top]
+  $relay setPlacementStatus FIRM
+  clear_blockages $relay
+  add_tap $relay relay_tap_$relays
+  set relay_net [odb::dbNet_create $block relay_net_$relays]
+  $relay_net setSigType SIGNAL
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $relay_net
+  }
+  [$relay findITerm A] connect $net
+  [$relay findITerm Y] connect $relay_net
+  $relay setDoNotTouch 1
+  incr relays
+}
+puts "ECO: $relays relays on long north-south nets"
+
 # Port buffers
 #
 # A switching port should meet a buffer or an inverter and nothing else. The
