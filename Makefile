@@ -84,23 +84,36 @@ ci-own: ci-flow ci-early-qrr_top
 # Every level from the RTL to its GDS, the partitions first since the top
 # reads their views and GDS, then the sign-off command on each level, one at a
 # time (a whole run of the top takes most of the machine), then the project's
-# own checks. Every step runs even when an earlier sign-off fails, and the
-# target fails if any of them did. It runs outside CI.
+# own checks on those runs' netlists, parasitics and reports. Every step runs
+# even when an earlier one fails, and the target fails if any of them did. It
+# runs outside CI. SIGNOFF_FLAGS passes options to each sign-off run, such as
+# --record for a run that goes on record.
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_JOBS ?= 4
-# The project's own checks; tools/checks.mk may name its full list here
-OWN_CHECKS ?= $(addprefix scan-shift-,$(LEVELS)) four-state
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
+# The project's own checks (doc/own_checks.rst): flat timing in both modes,
+# the PLL's pins, the summed IR drop, the floorplan targets, the partitions'
+# port budgets, the idle ratio of the whole block, scan shift at every level
+# and the four-state reset check
+OWN_CHECKS ?= flat-timing pll-pins ir-sum final-floorplan budgets-report idle-power-signoff \
+  $(if $(wildcard tools/checks.mk),$(addprefix scan-shift-,$(LEVELS)) four-state)
 
 signoff:
 	$(MAKE) --no-print-directory finish-qrr_lane finish-qrr_table
 	$(MAKE) --no-print-directory finish-qrr_top
 	failed=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level -j $(SIGNOFF_JOBS) || failed=1; \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
-	$(if $(wildcard tools/checks.mk),for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
-	done;) \
+	done; \
 	test $$failed -eq 0
 
-.PHONY: signoff
+# The idle ratio of the whole block: an idle power run on each level's final
+# layout, against the workload figures of that level's whole sign-off run
+idle-power-signoff: $(addprefix power-run-,$(addsuffix -idle,$(POWER_LEVELS)))
+	$(MAKE) --no-print-directory idle-power \
+	  $(foreach level,$(POWER_LEVELS),POWER_RUN_$(level)_workload=$(SIGNOFF_DIR)/$(level))
+
+.PHONY: signoff idle-power-signoff
