@@ -365,13 +365,20 @@ run for that review; each finding was then worked on the layouts named here.
        wires, and the 9 um strip above the lanes has no room for port
        buffers.
      - serious
-     - Partly fixed: on T47 the lanes and the table stand 10.8 um further
-       south and every switching port meets a buffer (691 port buffers). 99
-       slew pins remain at SS, 79 of them at the lanes' outputs, most at
-       lane 0's egress across the table. Budgets derived from the routed
-       top and the partitions' boundary drivers sized for them are still
-       open.
-     - Sign-off ``electrical`` (pending row).
+     - Fixed at the top, not in the partitions: on T47 the lanes and the
+       table stand 10.8 um further south and every switching port meets a
+       buffer. T47 still had 99 slew pins at SS, because the repairs'
+       buffers on the lanes' south-edge nets were legalized into the strip
+       above the lanes and the nets ran up there and back over the lanes
+       and the table. From T48 each lane pin on the south edge that leads to
+       the top's logic or to the table has a fixed repeater in the channel
+       under it, and the ECO puts a relay in that channel on each net that
+       spans over 200 um from north to south (floorplan document, section
+       Top). The partitions' boundary drivers were not sized again, and
+       their port budgets were not derived again from the routed top
+       (``port_budgets`` in ``signoff/pending``).
+     - Sign-off ``electrical`` on T48e (runs S18, S19: no slew pin at any
+       corner) and the release run R1.
    * - FP-4
      - Top IR: the PLL rails drop 3.69% through one 0.544 um M7 strap a pin,
        and VDD and VSS read 2.80% and 2.09% at the table's centre.

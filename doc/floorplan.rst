@@ -185,9 +185,13 @@ table and the lane row, the channel between the table and the lanes and the
 channels between the lanes keep their rows but lie under placement
 blockages, all but the north end of the channel between lanes 1 and 2. Cells
 placed there drew the streams between the edge slices and the lanes along
-the channels, and global routing overflowed. Only the lanes' clock trunks
-stand there, each buffer fixed with a tap cell beside it and the blockage cut
-round both. In the strip above the lanes a 14.8 um band at the die edge
+the channels, and global routing overflowed. Only fixed cells stand there,
+each with a tap cell on its row and the blockage cut round them: the lanes'
+clock trunks; a repeater under each lane pin on the south edge that leads to
+the top's logic or to the table, packed in rows just below the lanes' halo
+under that pin group, so that no such net runs to the strip above the lanes
+and back; and the ECO's relays, one on each net whose pins span over 200 um
+from north to south, in the channel's middle row. In the strip above the lanes a 14.8 um band at the die edge
 holds the seal ports' buffers, and the 5 um over the lanes is blocked like
 the channels.
 

@@ -109,6 +109,10 @@ T47d  ``qrr_top``    routed, ECO, GDS (trial)  -61.4        -4,714       +2.7   
 T47e  ``qrr_top``    routed, ECO, GDS (trial)  -61.4        -4,714       +2.7         (not taken)  0       41,035, 4,955
 T47f  ``qrr_top``    routed, ECO, GDS (trial)  +6.4         0            +4.8         (not taken)  0       40,030, 4,740
 T47   ``qrr_top``    routed, ECO, GDS          +6.4         0            +4.8         (not taken)  0       40,030, 4,740
+T48a  ``qrr_top``    routed, ECO, GDS (trial)  -89.7        -11,031      -115.1       (not taken)  0       40,574, 5,056
+T48b  ``qrr_top``    routed, ECO, GDS (trial)  +9.3         0            -3.2         (not taken)  0       36,387, 4,672
+T48c  ``qrr_top``    routed, ECO, GDS (trial)  +6.9         0            -1.6         (not taken)  0       36,607, 4,723
+T48e  ``qrr_top``    routed, ECO, GDS (trial)  +6.9         0            -1.6         (not taken)  0       36,663, 4,732
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
@@ -156,6 +160,15 @@ stopped in the ECO's legalization and were finished after its fix. T47 is
 the committed flow built from synthesis at six threads; its DEF is the same
 byte for byte as T47f's, which ran at five.
 
+T48a to T48e form the seventh pass (*Repeaters under the lanes' south
+pins* in ``runs/layout.rst``), each built from synthesis in a folder of its
+own with the working files of commit 4388389 as they grew. T48a put a fixed
+repeater under each lane pin that leads to the top's logic, in windows cut
+out of the channel's blockage; T48b left no free site in those windows;
+T48c added repeaters on the lanes' requests to the table; T48e is T48c with
+the ECO's relays on long north-south nets, rebuilt from the ECO. The flow's
+hold figure counts the implementation constraints' extra 25 ps at the stream
+inputs (``constraints/qrr_top.sdc``); sign-off read +7.0 ps on T48c and T48e.
 T43 to T45 form the fifth pass (*The lanes' clock round the table* in
 ``runs/layout.rst``); their figures are the flow's routed report. T43 is the
 first top with the lanes' clock trunks and the forwarded-clock budgets in the
@@ -217,6 +230,24 @@ S16  ``qrr_top``    T47     whole run, 109 min,   +12.6       +3.8       OPEN (e
                             --record                                     pins at SS); 28 checks
                                                                          pass, levels, clocks, ir
                                                                          and drc among them
+S17  ``qrr_top``    T48c    ``--only slack,``     +11.0       +7.0       PARTIAL: slack passes,
+                            ``electrical``, 2                            electrical fails on 2
+                            min                                          slew pins (0.421 ns at
+                                                                         SS, core reset and one
+                                                                         control net into the
+                                                                         ACK slice)
+S18  ``qrr_top``    T48e    ``--only slack,``     +11.0       +7.0       PARTIAL: slack,
+                            ``electrical,                                electrical (0 slew pins
+                            placement``, 2 min                           at every corner) and
+                                                                         placement pass
+S19  ``qrr_top``    T48e    ``--only clocks,``    (not        (not       clocks, grid and
+                            ``routing,antenna,``  taken)      taken)     routing pass; levels
+                            ``grid,levels``, 9                           fails: the lane's run
+                            min                                          folder no longer held
+                                                                         S13, since a lane run
+                                                                         started by mistake and
+                                                                         stopped after 3 min had
+                                                                         emptied it
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
