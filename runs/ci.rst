@@ -108,3 +108,16 @@ while the whole sign-off run S16 of the top held most of the machine: exit 0
 after 3,621 s (60.4 min). The bench's builds ran beside S16's own three
 builds of the same bench, so this says little about the time on a free
 machine; 20 minutes is still not reached.
+
+C5 ran ``.ci/run`` from a fresh clone of commit f74f49e with an empty HOME,
+held to three of the 15 cores (``CI_JOBS=3``), while the release run R1 held
+most of the machine. It failed: ``ci: exit 2 after 3645 s``. Everything but
+coverage passed (the lane's flow, equivalence, the floorplan and scan check,
+the three early runs, scan shift, both four-state runs, and the bench and
+mutants in the function checks); the sign-off command stopped the coverage
+build after its 60-minute limit (``make had not finished after 60
+minutes``), with the instrumented main block still compiling on a starved
+core. This is a real miss of CI on three cores beside another large run,
+and it stays on record. Its cause is the same single-file compile as in C1:
+the bench's main block, with every task inlined into it, compiles on one
+core.
