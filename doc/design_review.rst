@@ -563,3 +563,40 @@ it.
        (8.68%, T42) was not measured again on T47.
      - Floorplan document, section Clock distribution.
 
+
+Findings of the release run
+---------------------------
+
+The release run R1 (runs record, S20) found one more case, in the lane's
+gate-level runs. It was diagnosed by reading the bench, the RTL and the run
+logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - Gate-level runs of a partition with random power-up state (seeds 2
+       and 3) stop at 22.4 ns: ``core_rst_out_n`` is still high after a
+       loss of lock that the bench's PLL model shows at time zero. At a
+       partition's sign-off the top is simulated as its RTL, whose
+       asynchronous resets act on a falling edge only. The core hold is
+       low from time zero wherever the run-permission register powers up
+       low, so the core reset synchronizers get no edge and keep their
+       power-up state until the stopped core clock runs. In silicon a flop
+       held in reset clears without an edge; the top's own gate-level runs
+       pass. The power-up sequence of ``bring_up_one_by_one`` already
+       allowed for this, ``bring_up`` did not.
+     - serious (no partition can pass sign-off, and the top's levels
+       check needs them to)
+     - The bench holds ``test_mode`` high for its first nanosecond and
+       asserts the resets at 1 ns, so that the core hold follows
+       ``rst_core_n`` and every reset net falls once. The checks are
+       unchanged.
+     - Sign-off ``bench`` and ``gatesim`` of the lane with this bench
+       (run G1 in the runs record), and the whole runs that follow.

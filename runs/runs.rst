@@ -248,7 +248,28 @@ S19  ``qrr_top``    T48e    ``--only clocks,``    (not        (not       clocks,
                                                                          started by mistake and
                                                                          stopped after 3 min had
                                                                          emptied it
+S20  ``qrr_lane``   L6      whole run, 107 min,   +36.5       +10.8      FAIL (gatesim: 22 of 24
+                            ``--record``, in                             items, seeds 2 and 3 of
+                            release run R1                               every test); 26 checks
+                                                                         pass
+S21  ``qrr_table``  B6      whole run, in R1,     (not        (not       stopped by hand after
+                            stopped after 3 min   taken)      taken)     3 min with R1
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
 corners; S3's hold figure is a removal check in shift mode.
+
+Release run R1 was ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
+of commit f74f49e with an empty build folder, started at the session's
+start. It built every level again: the lane's and the table's DEFs came out
+byte for byte as L6's and B6's, and the top's as T48e's (called T48 from
+here). Its lane run S20, beside CI runs C5 and C6, took 107 minutes and
+failed on ``gatesim``: in every test, the gate-level runs with random
+power-up state (seeds 2 and 3) stopped at 22.4 ns with ``core_rst_out_n
+still high 22.4 ns after the PLL lost lock``, while the runs from all-ones
+and seed 1 passed. S13 predates that check of the bench, and the top's
+gate-level runs (S16), where the whole top is gates, pass it. At that pace
+the table's and the top's runs would not have ended within the session, so
+R1 was stopped three minutes into the table's run (S21); its own checks did
+not run, and R1 is not a release. The lock check was N/A in the clone,
+which has no copy of the locked limits beside it.

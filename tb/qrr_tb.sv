@@ -46,6 +46,16 @@ module qrr_tb;
   logic rst_core_n = 1;
   logic rst_ref_n = 1;
   logic rst_reg_n = 1;
+  // test_mode is high for the first nanosecond only. In silicon a flop held in
+  // reset clears whatever state it powered up in; in simulation the RTL's
+  // asynchronous reset acts on a falling edge alone. The core hold is low from
+  // power-up wherever the run-permission register powers up low, and then gave
+  // the core reset synchronizers no edge: with random power-up state
+  // core_rst_out_n stood high 22.4 ns after the resets (gate-level runs of the
+  // lane, seeds 2 and 3). With test_mode high, the hold follows rst_core_n
+  // alone, so that asserting the resets at 1 ns gives every reset net a
+  // falling edge.
+  logic test_mode = 1;
   logic core_clk_out;
   logic core_rst_out_n;
 
@@ -209,7 +219,7 @@ module qrr_tb;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in('0),
     .scan_out(scan_out)
@@ -520,6 +530,8 @@ module qrr_tb;
   task automatic bring_up();
     flush = 1;
     expect_core_reset = 1;
+    #1;
+    test_mode = 0;
     rst_core_n = 0;
     rst_ref_n = 0;
     rst_reg_n = 0;
@@ -540,6 +552,7 @@ module qrr_tb;
   // start once every domain has been reset.
   task automatic bring_up_one_by_one();
     int order [3] = '{0, 1, 2};
+    test_mode = 0;
     flush = 1;
     expect_core_reset = 1;
     for (int k = 2; k > 0; k--) begin
