@@ -2154,6 +2154,26 @@ module qrr_tb;
     $finish;
   end
 
+  // Runs
+  // The first process reads the plusargs and brings the block up; each run
+  // then goes on in a process of its own. The simulator builds each process
+  // as one function with every task that it calls written into it, so that
+  // with all runs in one process the bench compiled as one function of about
+  // 250,000 lines on one core for over 20 minutes (CI record, run C1), and
+  // the instrumented build for coverage passed the sign-off command's hour
+  // on a loaded machine (runs C5 and C6). The runs and their order of events
+  // are the same.
+  event brought_up;
+
+  task automatic end_of_run();
+    $display("qrr_tb: %0d packets in the last session, %0d uncontended packets (%0d to %0d cycles to seal_req), %0d ACK windows, %0d cycles",
+             packets.size(), seal_latency_checks, seal_latency_shortest, seal_latency_longest, ack_bound_checks, cycle);
+    check_seal_latency_spread();
+    if (error_count == 0 && delivered_count == packets.size()) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2164,27 +2184,25 @@ module qrr_tb;
     if (test_name == "reset_random") watchdog_ns = 800000.0;
     if (test_name == "reset_random") bring_up_one_by_one();
     else bring_up();
-    case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "one_connection": run_one_connection();
-      "long_packets": run_long_packets();
-      "short_packets": run_short_packets();
-      "sleep_wake": run_sleep_wake();
-      "register_traffic": run_register_traffic();
-      "reset_core": run_reset_core();
-      "reset_ref": run_reset_ref();
-      "reset_reg": run_reset_reg();
-      "reset_random": run_reset_random();
-      "guards": run_guards();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
-    $display("qrr_tb: %0d packets in the last session, %0d uncontended packets (%0d to %0d cycles to seal_req), %0d ACK windows, %0d cycles",
-             packets.size(), seal_latency_checks, seal_latency_shortest, seal_latency_longest, ack_bound_checks, cycle);
-    check_seal_latency_spread();
-    if (error_count == 0 && delivered_count == packets.size()) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", error_count);
-    $finish;
+    if (!(test_name inside {"workload", "idle", "one_connection", "long_packets", "short_packets", "sleep_wake",
+                            "register_traffic", "reset_core", "reset_ref", "reset_reg", "reset_random", "guards"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      end_of_run();
+    end
+    -> brought_up;
   end
+
+  initial begin @brought_up; if (test_name == "workload") begin run_workload(); end_of_run(); end end
+  initial begin @brought_up; if (test_name == "idle") begin run_idle(); end_of_run(); end end
+  initial begin @brought_up; if (test_name == "one_connection") begin run_one_connection(); end_of_run(); end end
+  initial begin @brought_up; if (test_name == "long_packets") begin run_long_packets(); end_of_run(); end end
+  initial begin @brought_up; if (test_name == "short_packets") begin run_short_packets(); end_of_run(); end end
+  initial begin @brought_up; if (test_name == "sleep_wake") begin run_sleep_wake(); end_of_run(); end end
+  initial begin @brought_up; if (test_name == "register_traffic") begin run_register_traffic(); end_of_run(); end end
+  initial begin @brought_up; if (test_name == "reset_core") begin run_reset_core(); end_of_run(); end end
+  initial begin @brought_up; if (test_name == "reset_ref") begin run_reset_ref(); end_of_run(); end end
+  initial begin @brought_up; if (test_name == "reset_reg") begin run_reset_reg(); end_of_run(); end end
+  initial begin @brought_up; if (test_name == "reset_random") begin run_reset_random(); end_of_run(); end end
+  initial begin @brought_up; if (test_name == "guards") begin run_guards(); end_of_run(); end end
 
 endmodule
