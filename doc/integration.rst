@@ -75,11 +75,19 @@ Idle power ratio       ``make idle-power``        each level's idle and workload
 Measured at hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-The latest layouts are top T47, lane L6 and table B6. The lane (runs S10 and
-S13) and the table (S11) are signed off. The top is not: its whole run S16
-ends in SIGNOFF OPEN, with only the slew limits open (99 pins at SS), so the
-views are those of the best routed top and not of a signed-off one. The open
-items stand in ``signoff/pending``.
+The latest layouts are top T48, lane L6 and table B6; none of them is
+signed off with the current bench. The lane (runs S10 and S13) and the table
+(S11) passed sign-off with the bench as it was before its reset and
+clock-crossing runs, and the lane's whole run S20 with those runs failed on
+its gate-level runs before the bench's power-up fix (design review, RR-1).
+T48 differs from T47 by the repeaters and relays in the channel under the
+lanes (floorplan document, section Top); its sign-off checks run so far
+(S18, S19) pass slack (setup +11.0 ps, hold +7.0 ps), electrical (no slew
+pin at any corner), placement, clocks, grid and routing, and it has had no
+whole run. The figures below were measured on T47 (whole run S16, SIGNOFF
+OPEN on the slew limits alone) and were not measured again on T48, so the
+hand-off views are those of the best routed top and not of a signed-off
+one. The open items stand in ``signoff/pending`` and the README.
 
 =============================  ==========================================  =========================================
 Figure                         Value                                       Run
