@@ -121,3 +121,13 @@ core. This is a real miss of CI on three cores beside another large run,
 and it stays on record. Its cause is the same single-file compile as in C1:
 the bench's main block, with every task inlined into it, compiles on one
 core.
+
+C7 ran ``.ci/run`` the same way (a fresh clone, an empty HOME, four of the 15
+cores) on commit 8b831f9, where each bench run goes on in a process of its
+own, while the lane's whole sign-off run S22 held most of the machine: every
+check passed and it ended with ``ci: exit 0 after 1176 s`` (19.6 minutes).
+The function checks' three builds of the bench no longer wait on one file:
+coverage passed after 698 s, the bench runs after 722 s and the mutants after
+1,174 s of the sign-off run. Nothing was dropped: every bench run, the 50
+drawn mutants, coverage and the layout side are still in ``make ci``. The 20
+minutes aimed at are met, on one run beside another large one.
