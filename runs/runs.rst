@@ -254,6 +254,8 @@ S20  ``qrr_lane``   L6      whole run, 107 min,   +36.5       +10.8      FAIL (g
                                                                          pass
 S21  ``qrr_table``  B6      whole run, in R1,     (not        (not       stopped by hand after
                             stopped after 3 min   taken)      taken)     3 min with R1
+S22  ``qrr_lane``   L6      whole run, 22 min,    +36.5       +10.8      SIGNOFF PASS (28 checks;
+                            ``--record``                                 gatesim 24 of 24)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
@@ -273,3 +275,9 @@ the table's and the top's runs would not have ended within the session, so
 R1 was stopped three minutes into the table's run (S21); its own checks did
 not run, and R1 is not a release. The lock check was N/A in the clone,
 which has no copy of the locked limits beside it.
+
+S22 is the lane's whole run on commit 3315393, with the bench's power-up fix
+and each bench run in a process of its own, on R1's build of L6 (a fresh
+clone whose build folder is R1's). It passed in 22 minutes at ``-j 10``
+beside CI run C7, where S13 took 54; the bench's three builds no longer
+wait on one file.
