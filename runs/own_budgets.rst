@@ -127,3 +127,16 @@ Flat timing meets on the same sessions, so the partitions' internal paths
 cover what the top takes beyond their budgets; the budgets in their
 constraints are still not derived again, and the partitions are not closed
 against new ones.
+
+Top T48
+-------
+
+``make budgets-report`` on the T48 sessions above: BUDGETS REPORT FAIL, 20 of
+120 groups outside their budget, as on T47. The worst: the lanes'
+``seal_rsp_*`` inputs at SS (707.6 ps against 580), ``idle`` output (538.6
+against 300), ``ingress_*`` ready output (521.0) and ``cfg_*`` inputs (502.7),
+the table's ``cfg_*`` outputs (425.7 at SS; -12.4 ps at FF against a 0 ps
+minimum) and the lanes' ``seal_req_*`` outputs at FF (-28.5 ps against 0).
+The repeaters under the lanes took the lanes' egress outputs from 634.7 ps
+to 464.5 ps at SS, still over their 300. Flat timing meets on the same
+sessions; the partitions' budgets are still not derived again.

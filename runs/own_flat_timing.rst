@@ -296,3 +296,25 @@ at FF +26.1 ps (lane 2 and the table) to +39.0 ps. Lane 0's egress into its
 slice, which failed on T45, now meets: the lanes' registers stand 33 ps
 before the slices' mean at SS instead of at it. The whole run S16 was not
 yet read into these sessions; its layout is the same.
+
+Top T48 with lane L6 and table B6
+---------------------------------
+
+``make flat-timing`` with the top's netlist and parasitics from folder
+so_t48e (sign-off's export and extraction of trial T48e, run S18, whose DEF
+is the same byte for byte as the release run R1's T48), the lane's from its
+whole run S22 and the table's from S11 (the same layout B6 as S23):
+
+=========  ============  =============
+Session    T47 (ps)      T48 (ps)
+=========  ============  =============
+func-SS    +12.6         +11.2
+func-FF    +3.8          +7.0
+shift-SS   +4,828.9      +4,845.2
+shift-FF   +3.8          +7.0
+=========  ============  =============
+
+FLAT TIMING PASS, with no unannotated, partly annotated or unclocked
+endpoint. The worst slack across each boundary in ``func`` at SS is +11.2 ps
+(lane 2) to +20.7 ps (lane 3) for the lanes and +156.5 ps for the table, and
+at FF +23.3 ps (lane 2) to +33.9 ps (lane 3).
