@@ -82,3 +82,28 @@ four copies. Glitch power is left out, as the check notes. The PLL's 3 mW is
 macro power and is not part of the ratio. The idle runs took 24 minutes (top), 31 minutes (lane, beside the
 top's run, on one core) and 27 minutes (table), most of it compiling the
 bench's netlist file on one thread.
+
+Idle power of the whole block: T48, L6 and B6
+---------------------------------------------
+
+``make idle-power`` with the idle runs ``make power-run-LEVEL-idle`` on the
+release run R1's build (T48, L6, B6) and the workload figures of the whole
+runs S24, S22 and S23 on the same build (``make idle-power-signoff`` runs the
+same steps inside ``make signoff``)::
+
+   level      copies   idle mW   work mW  ratio %
+   qrr_top         1     8.469    20.464    41.38
+   qrr_lane        4     0.086    17.420     0.49
+   qrr_table       1     0.179    17.894     1.00
+
+   level      group                cells   idle mW   work mW
+   qrr_top    clock_root               7     0.008     0.019
+   qrr_top    forwarded_clock          1     0.007     0.007
+   qrr_top    clock_tree             360     3.113     3.132
+   qrr_top    other               194312     5.340    17.307
+
+   sum                   8.991   108.041     8.32  limit 15%, levels qrr_top, qrr_lane, qrr_table
+   IDLE POWER PASS
+
+Against T42 (8.68%), the top's clock tree has 360 buffers where it had 567
+and draws 3.11 mW idle (3.42 mW); the rest of the top is as before.

@@ -120,3 +120,13 @@ The other lanes sum to 0.431 to 0.555% on VDD and 0.459 to 0.539% on VSS,
 and the table to 0.478% on VSS. Each level also meets its own share: the
 lane 0.309% and 0.318% and the table 0.323% and 0.297% against 0.5%, the
 top 0.923% at most against 1.5%. The PLL's own drop is in no run.
+
+S24, S22 and S23 (T48, L6, B6)
+------------------------------
+
+``make ir-sum`` on the whole runs S24 (top), S22 (lane) and S23 (table):
+IR SUM PASS. The worst sums are VDD 0.873%, VSS 0.734% and the PLL's rails
+0.923%, each at the top, whose own drop is now largest at the lane repeaters
+under lane 1 (6.11 mV at ``lane_repeater_u_lane1_654``; 0.54% on T47). At the
+partitions' copies the sums are at most 0.548% (VSS, lane 3) and 0.504% (VDD,
+the table).

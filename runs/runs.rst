@@ -256,6 +256,10 @@ S21  ``qrr_table``  B6      whole run, in R1,     (not        (not       stopped
                             stopped after 3 min   taken)      taken)     3 min with R1
 S22  ``qrr_lane``   L6      whole run, 22 min,    +36.5       +10.8      SIGNOFF PASS (28 checks;
                             ``--record``                                 gatesim 24 of 24)
+S23  ``qrr_table``  B6      whole run, 23 min,    +25.0       +4.7       SIGNOFF PASS (28 checks)
+                            ``--record``
+S24  ``qrr_top``    T48     whole run, 48 min,    +11.0       +7.0       SIGNOFF PASS (29 checks,
+                            ``--record``                                 levels among them)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
@@ -280,4 +284,7 @@ S22 is the lane's whole run on commit 3315393, with the bench's power-up fix
 and each bench run in a process of its own, on R1's build of L6 (a fresh
 clone whose build folder is R1's). It passed in 22 minutes at ``-j 10``
 beside CI run C7, where S13 took 54; the bench's three builds no longer
-wait on one file.
+wait on one file. S23 (table) and S24 (top) followed on the same build and commit,
+one at a time: SIGNOFF PASS at every level in one pass over the same
+databases. The top's levels check read S22 and S23. The lock check passed in
+this clone.
