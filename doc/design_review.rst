@@ -569,7 +569,7 @@ Findings of the release run
 
 The release run R1 (runs record, S20) found one more case, in the lane's
 gate-level runs. It was diagnosed by reading the bench, the RTL and the run
-logs.
+logs, and the fix was judged by the whole runs that followed.
 
 .. list-table::
    :header-rows: 1
@@ -598,5 +598,6 @@ logs.
        asserts the resets at 1 ns, so that the core hold follows
        ``rst_core_n`` and every reset net falls once. The checks are
        unchanged.
-     - Sign-off ``bench`` and ``gatesim`` of the lane with this bench
-       (run G1 in the runs record), and the whole runs that follow.
+     - Sign-off ``gatesim`` with this bench: 24 of 24 gate-level runs pass
+       in the lane's whole run S22, and the table's (S23) and the top's
+       (S24) whole runs pass.

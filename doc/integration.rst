@@ -75,38 +75,35 @@ Idle power ratio       ``make idle-power``        each level's idle and workload
 Measured at hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-The latest layouts are top T48, lane L6 and table B6; none of them is
-signed off with the current bench. The lane (runs S10 and S13) and the table
-(S11) passed sign-off with the bench as it was before its reset and
-clock-crossing runs, and the lane's whole run S20 with those runs failed on
-its gate-level runs before the bench's power-up fix (design review, RR-1).
-T48 differs from T47 by the repeaters and relays in the channel under the
-lanes (floorplan document, section Top); its sign-off checks run so far
-(S18, S19) pass slack (setup +11.0 ps, hold +7.0 ps), electrical (no slew
-pin at any corner), placement, clocks, grid and routing, and it has had no
-whole run. The figures below were measured on T47 (whole run S16, SIGNOFF
-OPEN on the slew limits alone) and were not measured again on T48, so the
-hand-off views are those of the best routed top and not of a signed-off
-one. The open items stand in ``signoff/pending`` and the README.
+The final layouts are top T48, lane L6 and table B6, each signed off by a
+whole run with the current bench: S24 (top), S22 (lane) and S23 (table),
+SIGNOFF PASS at every level. The partitions' port budgets are the one own
+check that fails (``signoff/pending``).
 
 =============================  ==========================================  =========================================
 Figure                         Value                                       Run
 =============================  ==========================================  =========================================
-Flat timing, ``func``          setup +12.6 ps at SS, hold +3.8 ps at FF    ``make flat-timing`` on T47 (folder
-                                                                           so_t47f, the same layout as S16) with
-                                                                           L6 (S13) and B6 (S11)
-Flat timing, ``shift``         setup +4,828.9 ps, hold +3.8 ps             the same
+Flat timing, ``func``          setup +11.2 ps at SS, hold +7.0 ps at FF    ``make flat-timing`` on T48 (folder
+                                                                           so_t48e, the same layout as S24) with
+                                                                           L6 (S22) and B6 (S11, the same layout
+                                                                           as S23)
+Flat timing, ``shift``         setup +4,845.2 ps, hold +7.0 ps             the same
 Partition port budgets         20 of 120 groups outside their budget       ``make budgets-report`` on those results
                                                                            (*Partition port budgets from the routed
-                                                                           top*, section Top T47)
-PLL configuration pins,        setup +6,035.0 ps at SS, hold +15.6 ps at   ``make pll-pins`` on T47
-``func``                       FF, source latency 70.0 ps
-PLL configuration pins,        setup +9,635.0 ps at SS, hold +15.6 ps at   the same
-``shift``                      FF
-Idle power ratio               8.68% (9.30 mW idle, 107.13 mW workload,    ``make idle-power`` on T42, L6 and B6;
-                               standard cells at TT)                       not measured on T45 or T47
-Static IR drop, summed         VDD 0.563%, VSS 0.549%, PLL rails 0.923%    ``make ir-sum`` on S16, S13 and S11
+                                                                           top*, section Top T48)
+PLL configuration pins,        setup margin 6,048 ps at SS, hold margin    ``make pll-pins`` on T48
+``func``                       12.4 ps at FF
+PLL configuration pins,        setup margin 9,648 ps at SS, hold margin    the same
+``shift``                      12.4 ps at FF
+Idle power ratio               8.32% (8.99 mW idle, 108.04 mW workload,    ``make idle-power`` on T48, L6 and B6,
+                               standard cells at TT)                       workload from S24, S22 and S23
+Static IR drop, summed         VDD 0.873%, VSS 0.734%, PLL rails 0.923%    ``make ir-sum`` on S24, S22 and S23
+Port skew, ``core_clk``        11.7 ps at SS, 18.7 ps at TT, 24.5 ps at    S24 (``clocks``)
+                               FF, against 47.1 ps
 =============================  ==========================================  =========================================
+
+The hand-off views were last built on T47 and not again on T48; the clock
+arrival and forwarded-clock tables below are T47's.
 
 Estimates
 ~~~~~~~~~

@@ -75,18 +75,18 @@ IR_RUN_qrr_lane=build/signoff/lane_ir IR_RUN_qrr_table=build/signoff/qrr_table``
 read the top's whole run S6 (bumps as sources), the lane's ``--only
 power,ir`` run on L5 and the table's whole run S5:
 
-=======  ==========  ======  ======  ======  =======
-Rail     Where       Top %   Own %   Sum %   Verdict
-=======  ==========  ======  ======  ======  =======
-VDD      lanes       0.070   0.569   0.639   pass
-         to 0.100                    to 0.669
-VSS      lanes       0.015   0.593   0.608   pass
-         to 0.035                    to 0.628
-VDD      u_table     5.455   0.598   6.052   fail
-VSS      u_table     1.788   0.746   2.534   fail
-VDD_PLL  top         1.730   (none)  1.730   pass
-VSS_PLL  top         1.730   (none)  1.730   pass
-=======  ==========  ======  ======  ======  =======
+=======  ==========  ========  ========  ========  =======
+Rail     Where       Top %     Own %     Sum %     Verdict
+=======  ==========  ========  ========  ========  =======
+VDD      lanes       0.070     0.569     0.639     pass
+                     to 0.100            to 0.669
+VSS      lanes       0.015     0.593     0.608     pass
+                     to 0.035            to 0.628
+VDD      u_table     5.455     0.598     6.052     fail
+VSS      u_table     1.788     0.746     2.534     fail
+VDD_PLL  top         1.730     (none)    1.730     pass
+VSS_PLL  top         1.730     (none)    1.730     pass
+=======  ==========  ========  ========  ========  =======
 
 The top's own drop lies almost all at the table, and on VDD three times as
 far as on VSS, although the grid is the same for both nets; the cause is not
