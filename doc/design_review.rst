@@ -404,18 +404,19 @@ run for that review; each finding was then worked on the layouts named here.
      - Flat timing (-35.1 ps setup in func at SS, -0.007 ps hold at FF) and
        58 partition port groups outside their budgets on T42.
      - serious
-     - Partly fixed: flat timing meets on T47 in both modes (setup
-       +12.6 ps, hold +3.8 ps). ``make budgets-report`` derives the budgets
-       from the routed top: 20 of 120 groups lie outside those in the
-       partitions' constraints (31 on T45). The partitions are not yet
-       closed against new budgets.
+     - Partly fixed: flat timing meets on T48 in both modes (setup
+       +11.2 ps, hold +7.0 ps; T47 +12.6 ps and +3.8 ps). ``make
+       budgets-report`` derives the budgets from the routed top: 20 of 120
+       groups lie outside those in the partitions' constraints on T48, as on
+       T47 (31 on T45). The partitions are not yet closed against new
+       budgets.
      - ``make flat-timing``, ``make port-budgets`` (pending row).
    * - FP-7
      - Idle power was measured on the lanes and the table only.
      - minor
      - Fixed: the check sums the routed top with its own cells, the clock
-       root and the forwarded clock: 8.68% of the workload (T42, L6, B6),
-       against the 15% limit.
+       root and the forwarded clock: 8.32% of the workload on the signed-off
+       layouts (T48, L6, B6; 8.68% on T42), against the 15% limit.
      - ``make idle-power``.
    * - FP-8
      - The floorplan check judged the routed utilization of the partitions.
@@ -428,16 +429,20 @@ run for that review; each finding was then worked on the layouts named here.
      - 34,450 cells on T42 against 13,686 synthesized, about 20,000 of them
        buffers.
      - minor
-     - Open: T43 has 41,393 cells (16,921 hold buffers against 9,952), T47
-       40,030 (15,928 hold buffers). The forwarded clock leaves about 40 ps
-       after the slices' mean at SS, so the stream outputs are padded for
-       hold against it.
+     - Partly fixed: T43 has 41,393 cells (16,921 hold buffers against
+       9,952), T47 40,030 (15,928), T48 36,663 (13,460, and 1,568 lane
+       repeaters), since the lanes' nets no longer detour. The forwarded
+       clock leaves about 40 ps after the slices' mean at SS, so the stream
+       outputs are still padded for hold against it.
      - Cell counts in the run records.
    * - FP-10
      - CI took about an hour and was not run on the last submission.
      - minor
-     - See the CI note in the README.
-     - ``.ci/run`` from a fresh clone.
+     - Fixed: each bench run goes on in a process of its own, so that the
+       bench no longer compiles as one function: 19.6 minutes from a fresh
+       clone on four cores (run C7), where C2 to C4 took 41.5 to 60.4 and
+       C5 and C6 failed on the coverage build's hour. Nothing was dropped.
+     - ``.ci/run`` from a fresh clone (``runs/ci.rst``).
 
 The changed clock plan was then reviewed once by a reviewer who had no part
 in it, given only the requirements and the plan's text with the T42 arrivals.
