@@ -102,8 +102,9 @@ Port skew, ``core_clk``        11.7 ps at SS, 18.7 ps at TT, 24.5 ps at    S24 (
                                FF, against 47.1 ps
 =============================  ==========================================  =========================================
 
-The hand-off views were last built on T47 and not again on T48; the clock
-arrival and forwarded-clock tables below are T47's.
+The hand-off views were built on T48 with its signed-off runs (``runs/handoff.rst``);
+the clock arrival and forwarded-clock tables below are T47's and were not
+measured again.
 
 Estimates
 ~~~~~~~~~

@@ -29,6 +29,24 @@ in both partitions). The copies lie on top of each other and change no
 geometry, so the hand-off GDS compares library cells by their extent and
 the partitions by their own shapes and instances.
 
+Hand-off views of the signed-off top T48
+----------------------------------------
+
+``make handoff`` ran again in a fresh clone of commit 3315393 on the release
+run R1's build (top T48, lane L6, table B6), each level's netlist and
+parasitics taken from its whole sign-off run on that build (top S24, lane
+S22, table S23), all three SIGNOFF PASS::
+
+   qrr_lane: 4 placed, 358225 shapes and 472241 instances of 167 cells, as in build/qrr_lane/final.gds
+   qrr_table: 1 placed, 901817 shapes and 1064584 instances of 187 cells, as in build/qrr_table/final.gds
+   HANDOFF GDS PASS: build/handoff/qrr_top.gds
+   qrr_lane   last sign-off run: SIGNOFF PASS
+   qrr_table  last sign-off run: SIGNOFF PASS
+   qrr_top    last sign-off run: SIGNOFF PASS
+   HANDOFF PASS: 23 views in build/handoff
+
+These are the views of a signed-off block. None of them is committed.
+
 Failures seen
 -------------
 
