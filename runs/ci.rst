@@ -131,3 +131,8 @@ coverage passed after 698 s, the bench runs after 722 s and the mutants after
 1,174 s of the sign-off run. Nothing was dropped: every bench run, the 50
 drawn mutants, coverage and the layout side are still in ``make ci``. The 20
 minutes aimed at are met, on one run beside another large one.
+
+C8 ran ``.ci/run`` the same way (a fresh clone, an empty HOME, four of the 15
+cores, the rest of the machine mostly idle but for the hand-off build) on
+commit 6db5089, the records of the signed-off layouts: every check passed and
+it ended with ``ci: exit 0 after 1149 s`` (19.2 minutes).
