@@ -20,18 +20,8 @@ set core [$block getCoreArea]
 proc um { dbu } { return [ord::dbu_to_microns $dbu] }
 proc dbu { um } { return [ord::microns_to_dbu $um] }
 
-set lanes {}
-set table ""
-foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    qrr_lane { lappend lanes [list [$inst getName] $inst] }
-    qrr_table { set table $inst }
-  }
-}
-set lanes [lmap pair [lsort -dictionary -index 0 $lanes] { lindex $pair 1 }]
-if { [llength $lanes] != 4 || $table eq "" } {
-  error "expected four lanes and a table"
-}
+source [file join [file dirname [info script]] channel_cells.tcl]
+lassign [partitions] lanes table
 
 set table_box [$table getBBox]
 set lane_south [[[lindex $lanes 0] getBBox] yMin]

@@ -1,7 +1,24 @@
 # Fixed cells in the strips and channels of the top, where rows stand under
-# placement blockages: a legal site, a step clear of other fixed cells, the
-# blockage cut round the cell and a tap beside it. The clock trunks
-# (clock_trunk.tcl) and the ECO's relays (eco.tcl) place their buffers so.
+# placement blockages: the partitions, a legal site, a step clear of other
+# fixed cells, the blockage cut round the cell and a tap beside it. The
+# blockages (blockages.tcl), the lane repeaters (repeaters.tcl), the clock
+# trunks (clock_trunk.tcl) and the ECO's relays (eco.tcl) use them.
+
+# The four lanes in the order of their names, and the table
+proc partitions {} {
+  set lanes {}
+  set table ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    switch [[$inst getMaster] getName] {
+      qrr_lane { lappend lanes [list [$inst getName] $inst] }
+      qrr_table { set table $inst }
+    }
+  }
+  if { [llength $lanes] != 4 || $table eq "" } {
+    error "expected four lanes and a table"
+  }
+  return [list [lmap pair [lsort -dictionary -index 0 $lanes] { lindex $pair 1 }] $table]
+}
 
 # A legal site for a cell centred near x y, on the nearest part of the row
 # that holds y
@@ -74,9 +91,14 @@ proc set_clear_of_fixed { inst } {
 # Placement blockages keep the strips and the channel free of the placer's
 # cells, and a fixed cell must not lie under one: each is cut around it.
 proc clear_blockages { inst } {
-  set block [ord::get_db_block]
   set box [$inst getBBox]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  cut_blockages [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Every placement blockage that overlaps the box (dbu) keeps only its parts
+# outside it
+proc cut_blockages { x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
     lassign [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] a0 b0 a1 b1

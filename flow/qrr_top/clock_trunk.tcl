@@ -16,23 +16,15 @@ if { $trunk_cell eq "NULL" } {
   error "no cell $::env(TRUNK_CELL) for the clock trunks"
 }
 
-set lanes {}
-set table ""
-foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    qrr_lane { lappend lanes [list [$inst getName] $inst] }
-    qrr_table { set table $inst }
-  }
-}
-set lanes [lmap pair [lsort -dictionary -index 0 $lanes] { lindex $pair 1 }]
+# The partitions, legal sites, fixed cells, blockages and taps in the strips
+# and channels
+source [file join [file dirname [info script]] channel_cells.tcl]
+lassign [partitions] lanes table
 set table_box [$table getBBox]
 set lane_south [[[lindex $lanes 0] getBBox] yMin]
 set channel_y [expr { ([$table_box yMax] + $lane_south) / 2 }]
 set west_x [expr { ([$core xMin] + [$table_box xMin]) / 2 }]
 set east_x [expr { ([$core xMax] + [$table_box xMax]) / 2 }]
-
-# Legal sites, fixed cells, blockages and taps in the strips and channels
-source [file join [file dirname [info script]] channel_cells.tcl]
 
 # Points every step or less along a straight run, its end included
 proc run_points { x0 y0 x1 y1 step } {

@@ -59,13 +59,7 @@ global_route -start_incremental
 source [file join [file dirname [info script]] channel_cells.tcl]
 set relay_cell [[ord::get_db] findMaster $::env(REPEATER_OUT_CELL)]
 set relay_span [ord::microns_to_dbu $::env(RELAY_SPAN)]
-set lanes {}
-foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    qrr_lane { lappend lanes $inst }
-    qrr_table { set table $inst }
-  }
-}
+lassign [partitions] lanes table
 set lane_south [[[lindex $lanes 0] getBBox] yMin]
 set table_north [[$table getBBox] yMax]
 set channel_y [expr { ($table_north + $lane_south) / 2 }]

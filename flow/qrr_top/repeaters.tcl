@@ -41,15 +41,7 @@ set site_width [[lindex [$block getRows] 0] getSpacing]
 set window_rows $::env(REPEATER_ROWS)
 set gap [ord::microns_to_dbu 2.0]
 
-set lanes {}
-set table ""
-foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    qrr_lane { lappend lanes [list [$inst getName] $inst] }
-    qrr_table { set table $inst }
-  }
-}
-set lanes [lmap pair [lsort -dictionary -index 0 $lanes] { lindex $pair 1 }]
+lassign [partitions] lanes table
 set table_north [[$table getBBox] yMax]
 set lane_south [[[lindex $lanes 0] getBBox] yMin]
 
@@ -207,25 +199,10 @@ foreach lane $lanes {
   }
 }
 
-# The channel's blockage loses each window
+# The channel's blockage loses each window (channel_cells.tcl, sourced by
+# blockages.tcl)
 foreach window $windows {
-  lassign $window x0 y0 x1 y1
-  foreach blockage [$block getBlockages] {
-    set area [$blockage getBBox]
-    lassign [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] a0 b0 a1 b1
-    if { $x1 <= $a0 || $x0 >= $a1 || $y1 <= $b0 || $y0 >= $b1 } {
-      continue
-    }
-    odb::dbBlockage_destroy $blockage
-    foreach piece [list [list $a0 $b0 $a1 $y0] [list $a0 $y1 $a1 $b1] \
-        [list $a0 [expr { max($b0, $y0) }] $x0 [expr { min($b1, $y1) }]] \
-        [list $x1 [expr { max($b0, $y0) }] $a1 [expr { min($b1, $y1) }]]] {
-      lassign $piece p0 q0 p1 q1
-      if { $p1 > $p0 && $q1 > $q0 } {
-        odb::dbBlockage_create $block $p0 $q0 $p1 $q1
-      }
-    }
-  }
+  cut_blockages {*}$window
 }
 
 if { $repeaters == 0 } {
