@@ -93,9 +93,9 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 # The project's own checks (doc/own_checks.rst): flat timing in both modes,
 # the PLL's pins, the summed IR drop, the floorplan targets, the partitions'
-# port budgets, the idle ratio of the whole block, scan shift at every level
+# port budgets and output loads, the idle ratio of the whole block, scan shift at every level
 # and the four-state reset check
-OWN_CHECKS ?= flat-timing pll-pins ir-sum final-floorplan budgets-report idle-power-signoff \
+OWN_CHECKS ?= flat-timing pll-pins ir-sum final-floorplan budgets-report port-loads idle-power-signoff \
   $(if $(wildcard tools/checks.mk),$(addprefix scan-shift-,$(LEVELS)) four-state)
 
 signoff:

@@ -75,6 +75,29 @@ budgets-report:
 
 .PHONY: flat-timing port-budgets budgets-report
 
+# Loads at the partitions' outputs
+# -----------------------------------------------------------------------------
+# What the routed top puts on each partition pin at SS (output loads, input
+# slews), with the partitions as their timing views, against the loads of the
+# partitions' sign-off configurations
+PORT_LOADS_REPORT ?= $(OWN)/budgets/port_loads.txt
+
+port-loads: $(foreach vt,RVT LVT SLVT,$(OWN)/liberty/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+	rm -rf $(OWN)/ports
+	mkdir -p $(OWN)/ports
+	PORT_OUT=$(OWN)/ports/pins_SS.tsv PORT_PARTITIONS="$(PARTITION_COPIES)" \
+	  PORT_LIBS="$(call corner_libs,SS) $(call view_libs,SS)" \
+	  PORT_NETLIST=$(FINAL_NETLIST_qrr_top) PORT_SPEF=$(call corner_spef,qrr_top,SS) \
+	  PORT_SDC=constraints/qrr_top_func.sdc \
+	  $(OWN_STA) scripts/port_environment.tcl > $(OWN)/ports/sta.log 2>&1 \
+	  || { grep -v '^Warning' $(OWN)/ports/sta.log | tail -20; exit 1; }
+	python3 scripts/port_loads.py --table $(OWN)/ports/pins_SS.tsv --out $(PORT_LOADS_REPORT) \
+	  --budgets qrr_lane=signoff/qrr_lane.toml --budgets qrr_table=signoff/qrr_table.toml \
+	  $(foreach copy,$(filter u_lane%,$(PARTITION_COPIES)),--copy $(copy)=qrr_lane) \
+	  $(foreach copy,$(filter u_table,$(PARTITION_COPIES)),--copy $(copy)=qrr_table)
+
+.PHONY: port-loads
+
 # PLL pin timing
 # -----------------------------------------------------------------------------
 # The routed top alone, with the partitions as their timing views

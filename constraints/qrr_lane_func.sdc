@@ -23,47 +23,59 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 set_load 10 [all_outputs]
+# Outputs that drive more than 10 fF in the routed top (budgets document)
+set_load 25 [get_ports {seal_req_tdata* seal_req_tkeep* seal_req_tlast seal_req_tuser* seal_req_tvalid}]
+set_load 20 [get_ports {egress_tdata* egress_tkeep* egress_tlast egress_tuser* egress_tvalid}]
 
-# Port budgets, derived from the top's in the budgets document
+# Port budgets, derived from the routed top in the budgets document
 set core [at_mean_arrival core_clk]
 
 # Ingress from the top's slice
 set ingress_in [get_ports {ingress_tdata* ingress_tkeep* ingress_tlast ingress_tuser* ingress_tvalid}]
-set_input_delay {*}$core -max 300 $ingress_in
+set_input_delay {*}$core -max 500 $ingress_in
 set_input_delay {*}$core -min 0 $ingress_in
-set_output_delay {*}$core -max 300 [get_ports ingress_tready]
+set_output_delay {*}$core -max 550 [get_ports ingress_tready]
 set_output_delay {*}$core -min 0 [get_ports ingress_tready]
 
 # Egress to the top's slice
 set egress_out [get_ports {egress_tdata* egress_tkeep* egress_tlast egress_tuser* egress_tvalid}]
-set_output_delay {*}$core -max 300 $egress_out
+set_output_delay {*}$core -max 490 $egress_out
 set_output_delay {*}$core -min 0 $egress_out
-set_input_delay {*}$core -max 300 [get_ports egress_tready]
+set_input_delay {*}$core -max 370 [get_ports egress_tready]
 set_input_delay {*}$core -min 0 [get_ports egress_tready]
 
-# Seal request and response, straight to the die's north edge
-set seal_in [get_ports {seal_req_tready seal_rsp_tdata* seal_rsp_tkeep* seal_rsp_tlast seal_rsp_tuser* seal_rsp_tvalid}]
-set seal_out [get_ports {seal_req_tdata* seal_req_tkeep* seal_req_tlast seal_req_tuser* seal_req_tvalid seal_rsp_tready}]
-set_input_delay {*}$core -max 580 $seal_in
-set_input_delay {*}$core -min 0 $seal_in
-set_output_delay {*}$core -max 580 $seal_out
-set_output_delay {*}$core -min 0 $seal_out
+# Seal request and response, straight to the die's north edge. At FF the top
+# needs the outputs to hold after the edge and lets the inputs come before it.
+set seal_req_in [get_ports seal_req_tready]
+set seal_rsp_in [get_ports {seal_rsp_tdata* seal_rsp_tkeep* seal_rsp_tlast seal_rsp_tuser* seal_rsp_tvalid}]
+set seal_req_out [get_ports {seal_req_tdata* seal_req_tkeep* seal_req_tlast seal_req_tuser* seal_req_tvalid}]
+set seal_rsp_out [get_ports seal_rsp_tready]
+set_input_delay {*}$core -max 670 $seal_req_in
+set_input_delay {*}$core -min -10 $seal_req_in
+set_input_delay {*}$core -max 730 $seal_rsp_in
+set_input_delay {*}$core -min 0 $seal_rsp_in
+set_output_delay {*}$core -max 690 $seal_req_out
+set_output_delay {*}$core -min -40 $seal_req_out
+set_output_delay {*}$core -max 580 $seal_rsp_out
+set_output_delay {*}$core -min -20 $seal_rsp_out
 
 # Connection state request and response, across the channel to the table
 set request_out [get_ports {lane_req_valid lane_req_conn* lane_req_seq*}]
-set response_in [get_ports {lane_req_ready lane_rsp_*}]
 set_output_delay {*}$core -max 660 $request_out
 set_output_delay {*}$core -min 0 $request_out
+set response_in [get_ports {lane_req_ready lane_rsp_*}]
 set_input_delay {*}$core -max 600 $response_in
 set_input_delay {*}$core -min 0 $response_in
 
 # Control, status, sleep and reset from the top's core clock registers
-set control_in [get_ports {cfg_enable sleep_req rst_n}]
-set control_out [get_ports {cfg_tag_drop idle sleep_ack}]
-set_input_delay {*}$core -max 300 $control_in
-set_input_delay {*}$core -min 0 $control_in
-set_output_delay {*}$core -max 300 $control_out
-set_output_delay {*}$core -min 0 $control_out
+set_input_delay {*}$core -max 530 [get_ports cfg_enable]
+set_input_delay {*}$core -max 400 [get_ports sleep_req]
+set_input_delay {*}$core -max 420 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports {cfg_enable sleep_req rst_n}]
+set_output_delay {*}$core -max 300 [get_ports cfg_tag_drop]
+set_output_delay {*}$core -max 560 [get_ports idle]
+set_output_delay {*}$core -max 390 [get_ports sleep_ack]
+set_output_delay {*}$core -min 0 [get_ports {cfg_tag_drop idle sleep_ack}]
 
 # Scan inputs
 # Scan inputs have no clock here, because scan_en holds every chain on its functional input, yet the timer still

@@ -24,6 +24,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 set_load 10 [all_outputs]
+# Outputs that drive more than 10 fF in the routed top (budgets document)
+set_load 25 [get_ports {seal_req_tdata* seal_req_tkeep* seal_req_tlast seal_req_tuser* seal_req_tvalid}]
+set_load 20 [get_ports {egress_tdata* egress_tkeep* egress_tlast egress_tuser* egress_tvalid}]
 
 # Every port on the tester's clock, with the top's 3.0 ns plus its routes and tree offsets
 set shift [at_mean_arrival ref_clk]
@@ -32,3 +35,9 @@ set_input_delay {*}$shift -max 4000 $shift_in
 set_input_delay {*}$shift -min 0 $shift_in
 set_output_delay {*}$shift -max 4000 [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]
+
+# The hold side of the ports that the routed top lets come early or needs held
+# keeps its functional minimum (budgets document)
+set_input_delay {*}$shift -min -10 [get_ports seal_req_tready]
+set_output_delay {*}$shift -min -40 [get_ports {seal_req_tdata* seal_req_tkeep* seal_req_tlast seal_req_tuser* seal_req_tvalid}]
+set_output_delay {*}$shift -min -20 [get_ports seal_rsp_tready]

@@ -24,6 +24,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 set_load 10 [all_outputs]
+# Outputs that drive more than 10 fF in the routed top (budgets document)
+set_load 30 [get_ports {lane_rsp_* idle}]
+set_load 25 [get_ports {cfg_req_ready cfg_rsp_* cfg_ready cfg_ack_applied cfg_ack_ignored}]
+set_load 20 [get_ports {ack_tready scan_out*}]
+set_load 15 [get_ports {lane_req_ready* sleep_ack}]
 
 # Every port on the tester's clock, with the top's 3.0 ns plus its routes and tree offsets
 set shift [at_mean_arrival ref_clk]
@@ -32,3 +37,7 @@ set_input_delay {*}$shift -max 4000 $shift_in
 set_input_delay {*}$shift -min 0 $shift_in
 set_output_delay {*}$shift -max 4000 [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]
+
+# The hold side of the ports that the routed top needs held keeps its
+# functional minimum (budgets document)
+set_output_delay {*}$shift -min -30 [get_ports {cfg_req_ready cfg_rsp_* cfg_ready cfg_ack_applied cfg_ack_ignored}]

@@ -3,10 +3,12 @@ Yonne-QRR timing budgets
 
 The lanes and the table are hardened on their own, so each one is timed
 against port budgets that stand in for the top around it. This document
-derives those budgets from the top's, and gives the bounds that the
-constraints put on the clock-domain crossings. The same numbers are in the
-partitions' constraints (``constraints/qrr_lane_func.sdc``,
-``constraints/qrr_table_func.sdc``) and in their sign-off configurations.
+gives the first budgets, planned from the top's own figures, the budgets that
+replaced them once the top was routed (section *Budgets from the routed
+top*), and the bounds that the constraints put on the clock-domain
+crossings. The partitions' constraints (``constraints/qrr_lane_func.sdc``,
+``constraints/qrr_table_func.sdc`` and the flow's and shift mode's copies)
+and their sign-off configurations carry the budgets from the routed top.
 
 How a budget is counted
 -----------------------
@@ -23,13 +25,14 @@ share of the cycle is what is left:
    \text{internal} = T - U - \text{budget}
 
 with the period :math:`T` = 941 ps and the setup uncertainty :math:`U` =
-30 ps. Minimum delays are 0 ps everywhere, which leaves each level to meet
-hold on its own with no help from the outside.
+30 ps. The first budgets set every minimum delay to 0 ps, which leaves each
+level to meet hold on its own with no help from the outside; the budgets from
+the routed top keep that except where the top needs more.
 
 Planning figures
 ----------------
 
-We derive the budgets from the top's figures and these estimates of the top's
+The first budgets were derived from the top's figures and these estimates of the top's
 own wiring. The cell figures were read from the SS Liberty with the 5% late
 derate. The route figures are the floorplan's distances, buffered with
 ``BUFx4_ASAP7_75t_L`` about every 100 um. Every figure here is a planning
@@ -53,8 +56,8 @@ The clock offset counts once on every path between levels, always in the
 direction that hurts: a partition's registers may see the edge up to 30 ps
 before or after the top's mean.
 
-Lane ports
-----------
+Lane ports, first budgets
+-------------------------
 
 Each lane port faces one of three neighbours: a top register slice in the
 south strip, the table across the channel, or the die's north edge.
@@ -104,8 +107,8 @@ Lane ports                                  Neighbour  In       Out      Interna
 ``lane_rsp_*``                              table      600 ps            311 ps
 ==========================================  =========  =======  =======  ========
 
-Table ports
------------
+Table ports, first budgets
+--------------------------
 
 The ACK slice sits at the north end of the channel between lanes 1 and 2, so
 its data reaches the table's north edge after 70 + 70 + 30 = 170 ps, and the
@@ -210,17 +213,120 @@ In ``shift`` there is one clock, and the resets are ordinary inputs on it
 with the 3.0 ns test budget, because the reset synchronizers are bypassed
 and the tester drives the resets.
 
-Budgets as the routed top gives them
-------------------------------------
+Budgets from the routed top
+---------------------------
 
-``make budgets-report`` gives, for each port group of the lane (the copy
-with the least margin) and of the table, what the routed top takes at SS
-and FF in both modes, beside the budget above and the margin (*Checks across
-the levels*, section Port budgets). On T45 with L6 and B6, 31 of its 120
-groups lie outside these budgets (*Partition port budgets from the routed
-top T45*). The groups outside at SS take 316 to 752 ps where 300, 320 or
-580 ps was planned, and at FF the table's outputs need up to 41.2 ps
-more hold than the 0 ps minimum. Flat timing over both levels still fails
-only by 15.1 ps, because the partitions' own paths at those ports leave more
-room than their budgets demanded. The budgets have not been derived again
-from these figures, and the partitions were not closed against them.
+The first budgets rested on the planning figures above, and the routed top
+took more than they allowed: on top T45, 31 of the 120 port groups that
+``make budgets-report`` judges lay outside them, and on T48 (with lane L6
+and table B6) 20 (*Partition port budgets from the routed top T45*, section
+Top T48). The groups outside at SS took 349 to 708 ps where 300, 320 or 580
+ps was planned, since the slices' and the seal ports' wires cross the table
+and the lanes on M7 with repeaters, and at FF the top needed the lanes' seal
+request outputs held up to 28.5 ps after the mean edge and the table's
+register responses 12.4 ps. Flat timing met both (setup +11.2 ps, hold +7.0
+ps) only because the partitions' own paths at those ports were shorter than
+their budgets allowed.
+
+The budgets now in the constraints are derived from T48's figures, each
+group's worst copy at SS and FF in both modes (*Checks across the levels*,
+section Port budgets), by these rules:
+
+* Maximum delay: the top's figure plus 20 ps, rounded up to 10 ps, where
+  that is larger than the first budget; else the first budget stands. The
+  20 ps cover the top's change when its partitions are built again, since
+  the partitions' pins and the top's floorplan stay where they are.
+* Minimum delay: the top's figure less 10 ps, rounded down to 10 ps, where
+  that is below 0 ps; else 0 ps. A negative minimum makes the partition hold
+  its outputs past the edge or take inputs that come before it.
+* Shift mode keeps 4.0 ns as its maximum. Its minimum follows the same rule
+  and is taken as the functional one of the group, which is the lower of the
+  two wherever either is below 0 ps.
+
+======================  =====  ===========  ===========  ========  ========  ============
+Group                   Dir.   T48 at SS    T48 at FF    Max       Min       Internal
+======================  =====  ===========  ===========  ========  ========  ============
+``ingress_*``           in     475.5        77.6         500       0         411
+``ingress_tready``      out    521.0        77.3         550       0         361
+``egress_*``            out    464.5        27.9         490       0         421
+``egress_tready``       in     349.0        107.8        370       0         541
+``cfg_enable``          in     502.7        103.0        530       0         381
+``cfg_tag_drop``        out    263.4        52.4         300       0         611
+``idle``                out    538.6        71.7         560       0         351
+``sleep_req``           in     377.5        70.6         400       0         511
+``sleep_ack``           out    362.9        26.8         390       0         521
+``rst_n``               in     399.4        80.5         420       0         491
+``seal_req_tready``     in     642.2        3.7          670       -10       241
+``seal_req_*``          out    661.5        -28.5        690       -40       221
+``seal_rsp_*``          in     707.6        17.0         730       0         181
+``seal_rsp_tready``     out    546.5        -1.8         580       -20       331
+``lane_req_*``          out    424.8        39.6         660       0         251
+``lane_req_ready``      in     381.5        63.0         600       0         311
+``lane_rsp_*``          in     475.8        19.7         600       0         311
+======================  =====  ===========  ===========  ========  ========  ============
+
+Lane ports (ps). "Internal" is what the maximum leaves the lane: 941 - 30 -
+maximum. The lane's seal request outputs must now both leave within 221 ps
+of the mean edge at SS and hold for 40 ps after it at FF (48 ps with the
+hold uncertainty), and the seal response inputs must reach their registers
+within 181 ps.
+
+======================  =====  ===========  ===========  ========  ========  ============
+Group                   Dir.   T48 at SS    T48 at FF    Max       Min       Internal
+======================  =====  ===========  ===========  ========  ========  ============
+``lane_req_*``          in     211.0        38.8         320       0         591
+``lane_req_ready``      out    162.4        44.8         360       0         551
+``lane_rsp_*``          out    285.6        10.7         360       0         551
+``ack_*``               in     384.0        90.2         410       0         501
+``ack_tready``          out    357.9        20.5         380       0         531
+``cfg_*``               in     361.6        37.6         390       0         521
+``cfg_*``               out    425.7        -12.4        450       -30       461
+``idle``                out    205.7        80.7         300       0         611
+``sleep_req``           in     277.6        89.2         300       0         611
+``sleep_ack``           out    179.1        77.2         300       0         611
+``rst_n``               in     282.1        92.4         310       0         601
+======================  =====  ===========  ===========  ========  ========  ============
+
+Table ports (ps). In shift, the lane's seal request outputs keep -40 ps,
+its ``seal_req_tready`` input -10 ps and its ``seal_rsp_tready`` output
+-20 ps, and the table's register outputs -30 ps; every other shift minimum is
+0 ps.
+
+The table-to-lane split of the first budgets stands: the table's responses
+took 285.6 ps of their 360 ps and the lanes' requests 424.8 ps of 660 ps,
+both inside.
+
+Loads and input slews
+~~~~~~~~~~~~~~~~~~~~~
+
+``make port-loads`` reads the routed top at SS with the partitions as their
+timing views and gives, for each partition output, the load on its net in
+the top (pins and wire), and for each input the slew that reaches it
+(*Checks across the levels*, section Loads at the partitions' outputs). On
+T48 the lanes' seal request outputs drove up to 20.8 fF and their egress
+outputs 15.6 fF, and the table's responses to the lanes up to 30.0 fF,
+against the 10 fF of the first constraints. Each output group that drove
+more than 10 fF now carries its worst load rounded up to 5 fF:
+
+=================================================  =======  ===========
+Outputs                                            T48      Constraint
+=================================================  =======  ===========
+lane ``seal_req_*``                                20.8 fF  25 fF
+lane ``egress_*``                                  15.6 fF  20 fF
+table ``lane_rsp_*``, ``idle``                     30.0 fF  30 fF
+table ``cfg_*`` outputs                            22.1 fF  25 fF
+table ``ack_tready``, ``scan_out*``                18.4 fF  20 fF
+table ``lane_req_ready*``, ``sleep_ack``           14.5 fF  15 fF
+every other output                                 8.9 fF   10 fF
+=================================================  =======  ===========
+
+Every input is still driven from ``BUFx4_ASAP7_75t_L`` in the partitions'
+constraints. The slews that the top gives are larger where a partition's
+output drives another partition's input across the channel (up to 217 ps at
+the lanes' ``lane_rsp_*`` inputs on T48) and at the table's ``ack_*`` and
+``cfg_*`` inputs (up to 230 ps), against some 20 ps from the buffer. A
+driving cell cannot stand for a slew that comes from the wire, so the
+partitions' own timing does not see these slews; only flat timing over both
+levels does, and the report lists them without judging them.
+
+The flow's constraints and sign-off's carry the same budgets and loads.

@@ -89,14 +89,19 @@ def matches(port, name):
 
 
 def budget_of(rows, mode, port, direction):
+    """The patterns that budget the port in the mode and the tightest [min, max] over them: as in the sign-off
+    configuration, a named row beside "*" can only tighten it."""
+    taken, tightest = [], None
     for names, modes, given_in, given_out in rows:
         budget = given_in if direction == "input" else given_out
         if mode not in modes or budget is None:
             continue
         for name in names:
             if matches(port, name):
-                return [name], budget
-    return None, None
+                taken.append(name)
+                tightest = list(budget) if tightest is None else [min(tightest[0], budget[0]), max(tightest[1], budget[1])]
+                break
+    return (taken, tightest) if taken else (None, None)
 
 
 def group_of(rows, port):

@@ -16,24 +16,63 @@ sdc = ["constraints/qrr_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/qrr_lane_shift.sdc"]
 
-# Port budgets, derived from the top's in the budgets document
+# Port budgets, derived from the routed top in the budgets document (section Budgets from the routed top)
 [[timing.port]]
-name = ["ingress_*", "egress_*", "cfg_*", "idle", "sleep_*", "rst_n"]
+name = "ingress_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "egress_*"
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
 output_ns = [0.0, 0.300]
 
 [[timing.port]]
-name = ["seal_req_*", "seal_rsp_*"]
+name = "idle"
 modes = ["func"]
-input_ns = [0.0, 0.580]
-output_ns = [0.0, 0.580]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
-name = ["lane_req_*", "lane_rsp_*"]
+name = "sleep_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "seal_req_*"
+modes = ["func"]
+input_ns = [-0.010, 0.670]
+output_ns = [-0.040, 0.690]
+
+[[timing.port]]
+name = "seal_rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.730]
+output_ns = [-0.020, 0.580]
+
+[[timing.port]]
+name = "lane_req_*"
 modes = ["func"]
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "lane_rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "*"
@@ -41,10 +80,31 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# In shift the hold side of the ports above keeps its functional minimum
+[[timing.port]]
+name = "seal_req_*"
+modes = ["shift"]
+input_ns = [-0.010, 4.0]
+output_ns = [-0.040, 4.0]
+
+[[timing.port]]
+name = "seal_rsp_*"
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Loads of the outputs that drive more than 10 fF in the routed top
+[[timing.port]]
+name = "seal_req_*"
+load_ff = 25
+
+[[timing.port]]
+name = "egress_*"
+load_ff = 20
 
 # Register files, with the model of their abstract's pins
 [[macro]]

@@ -16,7 +16,7 @@ sdc = ["constraints/qrr_table_func.sdc"]
 name = "shift"
 sdc = ["constraints/qrr_table_shift.sdc"]
 
-# Port budgets, derived from the top's in the budgets document
+# Port budgets, derived from the routed top in the budgets document (section Budgets from the routed top)
 [[timing.port]]
 name = "lane_req_*"
 modes = ["func"]
@@ -29,10 +29,27 @@ modes = ["func"]
 output_ns = [0.0, 0.360]
 
 [[timing.port]]
-name = ["ack_*", "cfg_*", "idle", "sleep_*", "rst_n"]
+name = "ack_*"
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.390]
+output_ns = [-0.030, 0.450]
+
+[[timing.port]]
+name = ["idle", "sleep_*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.310]
 
 [[timing.port]]
 name = "*"
@@ -40,10 +57,33 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# In shift the hold side of the ports above keeps its functional minimum
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+output_ns = [-0.030, 4.0]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Loads of the outputs that drive more than 10 fF in the routed top
+[[timing.port]]
+name = ["lane_rsp_*", "idle"]
+load_ff = 30
+
+[[timing.port]]
+name = "cfg_*"
+load_ff = 25
+
+[[timing.port]]
+name = ["ack_*", "scan_out*"]
+load_ff = 20
+
+[[timing.port]]
+name = ["lane_req_*", "sleep_*"]
+load_ff = 15
 
 # SRAMs
 [[macro]]
