@@ -255,9 +255,25 @@ with different shares of each came up to 80 ps apart at SS (egress slices 2
 and 3 against 0 and 1), and the port skew was 62.6 ps at SS against 17.5 ps
 at FF.
 
-The table's clock pin is reached in the south strip, and the ACK slice and
-the seal-response synchronizers in the strip above the lanes are still fed
-over the partitions. Their ports meet, but the same drift applies to them.
+The table's clock pin is reached in the south strip. The registers at the
+north end of the channel between lanes 1 and 2 (the ACK slice, the ACK port's
+reset synchronizer, the lanes' reset registers and the ACK wake flag, 177 in
+all) have a run of their own (``flow/qrr_top/north_trunk.tcl``). Once the
+tree is built they leave it, and the tree buffers left without a load go. A
+run of ``BUFx12f_ASAP7_75t_L`` buffers, at most 80 um apart and fixed, goes
+from the core clock multiplexer along the south strip, up the middle of the
+west strip, along the middle of the channel under the lanes and up the
+channel between lanes 1 and 2, and ends in eight ``BUFx8_ASAP7_75t_L`` leaves
+of at most 24 registers each. Buffers beside the multiplexer, at the run's
+start, bring the registers' mean arrival to the mean of the whole clock at
+the slow corner (five on T50, which left them 0.6 ps before it in the
+placement's estimate). The tree had reached them over the table through 253
+um of bare wire and two more runs of 115 and 206 um over the lanes, so that
+they stood 45 ps before the mean at SS and 40 ps after it at FF (T49), and
+the hold of the ACK inputs failed by 27 to 31 ps at FF while their setup kept
+only 20 ps at SS. The seal-response synchronizers in the strip above the
+lanes (eight registers) are still fed over the partitions. Their ports meet,
+but the same drift applies to them.
 
 Mean clock arrival in ps, from ``make clock-arrivals`` on the sign-off
 parasitics of each layout (run S12 for T42, folder so_t45 for T45, folder

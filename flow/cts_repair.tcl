@@ -95,6 +95,12 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# POST_TREE_TCL: the level's own changes to the built tree, timed with the
+# constraints above, ahead of the repair
+if { [info exists ::env(POST_TREE_TCL)] } {
+  source $::env(POST_TREE_TCL)
+}
+
 # CTS_REPAIR_ARGS: the level's own options to the repair
 repair_timing_helper {*}[expr { [info exists ::env(CTS_REPAIR_ARGS)] ? $::env(CTS_REPAIR_ARGS) : {} }]
 detailed_placement

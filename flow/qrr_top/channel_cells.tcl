@@ -139,3 +139,14 @@ proc add_tap { buffer name } {
   $tap setPlacementStatus FIRM
   clear_blockages $tap
 }
+
+# Points every step or less along a straight run, its end included
+proc run_points { x0 y0 x1 y1 step } {
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set pieces [expr { max(1, int(ceil(double($length) / $step))) }]
+  set points {}
+  for { set piece 1 } { $piece <= $pieces } { incr piece } {
+    lappend points [list [expr { $x0 + ($x1 - $x0) * $piece / $pieces }] [expr { $y0 + ($y1 - $y0) * $piece / $pieces }]]
+  }
+  return $points
+}

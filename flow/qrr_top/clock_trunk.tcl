@@ -26,17 +26,6 @@ set channel_y [expr { ([$table_box yMax] + $lane_south) / 2 }]
 set west_x [expr { ([$core xMin] + [$table_box xMin]) / 2 }]
 set east_x [expr { ([$core xMax] + [$table_box xMax]) / 2 }]
 
-# Points every step or less along a straight run, its end included
-proc run_points { x0 y0 x1 y1 step } {
-  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
-  set pieces [expr { max(1, int(ceil(double($length) / $step))) }]
-  set points {}
-  for { set piece 1 } { $piece <= $pieces } { incr piece } {
-    lappend points [list [expr { $x0 + ($x1 - $x0) * $piece / $pieces }] [expr { $y0 + ($y1 - $y0) * $piece / $pieces }]]
-  }
-  return $points
-}
-
 # Two lanes share each side strip, so their runs keep 1.8 um apart
 set offset [ord::microns_to_dbu 0.9]
 set west_lanes 0

@@ -86,6 +86,20 @@ export CLOCK_TRUNK_TCL = $(FLOW_DIR)/qrr_top/clock_trunk.tcl
 export TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export TRUNK_STEP = 80
 
+# The registers at the north end of the channel between lanes 1 and 2 (the
+# ACK slice, its reset synchronizer and the lanes' reset registers) leave the
+# tree once it is built, for a run of fixed buffers round the table like the
+# lanes' trunks, with padding at its start to the registers' mean arrival at
+# the slow corner (north_trunk.tcl). The tree had reached them over the table
+# through 253 um of bare wire (T49).
+export POST_TREE_TCL = $(FLOW_DIR)/qrr_top/north_trunk.tcl
+export NORTH_TRUNK_ROOT = u_core_clock_mux.u_mux
+export NORTH_TRUNK_REGION = ack_slice
+export NORTH_TRUNK_MARGIN = 10
+export NORTH_LEAF_CELL = BUFx8_ASAP7_75t_L
+export NORTH_LEAF_SINKS = 24
+export NORTH_TRUNK_MAX_PADDING = 16
+
 # The tree is built of LVT buffers only, like the trunks and the partitions'
 # own trees. With LVT and SLVT mixed (T45), a branch's delay grew from FF to
 # SS by 1.76 times on its LVT share and 1.61 times on its SLVT share, so the

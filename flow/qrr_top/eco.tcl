@@ -127,11 +127,28 @@ foreach net [$block getNets] {
   }
   set width [expr { [$relay_cell getWidth] + [$::tap_cell getWidth] }]
   set step [[lindex [$block getRows] 0] getSpacing]
+  # The pieces of the row: the tap goes west of the relay only where the row
+  # goes on there, so the pair must lie whole on one piece (two taps
+  # overlapped where a tap had gone east of its relay, T49)
+  set pieces {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] == $bottom } {
+      lappend pieces [list [$row_box xMin] [$row_box xMax]]
+    }
+  }
   set place ""
   for { set tries 0 } { $tries < 4000 && $place eq "" } { incr tries } {
     foreach sign {1 -1} {
       set from [expr { $left + $sign * $tries * $step }]
-      set clear 1
+      set clear 0
+      foreach piece $pieces {
+        lassign $piece x0 x1
+        if { $x0 <= $from && $from + $width <= $x1 } {
+          set clear 1
+          break
+        }
+      }
       foreach span $fixed {
         lassign $span x0 x1
         if { $x0 < $from + $width && $x1 > $from } {
