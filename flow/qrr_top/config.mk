@@ -99,6 +99,7 @@ export NORTH_TRUNK_MARGIN = 10
 export NORTH_LEAF_CELL = BUFx8_ASAP7_75t_L
 export NORTH_LEAF_SINKS = 24
 export NORTH_TRUNK_MAX_PADDING = 16
+export NORTH_TRUNK_WINDOW = 15
 
 # The tree is built of LVT buffers only, like the trunks and the partitions'
 # own trees. With LVT and SLVT mixed (T45), a branch's delay grew from FF to

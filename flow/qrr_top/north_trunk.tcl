@@ -105,6 +105,33 @@ if { [llength $sinks] == 0 } {
   error "no register of the core clock in region $::env(NORTH_TRUNK_REGION)"
 }
 
+# Every register of the region's own group must be among them; the others
+# found in the margin are named
+set taken {}
+foreach sink $sinks {
+  lappend taken [[[lindex $sink 0] getInst] getName]
+}
+set missed {}
+foreach group [$block getGroups] {
+  if { [$group getRegion] ne $region } {
+    continue
+  }
+  foreach inst [$group getInsts] {
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm isClocked] } {
+        set clocked 1
+      }
+    }
+    if { $clocked && [lsearch -exact $taken [$inst getName]] < 0 } {
+      lappend missed [$inst getName]
+    }
+  }
+}
+if { [llength $missed] } {
+  error "north trunk: [llength $missed] registers of region $::env(NORTH_TRUNK_REGION) not taken, such as [lindex $missed 0]"
+}
+
 # Off the tree: each tree buffer left without a load goes, and its input net
 # with it once that has no load either
 set emptied {}
@@ -259,7 +286,6 @@ proc north_offset {} {
 set offset [north_offset]
 set padding 0
 set pad_step [expr { [$trunk_cell getWidth] + 2 * [[lindex [$block getRows] 0] getSpacing] }]
-set stage ""
 while { $offset > 0 && $padding < $::env(NORTH_TRUNK_MAX_PADDING) } {
   set input [[$first_buffer findITerm A] getNet]
   [$first_buffer findITerm A] disconnect
@@ -269,7 +295,6 @@ while { $offset > 0 && $padding < $::env(NORTH_TRUNK_MAX_PADDING) } {
   incr padding
   set before $offset
   set offset [north_offset]
-  set stage [expr { $before - $offset }]
   # Stop at the nearer side of the mean
   if { $offset < 0 && -$offset > $before } {
     [$first_buffer findITerm A] disconnect
@@ -283,5 +308,9 @@ while { $offset > 0 && $padding < $::env(NORTH_TRUNK_MAX_PADDING) } {
 }
 detailed_placement
 estimate_parasitics -placement
+if { abs($offset) > $::env(NORTH_TRUNK_WINDOW) } {
+  error [format "north trunk: the registers stand %.1f ps from the mean at the slow corner after %d padding buffers" \
+    [expr { -$offset }] $padding]
+}
 puts [format "North clock trunk: %d registers on %d leaves, %d run buffers from %s, %d padding buffers, %d tree buffers removed; registers %.1f ps from the mean at the slow corner" \
   [llength $sinks] $groups $index [$mux getName] $padding $removed [expr { -$offset }]]
