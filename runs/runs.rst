@@ -113,6 +113,10 @@ T48a  ``qrr_top``    routed, ECO, GDS (trial)  -89.7        -11,031      -115.1 
 T48b  ``qrr_top``    routed, ECO, GDS (trial)  +9.3         0            -3.2         (not taken)  0       36,387, 4,672
 T48c  ``qrr_top``    routed, ECO, GDS (trial)  +6.9         0            -1.6         (not taken)  0       36,607, 4,723
 T48e  ``qrr_top``    routed, ECO, GDS (trial)  +6.9         0            -1.6         (not taken)  0       36,663, 4,732
+L7    ``qrr_lane``   routed, GDS (trial)       -3.7         -4.7         +11.1        (not taken)  0       37,094, 5,592
+B7    ``qrr_table``  routed, GDS (trial)       +22.9        0            +5.5         (not taken)  0       51,136, 6,969
+T49   ``qrr_top``    routed, ECO, GDS (trial)  +19.2        0            -31.8        (not taken)  0       37,620, 4,862
+T50   ``qrr_top``    routed, ECO, GDS (trial)  -2.9         -3.7         +2.1         (not taken)  0       37,748, 4,843
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
@@ -169,6 +173,17 @@ T48c added repeaters on the lanes' requests to the table; T48e is T48c with
 the ECO's relays on long north-south nets, rebuilt from the ECO. The flow's
 hold figure counts the implementation constraints' extra 25 ps at the stream
 inputs (``constraints/qrr_top.sdc``); sign-off read +7.0 ps on T48c and T48e.
+L7, B7, T49 and T50 form the eighth pass (*Port budgets from the routed
+top and the north clock trunk* in ``runs/layout.rst``), built at six threads
+in the project's build folder on the working files of commits 1d98d38 and
+75e113b. L7 and B7 are the partitions built from synthesis against the port
+budgets and loads derived from T48, T49 the top built from synthesis on
+their views, and T50 is T49 rebuilt from the tree with the registers north
+of the table on a run of their own. T50's first build stopped in the fill
+step on two overlapping relay taps and was finished after the ECO's fix; a
+second build of T50 from the tree in a folder of its own, with the north
+trunk's added checks (commit 2ceac30), gave the same DEF byte for byte.
+
 T43 to T45 form the fifth pass (*The lanes' clock round the table* in
 ``runs/layout.rst``); their figures are the flow's routed report. T43 is the
 first top with the lanes' clock trunks and the forwarded-clock budgets in the
@@ -260,6 +275,19 @@ S23  ``qrr_table``  B6      whole run, 23 min,    +25.0       +4.7       SIGNOFF
                             ``--record``
 S24  ``qrr_top``    T48     whole run, 48 min,    +11.0       +7.0       SIGNOFF PASS (29 checks,
                             ``--record``                                 levels among them)
+S31  ``qrr_lane``   L7      ``--only slack,``     +2.0        +11.0      PARTIAL: both pass
+                            ``electrical``
+S32  ``qrr_table``  B7      ``--only slack,``     +28.0       +5.4       PARTIAL: both pass
+                            ``electrical``
+S33  ``qrr_top``    T49     ``--only slack,``     +25.5       -31.1      FAIL (slack: hold at the
+                            ``electrical``                               ACK slice from
+                                                                         ``ack_tvalid``, FF)
+S34  ``qrr_top``    T49     ``--only clocks``     (not        (not       PARTIAL: clocks pass
+                                                  taken)      taken)     (port skew 39.6 ps at FF)
+S35  ``qrr_top``    T50     ``--only parasitics,  +11.1       +7.1       PARTIAL: all three pass
+                            slack,electrical``
+S36  ``qrr_top``    T50     ``--only clocks``     (not        (not       PARTIAL: clocks pass
+                                                  taken)      taken)     (port skew 27.5 ps)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
