@@ -485,9 +485,13 @@ in it, given only the requirements and the plan's text with the T42 arrivals.
        (at least 135 um unbuffered), the same kind of stretch the trunk
        removed.
      - serious
-     - Open: branch buffered feeds up the side strips and along the north
-       strip.
-     - Clock arrivals per corner; sign-off ``slack``.
+     - Partly fixed on T50: once the tree is built, the 177 registers at
+       the north end of the channel between lanes 1 and 2 (the ACK slice
+       among them) go onto a fixed buffered run round the table
+       (``flow/qrr_top/north_trunk.tcl``). On T49, built without it, the
+       ACK inputs failed hold by 31.1 ps at FF. The eight seal-response
+       synchronizers in the strip above the lanes stay on the tree.
+     - Trial runs S33 to S36 (T49, T50) in the run records.
    * - CR-4
      - The plan does not show that a corrected pin latency alone could not
        balance T42: a 121 ps shift would leave about 26 ps at both corners.
@@ -537,8 +541,9 @@ it.
      - The ACK slice and the seal-response synchronizers are still clocked
        over the table and a lane through at least 230 um of bare wire.
      - moderate
-     - Open, as CR-3.
-     - Clock arrivals per corner.
+     - Partly fixed, as CR-3: the ACK slice on T50; the seal-response
+       synchronizers are open.
+     - Trial runs S35, S36 (T50).
    * - CR-8
      - The latency on the forwarded clock's port buffer seemed to do
        nothing, and a pattern that matched no pin would look the same.
@@ -568,6 +573,99 @@ it.
        (8.68%, T42) was not measured again on T47.
      - Floorplan document, section Clock distribution.
 
+
+The north trunk of T50 was reviewed once by a reviewer who had no part in
+it, given only the requirements and the changed plan (the floorplan's clock
+section and the scripts). Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - NT-1
+     - The run is balanced at the slow corner only, on the placement's
+       estimate, and only that figure is printed; the ACK inputs' miss was
+       at FF.
+     - moderate
+     - Checked after routing by sign-off's port skew on T50 (27.5 ps at SS
+       with the ACK slice 27.5 ps early, 27.5 ps at FF with a
+       seal-response synchronizer worst, 23.4 ps at TT) and hold (+7.1 ps);
+       the script itself still balances at the slow corner only.
+     - Trial runs S35, S36.
+   * - NT-2
+     - The padding aims at the whole clock's mean, while the port skew
+       window counts from the port registers' mean.
+     - moderate
+     - Not changed: the port budgets count from the whole clock's mean
+       (``at_mean_arrival``), and both means lay within 1 ps of each other
+       on T50's sign-off at SS (609.8 and 609.8 ps).
+     - Trial run S36.
+   * - NT-3
+     - The padding loop could end without padding, or after its last
+       buffer, with the registers far from the mean and only a message.
+     - moderate
+     - Fixed: the script fails when the registers end more than 15 ps from
+       the mean (``NORTH_TRUNK_WINDOW``).
+     - T50 built again with the check, the same DEF.
+   * - NT-4
+     - The registers are chosen by a widened box: a member of the region's
+       group outside it, or a register that is no member, would pass
+       unnoticed, and the count of 177 is not asserted.
+     - moderate
+     - Partly fixed: the script fails when a register of the region's group
+       is not taken. Registers in the margin that are no members (the ACK
+       wake flag and the lanes' and slice's reset registers, 6 on T50) are
+       taken on purpose and not listed.
+     - T50 built again with the check.
+   * - NT-5
+     - A tap goes west of its buffer without a check for fixed cells, and
+       the first buffer stands on the multiplexer, which the legalizer then
+       moves after the tree is built.
+     - moderate
+     - Open. The placement check of the fill step finds overlapping fixed
+       cells (it found two relay taps on the first T50 build), and T50's
+       placement passes.
+     - Fill step's placement check on T50.
+   * - NT-6
+     - A padding buffer that is taken back leaves its blockage cut open in
+       the south strip.
+     - minor
+     - Open; none was taken back on T50.
+     - T50's tree step log.
+   * - NT-7
+     - The removal of tree buffers left without a load counts only cell
+       pins, so a net that also drives a port would be removed.
+     - minor
+     - Open; no tree net drives a port.
+     - T50's tree step log (10 buffers removed).
+   * - NT-8
+     - The leaf buffers all hang on the run's last buffer at the area's
+       south edge, and their skew is not reported.
+     - minor
+     - Open.
+     - Sign-off ``clocks`` on T50.
+   * - NT-9
+     - Scan links into and out of these registers are held only in shift,
+       and no shift hold figure is shown for them.
+     - minor
+     - Sign-off's shift hold on T50 passes (worst +7.1 ps over both modes).
+     - Trial run S35.
+   * - NT-10
+     - The run adds ungated buffers, and the idle ratio was not measured
+       again.
+     - minor
+     - Open until the whole runs on T50.
+     - None yet.
+   * - NT-11
+     - The change needs a review row and a run record.
+     - minor
+     - This table, CR-3 and the eighth pass in ``runs/layout.rst``.
+     - Run records.
 
 Findings of the release run
 ---------------------------
