@@ -260,6 +260,18 @@ S23  ``qrr_table``  B6      whole run, 23 min,    +25.0       +4.7       SIGNOFF
                             ``--record``
 S24  ``qrr_top``    T48     whole run, 48 min,    +11.0       +7.0       SIGNOFF PASS (29 checks,
                             ``--record``                                 levels among them)
+S25  ``qrr_lane``   L6      whole run, in R2,     +36.5       +10.8      SIGNOFF PASS (28 checks)
+                            15 min, ``--record``
+S26  ``qrr_table``  B6      whole run, in R2,     +25.0       +4.7       SIGNOFF PASS (28 checks)
+                            17 min, ``--record``
+S27  ``qrr_top``    T48     whole run, in R2,     +11.0       +7.0       SIGNOFF PASS (29 checks,
+                            40 min, ``--record``                         levels among them)
+S28  ``qrr_lane``   L6      whole run, 13 min,    +36.5       +10.8      SIGNOFF PASS with the
+                            ``--release``                                release bars (29 checks)
+S29  ``qrr_table``  B6      whole run, 16 min,    +25.0       +4.7       SIGNOFF PASS with the
+                            ``--release``                                release bars (29 checks)
+S30  ``qrr_top``    T48     whole run, 37 min,    +11.0       +7.0       SIGNOFF PASS with the
+                            ``--release``                                release bars (30 checks)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
@@ -288,3 +300,41 @@ wait on one file. S23 (table) and S24 (top) followed on the same build and commi
 one at a time: SIGNOFF PASS at every level in one pass over the same
 databases. The top's levels check read S22 and S23. The lock check passed in
 this clone.
+
+Release run R2 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=11``
+from a fresh clone of commit f8e969d, directly beside the locked limits,
+with an empty build folder, started six minutes into the session. It rebuilt
+every level in 14 minutes, and the lane's, the table's and the top's DEFs
+came out byte for byte as L6's, B6's and T48's (the sha-256 sums compared).
+Its sign-off runs S25 (lane, 15 minutes), S26 (table, 17) and S27 (top, 40)
+each gave SIGNOFF PASS, and every figure that they put on record equals
+S22 to S24's (``runs/signoff.csv`` did not change). The own checks took 36
+minutes and passed but for the port budgets:
+
+==========================  ==============================================
+Own check                   R2
+==========================  ==============================================
+Flat timing                 FLAT TIMING PASS
+PLL pins, both modes        PLL PINS PASS in each of the four sessions
+IR sum                      IR SUM PASS (VDD 0.873 %, VSS 0.734 %, the
+                            PLL's rails 0.923 %)
+Floorplan targets           every item passes at every level
+Port budgets                BUDGETS REPORT FAIL: 20 of 120 groups outside
+                            their budget
+Idle ratio, whole block     IDLE POWER PASS, 8.32 % against 15 %
+Scan shift                  SCAN SHIFT PASS at every level (8, 10 and 50
+                            chains)
+Four-state                  FOUR STATE PASS on the RTL and the netlist
+==========================  ==============================================
+
+``make signoff`` therefore ended with an error, as it must while a check
+fails. R2 took 2 hours and 2 minutes in all.
+
+After R2, ``signoff run --release`` ran on each level in R2's clone and build
+folder, one at a time: S28 (lane), S29 (table) and S30 (top, whose levels
+check read S28 and S29). Each gave SIGNOFF PASS with the release bars met,
+and each compared every figure with ``runs/signoff.csv`` (the ``record``
+check) and found them equal. The excerpts are ``runs/signoff_qrr_lane.txt``,
+``signoff_qrr_table.txt`` and ``signoff_qrr_top.txt``. This is release 1.0,
+of commit f8e969d.
+
