@@ -288,6 +288,12 @@ S35  ``qrr_top``    T50     ``--only parasitics,  +11.1       +7.1       PARTIAL
                             slack,electrical``
 S36  ``qrr_top``    T50     ``--only clocks``     (not        (not       PARTIAL: clocks pass
                                                   taken)      taken)     (port skew 27.5 ps)
+S37  ``qrr_lane``   L7      whole run, 16 min,    +2.0        +11.0      SIGNOFF PASS (28 checks)
+                            ``--record``
+S38  ``qrr_table``  B7      whole run, 15 min,    +28.0       +5.4       SIGNOFF PASS (28 checks)
+                            ``--record``
+S39  ``qrr_top``    T50     whole run, 45 min,    +11.1       +7.1       SIGNOFF PASS (29 checks,
+                            ``--record``                                 levels among them)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
@@ -316,3 +322,9 @@ wait on one file. S23 (table) and S24 (top) followed on the same build and commi
 one at a time: SIGNOFF PASS at every level in one pass over the same
 databases. The top's levels check read S22 and S23. The lock check passed in
 this clone.
+
+S37 to S39 are the whole runs of the eighth pass's layouts L7, B7 and T50,
+one at a time on the project's build folder at commit adb576e (the top's
+levels check read S37 and S38). Each gave SIGNOFF PASS, and ``--record``
+wrote their figures to ``runs/signoff.csv`` in place of release 1.0's.
+
