@@ -659,8 +659,9 @@ section and the scripts). Its findings:
      - The run adds ungated buffers, and the idle ratio was not measured
        again.
      - minor
-     - Open until the whole runs on T50.
-     - None yet.
+     - Measured on T50 with L7 and B7: 8.26 % for the whole block
+       (8.32 % on release 1.0's T48).
+     - Own idle check on S37 to S39.
    * - NT-11
      - The change needs a review row and a run record.
      - minor
