@@ -330,3 +330,15 @@ partitions' own timing does not see these slews; only flat timing over both
 levels does, and the report lists them without judging them.
 
 The flow's constraints and sign-off's carry the same budgets and loads.
+
+On T50, the top built on the partitions closed against these budgets, 4 of
+the 120 groups lie outside them: the table's register responses (519.6 ps
+at SS against 450), the lanes' ``sleep_req`` (457.3 against 400), their
+egress outputs (505.3 against 490) and their ingress inputs (502.9 against
+500). The top's own share of those paths grew by up to 94 ps from T48. The
+top is closed against the partitions' timing views, which give their real
+delays, so its repair stops once a whole path meets and its share grows into
+whatever the partition leaves. A budget derived from one top therefore does
+not bind the next, and it would take the complementary budget on each
+partition pin in the top's own constraints to hold both sides to the
+split. That is not done (*Clock trees, routing and sign-off*, section Eighth pass).

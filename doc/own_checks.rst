@@ -132,6 +132,28 @@ configuration or any copy's figure for a budgeted group is missing. Like
 ``make port-budgets`` it fails when a group lies outside its budget, but it
 still writes the report then.
 
+Where a port matches a named budget row and the ``"*"`` row of the same
+mode, the tightest of them counts (the lowest minimum and the highest
+maximum), as in the sign-off command's configuration, where a named row can
+only tighten ``"*"``.
+
+Output loads
+~~~~~~~~~~~~
+
+``make port-loads`` reads the routed top alone at SS, with the partitions as
+their timing views (``scripts/port_environment.tcl``), and writes one row
+for each partition pin: the total load of the top's net on each output (pins
+and wire, from the top's parasitics) and the slew that reaches each input.
+``scripts/port_loads.py`` then holds each output to the largest
+``load_ff`` of the partition's ``[[timing.port]]`` rows that take it, and
+writes ``build/own/budgets/port_loads.txt`` with the worst pin of each group.
+The input slews are listed for each group beside the configuration's driving
+cell and are not judged, since a driving cell gives no slew of its own. The
+check fails on a missing table, configuration or copy, on a column or figure
+it cannot read, and when any output drives more than its budget. On T48 with
+the first constraints' 10 fF it failed with 1,851 outputs over; on T48 and
+T50 with the derived loads it passes.
+
 IR drop over both levels
 ------------------------
 

@@ -136,3 +136,13 @@ C8 ran ``.ci/run`` the same way (a fresh clone, an empty HOME, four of the 15
 cores, the rest of the machine mostly idle but for the hand-off build) on
 commit 6db5089, the records of the signed-off layouts: every check passed and
 it ended with ``ci: exit 0 after 1149 s`` (19.2 minutes).
+
+C9 ran ``.ci/run`` the same way (a fresh clone, an empty HOME, four of the 15
+cores) on commit 6ed8b46, with the derived port budgets and the north clock
+run, beside the release runs S29 and S30: every check passed and it ended
+with ``ci: exit 0 after 913 s`` (15.2 minutes).
+
+C10 ran it the same way on commit 74af0fe, the head after the eighth pass's
+records, with the machine otherwise idle: every check passed and it ended
+with ``ci: exit 0 after 1073 s`` (17.9 minutes).
+
