@@ -182,7 +182,9 @@ their views, and T50 is T49 rebuilt from the tree with the registers north
 of the table on a run of their own. T50's first build stopped in the fill
 step on two overlapping relay taps and was finished after the ECO's fix; a
 second build of T50 from the tree in a folder of its own, with the north
-trunk's added checks (commit 2ceac30), gave the same DEF byte for byte.
+trunk's added checks (commit 2ceac30), gave the same DEF byte for byte. So
+did a third, from the tree, after the lanes' trunks and the north trunk
+came to share one procedure for their fixed buffers.
 
 T43 to T45 form the fifth pass (*The lanes' clock round the table* in
 ``runs/layout.rst``); their figures are the flow's routed report. T43 is the

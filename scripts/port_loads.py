@@ -44,11 +44,8 @@ def matches(pin, name):
 
 
 def budget(rows, pin):
-    """The load budget of an output (the largest load_ff of the rows that take it) and its group."""
-    loads = [(load, name) for names, load, _ in rows if load is not None for name in names if matches(pin, name)]
-    value = max(load for load, _ in loads)
-    named = [name for load, name in loads if name != "*" and load == value]
-    return value, named[0] if named else "*"
+    """The load budget of an output: the largest load_ff of the rows that take it."""
+    return max(load for names, load, _ in rows if load is not None for name in names if matches(pin, name))
 
 
 def group_of(rows, pin):
@@ -100,7 +97,7 @@ def main():
                 seen.add(instance)
                 if direction == "output":
                     load = number(row["load_ff"], where)
-                    limit, _ = budget(rows[level], pin)
+                    limit = budget(rows[level], pin)
                     key = (level, group_of(rows[level], pin))
                     held = outputs.setdefault(key, {"count": 0, "out": 0, "worst": None, "limit": limit})
                     held["count"] += 1

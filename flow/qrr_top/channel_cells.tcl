@@ -150,3 +150,24 @@ proc run_points { x0 y0 x1 y1 step } {
   }
   return $points
 }
+
+# A fixed clock buffer of a trunk near x y, driven from net, with a tap
+# beside it when tap_name is given; returns the buffer and its new output net
+proc fixed_buffer { master name x y net tap_name net_name } {
+  set block [ord::get_db_block]
+  lassign [legal_site $master $x $y] left bottom orient
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setOrient $orient
+  $buffer setLocation $left $bottom
+  set_clear_of_fixed $buffer
+  $buffer setPlacementStatus FIRM
+  clear_blockages $buffer
+  if { $tap_name ne "" } {
+    add_tap $buffer $tap_name
+  }
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block $net_name]
+  $out setSigType CLOCK
+  [$buffer findITerm Y] connect $out
+  return [list $buffer $out]
+}

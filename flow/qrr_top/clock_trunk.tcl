@@ -87,27 +87,14 @@ foreach lane $lanes {
 
   $pin disconnect
   set index 0
+  # Every trunk buffer is fixed: the tree builder gathers movable buffers on
+  # a clock net towards its sinks, and on T46 it stacked those of the south
+  # strip at the side strip's foot, 170 um from the gate. In the strips and
+  # the channel, where nothing else stands, each gets a tap.
   foreach point $points {
     lassign $point x y
-    lassign [legal_site $trunk_cell $x $y] left bottom orient
-    set buffer [odb::dbInst_create $block $trunk_cell clock_trunk_${name}_$index]
-    $buffer setOrient $orient
-    $buffer setLocation $left $bottom
-
-    # Every trunk buffer is fixed: the tree builder gathers movable buffers
-    # on a clock net towards its sinks, and on T46 it stacked those of the
-    # south strip at the side strip's foot, 170 um from the gate. In the
-    # strips and the channel, where nothing else stands, each gets a tap.
-    set_clear_of_fixed $buffer
-    $buffer setPlacementStatus FIRM
-    clear_blockages $buffer
-    if { $y >= [$table_box yMin] } {
-      add_tap $buffer clock_trunk_${name}_tap$index
-    }
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clock_trunk_${name}_net$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    set tap [expr { $y >= [$table_box yMin] ? "clock_trunk_${name}_tap$index" : "" }]
+    lassign [fixed_buffer $trunk_cell clock_trunk_${name}_$index $x $y $net $tap clock_trunk_${name}_net$index] buffer net
     incr index
   }
   $pin connect $net

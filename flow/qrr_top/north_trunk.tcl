@@ -34,8 +34,8 @@ set mux [$block findInst $::env(NORTH_TRUNK_ROOT)]
 if { $mux eq "NULL" } {
   error "no instance $::env(NORTH_TRUNK_ROOT) at the root of the core clock"
 }
-set ::north_root_net [[$mux findITerm Y] getNet]
-set root_net $::north_root_net
+set root_net [[$mux findITerm Y] getNet]
+set ::north_root_net $root_net
 
 # The area: the region's boxes, widened by NORTH_TRUNK_MARGIN
 set region [$block findRegion $::env(NORTH_TRUNK_REGION)]
@@ -105,26 +105,23 @@ if { [llength $sinks] == 0 } {
   error "no register of the core clock in region $::env(NORTH_TRUNK_REGION)"
 }
 
-# Every register of the region's own group must be among them; the others
-# found in the margin are named
+# Every register of the region's own group must be among them. Registers in
+# the margin that are no members (the lanes' and the slice's reset registers,
+# the ACK wake flag) are taken too.
 set taken {}
 foreach sink $sinks {
   lappend taken [[[lindex $sink 0] getInst] getName]
 }
+set group [$block findGroup $::env(NORTH_TRUNK_REGION)]
+if { $group eq "NULL" } {
+  error "no group $::env(NORTH_TRUNK_REGION)"
+}
 set missed {}
-foreach group [$block getGroups] {
-  if { [$group getRegion] ne $region } {
-    continue
-  }
-  foreach inst [$group getInsts] {
-    set clocked 0
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm isClocked] } {
-        set clocked 1
-      }
-    }
-    if { $clocked && [lsearch -exact $taken [$inst getName]] < 0 } {
+foreach inst [$group getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm isClocked] && [lsearch -exact $taken [$inst getName]] < 0 } {
       lappend missed [$inst getName]
+      break
     }
   }
 }
@@ -172,24 +169,9 @@ while { [llength $emptied] } {
   }
 }
 
-# A fixed buffer of the run at x y, driven from net, with its own output net
+# A fixed buffer of the run, with a tap in the strips and the channel
 proc run_buffer { master name x y net with_tap } {
-  set block [ord::get_db_block]
-  lassign [legal_site $master $x $y] left bottom orient
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setOrient $orient
-  $buffer setLocation $left $bottom
-  set_clear_of_fixed $buffer
-  $buffer setPlacementStatus FIRM
-  clear_blockages $buffer
-  if { $with_tap } {
-    add_tap $buffer ${name}_tap
-  }
-  [$buffer findITerm A] connect $net
-  set out [odb::dbNet_create $block ${name}_net]
-  $out setSigType CLOCK
-  [$buffer findITerm Y] connect $out
-  return [list $buffer $out]
+  return [fixed_buffer $master $name $x $y $net [expr { $with_tap ? "${name}_tap" : "" }] ${name}_net]
 }
 
 # The run: from beside the multiplexer west along the south strip, up the
