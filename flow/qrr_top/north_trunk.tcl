@@ -164,7 +164,9 @@ while { [llength $emptied] } {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
   incr removed
-  if { $input ne "NULL" } {
+  # Two buffers that the same net drives put it on the list once only, since
+  # the first visit may destroy it
+  if { $input ne "NULL" && [lsearch -exact $emptied $input] < 0 } {
     lappend emptied $input
   }
 }
