@@ -260,15 +260,19 @@ top-ir: $(addprefix top-ir-rail-,$(TOP_IR_RAILS))
 
 # Clock arrivals
 # -----------------------------------------------------------------------------
-# Mean clock arrival at each port register group, the partitions' clock pins
-# and the forwarded clock's pin, per corner, from the last whole run's top
+# Mean clock arrival at each port register group, the partitions' clock pins,
+# the lanes' seal port registers, each partition's registers and the
+# forwarded clock's pin, per corner, from the last whole runs of every level,
+# read flat
 CLOCK_CORNERS := SS TT FF
 
 clock-arrivals-%: $(foreach corner,$(CLOCK_CORNERS),$(foreach vt,RVT LVT SLVT,$(OWN)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 	mkdir -p $(OWN)/clock
 	CLOCK_CORNER=$* CLOCK_OUT=$(OWN)/clock/$*.tsv \
-	  CLOCK_LIBS="$(call corner_libs,$*) $(call view_libs,$*)" \
+	  CLOCK_LIBS="$(call corner_libs,$*)" \
 	  CLOCK_NETLIST=$(FINAL_NETLIST_qrr_top) CLOCK_SPEF=$(call corner_spef,qrr_top,$*) \
+	  CLOCK_PARTITIONS="$(foreach lane,0 1 2 3,u_lane$(lane) $(FINAL_NETLIST_qrr_lane) $(call corner_spef,qrr_lane,$*)) \
+	    u_table $(FINAL_NETLIST_qrr_table) $(call corner_spef,qrr_table,$*)" \
 	  $(OWN_STA) scripts/clock_arrivals.tcl > $(OWN)/clock/$*.log 2>&1 \
 	  || { tail -20 $(OWN)/clock/$*.log; exit 1; }
 

@@ -6,9 +6,24 @@ suppress_msg 1212
 foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
+# With CLOCK_PARTITIONS ("instance netlist parasitics" for each partition
+# copy) the partitions are read flat, as in flat timing, so that their own
+# registers can be measured; else they are their timing views.
+set partitions [expr { [info exists ::env(CLOCK_PARTITIONS)] ? $::env(CLOCK_PARTITIONS) : {} }]
+set netlists {}
+foreach { instance netlist spef } $partitions {
+  if { [lsearch -exact $netlists $netlist] < 0 } {
+    read_verilog $netlist
+    lappend netlists $netlist
+  }
+}
 read_verilog $::env(CLOCK_NETLIST)
 link_design qrr_top
+# The top's parasitics first, so that each partition's joins the boundary nets
 read_spef $::env(CLOCK_SPEF)
+foreach { instance netlist spef } $partitions {
+  read_spef -path $instance $spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/qrr_top_func.sdc
 set_propagated_clock [all_clocks]
@@ -46,11 +61,29 @@ set groups {
   u_lane3_pin {pin u_lane3/clk}
   u_table_pin {pin u_table/clk}
 }
+if { [llength $partitions] } {
+  foreach { instance netlist spef } $partitions {
+    if { [string match u_lane* $instance] } {
+      lappend groups ${instance}_seal_registers [list cells $instance/u_seal_re*]
+    }
+    lappend groups ${instance}_registers [list cells $instance/*]
+  }
+}
 foreach { name spec } $groups {
   lassign $spec kind pattern
   switch $kind {
     driver { set pins [get_pins -of_objects [get_nets $pattern] -filter "direction==output"] }
-    pin { set pins [get_pins $pattern] }
+    pin {
+      # Read flat, the partition's clock pin is a pin of the hierarchy, which
+      # has no arrival of its own: its net's first buffer inside stands for it.
+      set pins [get_pins $pattern]
+      if { [llength $partitions] } {
+        set pins [get_pins -of_objects [get_nets $pattern] -filter "direction==input"]
+        if { [llength $pins] != 1 } {
+          error "$pattern: [llength $pins] loads inside, one expected"
+        }
+      }
+    }
     cells { set pins [get_pins -of_objects [get_cells $pattern] -filter "name==CLK"] }
     match {
       set cells {}
