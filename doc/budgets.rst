@@ -341,4 +341,18 @@ delays, so its repair stops once a whole path meets and its share grows into
 whatever the partition leaves. A budget derived from one top therefore does
 not bind the next, and it would take the complementary budget on each
 partition pin in the top's own constraints to hold both sides to the
-split. That is not done (*Clock trees, routing and sign-off*, section Eighth pass).
+split (*Clock trees, routing and sign-off*, section Eighth pass).
+
+Both ways were then tried (same document, section Ninth pass). The
+complementary budget in the top's flow constraints was judged on T50's
+routed database first: there the flow's timer, with a delay on a view's pin
+counted from a reference register and both corners loaded, read the top's
+share 69 ps smaller to 124 ps larger than flat timing did, pin by pin, so it
+would pass misses at the partitions' inputs and ask for needless repair at
+their outputs, and it was not built in. Budgets re-derived from T50 (seven
+maximum delays widened, each partition keeping at least its own T50 figure
+plus 10 ps) gave the trial T51 on rebuilt partitions, with 5 groups outside
+by at most 6.5 ps and two outputs over their loads; the top's share had
+moved by up to 105 ps again, and the seal-response inputs have under 10 ps
+of their whole path to share. The trial was not taken, the budgets above
+stand, and the item stays open in the sign-off's pending list.
