@@ -374,11 +374,13 @@ run for that review; each finding was then worked on the layouts named here.
        the top's logic or to the table has a fixed repeater in the channel
        under it, and the ECO puts a relay in that channel on each net that
        spans over 200 um from north to south (floorplan document, section
-       Top). The partitions' boundary drivers were not sized again, and
-       their port budgets were not derived again from the routed top
-       (``port_budgets`` in ``signoff/pending``).
+       Top). From the eighth pass the partitions' port budgets and output
+       loads are derived from the routed top T48 and their boundary drivers
+       sized for them (L7, B7); the loads hold on T50 (``make
+       port-loads``), the budgets do not all hold (FP-6).
      - Sign-off ``electrical`` on T48e (runs S18, S19: no slew pin at any
-       corner) and the release run R1.
+       corner), the release run R1, and on T50 with L7 and B7 in release
+       run R3 (S44 to S46).
    * - FP-4
      - Top IR: the PLL rails drop 3.69% through one 0.544 um M7 strap a pin,
        and VDD and VSS read 2.80% and 2.09% at the table's centre.
@@ -404,13 +406,16 @@ run for that review; each finding was then worked on the layouts named here.
      - Flat timing (-35.1 ps setup in func at SS, -0.007 ps hold at FF) and
        58 partition port groups outside their budgets on T42.
      - serious
-     - Partly fixed: flat timing meets on T48 in both modes (setup
-       +11.2 ps, hold +7.0 ps; T47 +12.6 ps and +3.8 ps). ``make
-       budgets-report`` derives the budgets from the routed top: 20 of 120
-       groups lie outside those in the partitions' constraints on T48, as on
-       T47 (31 on T45). The partitions are not yet closed against new
-       budgets.
-     - ``make flat-timing``, ``make port-budgets`` (pending row).
+     - Partly fixed: flat timing meets on T50 in both modes (setup
+       +11.1 ps, hold +5.6 ps; T48 +11.2 ps and +7.0 ps). The partitions
+       were closed against budgets derived from T48 (L7, B7); on T50, 4 of
+       120 groups lie outside them (20 on T48, 31 on T45). A trial with
+       budgets derived again from T50 and every level rebuilt (T51) left
+       5 outside by at most 6.5 ps and was not taken; the top's share of a
+       path moves with each rebuild, since its own side of each budget is
+       not bounded (budgets document, section Budgets from the routed top).
+     - ``make flat-timing``, ``make budgets-report`` in release run R3
+       (pending row).
    * - FP-7
      - Idle power was measured on the lanes and the table only.
      - minor

@@ -277,7 +277,10 @@ but the same drift applies to them.
 
 Mean clock arrival in ps, from ``make clock-arrivals`` on the sign-off
 parasitics of each layout (run S12 for T42, folder so_t45 for T45, folder
-so_t47f for T47, whose layout is the same). A lane's registers see their
+so_t47f for T47, whose layout is the same), when that target still read the
+partitions as their timing views; it now reads them flat and measures their
+registers, and the final layout's figures are in the integration notes
+(*Yonne-QRR integration notes*, section Clocks). A lane's registers see their
 pin's edge after the lane's own tree, which its timing view gives as about
 155 ps at SS, 120 ps at TT and 100 ps at FF; the last four rows add those
 figures to the pin's arrival and subtract the forwarded clock's.

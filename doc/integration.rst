@@ -66,7 +66,9 @@ Port budgets           ``make budgets-report``    the flat timing results and th
                                                   partitions' sign-off configurations
 PLL pin timing         ``make pll-pins``          the top's final netlist and           ``build/own/pll/SESSION/sta.log``
                                                   parasitics, the partitions' views
-Clock arrivals         ``make clock-arrivals``    the same, at SS, TT and FF            ``build/own/clock/CORNER.tsv``
+Clock arrivals         ``make clock-arrivals``    every level's final netlist and       ``build/own/clock/CORNER.tsv``
+                                                  parasitics, read flat, at SS, TT
+                                                  and FF
 IR sum                 ``make ir-sum``            each level's sign-off IR results      printed
 Idle power ratio       ``make idle-power``        each level's idle and workload        printed
                                                   power runs
@@ -75,36 +77,36 @@ Idle power ratio       ``make idle-power``        each level's idle and workload
 Measured at hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-The final layouts are top T48, lane L6 and table B6, each signed off by a
-whole run with the current bench: S24 (top), S22 (lane) and S23 (table),
-SIGNOFF PASS at every level. The partitions' port budgets are the one own
-check that fails (``signoff/pending``).
+The final layouts are top T50, lane L7 and table B7 (commit 0de9849,
+release 1.1). Release run R3 rebuilt them byte for byte from a fresh clone,
+and its whole sign-off runs S46 (top), S44 (lane) and S45 (table) gave
+SIGNOFF PASS at every level. The figures below are from R3's own checks on
+those runs. The partitions' port budgets are the one own check that fails
+(``signoff/pending``).
 
 =============================  ==========================================  =========================================
 Figure                         Value                                       Run
 =============================  ==========================================  =========================================
-Flat timing, ``func``          setup +11.2 ps at SS, hold +7.0 ps at FF    ``make flat-timing`` on T48 (folder
-                                                                           so_t48e, the same layout as S24) with
-                                                                           L6 (S22) and B6 (S11, the same layout
-                                                                           as S23)
-Flat timing, ``shift``         setup +4,845.2 ps, hold +7.0 ps             the same
-Partition port budgets         20 of 120 groups outside their budget       ``make budgets-report`` on those results
-                                                                           (*Partition port budgets from the routed
-                                                                           top*, section Top T48)
-PLL configuration pins,        setup margin 6,048 ps at SS, hold margin    ``make pll-pins`` on T48
-``func``                       12.4 ps at FF
-PLL configuration pins,        setup margin 9,648 ps at SS, hold margin    the same
-``shift``                      12.4 ps at FF
-Idle power ratio               8.32% (8.99 mW idle, 108.04 mW workload,    ``make idle-power`` on T48, L6 and B6,
-                               standard cells at TT)                       workload from S24, S22 and S23
-Static IR drop, summed         VDD 0.873%, VSS 0.734%, PLL rails 0.923%    ``make ir-sum`` on S24, S22 and S23
-Port skew, ``core_clk``        11.7 ps at SS, 18.7 ps at TT, 24.5 ps at    S24 (``clocks``)
+Flat timing, ``func``          setup +11.1 ps at SS, hold +5.6 ps at FF    ``make flat-timing`` in R3, on S44 to
+                                                                           S46
+Flat timing, ``shift``         setup +4,831.6 ps, hold +5.6 ps             the same
+Partition port budgets         4 of 120 groups outside their budget        ``make budgets-report`` in R3 (*Clock
+                                                                           trees, routing and sign-off*, section
+                                                                           Eighth pass)
+PLL configuration pins,        setup margin 6,029 ps at SS, hold margin    ``make pll-pins`` in R3
+``func``                       14.2 ps at FF
+PLL configuration pins,        setup margin 9,629 ps at SS, hold margin    the same
+``shift``                      14.2 ps at FF
+Idle power ratio               8.26% (9.07 mW idle, 109.83 mW workload,    ``make idle-power`` in R3, workload
+                               standard cells at TT)                       from S44 to S46
+Static IR drop, summed         VDD 0.822%, VSS 0.676%, PLL rails 0.923%    ``make ir-sum`` in R3, on S44 to S46
+Port skew, ``core_clk``        27.5 ps at SS, 23.4 ps at TT, 27.5 ps at    S46 (``clocks``)
                                FF, against 47.1 ps
 =============================  ==========================================  =========================================
 
-The hand-off views were built on T48 with its signed-off runs (``runs/handoff.rst``);
-the clock arrival and forwarded-clock tables below are T47's and were not
-measured again.
+The hand-off views were built in release run R3's clone and build folder,
+from these layouts and runs (``runs/handoff.rst``, section Hand-off views of
+release 1.1).
 
 Estimates
 ~~~~~~~~~
@@ -122,9 +124,7 @@ characterized:
   clock arrival below includes the 70 ps,
 * the PLL's supply current (3 mW) in the IR figures of ``VDD_PLL`` and
   ``VSS_PLL``, and the macros' power (the specification's full-load figures)
-  in those of ``VDD`` and ``VSS``,
-* the lanes' register arrivals in the clock table below, which add the lane
-  view's own tree delay to the arrival at the lane's clock pin.
+  in those of ``VDD`` and ``VSS``.
 
 The hand-off GDS has no drawn metal inside the PLL, so DRC and LVS of the
 block say nothing about the PLL itself.
@@ -161,35 +161,38 @@ partner's registers should be balanced so that those registers see the edge
 at the time it leaves the block. Any insertion delay that remains comes out
 of that partner's share.
 
-The table gives the arrival at the driver of ``core_clk_out`` and each port
-register group's mean clock arrival less that arrival, in ps. A negative
-figure means that the group sees the edge first. The figures come from ``make
-clock-arrivals`` on the sign-off parasitics of T47 (folder so_t47f, the same
-layout and extraction as the whole run S16), and the absolute arrivals are in
-the *Yonne-QRR floorplan*, section Clock distribution. The lanes' rows are the
-registers of the seal ports.
+The table gives the late arrival at the driver of ``core_clk_out`` and each
+port register group's mean late arrival less that arrival, in ps. A negative
+figure means that the group sees the edge first. The figures come from
+``make clock-arrivals`` on the netlists and sign-off parasitics of S44 to
+S46 (T50, L7 and B7), read flat, so that the lanes' seal port registers and
+the table's registers are measured themselves.
 
-==================================  ======  ======  ======
-Port register group                 SS      TT      FF
-==================================  ======  ======  ======
-``core_clk_out`` driver, arrival    688     538     452
-Top registers, mean                 -54     -41     -32
-Ingress slices                      -39     -29     -22
-Egress slices                       -39     -28     -20
-ACK slice                           -48     -32     -25
-Seal-response synchronizers         -55     -38     -30
-Lane 0 registers                    -79     -56     -42
-Lane 1 registers                    -71     -50     -37
-Lane 2 registers                    -69     -48     -35
-Lane 3 registers                    -71     -50     -38
-==================================  ======  ======  ======
+====================================  ======  ======  ======
+Port register group                   SS      TT      FF
+====================================  ======  ======  ======
+``core_clk_out`` driver, arrival      697     533     439
+Top registers, mean                   -64     -47     -37
+Ingress slices                        -49     -36     -30
+Egress slices                         -44     -32     -24
+ACK slice                             -75     -38     -17
+Seal-response synchronizers           -45     -17     -2
+Lane 0 seal port registers            -109    -70     -48
+Lane 1 seal port registers            -95     -59     -37
+Lane 2 seal port registers            -106    -68     -45
+Lane 3 seal port registers            -87     -55     -37
+Table registers                       -96     -59     -38
+====================================  ======  ======  ======
 
-In S16 every stream port meets its budget against ``core_clk_out`` at every
-corner. The least margin at a stream output is +47.0 ps for setup at SS
-(``seal_req3_tuser[39]``) and +36.9 ps for output hold at FF
-(``seal_req0_tkeep[15]``). The sign-off's port-skew check, which compares the
-port registers with their own mean, passes with 13.4 ps at SS against a
-47.1 ps window (5% of the period).
+In S46 every stream port meets its budget against ``core_clk_out``, and
+against the port registers' mean, in every mode and at every corner. The
+least margins at the stream ports are +80.4 ps for setup at SS at an output
+(``seal_req0_tuser[45]``), +42.6 ps for output hold at FF
+(``seal_req2_tdata[26]``), +11.1 ps for setup at SS at an input
+(``ack_tvalid``, the block's worst path) and +19.2 ps for hold at FF at an
+input (``ack_tvalid``). The sign-off's port-skew check, which compares the
+port registers with their own mean, passes with 27.5 ps at SS, 23.4 ps at TT
+and 27.5 ps at FF against a 47.1 ps window (5% of the period).
 
 ``core_clk_out`` runs whenever the PLL runs, including while the block sleeps.
 Its frequency is not guaranteed while ``core_rst_out_n`` is low, because the
@@ -294,7 +297,7 @@ full. The testbench runs ``reset_core``, ``reset_ref`` and ``reset_reg``
 assert each reset alone in mid-traffic or mid-access, with an access in the
 first cycle after it ends, and ``reset_random`` asserts them alone and
 together at the minimum length from random start states. All four pass in
-the bench of sign-off run S16.
+the bench of sign-off runs S44 to S46.
 
 ``core_rst_out_n`` is low whenever the core is in reset, from any cause:
 ``rst_core_n``, power-up until the PLL first locks, a loss of lock,
@@ -368,32 +371,35 @@ VDD_PLL and VSS_PLL are nets of their own, separate from VDD and VSS in the
 block and in its LVS, and must stay so at chip level. No core strap crosses
 the PLL or its halo. The PLL takes 3 mW. The bump counts are those of the
 top's sign-off configuration (``[power] sources``) as ``make ir-sum`` groups
-them on run S16.
+them on run S46.
 
 Static IR drop is held to 2% of the supply on each rail, counted from the
 bumps, so the package and the bumps themselves are outside that figure. The
 drops of the two levels add, so the specification shares the 2% out as 1.5%
 for the top's grid and 0.5% inside each partition, and each level's sign-off
 holds it to its share. ``make ir-sum`` adds the top's drop at each
-partition copy to that partition's own worst drop. On the whole runs S16
-(top), S13 (lane) and S11 (table), with each level's workload power at TT:
+partition copy to that partition's own worst drop. On the whole runs S46
+(top), S44 (lane) and S45 (table) of release run R3, with each level's
+workload power at TT:
 
 =======  ==========  ==============  ==============  ==============
 Rail     Where       Top, 1.5%       Partition,      Sum, 2%
                                      0.5%
 =======  ==========  ==============  ==============  ==============
-VDD      lanes       0.118 to 0.253  0.309           0.427 to 0.563
-VSS      lanes       0.152 to 0.231  0.318           0.470 to 0.549
-VDD      table       0.180           0.323           0.503
-VSS      table       0.191           0.297           0.488
-VDD      top cells   0.537           (none)          0.537
-VSS      top cells   0.543           (none)          0.543
+VDD      lanes       0.119 to 0.255  0.394           0.513 to 0.649
+VSS      lanes       0.153 to 0.233  0.295           0.449 to 0.528
+VDD      table       0.182           0.464           0.646
+VSS      table       0.192           0.416           0.608
+VDD      top cells   0.822           (none)          0.822
+VSS      top cells   0.676           (none)          0.676
 VDD_PLL  PLL         0.923           (none)          0.923
 VSS_PLL  PLL         0.923           (none)          0.923
 =======  ==========  ==============  ==============  ==============
 
-Figures in % of 0.7 V, each column under its limit. The worst sums of VDD
-and VSS lie over lane 0 (0.563% and 0.549%). The PLL's own drop is
+Figures in % of 0.7 V, each column under its limit. Over the partitions the
+worst sums lie over lane 0 (VDD 0.649%, VSS 0.528%, as over lane 3); the
+worst of all are the top's own cells (VDD 0.822% at a repeater under lane 1,
+VSS 0.676%). The PLL's own drop is
 in no run, since its views are a black box, so its rails carry the top's
 drop alone. The macros' and the PLL's currents are estimates (see
 Estimates above).
@@ -401,7 +407,8 @@ Estimates above).
 The block's power on the sustained workload is reported at sign-off. The
 specification limits its standard-cell power with all streams idle to 15%
 of that figure, which the block meets by gating the lanes' and the table's
-clocks at the root while they sleep (8.68% on T42 with L6 and B6).
+clocks at the root while they sleep (8.26% on T50 with L7 and B7, in
+release run R3).
 
 Register port
 -------------
@@ -455,8 +462,8 @@ carries the same clock. ``test_mode`` and ``scan_en`` are held at 1 while the
 chains shift, and capture uses the same clock with ``scan_en`` low. There is
 no at-speed capture. In shift every other input and output is timed with
 3.0 ns outside the block in each direction, counted from the mean arrival of the
-shift clock at the block's registers (584 ps after ``ref_clk`` at SS in the
-flat timing of T47).
+shift clock at the top's registers (582 ps after ``ref_clk`` at SS in the
+flat timing of release run R3).
 
 The block has full scan in 50 chains of at most 1,000 flops each. Only the
 first stages of the synchronizers and the asynchronous reset synchronizers
@@ -474,8 +481,8 @@ top     ``scan_in[42]`` to ``[49]``  8       4,023  502 (1), 503 (7)  ``43`` to 
 
 ``scan_out[k]`` ends the chain that ``scan_in[k]`` starts. The top's chain
 from ``scan_in[42]`` starts on the reference tree and holds the two lock-up
-latches, where it passes to the register port's tree and then to the core's. The figures are from ``make scan-shift-qrr_top`` on
-the final layouts T47, L6 and B6, which traced every chain and shifted a
+latches, where it passes to the register port's tree and then to the core's. The figures are from ``make scan-shift-qrr_top`` in
+release run R3 on the final layouts T50, L7 and B7, which traced every chain and shifted a
 random stream through all 50 in simulation (40,616 flops, 1,795 shifts,
 pass). The longest chain is 893 flops, so a full load takes 893 shifts
 (8.93 us).
@@ -484,7 +491,7 @@ The tester must hold ``rst_core_n``, ``rst_ref_n`` and ``rst_reg_n`` high
 while the chains shift: the shift mode's constraints hold them there and
 give them no recovery or removal check. They should stay high through
 capture too, so that capture sees the functional logic. Every shift input,
-the register port's included, meets its 0 ps hold minimum in run S16.
+the register port's included, meets its 0 ps hold minimum in run S46.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low and
 ``scan_in`` tied to 0.

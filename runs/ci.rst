@@ -146,3 +146,8 @@ C10 ran it the same way on commit 74af0fe, the head after the eighth pass's
 records, with the machine otherwise idle: every check passed and it ended
 with ``ci: exit 0 after 1073 s`` (17.9 minutes).
 
+
+C11 ran it the same way on commit f356cce, the head after the ninth pass's
+records and the flat clock arrival report, beside the release run S49 on
+ten other cores: every check passed and it ended with ``ci: exit 0 after
+922 s`` (15.4 minutes).

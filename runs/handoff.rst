@@ -47,6 +47,26 @@ S22, table S23), all three SIGNOFF PASS::
 
 These are the views of a signed-off block. None of them is committed.
 
+Hand-off views of release 1.1
+-----------------------------
+
+``make handoff`` ran in release run R3's clone of commit 0de9849 and its
+build folder (top T50, lane L7, table B7), each level's netlist and
+parasitics taken from R3's whole sign-off runs (top S46, lane S44, table
+S45), all three SIGNOFF PASS::
+
+   qrr_lane: 4 placed, 353489 shapes and 470709 instances of 187 cells, as in build/qrr_lane/final.gds
+   qrr_table: 1 placed, 904135 shapes and 1069849 instances of 191 cells, as in build/qrr_table/final.gds
+   qrr_pll: 1 placed, abstract (0,0;36,28), 235/0 1, 50/2 14, 50/251 14, 70/2 2, 70/251 8
+   HANDOFF GDS PASS: build/handoff/qrr_top.gds
+   qrr_lane   last sign-off run: SIGNOFF PASS
+   qrr_table  last sign-off run: SIGNOFF PASS
+   qrr_top    last sign-off run: SIGNOFF PASS
+   qrr_top.gds             229,302,502 bytes  e63506c4603bac17
+   HANDOFF PASS: 23 views in build/handoff
+
+These are the views of release 1.1. None of them is committed.
+
 Failures seen
 -------------
 

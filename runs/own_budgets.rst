@@ -140,3 +140,19 @@ minimum) and the lanes' ``seal_req_*`` outputs at FF (-28.5 ps against 0).
 The repeaters under the lanes took the lanes' egress outputs from 634.7 ps
 to 464.5 ps at SS, still over their 300. Flat timing meets on the same
 sessions; the partitions' budgets are still not derived again.
+
+Release 1.1: top T50
+--------------------
+
+``make budgets-report`` inside release run R3, on the flat sessions above
+and the budgets derived from T48: BUDGETS REPORT FAIL, 4 of 120 groups
+outside their budget::
+
+   qrr_lane   egress_*       output  func   SS         505.3  max   490    -15.3    1  u_lane3 egress_tvalid
+   qrr_lane   ingress_*      input   func   SS         502.9  max   500     -2.9    1  u_lane3 ingress_tdata[91]
+   qrr_lane   sleep_*        input   func   SS         457.3  max   400    -57.3    1  u_lane1 sleep_req
+   qrr_table  cfg_*          output  func   SS         519.6  max   450    -69.6    1  u_table cfg_rsp_valid
+
+The same four as on the eighth pass's own checks. The ninth pass's trial of
+budgets re-derived from T50 (*Clock trees, routing and sign-off*, section
+Ninth pass) left 5 groups outside on its top T51 and was not taken.

@@ -219,3 +219,14 @@ latches. The chain from ``scan_in[42]`` starts on the reference tree and
 ends on the core's, and the latches feed a register port flop and an
 ingress slice flop, which places both in it, but that was read from the
 netlist by hand.
+
+Release 1.1: L7, B7 and T50
+---------------------------
+
+``make final-floorplan`` inside release run R3: every item passes at every
+level. The lane is placed at 52.2 % (52.7 % with its 780 hold buffers) and
+routed at 55.3 %, the table at 51.3 % (52.7 % with 9,120 hold buffers) and
+52.9 %; the SLVT share is 7.9 % of the lane's cells, 12.8 % of the table's
+and 9.0 % of the top's; the chains are 8 (lane, 892 to 893 flops), 10
+(table, 804 to 805) and 8 (top, 502 to 503, two lock-up latches); the top's
+widest channel is 10.21 um.

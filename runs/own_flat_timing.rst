@@ -318,3 +318,24 @@ FLAT TIMING PASS, with no unannotated, partly annotated or unclocked
 endpoint. The worst slack across each boundary in ``func`` at SS is +11.2 ps
 (lane 2) to +20.7 ps (lane 3) for the lanes and +156.5 ps for the table, and
 at FF +23.3 ps (lane 2) to +33.9 ps (lane 3).
+
+Release 1.1: top T50 with lane L7 and table B7
+----------------------------------------------
+
+``make flat-timing`` inside release run R3, on the netlists and parasitics
+of its whole runs S46 (top), S44 (lane) and S45 (table):
+
+=========  ============  =============
+Session    T48 (ps)      T50 (ps)
+=========  ============  =============
+func-SS    +11.2         +11.1
+func-FF    +7.0          +5.6
+shift-SS   +4,845.2      +4,831.6
+shift-FF   +7.0          +5.6
+=========  ============  =============
+
+FLAT TIMING PASS, with no unannotated, partly annotated or unclocked
+endpoint. The worst slack across each boundary in ``func`` at SS is +14.4 ps
+(lane 2) to +29.2 ps (lane 3) for the lanes and +81.4 ps for the table, and
+at FF +34.9 ps (lane 2) to +43.3 ps (lane 0) for the lanes and +43.6 ps for
+the table.

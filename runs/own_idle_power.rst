@@ -107,3 +107,23 @@ same steps inside ``make signoff``)::
 
 Against T42 (8.68%), the top's clock tree has 360 buffers where it had 567
 and draws 3.11 mW idle (3.42 mW); the rest of the top is as before.
+
+Release 1.1: T50, L7 and B7
+---------------------------
+
+``make idle-power-signoff`` inside release run R3, with the workload figures
+of its whole runs S46, S44 and S45::
+
+   level      copies   idle mW   work mW  ratio %
+   qrr_top         1     8.497    21.097    40.28
+   qrr_lane        4     0.101    17.605     0.57
+   qrr_table       1     0.171    18.310     0.93
+
+   level      group                cells   idle mW   work mW
+   qrr_top    clock_root               6     0.011     0.020
+   qrr_top    forwarded_clock          1     0.007     0.007
+   qrr_top    clock_tree             335     2.883     2.905
+   qrr_top    other               194572     5.596    18.164
+
+   sum                   9.070   109.828     8.26  limit 15%, levels qrr_top, qrr_lane, qrr_table
+   IDLE POWER PASS

@@ -130,3 +130,21 @@ IR SUM PASS. The worst sums are VDD 0.873%, VSS 0.734% and the PLL's rails
 under lane 1 (6.11 mV at ``lane_repeater_u_lane1_654``; 0.54% on T47). At the
 partitions' copies the sums are at most 0.548% (VSS, lane 3) and 0.504% (VDD,
 the table).
+
+Release 1.1: S46, S44 and S45 (T50, L7, B7)
+-------------------------------------------
+
+``make ir-sum`` inside release run R3::
+
+   rail     where        top %   own %   sum %  limit  worst
+   VDD      u_lane0      0.255   0.394   0.649   2.00  2.76 mV at clkbuf_macro_0  pass
+   VSS      u_lane0      0.233   0.295   0.528   2.00  2.07 mV at u_buffer_low.u_macro  pass
+   VDD      u_table      0.182   0.464   0.646   2.00  3.25 mV at clkbuf_4_1__f_clk  pass
+   VSS      u_table      0.192   0.416   0.608   2.00  2.91 mV at clkbuf_4_1__f_clk  pass
+   VDD      top          0.822   0.000   0.822   2.00  5.75 mV at lane_repeater_u_lane1_624  pass
+   VSS      top          0.676   0.000   0.676   2.00  4.73 mV at lane_repeater_u_lane3_1426  pass
+   VDD_PLL  top          0.923       -   0.923   2.00  6.46 mV at u_pll  pass
+   VSS_PLL  top          0.923       -   0.923   2.00  6.46 mV at u_pll  pass
+   IR SUM PASS
+
+(lanes 1 to 3 left out here; their sums lie between 0.449 and 0.633 %.)

@@ -101,3 +101,13 @@ shift, FF      hold +3.0 ps                  (not printed)
 
 The core clock's source latency reads 70.0 ps, as the view gives it. The
 hold margin at ``u_pll/cfg_fbdiv[0]`` is 3.0 ps, 1.6 ps less than T37's.
+
+Release 1.1: top T50
+--------------------
+
+``make pll-pins`` inside release run R3, on the top's netlist and
+parasitics of S46: PLL PINS PASS in all four sessions. Setup margin
+6,028.6 ps at SS in ``func`` and 9,628.6 ps in ``shift`` (at
+``u_pll/cfg_fbdiv[4]``), hold margin 14.2 ps at FF in both modes (at
+``u_pll/cfg_refdiv[1]``); the core clock's source latency is the view's
+70.0 ps.

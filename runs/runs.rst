@@ -117,6 +117,15 @@ L7    ``qrr_lane``   routed, GDS (trial)       -3.7         -4.7         +11.1  
 B7    ``qrr_table``  routed, GDS (trial)       +22.9        0            +5.5         (not taken)  0       51,136, 6,969
 T49   ``qrr_top``    routed, ECO, GDS (trial)  +19.2        0            -31.8        (not taken)  0       37,620, 4,862
 T50   ``qrr_top``    routed, ECO, GDS (trial)  -2.9         -3.7         +2.1         (not taken)  0       37,748, 4,843
+L8    ``qrr_lane``   routed, GDS (trial, not   +0.4         0            +11.1        (not taken)  0       37,172, 5,575
+                     taken)
+B8    ``qrr_table``  routed, GDS (trial, not   +38.1        0            +8.6         (not taken)  0       51,559, 7,052
+                     taken)
+T51   ``qrr_top``    tree step stopped         (not taken)  (not taken)  (not taken)  (not taken)  (none)  (not taken)
+                     (north run, a destroyed
+                     net)
+T51   ``qrr_top``    routed, ECO, GDS (trial,  +9.1         0            +5.1         (not taken)  0       32,980, 4,408
+                     not taken)
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
@@ -185,6 +194,14 @@ second build of T50 from the tree in a folder of its own, with the north
 trunk's added checks (commit 2ceac30), gave the same DEF byte for byte. So
 did a third, from the tree, after the lanes' trunks and the north trunk
 came to share one procedure for their fixed buffers.
+
+L8, B8 and T51 form the ninth pass, a trial that was not taken (*Budgets
+re-derived from T50* in ``runs/layout.rst``). They were built at six threads
+from synthesis in a fresh clone of commit cd4d375 whose partition
+constraints and sign-off configurations carried the port budgets re-derived
+from T50, with a build folder of its own. T51's first build stopped at the
+tree step in the north run's script, which destroyed a net twice; the script
+was fixed (commit 0de9849) and T51 built again from the tree.
 
 T43 to T45 form the fifth pass (*The lanes' clock round the table* in
 ``runs/layout.rst``); their figures are the flow's routed report. T43 is the
@@ -308,6 +325,26 @@ S38  ``qrr_table``  B7      whole run, 15 min,    +28.0       +5.4       SIGNOFF
                             ``--record``
 S39  ``qrr_top``    T50     whole run, 45 min,    +11.1       +7.1       SIGNOFF PASS (29 checks,
                             ``--record``                                 levels among them)
+S40  ``qrr_lane``   L8      ``--only parasitics,  +1.8        +11.1      PARTIAL: all three pass
+                            slack,electrical``
+S41  ``qrr_table``  B8      ``--only parasitics,  +51.1       +8.2       PARTIAL: all three pass
+                            slack,electrical``
+S42  ``qrr_top``    T51     ``--only parasitics,  +10.2       +4.8       PARTIAL: all three pass
+                            slack,electrical``
+S43  ``qrr_top``    T51     ``--only clocks``,    (not        (not       PARTIAL: clocks pass
+                            18 min                taken)      taken)
+S44  ``qrr_lane``   L7      whole run, in R3,     +2.0        +11.0      SIGNOFF PASS (28 checks)
+                            14 min, ``--record``
+S45  ``qrr_table``  B7      whole run, in R3,     +28.0       +5.4       SIGNOFF PASS (28 checks)
+                            18 min, ``--record``
+S46  ``qrr_top``    T50     whole run, in R3,     +11.1       +7.1       SIGNOFF PASS (29 checks,
+                            39 min, ``--record``                         levels among them)
+S47  ``qrr_lane``   L7      whole run, 15 min,    +2.0        +11.0      SIGNOFF PASS with the
+                            ``--release``                                release bars (29 checks)
+S48  ``qrr_table``  B7      whole run, 18 min,    +28.0       +5.4       SIGNOFF PASS with the
+                            ``--release``                                release bars (29 checks)
+S49  ``qrr_top``    T50     whole run, 42 min,    +11.1       +7.1       SIGNOFF PASS with the
+                            ``--release``                                release bars (30 checks)
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
@@ -379,3 +416,54 @@ one at a time on the project's build folder at commit adb576e (the top's
 levels check read S37 and S38). Each gave SIGNOFF PASS, and ``--record``
 wrote their figures to ``runs/signoff.csv`` in place of release 1.0's.
 
+
+S40 to S43 judged the ninth pass's trial layouts L8, B8 and T51 in its
+clone, with the sign-off configurations of the re-derived budgets, and each
+check that ran passed. The top's ``clocks`` figure for port skew was
+67.5 ps on T51, against 83.9 ps on T50 in S39.
+
+Release run R3a, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=9`` from
+a fresh clone of commit cd4d375, was stopped by hand after 79 minutes, while
+its sign-off runs were under way, so that the trial's builds had the
+machine; nothing of it is taken.
+
+Release run R3 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``
+from a fresh clone of commit 0de9849, directly beside the locked limits,
+with an empty build folder, on 13 cores. It rebuilt every level in 10
+minutes, and the lane's, the table's and the top's DEFs came out byte for
+byte as L7's, B7's and T50's (the sha-256 sums compared), so the north run's
+fix of that commit changed nothing in T50. Its sign-off runs S44 (lane),
+S45 (table) and S46 (top, whose levels check read S44 and S45) each gave
+SIGNOFF PASS, and ``--record`` left ``runs/signoff.csv`` unchanged: every
+figure equals S37 to S39's. The own checks passed but for the port
+budgets:
+
+==========================  ==============================================
+Own check                   R3
+==========================  ==============================================
+Flat timing                 FLAT TIMING PASS (setup +11.1 ps, hold +5.6 ps)
+PLL pins, both modes        PLL PINS PASS in each of the four sessions
+                            (hold margin 14.2 ps)
+IR sum                      IR SUM PASS (VDD 0.822 %, VSS 0.676 %, the
+                            PLL's rails 0.923 %)
+Floorplan targets           every item passes at every level
+Port budgets                BUDGETS REPORT FAIL: 4 of 120 groups outside
+                            their budget
+Output loads                PORT LOADS PASS
+Idle ratio, whole block     IDLE POWER PASS, 8.26 % against 15 %
+Scan shift                  SCAN SHIFT PASS at every level (8, 10 and 50
+                            chains)
+Four-state                  FOUR STATE PASS on the RTL and the netlist
+==========================  ==============================================
+
+``make signoff`` therefore ended with an error. R3 took 2 hours and 2
+minutes in all: builds 10, the sign-off runs 71 (lane 14, table 18, top
+39) and the own checks 42, the last 28 of them beside the first release
+run. ``signoff run --release`` then ran on each level in R3's
+clone and build folder, one at a time on 10 cores: S47 (lane), S48 (table)
+and S49 (top, whose levels check read S47 and S48). Each gave SIGNOFF PASS with the release bars met,
+and each compared every figure with ``runs/signoff.csv`` (the ``record``
+check) and found them equal. ``make handoff`` then built the hand-off views
+on R3's build (``runs/handoff.rst``).
+The excerpts are ``runs/signoff_qrr_lane.txt``, ``signoff_qrr_table.txt``
+and ``signoff_qrr_top.txt``. This is release 1.1, of commit 0de9849.
