@@ -151,3 +151,7 @@ C11 ran it the same way on commit f356cce, the head after the ninth pass's
 records and the flat clock arrival report, beside the release run S49 on
 ten other cores: every check passed and it ended with ``ci: exit 0 after
 922 s`` (15.4 minutes).
+
+C12 ran it the same way on commit 9e00990, the release 1.1 records, with the
+machine otherwise idle: every check passed and it ended with ``ci: exit 0
+after 984 s`` (16.4 minutes).
