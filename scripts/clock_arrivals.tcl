@@ -1,15 +1,19 @@
-# Clock arrival at each port register group and at the forwarded clock's
-# port driver, on the routed top at one corner
+# Clock arrival at each port register group, the partitions' clock pins and
+# registers and the forwarded clock's port driver, on the routed top read
+# flat with its partitions, at one corner
 
 set corner $::env(CLOCK_CORNER)
 suppress_msg 1212
 foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
-# With CLOCK_PARTITIONS ("instance netlist parasitics" for each partition
-# copy) the partitions are read flat, as in flat timing, so that their own
-# registers can be measured; else they are their timing views.
-set partitions [expr { [info exists ::env(CLOCK_PARTITIONS)] ? $::env(CLOCK_PARTITIONS) : {} }]
+# The partitions are read flat, as in flat timing, so that their own
+# registers are measured: CLOCK_PARTITIONS gives "instance netlist
+# parasitics" for each partition copy.
+if { ![info exists ::env(CLOCK_PARTITIONS)] || ![llength $::env(CLOCK_PARTITIONS)] } {
+  error "CLOCK_PARTITIONS names no partition copy"
+}
+set partitions $::env(CLOCK_PARTITIONS)
 set netlists {}
 foreach { instance netlist spef } $partitions {
   if { [lsearch -exact $netlists $netlist] < 0 } {
@@ -55,33 +59,24 @@ set groups {
   ack_slice {cells u_ack_slice*}
   seal_reset_syncs {match {u_reset.g_port_reset*} {g_port_reset\\?\[[4-7]\\?\]}}
   all_top_registers {cells *}
-  u_lane0_pin {pin u_lane0/clk}
-  u_lane1_pin {pin u_lane1/clk}
-  u_lane2_pin {pin u_lane2/clk}
-  u_lane3_pin {pin u_lane3/clk}
-  u_table_pin {pin u_table/clk}
 }
-if { [llength $partitions] } {
-  foreach { instance netlist spef } $partitions {
-    if { [string match u_lane* $instance] } {
-      lappend groups ${instance}_seal_registers [list cells $instance/u_seal_re*]
-    }
-    lappend groups ${instance}_registers [list cells $instance/*]
+foreach { instance netlist spef } $partitions {
+  lappend groups ${instance}_pin [list pin $instance/clk]
+  if { [string match u_lane* $instance] } {
+    lappend groups ${instance}_seal_registers [list cells $instance/u_seal_re*]
   }
+  lappend groups ${instance}_registers [list cells $instance/*]
 }
 foreach { name spec } $groups {
   lassign $spec kind pattern
   switch $kind {
     driver { set pins [get_pins -of_objects [get_nets $pattern] -filter "direction==output"] }
     pin {
-      # Read flat, the partition's clock pin is a pin of the hierarchy, which
-      # has no arrival of its own: its net's first buffer inside stands for it.
-      set pins [get_pins $pattern]
-      if { [llength $partitions] } {
-        set pins [get_pins -of_objects [get_nets $pattern] -filter "direction==input"]
-        if { [llength $pins] != 1 } {
-          error "$pattern: [llength $pins] loads inside, one expected"
-        }
+      # A partition's clock pin is a pin of the hierarchy, which has no
+      # arrival of its own: its net's first buffer inside stands for it.
+      set pins [get_pins -of_objects [get_nets $pattern] -filter "direction==input"]
+      if { [llength $pins] != 1 } {
+        error "$pattern: [llength $pins] loads inside, one expected"
       }
     }
     cells { set pins [get_pins -of_objects [get_cells $pattern] -filter "name==CLK"] }
