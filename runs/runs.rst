@@ -117,6 +117,10 @@ L7    ``qrr_lane``   routed, GDS (trial)       -3.7         -4.7         +11.1  
 B7    ``qrr_table``  routed, GDS (trial)       +22.9        0            +5.5         (not taken)  0       51,136, 6,969
 T49   ``qrr_top``    routed, ECO, GDS (trial)  +19.2        0            -31.8        (not taken)  0       37,620, 4,862
 T50   ``qrr_top``    routed, ECO, GDS (trial)  -2.9         -3.7         +2.1         (not taken)  0       37,748, 4,843
+L8a   ``qrr_lane``   routed, GDS (trial, not   +1.5         0            +5.9         (not taken)  0       36,688, 5,588
+                     taken)
+B8a   ``qrr_table``  routed, GDS (trial, not   +33.9        0            +7.0         (not taken)  0       49,443, 6,854
+                     taken)
 L8    ``qrr_lane``   routed, GDS (trial, not   +0.4         0            +11.1        (not taken)  0       37,172, 5,575
                      taken)
 B8    ``qrr_table``  routed, GDS (trial, not   +38.1        0            +8.6         (not taken)  0       51,559, 7,052
@@ -195,7 +199,12 @@ trunk's added checks (commit 2ceac30), gave the same DEF byte for byte. So
 did a third, from the tree, after the lanes' trunks and the north trunk
 came to share one procedure for their fixed buffers.
 
-L8, B8 and T51 form the ninth pass, a trial that was not taken (*Budgets
+L8a and B8a were the ninth pass's first partitions, built from synthesis
+with only the four groups outside on T50 widened to T50's figure rounded
+up to 10 ps, to see whether the partitions would come out as L7 and B7;
+their netlists differed from synthesis on, so the top could not stay T50,
+and the budgets were derived again with the cover of the budgets document
+for L8 and B8. L8, B8 and T51 form the ninth pass, a trial that was not taken (*Budgets
 re-derived from T50* in ``runs/layout.rst``). They were built at six threads
 from synthesis in a fresh clone of commit cd4d375 whose partition
 constraints and sign-off configurations carried the port budgets re-derived
