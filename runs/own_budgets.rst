@@ -156,3 +156,14 @@ outside their budget::
 The same four as on the eighth pass's own checks. The ninth pass's trial of
 budgets re-derived from T50 (*Clock trees, routing and sign-off*, section
 Ninth pass) left 5 groups outside on its top T51 and was not taken.
+
+Not resolved: in a flat session at SS on the same netlists and parasitics,
+``report_arrival`` at lane 0's first clock buffer (``clkbuf_0_clk/A``) gave
+392.8 to 445.9 ps when called before any arrival property had been read,
+while ``get_property arrival_max_rise`` on the same pin gave 431.6 ps, and
+``report_arrival`` after it 380.1 to 431.6 ps. The partitions' mean
+arrivals that the budgets count from are taken from the timer's arrivals
+at the registers by the sign-off command's SDC procedure; which of the two
+readings they follow was not checked, so they may be off by some 10 ps.
+The cause was not found, and the budget figures above were not measured
+again another way.
