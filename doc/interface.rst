@@ -301,9 +301,12 @@ domain, re-registered inside before use.
 * ``cfg_ready`` is high once the table has cleared the valid flags after
   reset. ``cfg_ack_applied``, ``cfg_ack_ignored`` and ``cfg_tag_drop`` are
   one-cycle event pulses for the counters.
-* Sleep: ``idle`` is high while the partition has no packet, request or
-  command anywhere in it. On ``sleep_req`` the partition drops every ready that
-  it drives, and raises ``sleep_ack`` once its pipelines are empty. The top
+* Sleep: ``idle`` is registered and follows the partition's state one cycle
+  late. It is high in the cycle after one in which the partition held no
+  packet, request or command anywhere, so it is still high in the cycle in
+  which a first beat sits in the port flop. On ``sleep_req`` the partition
+  drops every ready that it drives, and raises ``sleep_ack`` once its
+  pipelines are empty. ``sleep_ack`` does not depend on ``idle``. The top
   closes the partition's clock gate only while ``sleep_ack`` is high. When
   ``sleep_req`` falls (the gate is opened first), ``sleep_ack`` falls and the
   readies return on the next cycle. ``sleep_req`` may fall at any time,

@@ -111,8 +111,8 @@ The first beat's ``tuser`` is 0x684A040B: start of packet 1, sequence number
 Connection 37 lives in bank 1 (index bits [1:0]) at macro address 9 (bits
 [9:2]). Its live word holds next packet number 8,002 and largest acknowledged
 7,990, and its new DCID is 8 bytes. The unacknowledged count is
-8,002 - 7,990 = 12, which needs 1 byte (up to 128 fits in one byte). The lane
-gets packet number 8,002 and the table stores 8,003.
+8,002 - 7,990 = 12, which needs 1 byte (a count below 128 fits in one byte).
+The lane gets packet number 8,002 and the table stores 8,003.
 
 The new header is 10 bytes: first byte 0x60 (spin bit copied, reserved bits
 0, packet number length 1), the new DCID and packet number byte 0x42 (8,002
