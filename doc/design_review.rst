@@ -11,11 +11,8 @@ way by reading the plan and the requirements without running anything, found
 five more cases (SR-1 to SR-5). The plan was then fixed, and the fixes are in
 the *Yonne-QRR specification* and the *Yonne-QRR interface specification*.
 Each row names what covers it: a run of the bench ``qrr_tb``, a protocol
-model (``make model``), one of our own checks or a sign-off check. The bench
-runs, the models and the scan shift, four-state and floorplan checks exist
-and have run, with the results given in the *Yonne-QRR specification*
-(section Verification plan). The sign-off checks named here wait for the
-routed layout, and the IR sum script is not written yet.
+model (``make model``), one of our own checks or a sign-off check. The
+present results of these checks are given in the README, section Status.
 
 .. list-table::
    :header-rows: 1

@@ -346,16 +346,8 @@ in a serpentine order over the core, and that order is cut into equal
 chains. Where a chain passes from one tree to the next, a lock-up latch
 (``DLLx1_ASAP7_75t_L``) clocked by the tree of the flop before it holds the
 bit through the high phase. Each chain's output passes an AND gate with
-``test_mode``.
-
-================  =======  =============  ===========  ===================
-Level             Chains   Scan flops     Length       Run
-================  =======  =============  ===========  ===================
-``qrr_lane``      8        7,138          892 to 893   P2
-``qrr_table``     10       8,041          804, 805     P3
-``qrr_top``       8        4,032          504          T16, two lock-up
-                                                       latches in chain 0
-================  =======  =============  ===========  ===================
+``test_mode``. The chains of the final layouts are given in the *Yonne-QRR
+integration notes*, section Scan.
 
 Checks
 ------

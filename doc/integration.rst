@@ -77,12 +77,9 @@ Idle power ratio       ``make idle-power``        each level's idle and workload
 Measured at hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-The final layouts are top T50, lane L7 and table B7 (commit 0de9849,
-release 1.1). Release run R3 rebuilt them byte for byte from a fresh clone,
-and its whole sign-off runs S46 (top), S44 (lane) and S45 (table) gave
-SIGNOFF PASS at every level. The figures below are from R3's own checks on
-those runs. The partitions' port budgets are the one own check that fails
-(``signoff/pending``).
+The release's layouts, its sign-off runs and the items that stay open are
+given in the README, section Status. The figures below are the ones that
+chip integration needs, each with the run that made it.
 
 =============================  ==========================================  =========================================
 Figure                         Value                                       Run
@@ -296,8 +293,7 @@ a domain is in reset its ports accept nothing. The *Yonne-QRR specification*
 full. The testbench runs ``reset_core``, ``reset_ref`` and ``reset_reg``
 assert each reset alone in mid-traffic or mid-access, with an access in the
 first cycle after it ends, and ``reset_random`` asserts them alone and
-together at the minimum length from random start states. All four pass in
-the bench of sign-off runs S44 to S46.
+together at the minimum length from random start states.
 
 ``core_rst_out_n`` is low whenever the core is in reset, from any cause:
 ``rst_core_n``, power-up until the PLL first locks, a loss of lock,
@@ -407,8 +403,7 @@ Estimates above).
 The block's power on the sustained workload is reported at sign-off. The
 specification limits its standard-cell power with all streams idle to 15%
 of that figure, which the block meets by gating the lanes' and the table's
-clocks at the root while they sleep (8.26% on T50 with L7 and B7, in
-release run R3).
+clocks at the root while they sleep (see `Measured at hand-off`_).
 
 Register port
 -------------

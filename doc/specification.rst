@@ -570,25 +570,8 @@ after a first global placement, and ``scan_out`` is ANDed with ``test_mode``,
 so it is constant in ``func``. The table has 10 chains because its synthesis
 gave 8,041 scan flops, 41 more than eight full chains hold. Each partition
 chain has a scan port of its own at the top, which adds the top's own 8 chains
-to make 50. The longest is 893 flops, so a full load takes 893 shifts (8.9 us
-at 100 MHz).
-
-The chains as stitched, from the scan shift check on each level's placed DEF
-(*Verification scripts*, section Scan shift):
-
-==============  ======  ==========  ======================  =========
-Level           Chains  Scan flops  Lengths                 Placement
-==============  ======  ==========  ======================  =========
-``qrr_lane``    8       7,138       892 (6), 893 (2)        P2
-``qrr_table``   10      8,041       804 (9), 805 (1)        P3
-``qrr_top``     8 own   4,027       640 (2), 641 (4), 89,   T3
-                                    94
-==============  ======  ==========  ======================  =========
-
-The top's own chains are not yet balanced within 10%. A chain stays within
-its clock tree, and the reference and register trees hold only about 90
-flops each, so their chains are short. That target is open (*Yonne-QRR
-floorplan*, section Scan).
+to make 50. The chains as stitched in the final layouts, with their lengths
+and ports, are given in the *Yonne-QRR integration notes*, section Scan.
 
 Levels and sizes
 ----------------
@@ -674,8 +657,7 @@ RTL freeze
 
 The RTL is frozen at commit 30f27b8 (the registered wake terms and the lane's
 port flops), the last change to ``rtl/``, together with the outlines above.
-Every level since has been built from it: lane layouts L4 and L5, table
-layouts B3 and B4, and top layouts T19 to T25. A later RTL change needs a
+Every layout since has been built from it. A later RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it in
 the *Yonne-QRR design review* table.
 
@@ -1186,60 +1168,6 @@ rest, and each is seen to fail once on a bad input.
 What has run
 ~~~~~~~~~~~~
 
-No level is routed yet, so every sign-off check that needs the routed layout
-waits for it. These checks exist and have run:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 56 24
-
-   * - Check
-     - Result
-     - Run
-   * - Bench
-     - All twelve runs pass on the RTL. ``workload`` gives
-       ``packet_interval_cycles`` 11.000 at ``aes_rounds_per_cycle`` 1.000,
-       against the goal of at most 12. ``long_packets`` takes 0.9998 ingress
-       beats for each cycle in which one is offered.
-     - sign-off ``bench`` at commit 23d3422
-   * - Protocol models
-     - Both pass, and each fails on two planted faults (see `Protocol
-       models`_).
-     - ``make model``
-   * - Scan shift
-     - Every chain of every level shifts in and out, 50 chains at the top.
-       A cut link and a tied scan enable in the lane each fail it.
-     - placed DEFs of runs P2, P3 and T3
-   * - Four-state
-     - No control output unknown after reset, on the RTL and on the
-       synthesized top. A slice valid without its reset fails it. A register
-       acknowledge without its reset survives on the RTL and is listed in
-       the *Verification scripts* document.
-     - RTL at commit 5286b2a
-   * - Floorplan
-     - The lane and the table meet every target. The top meets all but the
-       chain balance.
-     - runs P2 and P3, T3
-   * - Equivalence
-     - The placed and the synthesized lane are proved equal to the RTL,
-       from ``rst_n`` held for three clocks. CI runs it on every landing.
-     - ``make ci-flow``, run P4
-   * - Early sign-off
-     - lock, placement, exceptions, constrained and sdc pass at every level.
-     - placed DEFs of runs P2, P3 and T2
-
-These have not run yet:
-
-* Coverage, which runs from RTL freeze, and the mutant figures. Mutants run
-  in CI, and their figures are entered here with the run that gave them.
-* The bench on the synthesized and final netlists, which needs the final
-  netlist.
-* Flat timing, the idle power ratio, the IR sum and the PLL pin timing. These
-  scripts are not written yet and need the routed layout with its
-  parasitics.
-
-Placed timing is with ideal clocks and estimated wires, so it is a guide
-only. The lane has +43.9 ps (P4), the table -8.5 ps (P5) and the top
--540 ps (T3), and the top's failing paths are listed in the *Synthesis to
-placement* record. Figures that rest on the typical-only ``fakeram`` views
-are estimates.
+The layouts on record, the sign-off runs and the project's own checks that
+have run, with their results against the targets, are given in the README,
+section Status. Every run is listed in the *Runs* record.
