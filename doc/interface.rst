@@ -203,7 +203,7 @@ Core registers (``core_clk``), cleared by the core reset (except STATUS bit 1, w
 Address  Name                 Type  Fields
 =======  ===================  ====  ===========================================================
 0x0000   CAPABILITY           RO    [3:0] AES cycles per round, [7:4] lanes (4), [11:8] banks (4), [31:16] version 0x0001
-0x0004   CONTROL              RW    [3:0] lane enable (reset 0xF), [4] sleep enable (reset 1)
+0x0004   CONTROL              RW    [3:0] lane enable (reset 0xF), [4] sleep enable (reset 1, clearing it wakes every sleeping partition at once)
 0x0008   STATUS               RO    [0] PLL locked, [1] lock was lost (W1C), [2] table ready, [7:4] lane asleep, [8] table asleep
 0x0010   PKT_COUNT0..3        RO    packets sent on egress L (not drop markers), at 0x0010 + 4L
 0x0020   DROP_COUNT0..3       RO    drop markers sent on egress L, at 0x0020 + 4L
@@ -211,7 +211,7 @@ Address  Name                 Type  Fields
 0x0034   ACK_IGNORED_COUNT    RO    ACK frames ignored
 0x0038   ACK_COUNT            RO    ACK frames applied
 0x0100   TABLE_CMD            RW    write: [1:0] command (0 read, 1 write, 2 initialize), [25:16] connection; starts it.
-                                    read: [31] busy, [30] last command refused
+                                    read: [31] busy, [30] last command refused, the other bits 0
 0x0104   TABLE_FLAGS          RW    [4:0] DCID length, [8] connection valid, [9] connection error (RO), [10] acknowledged
 0x0110   TABLE_DCID0..4       RW    DCID bytes 0 to 19, at 0x0110 + 4k
 0x0130   TABLE_KEY0..3        RW    header-protection key bytes 0 to 15, at 0x0130 + 4k
@@ -228,13 +228,16 @@ Reference registers (``ref_clk``), cleared by ``rst_ref_n``:
 A write that changes ``PLL_CONFIG`` puts the core into reset at once, and the
 PLL pins follow two ``ref_clk`` cycles later. A write of the same value does
 nothing. The core leaves reset once the PLL's lock has been steady for four
-``ref_clk`` cycles. STATUS bit 1 is set whenever the core is held for the PLL
-after it has run (a loss of lock, a ``PLL_CONFIG`` change or ``rst_ref_n``),
-so software can see afterwards why the core was reset.
+``ref_clk`` cycles. STATUS bit 1 is set when the core is held for the PLL (a
+loss of lock, a ``PLL_CONFIG`` change or ``rst_ref_n``) after it has run since
+``rst_core_n`` was last released, so software can see afterwards why the core
+was reset. A hold that begins while ``rst_core_n`` is low does not set it.
 
 A lane whose enable bit is 0 finishes the packet it is taking and then takes
 no new one (its ingress ready stays low, and up to two beats wait in the top's
-slice) until the bit is set again.
+slice) until the bit is set again. That packet's request is granted only once
+every earlier sequence number has been granted, so it can wait for another
+disabled lane until that lane is enabled again.
 
 The counters are 32 bits and wrap. Table commands act on one connection
 atomically. A read copies the connection's whole state into the staging
@@ -242,20 +245,26 @@ registers (0x0104 to 0x014C). A write sets DCID, key, DCID length and the
 valid flag from the staging registers and leaves packet number, largest
 acknowledged and the error flag unchanged. An initialize is accepted only
 while the connection is invalid, and it writes every field from the staging
-registers, sets the valid flag and clears the error flag. An initialize of a
+registers, sets the valid flag and clears the error flag. With the
+acknowledged flag 0 the staged largest acknowledged must be 0, because a later
+ACK keeps the larger of it and the frame's value, and a stale value would make
+the packet numbers shorter than RFC 9000 allows. An initialize of a
 valid connection is refused and changes nothing. Staging writes are ignored
 while a command is busy, and command code 3 does nothing. A new command written while
-one is busy is ignored.
+one is busy is ignored. A command written before table ready (``STATUS`` bit
+2) stays busy and runs once table ready rises.
 
 Connection state
 ----------------
 
-A lane request whose packet number would exceed 2^60 - 1, or whose
-unacknowledged count (packet number minus largest acknowledged, or packet
-number plus one before any ACK) would reach 2^31, sets the connection's error
-flag, and that packet and every later one of the connection leave as drop
-markers. After every core reset the table writes zero into the whole state
-of all 1,024 connections before it accepts any stream or register access
+A lane request whose unacknowledged count (packet number minus largest
+acknowledged, or packet number plus one before any ACK) would reach 2^31 sets
+the connection's error flag, and that packet and every later one of the
+connection leave as drop markers. The request that gets packet number
+2^60 - 1 is sent and sets the error flag, and the next packet number stays
+2^60 - 1, so every later packet of the connection leaves as a drop marker.
+After every core reset the table writes zero into the whole state of all
+1,024 connections before it accepts any stream or register access
 (``STATUS`` table ready), so every connection is invalid with next packet
 number 0. Software sets every connection up again as a new session with a new
 key. A write that makes such a connection valid without an initialize starts
