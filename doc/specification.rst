@@ -256,9 +256,10 @@ Encoding limits
 
 The table enforces the limits of the packet-number encoding. An ACK whose
 Largest Acknowledged is at or above the next packet number is ignored and
-counted. A lane request whose unacknowledged count would reach 2^31, or whose
-packet number would pass 2^60 - 1, sets the connection's error flag, and that
-packet and all later ones of the connection leave as drop markers. Before any
+counted. A lane request whose unacknowledged count would reach 2^31 sets the
+connection's error flag, and that packet and all later ones of the connection
+leave as drop markers. The packet that gets number 2^60 - 1 is still sent and
+sets the flag, so every later one is dropped. Before any
 ACK the unacknowledged count is the packet number plus one. The lane uses L bytes
 while the count is below 2^(8L-1), which is the rule of RFC 9000 section 17.1
 (a range more than twice the count), so 4 bytes cover every count below 2^31
@@ -534,7 +535,9 @@ Two guards limit the damage when this rule is broken. Each ingress drops beats
 until one with the start-of-packet flag. A seal response whose tag does not
 match the oldest packet that the lane has at the AEAD engine, or that arrives
 when the lane has none there, is dropped whole and counted in
-``TAG_DROP_COUNT``. Tags are assigned in order modulo 16, and a lane's
+``TAG_DROP_COUNT``. A response that arrives while its lane sleeps waits at the
+port until the lane wakes, and is then dropped and counted. Each seal request
+takes the lane's next tag modulo 16 and a drop marker takes none. A lane's
 context FIFO has fewer than 16 entries, so the tags of its packets at the
 AEAD engine are distinct.
 
