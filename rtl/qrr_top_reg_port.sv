@@ -99,14 +99,23 @@ module qrr_top_reg_port (
     .q    (ref_in_reset)
   );
 
+  // Held access
+  // No reset here, because a target can still copy the held access for two
+  // of its own cycles after this port's reset has dropped the request. Only
+  // a new access loads it.
+  always_ff @(posedge clk) begin
+    if (rst_n && state == IDLE && reg_req) begin
+      held_write <= reg_write;
+      held_addr <= reg_addr[11:2];
+      held_wdata <= reg_wdata;
+    end
+  end
+
   // Access sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      held_write <= 1'b0;
       held_page <= '0;
-      held_addr <= '0;
-      held_wdata <= '0;
       core_req <= 1'b0;
       ref_req <= 1'b0;
       ack_q <= 1'b0;
@@ -115,10 +124,7 @@ module qrr_top_reg_port (
       case (state)
         IDLE: begin
           if (reg_req) begin
-            held_write <= reg_write;
             held_page <= reg_addr[15:12];
-            held_addr <= reg_addr[11:2];
-            held_wdata <= reg_wdata;
             state <= DECODE;
           end
         end
@@ -175,7 +181,9 @@ module qrr_top_reg_port (
           end
         end
 
-        // A reset that met the read data as it was taken is seen by now
+        // An acknowledge that a target's reset raised carries the data of an
+        // earlier access. The domain's reset enters this port's synchronizer
+        // before that acknowledge leaves the target, so it is seen by now.
         CHECK_CORE: begin
           if (core_in_reset) begin
             rdata_q <= '0;

@@ -3,7 +3,8 @@
 // it is seen; the access strobe follows one cycle later and the acknowledge
 // with the read data one cycle after that. The acknowledge is high from reset
 // until the request has been seen low, so the register port never starts an
-// access that this side could take for one it has given up on.
+// access that this side could take for one it has given up on. The read data
+// has no reset and changes only as the acknowledge rises.
 module qrr_top_reg_target #(
   parameter int ADDR_BITS = 10
 ) (
@@ -47,7 +48,6 @@ module qrr_top_reg_target #(
       access_addr <= '0;
       access_wdata <= '0;
       ack <= 1'b1;
-      ack_rdata <= '0;
     end else begin
       access <= 1'b0;
 
@@ -63,8 +63,16 @@ module qrr_top_reg_target #(
 
       if (access) begin
         ack <= 1'b1;
-        ack_rdata <= access_rdata;
       end
+    end
+  end
+
+  // Read data
+  // No reset, because the acknowledge stays high through this side's reset
+  // and the register port may be taking the data as the reset arrives
+  always_ff @(posedge clk) begin
+    if (rst_n && access) begin
+      ack_rdata <= access_rdata;
     end
   end
 
