@@ -76,4 +76,15 @@ module qrr_top_reg_target #(
     end
   end
 
+  // Crossing checks
+  // The held access must stay still from the edge at which the synchronizer
+  // may first have caught the request until it is copied. The read data must
+  // stay still while the acknowledge is high, this side's reset included.
+  held_access_stable: assert property (@(posedge clk) disable iff (!rst_n)
+    armed && req_sync && !ack && !access |-> $stable({req_write, req_addr, req_wdata})
+      && {req_write, req_addr, req_wdata} == $past({req_write, req_addr, req_wdata}, 2));
+
+  read_data_stable: assert property (@(posedge clk)
+    ack && $past(ack) |-> $stable(ack_rdata));
+
 endmodule

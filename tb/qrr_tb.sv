@@ -1832,6 +1832,7 @@ module qrr_tb;
     drain(40000);
     check_counters();
     check_connection(active[0]);
+    reg_crossing_sweep();
   endtask
 
   localparam int RESET_REG = 0;
@@ -2038,6 +2039,41 @@ module qrr_tb;
     check_counters();
   endtask
 
+  // Register crossings under reset, in steps finer than any clock's period across a whole transfer:
+  // rst_reg_n through a PLL_CONFIG write and a CAPABILITY read, and the core hold from rst_core_n and from
+  // rst_ref_n through a CAPABILITY read. Each outcome is checked here, and the register targets' own assertions
+  // check the held access and the read data at every step.
+  task automatic reg_crossing_sweep();
+    real core_transfer;
+    real write_transfer;
+    real relock;
+    real ignored_transfer;
+    real ignored_relock;
+    real start;
+    logic [31:0] data;
+    start = $realtime;
+    u_reg.read(CAPABILITY, data);
+    core_transfer = $realtime - start;
+    pll_write_across_reset(-1, 0.0, write_transfer, relock);
+    $display("qrr_tb: crossing sweep: core register read %.1f ns, PLL_CONFIG write %.1f ns (at %.0f ns)", core_transfer,
+             write_transfer, $realtime);
+    for (real offset = 0.0; offset <= write_transfer + 30.0; offset += 0.5)
+      pll_write_across_reset(RESET_REG, offset, ignored_transfer, ignored_relock);
+    for (real offset = 0.0; offset <= core_transfer + 30.0; offset += 0.25) register_across_reset(RESET_REG, 0, offset);
+    for (real offset = 0.0; offset <= core_transfer + 30.0; offset += 0.3) register_across_reset(RESET_CORE, 0, offset);
+    for (real offset = 0.0; offset <= core_transfer + 30.0; offset += 1.1) register_across_reset(RESET_REF, 0, offset);
+
+    // At a 4 ns core clock the core target's request synchronizer is still high well after the register port's
+    // reset has dropped the request
+    change_pll(32'h0000_0508);
+    start = $realtime;
+    u_reg.read(CAPABILITY, data);
+    core_transfer = $realtime - start;
+    for (real offset = 0.0; offset <= core_transfer + 30.0; offset += 0.25) register_across_reset(RESET_REG, 0, offset);
+    change_pll(PLL_CONFIG_RESET);
+    $display("qrr_tb: crossing sweep done at %.0f ns", $realtime);
+  endtask
+
   // A start flag in the middle of a packet: the broken packet leaves as a drop marker with its own sequence
   // number, and the flagged beat starts the next packet of the lane. The broken packets have a connection of their
   // own, because whether their request took a packet number is not specified.
@@ -2181,7 +2217,7 @@ module qrr_tb;
     seed_random(seed);
     self_test();
     $display("qrr_tb: run %s, seed %0d, ref_clk %.3f ns", test_name, seed, ref_period);
-    if (test_name == "reset_random") watchdog_ns = 800000.0;
+    if (test_name inside {"reset_reg", "reset_random"}) watchdog_ns = 800000.0;
     if (test_name == "reset_random") bring_up_one_by_one();
     else bring_up();
     if (!(test_name inside {"workload", "idle", "one_connection", "long_packets", "short_packets", "sleep_wake",
