@@ -99,12 +99,31 @@ module qrr_top_reg_port (
     .q    (ref_in_reset)
   );
 
-  // Held access
-  // No reset here, because a target can still copy the held access for two
-  // of its own cycles after this port's reset has dropped the request. Only
-  // a new access loads it.
+  // Quiet time after an unanswered request
+  // A target that caught a request just before it was dropped unanswered can
+  // still copy the held access two of its own cycles later, 192 ns at the
+  // slowest core clock that PLL_CONFIG allows. After this port's reset, or
+  // after a request dropped because its domain entered reset, no new access
+  // is taken for 63 cycles (315 ns).
+  logic [5:0] quiet;
+  logic       abandon;
+
+  assign abandon = (state == WAIT_CORE && !core_ack_sync && core_in_reset)
+                || (state == WAIT_REF && !ref_ack_sync && ref_in_reset);
+
   always_ff @(posedge clk) begin
-    if (rst_n && state == IDLE && reg_req) begin
+    if (!rst_n || abandon) begin
+      quiet <= '1;
+    end else if (quiet != '0) begin
+      quiet <= quiet - 6'd1;
+    end
+  end
+
+  // Held access
+  // No reset here, because a target can still copy it after this port's
+  // reset has dropped the request. Only a new access loads it.
+  always_ff @(posedge clk) begin
+    if (rst_n && state == IDLE && reg_req && quiet == '0) begin
       held_write <= reg_write;
       held_addr <= reg_addr[11:2];
       held_wdata <= reg_wdata;
@@ -123,7 +142,7 @@ module qrr_top_reg_port (
     end else begin
       case (state)
         IDLE: begin
-          if (reg_req) begin
+          if (reg_req && quiet == '0) begin
             held_page <= reg_addr[15:12];
             state <= DECODE;
           end

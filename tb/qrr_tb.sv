@@ -2070,6 +2070,14 @@ module qrr_tb;
     u_reg.read(CAPABILITY, data);
     core_transfer = $realtime - start;
     for (real offset = 0.0; offset <= core_transfer + 30.0; offset += 0.25) register_across_reset(RESET_REG, 0, offset);
+
+    // The slowest core clock that PLL_CONFIG allows (feedback divider 1, reference divider 15, 96 ns), where two
+    // core cycles outlast the port's reset and the next access together
+    change_pll(32'h0000_0f01);
+    start = $realtime;
+    u_reg.read(CAPABILITY, data);
+    core_transfer = $realtime - start;
+    for (real offset = 0.0; offset <= core_transfer + 100.0; offset += 7.3) register_across_reset(RESET_REG, 0, offset);
     change_pll(PLL_CONFIG_RESET);
     $display("qrr_tb: crossing sweep done at %.0f ns", $realtime);
   endtask
