@@ -317,7 +317,7 @@ domain, re-registered inside before use.
   drops every ready that it drives, and raises ``sleep_ack`` once its
   pipelines are empty. ``sleep_ack`` does not depend on ``idle``. The top
   closes the partition's clock gate only while ``sleep_ack`` is high. When
-  ``sleep_req`` falls (the gate is opened first), ``sleep_ack`` falls and the
+  ``sleep_req`` falls (the gate opens at the same edge), ``sleep_ack`` falls and the
   readies return on the next cycle. ``sleep_req`` may fall at any time,
   including before ``sleep_ack`` has risen.
 * Scan: ``scan_in`` and ``scan_out`` are the chain ends. In the RTL

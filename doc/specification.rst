@@ -387,7 +387,7 @@ never holds a stale ready:
    is registered beside its slice, because the slices sit away from the
    sleep controllers beside the gates in the south strip, so the term
    crosses the strip in a cycle of its own.
-4. The top opens the gate, then drops ``sleep_req``. The readies return on the
+4. The top opens the gate and drops ``sleep_req`` at the same edge. The readies return on the
    next cycle, and the first transfer waits at most 2 cycles after the
    registered term rises. The 8-cycle and
    7-cycle latency bounds include that wait.
@@ -511,7 +511,8 @@ fall of lock. The four-cycle wait assumes that lock falls within four
 the PLL's data must confirm. A lock output that stays high longer could end
 the hold before the PLL has settled.
 
-``STATUS`` bit 1 records a loss of lock after the first lock. It is cleared by
+``STATUS`` bit 1 records a hold for the PLL (a loss of lock, a ``PLL_CONFIG``
+change or ``rst_ref_n``) once the core has run. It is cleared by
 writing 1 and by ``rst_core_n`` only. The hold that the loss itself causes does
 not clear it, so software can read it once the core is back.
 
