@@ -2,8 +2,10 @@
 // response is in the header queue: the new header (first byte, DCID, truncated
 // packet number and any PADDING) is formed in one step and the payload is
 // realigned behind it with a byte shifter over the last two input beats. The
-// lead counter tells whether the next output beat needs a new input beat
-// first, so a packet whose header keeps its length passes at one beat a cycle.
+// lead counter tells how many input beats the next output beat still needs
+// first. A packet that starts with a lead takes its first beat in the flush
+// cycle of the packet before, so packets whose headers shrink follow one
+// another at one beat a cycle.
 module qrr_lane_rewrite
   import qrr_pkg::*;
 (
@@ -115,6 +117,7 @@ module qrr_lane_rewrite
   logic                          active;
   logic                          drop;
   logic signed [2:0]             lead;
+  logic                          primed;
   logic [3:0]                    shift;
   logic [4:0]                    header_end;
   logic [8*HEADER_BYTES-1:0]     header;
@@ -135,6 +138,13 @@ module qrr_lane_rewrite
   logic       consume;
   logic       finish;
   logic       flush_next;
+  logic       early_take;
+  logic       next_lead;
+  logic signed [2:0] lead_now;
+  logic [4:0] input_left;
+  logic [4:0] header_left;
+  logic       header_over;
+  logic [5:0] closing_bytes;
   logic [4:0] last_bytes;
   logic [4:0] tail_bytes;
 
@@ -144,9 +154,22 @@ module qrr_lane_rewrite
   assign end_in = beat_last || break_in;
   assign bytes_in = break_in ? 5'd0 : beat_bytes;
 
-  // Bytes of the final beat when it ends now, and bytes left for a flush
-  assign last_bytes = (bytes_in + 5'd15 - 5'(shift) == 5'd0) ? 5'd1 : (bytes_in + 5'd15 - 5'(shift));
-  assign tail_bytes = (bytes_in <= 5'(shift) + 5'd1) ? 5'd1 : (bytes_in - 5'(shift) - 5'd1);
+  // A packet primed in the flush cycle before has its first beat in already
+  assign lead_now = primed ? lead - 3'sd1 : lead;
+
+  // Closing bytes: the rest of the window, and never less than the rest of
+  // the new header. A break at lead 0 where the last output beat took every
+  // byte closes with an empty beat (tkeep 0). Above lead 0 the window runs a
+  // beat ahead of the output.
+  assign input_left = bytes_in + 5'd15 - 5'(shift);
+  assign header_left = (out_beat == 2'd0) ? header_end
+                     : ((out_beat == 2'd1 && header_end > 5'd16) ? header_end - 5'd16 : 5'd0);
+  assign header_over = (out_beat == 2'd0) && (header_end > 5'd16);
+  assign closing_bytes = (lead_now == 3'sd0 && input_left <= header_left) ? 6'(header_left)
+                       : ((lead_now != 3'sd0 && 6'(input_left) < 6'(header_left) + 6'd16) ? 6'(header_left) + 6'd16
+                       : 6'(input_left));
+  assign last_bytes = closing_bytes[4:0];
+  assign tail_bytes = 5'(closing_bytes - 6'd16);
 
   always_comb begin
     emit = 1'b0;
@@ -164,13 +187,13 @@ module qrr_lane_rewrite
       end else if (drop) begin
         consume = beat_valid;
         finish = beat_valid && end_in;
-      end else if (lead < 3'sd0) begin
+      end else if (lead_now < 3'sd0) begin
         emit = out_ready;
-      end else if (lead == 3'sd0) begin
+      end else if (lead_now == 3'sd0) begin
         emit = beat_valid && out_ready;
         consume = emit;
         if (end_in) begin
-          if (5'(shift) + 5'd1 >= bytes_in) begin
+          if (5'(shift) + 5'd1 >= bytes_in && !header_over) begin
             finish = emit;
             out_last = 1'b1;
             out_keep = 16'((17'd1 << last_bytes) - 17'd1);
@@ -186,6 +209,16 @@ module qrr_lane_rewrite
   end
 
   assign start = (!active || finish) && packet_valid && header_valid && !context_full;
+
+  // The flush beat needs only the older beat, so a next packet that starts
+  // with a lead takes its first beat in the same cycle. The head's lead is
+  // registered to keep the table and descriptor heads off beat_pop, and it is
+  // still the head's, since no packet starts while its flush is pending.
+  always_ff @(posedge clk) begin
+    next_lead <= packet_valid && header_valid && !strip[6];
+  end
+
+  assign early_take = flush && out_ready && next_lead && !context_full && beat_valid && !beat_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -212,21 +245,25 @@ module qrr_lane_rewrite
     if (start) begin
       drop <= header_drop;
       lead <= lead_start;
+      primed <= early_take;
       shift <= strip[3:0];
       header_end <= padded_length;
       header <= header_bytes;
       out_beat <= 2'd0;
       user <= {tag, new_header_length, header_pn, packet_conn};
       index <= context_index;
-      first_input <= 1'b1;
+      first_input <= !early_take;
     end else begin
       if (consume) begin
         first_input <= 1'b0;
       end
+      primed <= 1'b0;
       if (emit && !consume) begin
-        lead <= lead + 3'sd1;
+        lead <= lead_now + 3'sd1;
       end else if (consume && !emit) begin
-        lead <= lead - 3'sd1;
+        lead <= lead_now - 3'sd1;
+      end else begin
+        lead <= lead_now;
       end
       if (emit && out_beat != 2'd2) begin
         out_beat <= out_beat + 2'd1;
@@ -262,7 +299,7 @@ module qrr_lane_rewrite
 
   assign out_valid = emit;
   assign out_user = user;
-  assign beat_pop = consume && !break_in;
+  assign beat_pop = (consume && !break_in) || early_take;
   assign packet_pop = start;
   assign header_pop = start;
 
@@ -279,5 +316,11 @@ module qrr_lane_rewrite
   assign context_sent = finish;
 
   assign empty = !active;
+
+  property early_take_starts;
+    @(posedge clk) disable iff (rst)
+      early_take |-> start;
+  endproperty
+  assert property (early_take_starts);
 
 endmodule
