@@ -1014,6 +1014,92 @@ module qrr_tb;
     drain(40000);
     check_counters();
     expect_cut_through();
+    shrinking_headers();
+  endtask
+
+  // Lane 0 at full rate: low cycles of its ingress tready and seal_req tvalid while a rate case runs
+  bit rate_watch = 0;
+  longint ready_low_cycles [$];
+  longint request_low_cycles [$];
+
+  always @(posedge core_clk_out) begin
+    if (rate_watch && !in_tready[0]) ready_low_cycles.push_back(cycle);
+    if (rate_watch && !req_tvalid[0]) request_low_cycles.push_back(cycle);
+  end
+
+  function automatic int low_cycles_between(input longint low_cycles [$], input longint first, input longint last);
+    int count = 0;
+    foreach (low_cycles[k])
+      if (low_cycles[k] >= first && low_cycles[k] < last) count++;
+    return count;
+  endfunction
+
+  // Back-to-back packets of one shape on lane 0 alone. Over the steady window each packet must take its ingress
+  // beat count or the mask engine's cycles, whichever is more, with tready low only for that difference and
+  // seal_req tvalid low only where egress is shorter than ingress.
+  task automatic rate_case(input int c, input int old_dcid, input int old_pn, input int payload);
+    int count = 16;
+    int settle = 3;
+    int first = packets.size();
+    int old_header = 1 + old_dcid + old_pn;
+    int in_beats = (old_header + payload + 16 + 15) / 16;
+    int out_beats;
+    int goal = 2 + 10 * cycles_per_round;
+    int expected = (in_beats > goal) ? in_beats : goal;
+    int intervals = count - 1 - settle;
+    longint in_span;
+    longint out_span;
+    int ready_low;
+    int request_low;
+    ready_low_cycles.delete();
+    request_low_cycles.delete();
+    rate_watch = 1;
+    fork
+      for (int i = 0; i < count && !flush; i++) deal(c, 0, 19, payload, payload, old_dcid, old_pn, 0);
+    join_none
+    while (packets.size() < first + count) @(posedge core_clk_out);
+    drain(4000);
+    rate_watch = 0;
+    out_beats = (1 + current_state(c).dcid_length + packets[first].pn_length + payload + 16 + 15) / 16;
+    in_span = packets[first + count - 1].in_cycle - packets[first + settle].in_cycle;
+    out_span = packets[first + count - 1].seal_cycle - packets[first + settle].seal_cycle;
+    ready_low = low_cycles_between(ready_low_cycles, packets[first + settle].in_cycle,
+                                   packets[first + count - 1].in_cycle);
+    request_low = low_cycles_between(request_low_cycles, packets[first + settle].seal_cycle,
+                                     packets[first + count - 1].seal_cycle);
+    $display("qrr_tb: lane 0, %0d-byte header to %0d bytes, %0d beats to %0d: %.2f cycles a packet, tready low %0d and seal_req tvalid low %0d cycles in %0d packets",
+             old_header, 1 + current_state(c).dcid_length + packets[first].pn_length, in_beats, out_beats,
+             real'(in_span) / intervals, ready_low, request_low, intervals);
+    if (in_span != longint'(expected) * intervals || out_span != longint'(expected) * intervals)
+      fail($sformatf("lane 0, %0d-beat packets: %0d ingress and %0d seal_req cycles for %0d packets, expected %0d a packet",
+                     in_beats, in_span, out_span, intervals, expected));
+    if (ready_low != (expected - in_beats) * intervals)
+      fail($sformatf("lane 0, %0d-beat packets: ingress tready low %0d cycles in %0d packets, expected %0d", in_beats,
+                     ready_low, intervals, (expected - in_beats) * intervals));
+    if (request_low != (expected - out_beats) * intervals)
+      fail($sformatf("lane 0, %0d-beat packets leaving as %0d: seal_req tvalid low %0d cycles in %0d packets, expected %0d",
+                     in_beats, out_beats, request_low, intervals, (expected - out_beats) * intervals));
+  endtask
+
+  // Headers that shrink at the same beat count, each packet ending with a flush beat, and one that shrinks by over
+  // 16 bytes (two input beats before the first output beat) and loses a beat
+  task automatic shrinking_headers();
+    int eight = unused_connection(0);
+    int two = unused_connection(1);
+    quiet_partners();
+    cfg_ack_pct = 0;
+    cfg_aead_latency_min = 10;
+    cfg_aead_latency_max = 10;
+    u_reg.write(CONTROL, 32'h0f);
+    setup_connection(eight, 8, 1000, 0, 0);
+    setup_connection(two, 2, 1000, 0, 0);
+    rate_case(eight, 9, 4, 154);
+    rate_case(eight, 7, 4, 160);
+    rate_case(eight, 9, 3, 175);
+    rate_case(eight, 9, 4, 250);
+    rate_case(two, 20, 4, 146);
+    u_reg.write(CONTROL, 32'h1f);
+    check_counters();
   endtask
 
   // In every bank: packet number 2^60 - 1 and the refused packet after it, and ACKs whose Largest Acknowledged
@@ -2102,6 +2188,58 @@ module qrr_tb;
     check_counters();
   endtask
 
+  // A 5-byte captured header broken after its first beat, against a 2-byte header and 3 PADDING bytes, so that the
+  // first request beat takes every byte that entered. Then breaks after one to three beats against every captured
+  // header length, with new headers of 2 to 25 bytes. Every broken request must come and hold only its packet's
+  // bytes.
+  task automatic broken_requests();
+    int dcid_lengths [3] = '{0, 8, 20};
+    int checks = broken_checks;
+    int first = packets.size();
+    int swept = 1;
+    int short_header = unused_connection(2);
+    cfg_aead_cut_through = 0;
+    cfg_aead_latency_min = 4;
+    cfg_aead_latency_max = 12;
+    cfg_aead_stall_pct = 0;
+    cfg_bad_tag_pct = 0;
+    cfg_ingress_gap_pct = 0;
+    setup_connection(short_header, 0, 20, 0, 0);
+    void'(active.pop_back());
+    deal(short_header, 0, 19, 100, 100, 3, 1, 0);
+    packets[first].cut_beats = 1;
+    deal(active[random_range(0, active.size() - 1)], 0, 4, 1, 40, -1, -1, 0);
+
+    foreach (dcid_lengths[k]) begin
+      int broken = unused_connection(k % BANKS);
+      setup_connection(broken, dcid_lengths[k], 20, 0, 0);
+      void'(active.pop_back());
+      for (int header = 2; header <= 25; header++) begin
+        for (int cut = 1; cut <= 3; cut++) begin
+          int lane = swept % LANES;
+          int old_pn = (header >= 5) ? 1 + (header + cut) % 4 : header - 1;
+          int old_dcid = header - 1 - old_pn;
+          int id = packets.size();
+          if (old_dcid > 20) begin
+            old_pn = 4;
+            old_dcid = header - 5;
+          end
+          deal(broken, lane, 19, 100, 100, old_dcid, old_pn, 0);
+          packets[id].cut_beats = cut;
+          deal(active[random_range(0, active.size() - 1)], lane, 4, 1, 40, -1, -1, 0);
+          swept++;
+        end
+      end
+    end
+    drain(40000);
+    for (int id = first; id < packets.size(); id++)
+      if (packets[id].cut_beats > 0 && !packets[id].sealed)
+        fail($sformatf("broken packet seq %0d (%0d-byte header, cut after %0d beats) sent no seal request", id,
+                       ingress_header_length(id), packets[id].cut_beats));
+    $display("qrr_tb: %0d broken packets swept, %0d broken requests checked", swept, broken_checks - checks);
+    check_counters();
+  endtask
+
   task automatic run_guards();
     int invalid;
     logic [31:0] data;
@@ -2133,6 +2271,7 @@ module qrr_tb;
     start_flag_mid_packet();
     expect_cut_through();
     broken_at_full_context();
+    broken_requests();
   endtask
 
   // Design assertions

@@ -485,6 +485,59 @@ package qrr_tb_model_pkg;
     if (high < low) high = low;
   endfunction
 
+  // A broken packet's request: the new header and PADDING, then a prefix of the bytes that entered after the
+  // captured header before the break. These can run into the tag placeholder, which the lane cannot tell from
+  // payload without tlast. The PADDING count follows the payload that the lane saw, so every count that the
+  // padding rule allows for the encoded length is accepted. The last beat may be empty.
+  int broken_checks = 0;
+
+  function automatic void check_broken_seal(input int lane, input int id, input logic [127:0] data [$],
+                                            input logic [15:0] keep [$], input logic [SEAL_REQ_USER_BITS-1:0] user [$]);
+    int c = packets[id].connection;
+    int beats = data.size();
+    int header = user[0][SU_HLEN_LSB +: HLEN_BITS];
+    int entered = 16 * packets[id].cut_beats - ingress_header_length(id);
+    int length = 16 * (beats - 1);
+    bit matched = 0;
+    string bytes = "";
+
+    broken_checks++;
+    for (int b = 1; b < beats; b++)
+      if (user[b] !== user[0]) fail($sformatf("seal_req%0d seq %0d (broken): tuser changes in beat %0d", lane, id, b));
+    for (int b = 0; b < beats - 1; b++)
+      if (keep[b] !== 16'hffff)
+        fail($sformatf("seal_req%0d seq %0d (broken): tkeep %h in beat %0d before the last", lane, id, keep[b], b));
+    for (int k = 0; k < 16; k++) begin
+      if (keep[beats - 1][k]) length++;
+      if (k > 0 && keep[beats - 1][k] && !keep[beats - 1][k - 1])
+        fail($sformatf("seal_req%0d seq %0d (broken): last tkeep %h not contiguous", lane, id, keep[beats - 1]));
+    end
+    if (length == 0) fail($sformatf("seal_req%0d seq %0d (broken): request without a byte", lane, id));
+    if (entered < 0) entered = 0;
+
+    foreach (versions[c][v]) begin
+      static_state_t state = versions[c][v];
+      int n = header - 1 - state.dcid_length;
+      if (n < 1 || n > 4) continue;
+      for (int padding = 0; padding <= ((n < 4) ? 4 - n : 0) && !matched; padding++) begin
+        bit match = (length >= header + padding) && (length <= header + padding + entered);
+        for (int i = 0; i < length && match; i++) begin
+          logic [7:0] expected;
+          if (i < header) expected = rebuilt_byte(id, state, n, i);
+          else if (i < header + padding) expected = 8'h00;
+          else expected = ingress_byte(id, ingress_header_length(id) + i - header - padding);
+          if (data[i / 16][8 * (i % 16) +: 8] !== expected) match = 0;
+        end
+        matched = match;
+      end
+    end
+    if (!matched) begin
+      for (int i = 0; i < length; i++) bytes = {bytes, $sformatf(" %h", data[i / 16][8 * (i % 16) +: 8])};
+      fail($sformatf("seal_req%0d seq %0d conn %0d (broken after %0d beats, %0d bytes in after the header): %0d bytes%s are not the new header, PADDING and a prefix of what entered",
+                     lane, id, c, packets[id].cut_beats, entered, length, bytes));
+    end
+  endfunction
+
   // Seal request: compare with every state the grant may have seen
   function automatic void check_seal(input int lane, input logic [127:0] data [$], input logic [15:0] keep [$],
                                      input logic [SEAL_REQ_USER_BITS-1:0] user [$], input longint first_valid,
@@ -520,6 +573,7 @@ package qrr_tb_model_pkg;
       if (user[beats - 1][SU_CONN_LSB +: CONN_BITS] == 10'(packets[id].connection)
           && user[beats - 1][SU_PN_LSB +: PN_BITS] == 60'(packets[id].pn)) begin
         packets[id].sealed = 1;
+        check_broken_seal(lane, id, data, keep, user);
         return;
       end
       if (lane_seal[lane].size() == 0) begin

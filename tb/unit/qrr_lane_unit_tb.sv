@@ -906,6 +906,40 @@ module qrr_lane_unit_tb;
     if (measured > limit) fail($sformatf("%s: %0.2f cycles a packet, limit %0.2f", name, measured, limit));
   endtask
 
+  // First beats of the seal requests, and the cycles without a request beat, for the burst rate
+  int seal_starts [$];
+  int seal_idle_cycles [$];
+  bit seal_open = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && seal_req_tvalid && seal_req_tready) begin
+      if (!seal_open) seal_starts.push_back(cycle);
+      seal_open = !seal_req_tlast;
+    end
+    if (rst_n && !seal_req_tvalid) seal_idle_cycles.push_back(cycle);
+  end
+
+  // A burst into an empty lane, short enough that the context FIFO never fills, so that the rewrite alone sets
+  // the pace whatever the mask engine's speed: a request every ingress beat count, with no idle cycle between
+  // requests of the same beat count.
+  task automatic burst_run(input string name, input int packets, input int old_dcid_len, input int old_pn_len, input int payload, input int beats);
+    int span;
+    int idle;
+    seal_starts = {};
+    seal_idle_cycles = {};
+    for (int i = 0; i < packets; i++) begin
+      void'(send_packet(0, old_dcid_len, old_pn_len, payload, 0, 1'b0));
+    end
+    wait_drained(packets * 40 + 200);
+    span = seal_starts[packets - 1] - seal_starts[1];
+    idle = 0;
+    foreach (seal_idle_cycles[k]) begin
+      if (seal_idle_cycles[k] >= seal_starts[1] && seal_idle_cycles[k] < seal_starts[packets - 1]) idle++;
+    end
+    $display("FIGURE %s_burst_cycles %0.2f", name, real'(span) / real'(packets - 2));
+    if (span != beats * (packets - 2) || idle != 0) fail($sformatf("%s burst: %0d cycles and %0d without a request beat for %0d requests, expected %0d cycles a request", name, span, idle, packets - 2, beats));
+  endtask
+
   // Main sequence
   logic [127:0] result;
   int latency;
@@ -1047,6 +1081,15 @@ module qrr_lane_unit_tb;
     throughput_run("twelve_beat", 40, 8, 192 - 11 - 16, real'(2 + 10 * CYCLES));
     throughput_run("two_beat", 40, 8, 5, real'(2 + 10 * CYCLES));
     throughput_run("eighteen_beat", 30, 8, 288 - 11 - 16, (CYCLES == 1) ? 18.0 : 22.0);
+
+    // Headers that shrink by 1 or 2 bytes against a 10-byte header at the same beat count, so that every packet
+    // ends with a flush beat. The count stays under 128, which keeps the packet number at one byte.
+    setup_connection(0, 1'b1, 8, 64'd2000, 1'b1, 64'd1990);
+    throughput_run("twelve_beat_shrinking", 40, 9, 154, real'(2 + 10 * CYCLES));
+    throughput_run("eighteen_beat_shrinking", 30, 9, 250, (CYCLES == 1) ? 18.0 : 22.0);
+    burst_run("twelve_beat_shrinking", 6, 9, 1, 154, 12);
+    burst_run("thirteen_beat_shrinking", 6, 8, 3, 168, 13);
+    burst_run("eighteen_beat_shrinking", 5, 7, 4, 250, 18);
 
     // A disabled lane finishes the packet it has started and takes no other
     begin
