@@ -12,7 +12,8 @@ Byte and bit order
 Every stream carries bytes in wire order starting at bit 0: byte *k* of a beat
 is ``tdata[8k+7:8k]``. ``tkeep`` bit *k* qualifies byte *k*. Every beat is full
 (``tkeep`` all ones) except the last beat of a packet, whose ``tkeep`` is a
-contiguous run of ones starting at bit 0. Multi-byte protocol fields (packet
+contiguous run of ones starting at bit 0, or 0 where a broken packet's request
+on ``seal_reqL`` ends with an empty beat. Multi-byte protocol fields (packet
 numbers, varints) are big-endian on the wire, as in RFC 9000. A register
 field that holds bytes (DCID, key) holds byte 0 in bits [7:0] of its first
 word.
