@@ -93,3 +93,25 @@ four-state-rtl four-state-netlist: four-state-%: four-state-prepare
 	grep -q '^FOUR STATE PASS' $(FOUR_STATE)/$*.log
 
 .PHONY: four-state four-state-prepare four-state-rtl four-state-netlist
+
+# Lane unit bench
+# -----------------------------------------------------------------------------
+# The lane alone with the bench's own table, AEAD engine and MAC, once for
+# each mask engine setting (AES_CYCLES_PER_ROUND 1 and 2).
+UNIT_LANE := $(CHECKS)/unit_lane
+UNIT_LANE_FILES = $(CURDIR)/rtl/models/fakeregfile_64x64.sv \
+  $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('designs/qrr_lane.json'))['files']))")) \
+  $(CURDIR)/tb/unit/qrr_lane_unit_tb.sv
+
+unit-lane: unit-lane-1 unit-lane-2
+
+unit-lane-1 unit-lane-2: unit-lane-%:
+	rm -rf $(UNIT_LANE)/$*
+	mkdir -p $(UNIT_LANE)/$*
+	cd $(UNIT_LANE)/$* && $(CHECK_SIM) $(UNIT_LANE_FILES) --top qrr_lane_unit_tb -GCYCLES=$* > sim.log 2>&1 \
+	  || { tail -40 sim.log; exit 1; }
+	grep -E '^(FIGURE|BENCH)' $(UNIT_LANE)/$*/sim.log
+	! grep -q '^BENCH \(ERROR\|FAIL\)' $(UNIT_LANE)/$*/sim.log
+	grep -q '^BENCH PASS' $(UNIT_LANE)/$*/sim.log
+
+.PHONY: unit-lane unit-lane-1 unit-lane-2
