@@ -39,8 +39,9 @@ place: $(addprefix place-,$(LEVELS))
 # The bench, its mutants and coverage on the RTL, the lane through global
 # placement with its hard checks and the equivalence proof, the floorplan and
 # scan check, the early sign-off of every level's constraints, the lane's scan
-# shift and the four-state reset check. Each sign-off call has its own folder,
-# because a run empties the one it writes.
+# shift, the four-state reset check and the lane unit bench at both mask engine
+# settings. Each sign-off call has its own folder, because a run empties the
+# one it writes.
 #
 # make ci runs them as one parallel graph on CI_JOBS cores and keeps going
 # past a failure, so that every check reports, and fails if any of them did.
@@ -75,7 +76,7 @@ ci-early-qrr_top: place-qrr_lane place-qrr_table
 
 # The own simulations read the placed lane and the top's netlist
 ci-own: ci-flow ci-early-qrr_top
-	$(MAKE) --no-print-directory scan-shift-qrr_lane four-state
+	$(MAKE) --no-print-directory scan-shift-qrr_lane four-state unit-lane
 
 .PHONY: ci ci-function ci-early ci-early-qrr_lane ci-early-qrr_table ci-early-qrr_top ci-own
 
