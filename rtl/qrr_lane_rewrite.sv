@@ -3,9 +3,10 @@
 // packet number and any PADDING) is formed in one step and the payload is
 // realigned behind it with a byte shifter over the last two input beats. The
 // lead counter tells how many input beats the next output beat still needs
-// first. A packet that starts with a lead takes its first beat in the flush
-// cycle of the packet before, so packets whose headers shrink follow one
-// another at one beat a cycle.
+// first. A packet whose header shrinks or keeps its length takes its first
+// beat in the flush cycle of the packet before, so such packets follow one
+// another at one beat a cycle. A packet that keeps its length and starts that
+// way sends each older beat whole, one beat behind the input.
 module qrr_lane_rewrite
   import qrr_pkg::*;
 (
@@ -118,13 +119,14 @@ module qrr_lane_rewrite
   logic                          drop;
   logic signed [2:0]             lead;
   logic                          primed;
+  logic                          whole;
   logic [3:0]                    shift;
   logic [4:0]                    header_end;
   logic [8*HEADER_BYTES-1:0]     header;
   logic [1:0]                    out_beat;
   logic                          flush;
   logic [4:0]                    flush_bytes;
-  logic [127:8]                  previous;
+  logic [127:0]                  previous;
   logic [SEAL_REQ_USER_BITS-1:0] user;
   logic [2:0]                    index;
   logic [TAG_BITS-1:0]           tag;
@@ -140,8 +142,10 @@ module qrr_lane_rewrite
   logic       flush_next;
   logic       early_take;
   logic       next_lead;
+  logic       next_keep;
   logic signed [2:0] lead_now;
-  logic [4:0] input_left;
+  logic [4:0] room;
+  logic [5:0] input_left;
   logic [4:0] header_left;
   logic       header_over;
   logic [5:0] closing_bytes;
@@ -157,17 +161,19 @@ module qrr_lane_rewrite
   // A packet primed in the flush cycle before has its first beat in already
   assign lead_now = primed ? lead - 3'sd1 : lead;
 
-  // Closing bytes: the rest of the window, and never less than the rest of
-  // the new header. A break at lead 0 where the last output beat took every
-  // byte closes with an empty beat (tkeep 0). Above lead 0 the window runs a
-  // beat ahead of the output.
-  assign input_left = bytes_in + 5'd15 - 5'(shift);
+  // Closing bytes: what is left in the window, but never less than the rest
+  // of the new header. A break where the last output beat took every byte
+  // closes with an empty beat (tkeep 0). Room is the bytes of the current
+  // input beat that still fit in this output beat. Above lead 0 the window
+  // runs a beat ahead of the output.
+  assign room = whole ? 5'd0 : 5'(shift) + 5'd1;
+  assign input_left = 6'(bytes_in) + 6'd16 - 6'(room);
   assign header_left = (out_beat == 2'd0) ? header_end
                      : ((out_beat == 2'd1 && header_end > 5'd16) ? header_end - 5'd16 : 5'd0);
   assign header_over = (out_beat == 2'd0) && (header_end > 5'd16);
-  assign closing_bytes = (lead_now == 3'sd0 && input_left <= header_left) ? 6'(header_left)
-                       : ((lead_now != 3'sd0 && 6'(input_left) < 6'(header_left) + 6'd16) ? 6'(header_left) + 6'd16
-                       : 6'(input_left));
+  assign closing_bytes = (lead_now == 3'sd0 && input_left <= 6'(header_left)) ? 6'(header_left)
+                       : ((lead_now != 3'sd0 && input_left < 6'(header_left) + 6'd16) ? 6'(header_left) + 6'd16
+                       : input_left);
   assign last_bytes = closing_bytes[4:0];
   assign tail_bytes = 5'(closing_bytes - 6'd16);
 
@@ -193,7 +199,7 @@ module qrr_lane_rewrite
         emit = beat_valid && out_ready;
         consume = emit;
         if (end_in) begin
-          if (5'(shift) + 5'd1 >= bytes_in && !header_over) begin
+          if (room >= bytes_in && !header_over) begin
             finish = emit;
             out_last = 1'b1;
             out_keep = 16'((17'd1 << last_bytes) - 17'd1);
@@ -211,11 +217,13 @@ module qrr_lane_rewrite
   assign start = (!active || finish) && packet_valid && header_valid && !context_full;
 
   // The flush beat needs only the older beat, so a next packet that starts
-  // with a lead takes its first beat in the same cycle. The head's lead is
-  // registered to keep the table and descriptor heads off beat_pop, and it is
-  // still the head's, since no packet starts while its flush is pending.
+  // with a lead, or keeps its length and then runs whole, takes its first beat
+  // in the same cycle. The head's lead is registered to keep the table and
+  // descriptor heads off beat_pop, and it is still the head's, since no
+  // packet starts while its flush is pending.
   always_ff @(posedge clk) begin
-    next_lead <= packet_valid && header_valid && !strip[6];
+    next_lead <= packet_valid && header_valid && (strip >= -7'sd1);
+    next_keep <= (strip == -7'sd1);
   end
 
   assign early_take = flush && out_ready && next_lead && !context_full && beat_valid && !beat_last;
@@ -245,7 +253,8 @@ module qrr_lane_rewrite
     if (start) begin
       drop <= header_drop;
       lead <= lead_start;
-      primed <= early_take;
+      primed <= early_take && !next_keep;
+      whole <= early_take && next_keep;
       shift <= strip[3:0];
       header_end <= padded_length;
       header <= header_bytes;
@@ -273,7 +282,7 @@ module qrr_lane_rewrite
       flush_bytes <= tail_bytes;
     end
     if (beat_pop) begin
-      previous <= beat_data[127:8];
+      previous <= beat_data;
     end
   end
 
@@ -281,13 +290,14 @@ module qrr_lane_rewrite
   logic [247:0] window;
   logic [127:0] shifted;
 
-  // Byte 0 of the older beat is never needed, since the offset is 1 to 16
-  assign window = {beat_data, previous};
+  // Byte 0 of the older beat goes out only in a whole packet, since the
+  // shifter's offset is 1 to 16
+  assign window = {beat_data, previous[127:8]};
   assign shifted = 128'(window >> (8 * 32'(shift)));
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      out_data[8 * i +: 8] = shifted[8 * i +: 8];
+      out_data[8 * i +: 8] = whole ? previous[8 * i +: 8] : shifted[8 * i +: 8];
       if (out_beat == 2'd0 && 5'(i) < header_end) begin
         out_data[8 * i +: 8] = header[8 * i +: 8];
       end
