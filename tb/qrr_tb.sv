@@ -1034,14 +1034,16 @@ module qrr_tb;
     return count;
   endfunction
 
-  // Back-to-back packets of one shape on lane 0 alone. Over the steady window each packet must take its ingress
-  // beat count or the mask engine's cycles, whichever is more, with tready low only for that difference and
-  // seal_req tvalid low only where egress is shorter than ingress.
-  task automatic rate_case(input int c, input int old_dcid, input int old_pn, input int payload);
+  // Back-to-back packets on lane 0 alone, of one beat count in and one out, whose old DCID length may change
+  // from even to odd packets. Over the steady window each packet must take its ingress beat count or the mask
+  // engine's cycles, whichever is more, with tready low only for that difference and seal_req tvalid low only
+  // where egress is shorter than ingress.
+  task automatic rate_case(input int c, input int old_dcid, input int odd_dcid, input int old_pn, input int payload);
     int count = 16;
     int settle = 3;
     int first = packets.size();
     int old_header = 1 + old_dcid + old_pn;
+    int odd_header = 1 + odd_dcid + old_pn;
     int in_beats = (old_header + payload + 16 + 15) / 16;
     int out_beats;
     int goal = 2 + 10 * cycles_per_round;
@@ -1055,7 +1057,8 @@ module qrr_tb;
     request_low_cycles.delete();
     rate_watch = 1;
     fork
-      for (int i = 0; i < count && !flush; i++) deal(c, 0, 19, payload, payload, old_dcid, old_pn, 0);
+      for (int i = 0; i < count && !flush; i++)
+        deal(c, 0, 19, payload, payload, (i % 2 == 0) ? old_dcid : odd_dcid, old_pn, 0);
     join_none
     while (packets.size() < first + count) @(posedge core_clk_out);
     drain(4000);
@@ -1067,8 +1070,8 @@ module qrr_tb;
                                    packets[first + count - 1].in_cycle);
     request_low = low_cycles_between(request_low_cycles, packets[first + settle].seal_cycle,
                                      packets[first + count - 1].seal_cycle);
-    $display("qrr_tb: lane 0, %0d-byte header to %0d bytes, %0d beats to %0d: %.2f cycles a packet, tready low %0d and seal_req tvalid low %0d cycles in %0d packets",
-             old_header, 1 + current_state(c).dcid_length + packets[first].pn_length, in_beats, out_beats,
+    $display("qrr_tb: lane 0, %0d and %0d-byte headers to %0d bytes, %0d beats to %0d: %.2f cycles a packet, tready low %0d and seal_req tvalid low %0d cycles in %0d packets",
+             old_header, odd_header, 1 + current_state(c).dcid_length + packets[first].pn_length, in_beats, out_beats,
              real'(in_span) / intervals, ready_low, request_low, intervals);
     if (in_span != longint'(expected) * intervals || out_span != longint'(expected) * intervals)
       fail($sformatf("lane 0, %0d-beat packets: %0d ingress and %0d seal_req cycles for %0d packets, expected %0d a packet",
@@ -1081,8 +1084,9 @@ module qrr_tb;
                      in_beats, out_beats, request_low, intervals, (expected - out_beats) * intervals));
   endtask
 
-  // Headers that shrink at the same beat count, each packet ending with a flush beat, and one that shrinks by over
-  // 16 bytes (two input beats before the first output beat) and loses a beat
+  // Headers that shrink at the same beat count, each packet ending with a flush beat, shrinking and same-length
+  // headers in turn, and a header that shrinks by over 16 bytes (two input beats before the first output beat)
+  // and loses a beat
   task automatic shrinking_headers();
     int eight = unused_connection(0);
     int two = unused_connection(1);
@@ -1093,11 +1097,12 @@ module qrr_tb;
     u_reg.write(CONTROL, 32'h0f);
     setup_connection(eight, 8, 1000, 0, 0);
     setup_connection(two, 2, 1000, 0, 0);
-    rate_case(eight, 9, 4, 154);
-    rate_case(eight, 7, 4, 160);
-    rate_case(eight, 9, 3, 175);
-    rate_case(eight, 9, 4, 250);
-    rate_case(two, 20, 4, 146);
+    rate_case(eight, 9, 9, 4, 154);
+    rate_case(eight, 7, 7, 4, 160);
+    rate_case(eight, 9, 9, 3, 175);
+    rate_case(eight, 9, 9, 4, 250);
+    rate_case(eight, 9, 6, 4, 154);
+    rate_case(two, 20, 20, 4, 146);
     u_reg.write(CONTROL, 32'h1f);
     check_counters();
   endtask

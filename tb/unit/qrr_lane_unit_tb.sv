@@ -921,14 +921,14 @@ module qrr_lane_unit_tb;
 
   // A burst into an empty lane, short enough that the context FIFO never fills, so that the rewrite alone sets
   // the pace whatever the mask engine's speed: a request every ingress beat count, with no idle cycle between
-  // requests of the same beat count.
-  task automatic burst_run(input string name, input int packets, input int old_dcid_len, input int old_pn_len, input int payload, input int beats);
+  // requests of the same beat count. Odd packets may take another old DCID length.
+  task automatic burst_run(input string name, input int packets, input int old_dcid_len, input int odd_dcid_len, input int old_pn_len, input int payload, input int beats);
     int span;
     int idle;
     seal_starts = {};
     seal_idle_cycles = {};
     for (int i = 0; i < packets; i++) begin
-      void'(send_packet(0, old_dcid_len, old_pn_len, payload, 0, 1'b0));
+      void'(send_packet(0, (i % 2 == 0) ? old_dcid_len : odd_dcid_len, old_pn_len, payload, 0, 1'b0));
     end
     wait_drained(packets * 40 + 200);
     span = seal_starts[packets - 1] - seal_starts[1];
@@ -1087,9 +1087,14 @@ module qrr_lane_unit_tb;
     setup_connection(0, 1'b1, 8, 64'd2000, 1'b1, 64'd1990);
     throughput_run("twelve_beat_shrinking", 40, 9, 154, real'(2 + 10 * CYCLES));
     throughput_run("eighteen_beat_shrinking", 30, 9, 250, (CYCLES == 1) ? 18.0 : 22.0);
-    burst_run("twelve_beat_shrinking", 6, 9, 1, 154, 12);
-    burst_run("thirteen_beat_shrinking", 6, 8, 3, 168, 13);
-    burst_run("eighteen_beat_shrinking", 5, 7, 4, 250, 18);
+    burst_run("twelve_beat_shrinking", 6, 9, 9, 1, 154, 12);
+    burst_run("thirteen_beat_shrinking", 6, 8, 8, 3, 168, 13);
+    burst_run("eighteen_beat_shrinking", 5, 7, 7, 4, 250, 18);
+
+    // Shrinking and same-length headers in turn: a same-length packet after a flush is taken whole, one beat
+    // behind the input, so the lane keeps its rate across both changes
+    burst_run("twelve_beat_mixed", 8, 9, 8, 1, 154, 12);
+    burst_run("eighteen_beat_mixed", 6, 7, 5, 4, 250, 18);
 
     // A disabled lane finishes the packet it has started and takes no other
     begin
