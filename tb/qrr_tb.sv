@@ -1034,18 +1034,12 @@ module qrr_tb;
     return count;
   endfunction
 
-  // Back-to-back packets on lane 0 alone, of one beat count in and one out, whose old DCID length may change
-  // from even to odd packets. Over the steady window each packet must take its ingress beat count or the mask
-  // engine's cycles, whichever is more, with tready low only for that difference and seal_req tvalid low only
-  // where egress is shorter than ingress.
-  task automatic rate_case(input int c, input int old_dcid, input int odd_dcid, input int old_pn, input int payload);
-    int count = 16;
+  // Steady window of a rate case on lane 0, from packet first + 3 to the last: each packet must take its ingress
+  // beat count or the mask engine's cycles, whichever is more, with tready low only for that difference and
+  // seal_req tvalid low only where egress is shorter than ingress
+  task automatic rate_window(input int first, input int count, input int in_beats, input int out_beats,
+                             input string label);
     int settle = 3;
-    int first = packets.size();
-    int old_header = 1 + old_dcid + old_pn;
-    int odd_header = 1 + odd_dcid + old_pn;
-    int in_beats = (old_header + payload + 16 + 15) / 16;
-    int out_beats;
     int goal = 2 + 10 * cycles_per_round;
     int expected = (in_beats > goal) ? in_beats : goal;
     int intervals = count - 1 - settle;
@@ -1053,6 +1047,35 @@ module qrr_tb;
     longint out_span;
     int ready_low;
     int request_low;
+    in_span = packets[first + count - 1].in_cycle - packets[first + settle].in_cycle;
+    out_span = packets[first + count - 1].seal_cycle - packets[first + settle].seal_cycle;
+    ready_low = low_cycles_between(ready_low_cycles, packets[first + settle].in_cycle,
+                                   packets[first + count - 1].in_cycle);
+    request_low = low_cycles_between(request_low_cycles, packets[first + settle].seal_cycle,
+                                     packets[first + count - 1].seal_cycle);
+    $display("qrr_tb: lane 0, %s, %0d beats to %0d: %.2f cycles a packet, tready low %0d and seal_req tvalid low %0d cycles in %0d packets",
+             label, in_beats, out_beats, real'(in_span) / intervals, ready_low, request_low, intervals);
+    if (in_span != longint'(expected) * intervals || out_span != longint'(expected) * intervals)
+      fail($sformatf("lane 0, %s: %0d ingress and %0d seal_req cycles for %0d packets, expected %0d a packet",
+                     label, in_span, out_span, intervals, expected));
+    if (ready_low != (expected - in_beats) * intervals)
+      fail($sformatf("lane 0, %s: ingress tready low %0d cycles in %0d packets, expected %0d", label, ready_low,
+                     intervals, (expected - in_beats) * intervals));
+    if (request_low != (expected - out_beats) * intervals)
+      fail($sformatf("lane 0, %s, leaving as %0d beats: seal_req tvalid low %0d cycles in %0d packets, expected %0d",
+                     label, out_beats, request_low, intervals, (expected - out_beats) * intervals));
+  endtask
+
+  // Back-to-back packets on lane 0 alone, of one beat count in and one out, whose old DCID length may change
+  // from even to odd packets
+  task automatic rate_case(input int c, input int old_dcid, input int odd_dcid, input int old_pn, input int payload);
+    int count = 16;
+    int first = packets.size();
+    int old_header = 1 + old_dcid + old_pn;
+    int odd_header = 1 + odd_dcid + old_pn;
+    int in_beats = (old_header + payload + 16 + 15) / 16;
+    int new_header;
+    int out_beats;
     ready_low_cycles.delete();
     request_low_cycles.delete();
     rate_watch = 1;
@@ -1063,33 +1086,58 @@ module qrr_tb;
     while (packets.size() < first + count) @(posedge core_clk_out);
     drain(4000);
     rate_watch = 0;
-    out_beats = (1 + current_state(c).dcid_length + packets[first].pn_length + payload + 16 + 15) / 16;
-    in_span = packets[first + count - 1].in_cycle - packets[first + settle].in_cycle;
-    out_span = packets[first + count - 1].seal_cycle - packets[first + settle].seal_cycle;
-    ready_low = low_cycles_between(ready_low_cycles, packets[first + settle].in_cycle,
-                                   packets[first + count - 1].in_cycle);
-    request_low = low_cycles_between(request_low_cycles, packets[first + settle].seal_cycle,
-                                     packets[first + count - 1].seal_cycle);
-    $display("qrr_tb: lane 0, %0d and %0d-byte headers to %0d bytes, %0d beats to %0d: %.2f cycles a packet, tready low %0d and seal_req tvalid low %0d cycles in %0d packets",
-             old_header, odd_header, 1 + current_state(c).dcid_length + packets[first].pn_length, in_beats, out_beats,
-             real'(in_span) / intervals, ready_low, request_low, intervals);
-    if (in_span != longint'(expected) * intervals || out_span != longint'(expected) * intervals)
-      fail($sformatf("lane 0, %0d-beat packets: %0d ingress and %0d seal_req cycles for %0d packets, expected %0d a packet",
-                     in_beats, in_span, out_span, intervals, expected));
-    if (ready_low != (expected - in_beats) * intervals)
-      fail($sformatf("lane 0, %0d-beat packets: ingress tready low %0d cycles in %0d packets, expected %0d", in_beats,
-                     ready_low, intervals, (expected - in_beats) * intervals));
-    if (request_low != (expected - out_beats) * intervals)
-      fail($sformatf("lane 0, %0d-beat packets leaving as %0d: seal_req tvalid low %0d cycles in %0d packets, expected %0d",
-                     in_beats, out_beats, request_low, intervals, (expected - out_beats) * intervals));
+    new_header = 1 + current_state(c).dcid_length + packets[first].pn_length;
+    out_beats = (new_header + payload + 16 + 15) / 16;
+    rate_window(first, count, in_beats, out_beats,
+                $sformatf("%0d and %0d-byte headers to %0d bytes", old_header, odd_header, new_header));
+  endtask
+
+  // Back-to-back packets on lane 0 alone, each of the given beat count in and out, with captured and new header
+  // lengths drawn at random from every pair that keeps that count
+  task automatic rate_mix(input int choices [$], input int beats, input int count);
+    int first = packets.size();
+    ready_low_cycles.delete();
+    request_low_cycles.delete();
+    rate_watch = 1;
+    fork
+      for (int i = 0; i < count && !flush; i++) begin
+        int c = choices[random_range(0, choices.size() - 1)];
+        int new_header = 1 + current_state(c).dcid_length
+                         + pn_length(connections[c].next_pn, connections[c].acked, connections[c].largest);
+        int old_dcid;
+        int old_pn;
+        int old_header;
+        int shorter;
+        int longer;
+        do begin
+          old_dcid = random_range(0, 20);
+          old_pn = random_range(1, 4);
+          old_header = 1 + old_dcid + old_pn;
+        end while (old_header - new_header > 15 || new_header - old_header > 15);
+        shorter = (old_header < new_header) ? old_header : new_header;
+        longer = (old_header > new_header) ? old_header : new_header;
+        deal(c, 0, 19, 16 * beats - 31 - shorter, 16 * beats - 16 - longer, old_dcid, old_pn, 0);
+      end
+    join_none
+    while (packets.size() < first + count) @(posedge core_clk_out);
+    drain(4000);
+    rate_watch = 0;
+    for (int id = first; id < first + count; id++)
+      if ((ingress_length(id) + 15) / 16 != beats
+          || (rebuilt_length(id, current_state(packets[id].connection).dcid_length, packets[id].pn_length) + 15) / 16
+             != beats)
+        fail($sformatf("bench: mixed-header packet %0d is not %0d beats in and out", id, beats));
+    rate_window(first, count, beats, beats, "random header lengths");
   endtask
 
   // Headers that shrink at the same beat count, each packet ending with a flush beat, shrinking and same-length
-  // headers in turn, and a header that shrinks by over 16 bytes (two input beats before the first output beat)
-  // and loses a beat
+  // headers in turn, a header that shrinks by over 16 bytes (two input beats before the first output beat) and
+  // loses a beat, and shrinking and growing headers mixed at one beat count
   task automatic shrinking_headers();
     int eight = unused_connection(0);
     int two = unused_connection(1);
+    int twenty = unused_connection(2);
+    int fourteen = unused_connection(3);
     quiet_partners();
     cfg_ack_pct = 0;
     cfg_aead_latency_min = 10;
@@ -1103,6 +1151,13 @@ module qrr_tb;
     rate_case(eight, 9, 9, 4, 250);
     rate_case(eight, 9, 6, 4, 154);
     rate_case(two, 20, 20, 4, 146);
+
+    // Shrinking and growing headers at one beat count, in turn and at random
+    rate_case(eight, 9, 4, 4, 154);
+    rate_case(eight, 4, 9, 4, 154);
+    setup_connection(twenty, 20, 1000, 0, 0);
+    setup_connection(fourteen, 14, 1000, 0, 0);
+    rate_mix('{eight, two, twenty, fourteen}, 12, 40);
     u_reg.write(CONTROL, 32'h1f);
     check_counters();
   endtask

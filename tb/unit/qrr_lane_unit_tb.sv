@@ -922,14 +922,9 @@ module qrr_lane_unit_tb;
   // A burst into an empty lane, short enough that the context FIFO never fills, so that the rewrite alone sets
   // the pace whatever the mask engine's speed: a request every ingress beat count, with no idle cycle between
   // requests of the same beat count. Odd packets may take another old DCID length.
-  task automatic burst_run(input string name, input int packets, input int old_dcid_len, input int odd_dcid_len, input int old_pn_len, input int payload, input int beats);
+  task automatic burst_check(input string name, input int packets, input int beats);
     int span;
     int idle;
-    seal_starts = {};
-    seal_idle_cycles = {};
-    for (int i = 0; i < packets; i++) begin
-      void'(send_packet(0, (i % 2 == 0) ? old_dcid_len : odd_dcid_len, old_pn_len, payload, 0, 1'b0));
-    end
     wait_drained(packets * 40 + 200);
     span = seal_starts[packets - 1] - seal_starts[1];
     idle = 0;
@@ -938,6 +933,44 @@ module qrr_lane_unit_tb;
     end
     $display("FIGURE %s_burst_cycles %0.2f", name, real'(span) / real'(packets - 2));
     if (span != beats * (packets - 2) || idle != 0) fail($sformatf("%s burst: %0d cycles and %0d without a request beat for %0d requests, expected %0d cycles a request", name, span, idle, packets - 2, beats));
+  endtask
+
+  task automatic burst_run(input string name, input int packets, input int old_dcid_len, input int odd_dcid_len, input int old_pn_len, input int payload, input int beats);
+    seal_starts = {};
+    seal_idle_cycles = {};
+    for (int i = 0; i < packets; i++) begin
+      void'(send_packet(0, (i % 2 == 0) ? old_dcid_len : odd_dcid_len, old_pn_len, payload, 0, 1'b0));
+    end
+    burst_check(name, packets, beats);
+  endtask
+
+  // Bursts as above, each packet of the given beat count in and out, with captured and new header lengths drawn
+  // at random from every pair that keeps that count. The connections carry one-byte packet numbers.
+  task automatic burst_mix(input string name, input int connections [$], input int bursts, input int packets, input int beats);
+    for (int burst = 0; burst < bursts; burst++) begin
+      seal_starts = {};
+      seal_idle_cycles = {};
+      for (int i = 0; i < packets; i++) begin
+        int conn;
+        int new_len;
+        int old_dcid_len;
+        int old_pn_len;
+        int old_len;
+        int shorter;
+        int longer;
+        conn = connections[$urandom_range(connections.size() - 1, 0)];
+        new_len = 2 + conn_dcid_len[conn];
+        do begin
+          old_dcid_len = $urandom_range(20, 0);
+          old_pn_len = $urandom_range(4, 1);
+          old_len = 1 + old_dcid_len + old_pn_len;
+        end while (old_len - new_len > 15 || new_len - old_len > 15);
+        shorter = (old_len < new_len) ? old_len : new_len;
+        longer = (old_len > new_len) ? old_len : new_len;
+        void'(send_packet(conn, old_dcid_len, old_pn_len, $urandom_range(16 * beats - 16 - longer, 16 * beats - 31 - shorter), 0, 1'b0));
+      end
+      burst_check($sformatf("%s_%0d", name, burst), packets, beats);
+    end
   endtask
 
   // Main sequence
@@ -1095,6 +1128,16 @@ module qrr_lane_unit_tb;
     // behind the input, so the lane keeps its rate across both changes
     burst_run("twelve_beat_mixed", 8, 9, 8, 1, 154, 12);
     burst_run("eighteen_beat_mixed", 6, 7, 5, 4, 250, 18);
+
+    // Shrinking and growing headers at one beat count, in turn and at random
+    setup_connection(0, 1'b1, 8, 64'd3000, 1'b1, 64'd2999);
+    setup_connection(2, 1'b1, 0, 64'd3000, 1'b1, 64'd2999);
+    setup_connection(3, 1'b1, 20, 64'd3000, 1'b1, 64'd2999);
+    setup_connection(4, 1'b1, 14, 64'd3000, 1'b1, 64'd2999);
+    burst_run("twelve_beat_shrink_grow", 8, 9, 6, 1, 154, 12);
+    burst_run("twelve_beat_grow_shrink", 8, 6, 9, 1, 154, 12);
+    burst_run("eighteen_beat_shrink_grow", 6, 7, 3, 4, 250, 18);
+    burst_mix("twelve_beat_random", '{0, 2, 3, 4}, 6, 8, 12);
 
     // A disabled lane finishes the packet it has started and takes no other
     begin
