@@ -3,10 +3,12 @@
 // packet number and any PADDING) is formed in one step and the payload is
 // realigned behind it with a byte shifter over the last two input beats. The
 // lead counter tells how many input beats the next output beat still needs
-// first. A packet whose header shrinks or keeps its length takes its first
-// beat in the flush cycle of the packet before, so such packets follow one
-// another at one beat a cycle. A packet that keeps its length and starts that
-// way sends each older beat whole, one beat behind the input.
+// first. A packet that grows by less than 16 bytes, keeps its length or
+// shrinks takes its first beat in the flush cycle of the packet before, so
+// such packets follow one another at one beat a cycle. One that needs no lead
+// runs lagged, whether it starts that way or takes its first beat alone after
+// idle or a flush: its output trails the input by a beat, the shifter reads
+// the two registered beats, and it ends with a flush too.
 module qrr_lane_rewrite
   import qrr_pkg::*;
 (
@@ -119,14 +121,20 @@ module qrr_lane_rewrite
   logic                          drop;
   logic signed [2:0]             lead;
   logic                          primed;
-  logic                          whole;
+  logic                          fresh;
+  logic                          lagged;
+  logic                          held_whole;
+  logic [3:0]                    older_bytes;
+  logic [4:0]                    room;
   logic [3:0]                    shift;
   logic [4:0]                    header_end;
   logic [8*HEADER_BYTES-1:0]     header;
   logic [1:0]                    out_beat;
   logic                          flush;
+  logic                          flush_extra;
   logic [4:0]                    flush_bytes;
   logic [127:0]                  previous;
+  logic [127:8]                  older;
   logic [SEAL_REQ_USER_BITS-1:0] user;
   logic [2:0]                    index;
   logic [TAG_BITS-1:0]           tag;
@@ -141,15 +149,20 @@ module qrr_lane_rewrite
   logic       finish;
   logic       flush_next;
   logic       early_take;
+  logic       idle_lag;
   logic       next_lead;
-  logic       next_keep;
+  logic       next_lagged;
   logic signed [2:0] lead_now;
-  logic [4:0] room;
+  logic [4:0] held_bytes;
+  logic       fits;
   logic [5:0] input_left;
   logic [4:0] header_left;
   logic       header_over;
   logic [5:0] closing_bytes;
+  logic       closing_extra;
   logic [4:0] last_bytes;
+  logic [4:0] beat_left;
+  logic signed [6:0] header_margin;
   logic [4:0] tail_bytes;
 
   // The first beat of the next packet ends a broken packet as an empty last
@@ -158,24 +171,47 @@ module qrr_lane_rewrite
   assign end_in = beat_last || break_in;
   assign bytes_in = break_in ? 5'd0 : beat_bytes;
 
-  // A packet primed in the flush cycle before has its first beat in already
-  assign lead_now = primed ? lead - 3'sd1 : lead;
+  // A packet primed in the flush cycle before has its first beat in already.
+  // One that needs no lead and starts from idle or after a flush, without an
+  // early beat, takes its first beat without sending, so that it runs lagged
+  // and a shrinking packet after it loses no cycle. This costs a cycle of
+  // latency only.
+  assign idle_lag = fresh && (lead == 3'sd0);
+  assign lead_now = primed ? lead - 3'sd1 : (idle_lag ? 3'sd1 : lead);
 
-  // Closing bytes: what is left in the window, but never less than the rest
-  // of the new header. A break where the last output beat took every byte
-  // closes with an empty beat (tkeep 0). Room is the bytes of the current
-  // input beat that still fit in this output beat. Above lead 0 the window
-  // runs a beat ahead of the output.
-  assign room = whole ? 5'd0 : 5'(shift) + 5'd1;
-  assign input_left = 6'(bytes_in) + 6'd16 - 6'(room);
+  // Closing bytes: what is left in the window from this output beat on, but
+  // never less than the rest of the new header. A break where the last output
+  // beat took every byte closes with an empty beat (tkeep 0). The registered
+  // beats hold 15 - shift bytes of this output beat, or 16 more when lagged.
+  // Above lead 0 the window runs a beat ahead of the output. The byte counts
+  // read their own copies of shift and lagged (older_bytes, room,
+  // held_whole), because those two fan out to the whole shifter.
+  assign held_bytes = {held_whole || idle_lag, older_bytes};
+  assign input_left = 6'(bytes_in) + 6'(held_bytes);
   assign header_left = (out_beat == 2'd0) ? header_end
                      : ((out_beat == 2'd1 && header_end > 5'd16) ? header_end - 5'd16 : 5'd0);
   assign header_over = (out_beat == 2'd0) && (header_end > 5'd16);
   assign closing_bytes = (lead_now == 3'sd0 && input_left <= 6'(header_left)) ? 6'(header_left)
                        : ((lead_now != 3'sd0 && input_left < 6'(header_left) + 6'd16) ? 6'(header_left) + 6'd16
                        : input_left);
-  assign last_bytes = closing_bytes[4:0];
-  assign tail_bytes = 5'(closing_bytes - 6'd16);
+
+  // The last beat's byte count is on the seal data path, so the header test
+  // compares bytes_in with a value formed from registers alone. A lagged
+  // packet only finishes on a whole beat.
+  assign beat_left = bytes_in + 5'(older_bytes);
+  assign header_margin = 7'(header_left) - 7'(older_bytes);
+  assign last_bytes = held_whole ? 5'd16
+                    : (($signed(7'(bytes_in)) <= header_margin) ? header_left : beat_left);
+
+  // A lagged packet that gains a beat still has two beats to send after its
+  // last input beat. The flush beat's count is closing_bytes less 16 or 32,
+  // which is its low four bits except at 32 (16 to 47 here).
+  assign closing_extra = (closing_bytes > 6'd32);
+  assign tail_bytes = {closing_bytes == 6'd32, closing_bytes[3:0]};
+
+  // Whether the current input beat ends in this output beat. A lagged packet
+  // always has a beat left, except a same-length one broken after a whole beat.
+  assign fits = !header_over && (held_whole ? (break_in && older_bytes == 4'd0) : (room >= bytes_in));
 
   always_comb begin
     emit = 1'b0;
@@ -185,7 +221,9 @@ module qrr_lane_rewrite
     out_last = 1'b0;
     out_keep = 16'hffff;
     if (active) begin
-      if (flush) begin
+      if (flush && flush_extra) begin
+        emit = out_ready;
+      end else if (flush) begin
         emit = out_ready;
         finish = out_ready;
         out_last = 1'b1;
@@ -199,7 +237,7 @@ module qrr_lane_rewrite
         emit = beat_valid && out_ready;
         consume = emit;
         if (end_in) begin
-          if (room >= bytes_in && !header_over) begin
+          if (fits) begin
             finish = emit;
             out_last = 1'b1;
             out_keep = 16'((17'd1 << last_bytes) - 17'd1);
@@ -216,17 +254,18 @@ module qrr_lane_rewrite
 
   assign start = (!active || finish) && packet_valid && header_valid && !context_full;
 
-  // The flush beat needs only the older beat, so a next packet that starts
-  // with a lead, or keeps its length and then runs whole, takes its first beat
-  // in the same cycle. The head's lead is registered to keep the table and
-  // descriptor heads off beat_pop, and it is still the head's, since no
+  // The last flush beat needs only the registered beats, so a next packet that
+  // starts with a lead, or with none and then runs lagged, takes its first beat
+  // in the same cycle. A header that grows by 16 bytes or more would need two
+  // beats of lag and waits. The head's lead is registered to keep the table
+  // and descriptor heads off beat_pop, and it is still the head's, since no
   // packet starts while its flush is pending.
   always_ff @(posedge clk) begin
-    next_lead <= packet_valid && header_valid && (strip >= -7'sd1);
-    next_keep <= (strip == -7'sd1);
+    next_lead <= packet_valid && header_valid && (strip >= -7'sd16);
+    next_lagged <= (strip < 7'sd0);
   end
 
-  assign early_take = flush && out_ready && next_lead && !context_full && beat_valid && !beat_last;
+  assign early_take = flush && !flush_extra && out_ready && next_lead && !context_full && beat_valid && !beat_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -253,8 +292,12 @@ module qrr_lane_rewrite
     if (start) begin
       drop <= header_drop;
       lead <= lead_start;
-      primed <= early_take && !next_keep;
-      whole <= early_take && next_keep;
+      primed <= early_take && !next_lagged;
+      fresh <= !early_take && (!active || flush);
+      lagged <= early_take && next_lagged;
+      held_whole <= early_take && next_lagged;
+      older_bytes <= ~strip[3:0];
+      room <= 5'(strip[3:0]) + 5'd1;
       shift <= strip[3:0];
       header_end <= padded_length;
       header <= header_bytes;
@@ -265,6 +308,13 @@ module qrr_lane_rewrite
     end else begin
       if (consume) begin
         first_input <= 1'b0;
+      end
+      if (consume || emit) begin
+        fresh <= 1'b0;
+      end
+      if (idle_lag && consume) begin
+        lagged <= 1'b1;
+        held_whole <= 1'b1;
       end
       primed <= 1'b0;
       if (emit && !consume) begin
@@ -277,12 +327,25 @@ module qrr_lane_rewrite
       if (emit && out_beat != 2'd2) begin
         out_beat <= out_beat + 2'd1;
       end
+
+      // Once a beat goes out with no input beat taken behind it, what is left
+      // is in the newer registered beat alone
+      if (emit && (flush || break_in)) begin
+        lagged <= 1'b0;
+        held_whole <= 1'b0;
+      end
     end
+
     if (flush_next) begin
       flush_bytes <= tail_bytes;
+      flush_extra <= closing_extra;
+    end else if (flush && emit) begin
+      flush_extra <= 1'b0;
     end
+
     if (beat_pop) begin
       previous <= beat_data;
+      older <= previous[127:8];
     end
   end
 
@@ -290,14 +353,14 @@ module qrr_lane_rewrite
   logic [247:0] window;
   logic [127:0] shifted;
 
-  // Byte 0 of the older beat goes out only in a whole packet, since the
-  // shifter's offset is 1 to 16
-  assign window = {beat_data, previous[127:8]};
+  // The shifter's offset is 1 to 16 bytes, so byte 0 of the lower beat is
+  // never sent
+  assign window = lagged ? {previous, older} : {beat_data, previous[127:8]};
   assign shifted = 128'(window >> (8 * 32'(shift)));
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      out_data[8 * i +: 8] = whole ? previous[8 * i +: 8] : shifted[8 * i +: 8];
+      out_data[8 * i +: 8] = shifted[8 * i +: 8];
       if (out_beat == 2'd0 && 5'(i) < header_end) begin
         out_data[8 * i +: 8] = header[8 * i +: 8];
       end
