@@ -707,3 +707,88 @@ logs, and the fix was judged by the whole runs that followed.
      - Sign-off ``gatesim`` with this bench: 24 of 24 gate-level runs pass
        in the lane's whole run S22, and the table's (S23) and the top's
        (S24) whole runs pass.
+
+Faults found after release 1.1
+------------------------------
+
+These four cases were found in the frozen RTL of release 1.1 by working
+traffic and reset timings through it by hand. Each was mended in the RTL and
+laid out again with the lane and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - A lane loses a cycle per packet when the header shrinks and the beat
+       count stays. A packet whose padded new header is shorter than its
+       captured one starts with a lead of 1 and takes its first beat in a
+       cycle that sends nothing. When its last beat then needs a flush
+       cycle, the next packet starts in that cycle and takes its first beat
+       in the cycle after. Back-to-back 12-beat packets with a 14-byte
+       captured header and an 11-byte new one run at one packet every 12.83
+       cycles.
+     - serious
+     - A next packet whose header shrinks takes its first beat in the flush
+       cycle of the packet before. One whose header keeps its length or
+       grows by less than 16 bytes runs lagged, its output a beat behind
+       the input with the shifter reading the two registered beats, and
+       ends with a flush too, so that shrinking and growing headers mix at
+       one beat a cycle. A lagged packet that starts from idle takes a
+       cycle more latency.
+     - Bench run ``long_packets``, which holds shrinking, same-length and
+       growing packets of 12, 13 and 18 beats, alone, in turn and in a
+       random mix, to their beat count in cycles, and ``make unit-lane`` at
+       both mask engine settings.
+   * - RF-2
+     - A broken packet's partial seal request ends with a byte of the packet
+       that broke it. On a break at lead 0 where the previous output beat
+       took every byte, the closing beat's byte count of 0 was forced to 1,
+       so it carried byte 0 of the next packet's waiting beat.
+     - serious
+     - The closing and flush beats carry what is left of the broken packet
+       and never less than the rest of its new header. Where nothing is
+       left, the request ends with an empty beat (``tkeep`` 0 and
+       ``tlast``), which the *Yonne-QRR interface specification* allows
+       there.
+     - Every bench run checks each broken request's bytes, and run
+       ``guards`` sweeps breaks after one to three beats over every captured
+       header length against DCIDs of 0, 8 and 20 bytes (217 broken
+       packets).
+   * - RF-3
+     - ``rst_reg_n`` clears the held request data while a target can still
+       copy it. The register port cleared its held direction, address and
+       data as its reset dropped the request, while a target's synchronized
+       request stayed high for two of its own cycles, so ``PLL_CONFIG``
+       could take any mix of old and new bits. Below about 80 MHz the core
+       target could also copy the next access's data, since the port took
+       a new access five cycles after its reset.
+     - serious
+     - The held access has no reset and only a new access loads it. After a
+       request is dropped unanswered, by the port's reset or its domain's,
+       the port takes no new access for 63 cycles (315 ns), longer than two
+       target cycles at the slowest core clock.
+     - Assertions in each register target that the held access is still
+       while it may be copied, and the sweep at the end of bench run
+       ``reset_reg`` (``rst_reg_n``, ``rst_core_n`` and ``rst_ref_n``
+       through register transfers, at the core's normal clock, at 4 ns and
+       at 96 ns).
+   * - RF-4
+     - A core reset changes the acknowledged read data after the register
+       port's last check. The core target cleared its read data one core
+       cycle after its reset while its acknowledge stayed high, and the
+       port took the data as it changed, after a check that saw only a
+       reset a whole ``reg_clk`` cycle older.
+     - serious
+     - A target's read data has no reset and is loaded only as the
+       acknowledge rises. An acknowledge that a reset raises carries an
+       earlier access's data, which the port replaces with 0, since the
+       domain's reset reaches the port's synchronizer first.
+     - Assertions in each register target that the read data is still
+       while the acknowledge is high, and the sweep in bench run
+       ``reset_reg``.
