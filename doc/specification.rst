@@ -659,11 +659,12 @@ not judged (*Yonne-QRR floorplan*, section Outlines).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 30f27b8 (the registered wake terms and the lane's
-port flops), the last change to ``rtl/``, together with the outlines above.
-Every layout since has been built from it. A later RTL change needs a
-reason from a report, a review or a failing test, and is recorded with it in
-the *Yonne-QRR design review* table.
+The RTL is frozen at commit 2e6f796, the last change to ``rtl/``, together
+with the outlines above. It mends the four faults RF-1 to RF-4 of the
+*Yonne-QRR design review* in the lane's rewrite and the register crossings;
+the RTL before it was frozen at commit 30f27b8, from which releases 1.0 and
+1.1 were built. A later RTL change needs a reason from a report, a review or
+a failing test, and is recorded with it in the design review table.
 
 Hold buffers
 ~~~~~~~~~~~~
