@@ -15,6 +15,12 @@ C1     ``--only coverage`` on the top              35e74fa                     9
 M2     ``--only mutants`` on the top               369d094                     28 of 30, 20 of 20 control
 C2     ``--only coverage`` on the top              369d094                     99.8 % lines, 99.5 % branches
 V3     twelve runs at +period_ns 6.4 and 0.941     369d094                     12 of 12 pass at both, 7.2 s
+V4     new checks on the release 1.1 RTL           d1c83f4 with the new bench  fail: ``long_packets``, ``guards``,
+                                                                                ``reset_reg``, ``reset_random``
+V5     ``--only lock,design,bench`` on the top     2e6f796                     12 of 12 runs pass
+M3     ``--only mutants`` on the top               f5a82c1, 6dbd65d            pass (each branch), one survivor
+U1     ``make unit-lane``, both mask settings      d1c83f4 with the new bench  fail at 13.00 and 19.00 cycles
+U2     ``make unit-lane``, both mask settings      2e6f796                     pass, 12.00 / 13.00 / 18.00
 =====  ==========================================  ==========================  ==================================
 
 V1: the table refused packet number 2^60 - 1
@@ -51,3 +57,57 @@ ran the core at 0.941 / 6.8 = 0.138 ns. The bench now takes a period under
 2 ns as the core clock and derives ref_clk from the PLL's reset ratio of 34/5
 (commit 369d094); V3 passes at both periods. The lane has not been judged in
 a whole run since, so its bench rows stay in ``signoff/pending``.
+
+V4 to V5 and U1 to U2: faults RF-1 to RF-4
+------------------------------------------
+
+The four faults of the design review's *Faults found after release 1.1*
+got checks in the bench first, which were run on the release 1.1 RTL (V4,
+Verilator builds of the bench as the sign-off command makes them):
+
+* ``long_packets`` ends with the lane-rate cases, lane 0 alone at full rate
+  with the AEAD model answering 10 cycles after each request. The case of
+  RF-1 (14-byte captured header, 11-byte new one, 184 bytes in 12 beats)
+  read ``12.83 cycles a packet, tready low 10 and seal_req tvalid low 12
+  cycles in 12 packets``; 13 and 18 beats gave 13.83 and 18.92, and
+  shrinking and growing headers in turn 12.25 to 12.33. Each case must take
+  its beat count in cycles (the greater of beats in and out).
+* Every run now checks each broken packet's partial request, and
+  ``guards`` ends with a break sweep (217 broken packets). On the old RTL
+  the case of RF-2 sent ``17 bytes 64 14 00 00 00 2f ... 49``, whose last
+  byte is the next packet's, and breaks before the first output beat sent a
+  cut-off header (33 errors).
+* Each register target asserts that the held access is still while it may
+  be copied and that the read data is still while the acknowledge is high,
+  and ``reset_reg`` ends with a sweep of each reset through register
+  transfers. On the old RTL the held-access assertion fired 19 times in the
+  reference target and 20 in the core target, the read-data one 59 times
+  (``reset_reg``); ``reset_random`` fired them too.
+* ``make unit-lane`` runs the lane unit bench at both mask engine settings;
+  on the old rewrite 12- and 18-beat shrinking packets took 13.00 and 19.00
+  cycles (U1).
+
+A first mend of the port left the held access free again five cycles after
+a dropped request. The sweep at the slowest core clock (96 ns) stopped on the
+held-access assertion in the core target at 377.6 us until the port kept
+63 cycles of quiet (commit 2306ee9). A first mend of the rewrite ran
+shrinking and same-length packets at full rate, and mixed shrinking and
+growing headers at 12.25 to 12.50 cycles until growing headers ran lagged
+too (commit 2e6f796). On 2e6f796 all twelve runs pass (V5) and every rate
+case reads its beat count, 12.00, 13.00 and 18.00 cycles, with the AES
+engine at 1 and 2 cycles a round (U2).
+
+M3 ran on each branch before the merge: the rewrite's five drawn mutants
+were caught, and the one survivor is the port reset synchronizer with its
+first stage stuck at 1, which the plan lists. Run in the project's own
+simulator, outside the sign-off command, the bench reports the assertions
+on the old RTL but still prints BENCH PASS; the sign-off command's build
+stops on them, and that is the build that judges the bench.
+
+Still losing a cycle, by reading the RTL and from the unit bench: a
+shrinking packet after one whose header grew by 16 bytes or more (such a
+packet adds an egress beat, so its own cycle is excused), a shrinking packet
+after a drop marker, and a flush cycle that cannot take the next packet's
+first beat because that packet's header arrives in the same cycle, the
+context FIFO is full, or the next packet is a single beat. No bench case
+mixes growth of 16 bytes or more.

@@ -130,6 +130,12 @@ T51   ``qrr_top``    tree step stopped         (not taken)  (not taken)  (not ta
                      net)
 T51   ``qrr_top``    routed, ECO, GDS (trial,  +9.1         0            +5.1         (not taken)  0       32,980, 4,408
                      not taken)
+L9    ``qrr_lane``   routed, GDS (trial, not   +3.1         0            +7.1         (not taken)  0       36,929, 5,606
+                     taken)
+T52   ``qrr_top``    routed, ECO, GDS (trial,  +11.4        0            +6.1         (not taken)  0       36,379, 4,737
+                     not taken)
+L10   ``qrr_lane``   routed, GDS               -0.5         -1.3         +3.4         (not taken)  0       37,363, 5,693
+T53   ``qrr_top``    routed, ECO, GDS          +9.8         0            +10.2        (not taken)  0       36,716, 4,788
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
