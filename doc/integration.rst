@@ -84,26 +84,26 @@ chip integration needs, each with the run that made it.
 =============================  ==========================================  =========================================
 Figure                         Value                                       Run
 =============================  ==========================================  =========================================
-Flat timing, ``func``          setup +11.1 ps at SS, hold +5.6 ps at FF    ``make flat-timing`` in R3, on S44 to
-                                                                           S46
-Flat timing, ``shift``         setup +4,831.6 ps, hold +5.6 ps             the same
-Partition port budgets         4 of 120 groups outside their budget        ``make budgets-report`` in R3 (*Clock
-                                                                           trees, routing and sign-off*, section
-                                                                           Eighth pass)
-PLL configuration pins,        setup margin 6,029 ps at SS, hold margin    ``make pll-pins`` in R3
-``func``                       14.2 ps at FF
-PLL configuration pins,        setup margin 9,629 ps at SS, hold margin    the same
-``shift``                      14.2 ps at FF
-Idle power ratio               8.26% (9.07 mW idle, 109.83 mW workload,    ``make idle-power`` in R3, workload
-                               standard cells at TT)                       from S44 to S46
-Static IR drop, summed         VDD 0.822%, VSS 0.676%, PLL rails 0.923%    ``make ir-sum`` in R3, on S44 to S46
-Port skew, ``core_clk``        27.5 ps at SS, 23.4 ps at TT, 27.5 ps at    S46 (``clocks``)
+Flat timing, ``func``          setup +16.5 ps at SS, hold +5.6 ps at FF    ``make flat-timing`` in R5, on S50 to
+                                                                           S52
+Flat timing, ``shift``         setup +4,674.7 ps, hold +5.6 ps             the same
+Partition port budgets         6 of 120 groups outside their budget, and   ``make budgets-report`` and ``make
+                               5 partition outputs over their load         port-loads`` in R5 (*Clock trees,
+                                                                           routing and sign-off*, section Tenth
+                                                                           pass)
+PLL configuration pins,        setup margin 6,043 ps at SS, hold margin    ``make pll-pins`` in R5
+``func``                       13.2 ps at FF
+PLL configuration pins,        setup margin 9,643 ps at SS, hold margin    the same
+``shift``                      13.2 ps at FF
+Idle power ratio               8.47% (9.55 mW idle, 112.84 mW workload,    ``make idle-power`` in R5, workload
+                               standard cells at TT)                       from S50 to S52
+Static IR drop, summed         VDD 0.836%, VSS 0.690%, PLL rails 0.923%    ``make ir-sum`` in R5, on S50 to S52
+Port skew, ``core_clk``        31.8 ps at SS, 30.1 ps at TT, 32.2 ps at    S52 (``clocks``)
                                FF, against 47.1 ps
 =============================  ==========================================  =========================================
 
-The hand-off views were built in release run R3's clone and build folder,
-from these layouts and runs (``runs/handoff.rst``, section Hand-off views of
-release 1.1).
+The hand-off views were built in run R5's build folder, from these layouts
+and runs (``runs/handoff.rst``, section Hand-off views of release 1.2).
 
 Estimates
 ~~~~~~~~~
@@ -161,35 +161,36 @@ of that partner's share.
 The table gives the late arrival at the driver of ``core_clk_out`` and each
 port register group's mean late arrival less that arrival, in ps. A negative
 figure means that the group sees the edge first. The figures come from
-``make clock-arrivals`` on the netlists and sign-off parasitics of S44 to
-S46 (T50, L7 and B7), read flat, so that the lanes' seal port registers and
+``make clock-arrivals`` on the netlists and sign-off parasitics of S50 to
+S52 (T53, L10 and B7), read flat, so that the lanes' seal port registers and
 the table's registers are measured themselves.
 
 ====================================  ======  ======  ======
 Port register group                   SS      TT      FF
 ====================================  ======  ======  ======
-``core_clk_out`` driver, arrival      697     533     439
-Top registers, mean                   -64     -47     -37
-Ingress slices                        -49     -36     -30
-Egress slices                         -44     -32     -24
-ACK slice                             -75     -38     -17
-Seal-response synchronizers           -45     -17     -2
-Lane 0 seal port registers            -109    -70     -48
-Lane 1 seal port registers            -95     -59     -37
-Lane 2 seal port registers            -106    -68     -45
-Lane 3 seal port registers            -87     -55     -37
-Table registers                       -96     -59     -38
+``core_clk_out`` driver, arrival      676     518     429
+Top registers, mean                   -56     -38     -27
+Ingress slices                        -40     -26     -18
+Egress slices                         -38     -24     -16
+ACK slice                             -73     -38     -18
+Seal-response synchronizers           -29     -3      +10
+Lane 0 seal port registers            -73     -43     -26
+Lane 1 seal port registers            -71     -40     -23
+Lane 2 seal port registers            -72     -40     -22
+Lane 3 seal port registers            -70     -41     -25
+Table registers                       -69     -43     -27
 ====================================  ======  ======  ======
 
-In S46 every stream port meets its budget against ``core_clk_out``, and
+In S52 every stream port meets its budget against ``core_clk_out``, and
 against the port registers' mean, in every mode and at every corner. The
-least margins at the stream ports are +80.4 ps for setup at SS at an output
-(``seal_req0_tuser[45]``), +42.6 ps for output hold at FF
-(``seal_req2_tdata[26]``), +11.1 ps for setup at SS at an input
-(``ack_tvalid``, the block's worst path) and +19.2 ps for hold at FF at an
-input (``ack_tvalid``). The sign-off's port-skew check, which compares the
-port registers with their own mean, passes with 27.5 ps at SS, 23.4 ps at TT
-and 27.5 ps at FF against a 47.1 ps window (5% of the period).
+least margins at the stream ports in the sign-off's timing tables are
++121.4 ps for setup at SS at an output (``seal_req3_tuser[50]``), +42.6 ps
+for output hold at FF (``seal_req1_tuser[38]``), +15.0 ps for setup at SS at
+an input (``seal_rsp1_tdata[65]``, the block's worst path) and +37.5 ps for
+hold at FF at an input (``seal_rsp2_tdata[81]``). The sign-off's port-skew
+check, which compares the port registers with their own mean, passes with
+31.8 ps at SS, 30.1 ps at TT and 32.2 ps at FF against a 47.1 ps window (5%
+of the period).
 
 ``core_clk_out`` runs whenever the PLL runs, including while the block sleeps.
 Its frequency is not guaranteed while ``core_rst_out_n`` is low, because the
@@ -367,35 +368,35 @@ VDD_PLL and VSS_PLL are nets of their own, separate from VDD and VSS in the
 block and in its LVS, and must stay so at chip level. No core strap crosses
 the PLL or its halo. The PLL takes 3 mW. The bump counts are those of the
 top's sign-off configuration (``[power] sources``) as ``make ir-sum`` groups
-them on run S46.
+them on run S52.
 
 Static IR drop is held to 2% of the supply on each rail, counted from the
 bumps, so the package and the bumps themselves are outside that figure. The
 drops of the two levels add, so the specification shares the 2% out as 1.5%
 for the top's grid and 0.5% inside each partition, and each level's sign-off
 holds it to its share. ``make ir-sum`` adds the top's drop at each
-partition copy to that partition's own worst drop. On the whole runs S46
-(top), S44 (lane) and S45 (table) of release run R3, with each level's
+partition copy to that partition's own worst drop. On the whole runs S52
+(top), S50 (lane) and S51 (table) of run R5, with each level's
 workload power at TT:
 
 =======  ==========  ==============  ==============  ==============
 Rail     Where       Top, 1.5%       Partition,      Sum, 2%
                                      0.5%
 =======  ==========  ==============  ==============  ==============
-VDD      lanes       0.119 to 0.255  0.394           0.513 to 0.649
-VSS      lanes       0.153 to 0.233  0.295           0.449 to 0.528
+VDD      lanes       0.122 to 0.261  0.311           0.433 to 0.572
+VSS      lanes       0.157 to 0.238  0.326           0.483 to 0.564
 VDD      table       0.182           0.464           0.646
 VSS      table       0.192           0.416           0.608
-VDD      top cells   0.822           (none)          0.822
-VSS      top cells   0.676           (none)          0.676
+VDD      top cells   0.836           (none)          0.836
+VSS      top cells   0.690           (none)          0.690
 VDD_PLL  PLL         0.923           (none)          0.923
 VSS_PLL  PLL         0.923           (none)          0.923
 =======  ==========  ==============  ==============  ==============
 
 Figures in % of 0.7 V, each column under its limit. Over the partitions the
-worst sums lie over lane 0 (VDD 0.649%, VSS 0.528%, as over lane 3); the
-worst of all are the top's own cells (VDD 0.822% at a repeater under lane 1,
-VSS 0.676%). The PLL's own drop is
+worst sums lie over the table (VDD 0.646%, VSS 0.608%); the worst of all
+are the top's own cells (VDD 0.836% at a repeater under lane 1, VSS
+0.690%). The PLL's own drop is
 in no run, since its views are a black box, so its rails carry the top's
 drop alone. The macros' and the PLL's currents are estimates (see
 Estimates above).
@@ -457,8 +458,8 @@ carries the same clock. ``test_mode`` and ``scan_en`` are held at 1 while the
 chains shift, and capture uses the same clock with ``scan_en`` low. There is
 no at-speed capture. In shift every other input and output is timed with
 3.0 ns outside the block in each direction, counted from the mean arrival of the
-shift clock at the top's registers (582 ps after ``ref_clk`` at SS in the
-flat timing of release run R3).
+shift clock at the top's registers (574 ps after ``ref_clk`` at SS in the
+flat timing of run R5).
 
 The block has full scan in 50 chains of at most 1,000 flops each. Only the
 first stages of the synchronizers and the asynchronous reset synchronizers
@@ -468,25 +469,25 @@ length inverts its data. Each partition chain has its own pair of ports.
 ======  ===========================  ======  =====  ================  ==================
 Level   Ports                        Chains  Flops  Lengths           Inverting chains
 ======  ===========================  ======  =====  ================  ==================
-lane L  ``scan_in[8L]`` to           8       7,138  892 (6), 893 (2)  ``8L+3``, ``8L+7``
+lane L  ``scan_in[8L]`` to           8       7,282  910 (6), 911 (2)  ``8L+3``, ``8L+7``
         ``scan_in[8L+7]``
 table   ``scan_in[32]`` to ``[41]``  10      8,041  804 (9), 805 (1)  ``41``
-top     ``scan_in[42]`` to ``[49]``  8       4,023  502 (1), 503 (7)  ``43`` to ``49``
+top     ``scan_in[42]`` to ``[49]``  8       4,029  503 (3), 504 (5)  ``42``, ``44``, ``47``
 ======  ===========================  ======  =====  ================  ==================
 
 ``scan_out[k]`` ends the chain that ``scan_in[k]`` starts. The top's chain
 from ``scan_in[42]`` starts on the reference tree and holds the two lock-up
 latches, where it passes to the register port's tree and then to the core's. The figures are from ``make scan-shift-qrr_top`` in
-release run R3 on the final layouts T50, L7 and B7, which traced every chain and shifted a
-random stream through all 50 in simulation (40,616 flops, 1,795 shifts,
-pass). The longest chain is 893 flops, so a full load takes 893 shifts
-(8.93 us).
+run R5 on the final layouts T53, L10 and B7, which traced every chain and shifted a
+random stream through all 50 in simulation (41,198 flops, 1,831 shifts,
+pass). The longest chain is 911 flops, so a full load takes 911 shifts
+(9.11 us).
 
 The tester must hold ``rst_core_n``, ``rst_ref_n`` and ``rst_reg_n`` high
 while the chains shift: the shift mode's constraints hold them there and
 give them no recovery or removal check. They should stay high through
 capture too, so that capture sees the functional logic. Every shift input,
-the register port's included, meets its 0 ps hold minimum in run S46.
+the register port's included, meets its 0 ps hold minimum in run S52.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low and
 ``scan_in`` tied to 0.

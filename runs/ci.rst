@@ -155,3 +155,8 @@ ten other cores: every check passed and it ended with ``ci: exit 0 after
 C12 ran it the same way on commit 9e00990, the release 1.1 records, with the
 machine otherwise idle: every check passed and it ended with ``ci: exit 0
 after 984 s`` (16.4 minutes).
+
+C13 ran it the same way on commit 3e5fe05, with the mended RTL of faults RF-1
+to RF-4, the new bench checks and the lane unit bench in ``make ci``, beside
+the whole sign-off run S50 on twelve other cores: every check passed and it
+ended with ``ci: exit 0 after 988 s`` (16.5 minutes).

@@ -167,3 +167,28 @@ at the registers by the sign-off command's SDC procedure; which of the two
 readings they follow was not checked, so they may be off by some 10 ps.
 The cause was not found, and the budget figures above were not measured
 again another way.
+
+Mended RTL: top T53
+-------------------
+
+``make budgets-report`` inside run R5, on the flat sessions of T53, L10 and
+B7 and the budgets derived from T48: BUDGETS REPORT FAIL, 6 of 120 groups
+outside their budget::
+
+   qrr_lane   egress_*       input   func   SS         385.8  max   370    -15.8    1  u_lane2 egress_tready
+   qrr_lane   egress_*       output  func   SS         500.7  max   490    -10.7    1  u_lane0 egress_tdata[30]
+   qrr_lane   ingress_*      input   func   SS         536.8  max   500    -36.8    1  u_lane3 ingress_tuser[18]
+   qrr_lane   sleep_*        input   func   SS         408.9  max   400     -8.9    1  u_lane0 sleep_req
+   qrr_table  ack_*          output  func   SS         407.6  max   380    -27.6    1  u_table ack_tready
+   qrr_table  cfg_*          output  func   SS         502.8  max   450    -52.8    1  u_table cfg_rsp_valid
+
+Three of T50's four groups are still out, by less (the table's register
+responses by 52.8 ps against 69.6, the lanes' ``sleep_req`` by 8.9 against
+57.3), and the lanes' ``egress_tready`` and the table's ``ack_tready`` are
+new. The top was built from synthesis on the new lane's views, so its share
+of each path moved again, as on every earlier rebuild. The trial top T52 on
+the first rewrite mend had 8 groups out. ``make port-loads`` in the same run
+failed for the first time since the loads were derived: each lane's
+``cfg_tag_drop`` drives 11.0 fF in T53 against the 10 fF of the lane's
+configuration, and the table's ``sleep_ack`` 15.3 fF against 15. Both items
+are open in ``signoff/pending``.

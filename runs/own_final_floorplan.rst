@@ -230,3 +230,14 @@ routed at 55.3 %, the table at 51.3 % (52.7 % with 9,120 hold buffers) and
 and 9.0 % of the top's; the chains are 8 (lane, 892 to 893 flops), 10
 (table, 804 to 805) and 8 (top, 502 to 503, two lock-up latches); the top's
 widest channel is 10.21 um.
+
+Mended RTL: L10, B7 and T53
+---------------------------
+
+``make final-floorplan`` inside run R5: every item passes at every level.
+The lane is placed at 53.0 % (53.5 % with its 780 hold buffers) and routed
+at 56.2 %, the table at 51.3 % (52.7 % with 9,120 hold buffers) and 52.9 %;
+the SLVT share is 11.3 % of the lane's cells, 12.8 % of the table's and
+12.2 % of the top's; the chains are 8 (lane, 910 to 911 flops over 7,282),
+10 (table, 804 to 805) and 8 (top, 503 to 504 over 4,029, two lock-up
+latches); the top's widest channel is 10.21 um.

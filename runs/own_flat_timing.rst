@@ -339,3 +339,24 @@ endpoint. The worst slack across each boundary in ``func`` at SS is +14.4 ps
 (lane 2) to +29.2 ps (lane 3) for the lanes and +81.4 ps for the table, and
 at FF +34.9 ps (lane 2) to +43.3 ps (lane 0) for the lanes and +43.6 ps for
 the table.
+
+Mended RTL: top T53 with lane L10 and table B7
+----------------------------------------------
+
+``make flat-timing`` inside run R5, on the netlists and parasitics of its
+whole runs S52 (top), S50 (lane) and S51 (table):
+
+=========  ============  =============
+Session    T50 (ps)      T53 (ps)
+=========  ============  =============
+func-SS    +11.1         +16.5
+func-FF    +5.6          +5.6
+shift-SS   +4,831.6      +4,674.7
+shift-FF   +5.6          +5.6
+=========  ============  =============
+
+FLAT TIMING PASS, with no unannotated, partly annotated or unclocked
+endpoint. The worst slack across each boundary in ``func`` at SS is +16.5 ps
+(lane 1) to +27.0 ps (lane 0) for the lanes and +108.7 ps for the table, and
+at FF +40.9 ps (lane 2) to +43.3 ps (lane 3) for the lanes and +45.8 ps for
+the table.

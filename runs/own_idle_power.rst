@@ -127,3 +127,23 @@ of its whole runs S46, S44 and S45::
 
    sum                   9.070   109.828     8.26  limit 15%, levels qrr_top, qrr_lane, qrr_table
    IDLE POWER PASS
+
+Mended RTL: T53, L10 and B7
+---------------------------
+
+``make idle-power-signoff`` inside run R5, with the workload figures of its
+whole runs S52, S50 and S51::
+
+   level      copies   idle mW   work mW  ratio %
+   qrr_top         1     8.901    21.347    41.70
+   qrr_lane        4     0.120    18.280     0.66
+   qrr_table       1     0.171    18.370     0.93
+
+   level      group                cells   idle mW   work mW
+   qrr_top    clock_root               6     0.008     0.017
+   qrr_top    forwarded_clock          1     0.007     0.007
+   qrr_top    clock_tree             375     3.281     3.301
+   qrr_top    other               192393     5.605    18.021
+
+   sum                   9.553   112.835     8.47  limit 15%, levels qrr_top, qrr_lane, qrr_table
+   IDLE POWER PASS

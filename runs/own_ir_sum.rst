@@ -148,3 +148,21 @@ Release 1.1: S46, S44 and S45 (T50, L7, B7)
    IR SUM PASS
 
 (lanes 1 to 3 left out here; their sums lie between 0.449 and 0.633 %.)
+
+Mended RTL: S52, S50 and S51 (T53, L10, B7)
+-------------------------------------------
+
+``make ir-sum`` inside run R5::
+
+   rail     where        top %   own %   sum %  limit  worst
+   VDD      u_lane0      0.261   0.311   0.572   2.00  2.18 mV at output1175  pass
+   VSS      u_lane0      0.238   0.326   0.564   2.00  2.28 mV at output1107  pass
+   VDD      u_table      0.182   0.464   0.646   2.00  3.24 mV at clkbuf_4_1__f_clk  pass
+   VSS      u_table      0.192   0.416   0.608   2.00  2.91 mV at clkbuf_4_1__f_clk  pass
+   VDD      top          0.836   0.000   0.836   2.00  5.85 mV at lane_repeater_u_lane1_624  pass
+   VSS      top          0.690   0.000   0.690   2.00  4.83 mV at lane_repeater_u_lane3_1426  pass
+   VDD_PLL  top          0.923       -   0.923   2.00  6.46 mV at u_pll  pass
+   VSS_PLL  top          0.923       -   0.923   2.00  6.46 mV at u_pll  pass
+   IR SUM PASS
+
+(lanes 1 to 3 left out here; their sums lie between 0.433 and 0.564 %.)

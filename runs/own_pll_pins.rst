@@ -111,3 +111,11 @@ parasitics of S46: PLL PINS PASS in all four sessions. Setup margin
 ``u_pll/cfg_fbdiv[4]``), hold margin 14.2 ps at FF in both modes (at
 ``u_pll/cfg_refdiv[1]``); the core clock's source latency is the view's
 70.0 ps.
+
+Mended RTL: top T53
+-------------------
+
+``make pll-pins`` inside run R5, on the top's netlist and parasitics of
+S52: PLL PINS PASS in all four sessions. Setup margin 6,042.8 ps at SS in
+``func`` and 9,642.8 ps in ``shift`` (at ``u_pll/cfg_fbdiv[3]``), hold
+margin 13.2 ps at FF in both modes (at ``u_pll/cfg_fbdiv[2]``).

@@ -482,3 +482,21 @@ check) and found them equal. ``make handoff`` then built the hand-off views
 on R3's build (``runs/handoff.rst``).
 The excerpts are ``runs/signoff_qrr_lane.txt``, ``signoff_qrr_table.txt``
 and ``signoff_qrr_top.txt``. This is release 1.1, of commit 0de9849.
+
+Run R4, ``make signoff`` with ``SIGNOFF_FLAGS='--record --release'`` from a
+fresh clone of commit 4a0a709 (the first rewrite mend), rebuilt every level
+and then stopped at its first sign-off call, which refuses the two options
+together (``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of its own``). It was stopped by hand during its own
+checks, which had nothing to read; nothing of it is taken, and its layouts
+were those of the trial L9 and T52.
+
+Run R5 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on the
+project's build folder at commit 3e5fe05, where L10, B7 and T53 had been
+built, so its builds found every level up to date. A fresh clone of the
+same commit rebuilt the three levels from synthesis in 9 minutes beside it,
+and each level's DEF came out byte for byte as the one signed off (the
+sha-256 sums compared). Its sign-off runs S50 (lane L10), S51 (table B7) and
+S52 (top T53, whose levels check read S50 and S51) each gave SIGNOFF PASS,
+and ``--record`` wrote their figures to ``runs/signoff.csv`` (commit
+f6b7fb2).
