@@ -152,7 +152,8 @@ cell and are not judged, since a driving cell gives no slew of its own. The
 check fails on a missing table, configuration or copy, on a column or figure
 it cannot read, and when any output drives more than its budget. On T48 with
 the first constraints' 10 fF it failed with 1,851 outputs over; on T48 and
-T50 with the derived loads it passes.
+T50 with the derived loads it passes, and on T53 it fails with 5 outputs
+over.
 
 IR drop over both levels
 ------------------------

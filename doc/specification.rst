@@ -897,7 +897,9 @@ Each run is selected with ``+test=NAME`` and may take ``+seed=N``.
        packet-rate target.
    * - ``long_packets``
      - Long packets with equal old and new header lengths at one beat per
-       cycle.
+       cycle, then lane 0 alone at full rate with headers that shrink, keep
+       their length or grow, alone, in turn and in a random mix, each held
+       to its beat count in cycles a packet.
    * - ``short_packets``
      - The shortest legal packets at every packet-number length, a
        connection initialized near 2^31 unacknowledged, an ACK at or above the
@@ -926,7 +928,9 @@ Each run is selected with ``+test=NAME`` and may take ``+seed=N``.
    * - ``reset_reg``
      - ``rst_reg_n`` alone in mid-access at its minimum length while the
        streams run on, and an access to each register domain in the first
-       cycle after it ends.
+       cycle after it ends. Then ``rst_reg_n``, ``rst_core_n`` and
+       ``rst_ref_n`` swept in fine steps through register transfers, with
+       the core clock at its own period, at 4 ns and at 96 ns.
    * - ``reset_random``
      - Starts from a random state (``+verilator+rand+reset+2``) and brings
        the block up with each reset alone at minimum length, in random
@@ -936,6 +940,9 @@ Each run is selected with ``+test=NAME`` and may take ``+seed=N``.
    * - ``guards``
      - Ingress beats before a start-of-packet flag, a seal response with a
        wrong tag, and ACK frames of another type or to an invalid connection.
+       Then breaks after one to three beats for every captured header length
+       against DCIDs of 0, 8 and 20 bytes, each broken packet's partial seal
+       request checked byte for byte (every run checks those it meets).
 
 Reset and crossing cases
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,7 +5,8 @@ Yonne-QRR is full scan. The flow swaps every flop for an ASAP7 scan flop after
 the floorplan and stitches the chains by location after a first placement, so
 the chains exist only in the layout. Each level also has to come out of reset
 with every control output known, which the sign-off testbench does not check
-from an all-X start. Two checks of our own cover these points. The make rules
+from an all-X start. Two checks of our own cover these points, and a third
+runs the lane alone at both mask engine settings, which the top cannot set. The make rules
 are in ``tools/checks.mk`` and every output goes to ``build/checks/``.
 
 ===========================  ======================================================
@@ -16,10 +17,16 @@ Target                       What it runs
 ``make four-state``          Four-state reset check of ``qrr_top``, on the RTL
                              (``four-state-rtl``) and on the synthesized netlist
                              (``four-state-netlist``)
+``make unit-lane``           The lane unit bench on the RTL, once for each mask
+                             engine setting (``AES_CYCLES_PER_ROUND`` 1 and 2)
 ===========================  ======================================================
 
-Neither target rebuilds the flow. Run ``make place-LEVEL`` (and
-``make synth-qrr_top`` for the netlist run) first. A missing DEF or netlist, a
+The lane unit bench holds the lane's rate to its beat count in cycles for
+shrinking, same-length and growing headers, alone, in turn and in random
+bursts, and it failed on the rewrite before the mend of RF-1 (13.00 cycles
+for 12-beat shrinking packets, *Bench, mutants and coverage*, run U1). The
+scan and four-state targets do not rebuild the flow. Run ``make
+place-LEVEL`` (and ``make synth-qrr_top`` for the netlist run) first. A missing DEF or netlist, a
 tool error, a time-out after 600 s or a log without the closing ``PASS`` line
 fails the target.
 
