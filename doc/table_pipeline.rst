@@ -67,19 +67,19 @@ Bank pipeline
 
 An operation that issues in cycle *a* passes these stages.
 
-=======  =====  =========================================================================
-Stage    Cycle  Work
-=======  =====  =========================================================================
-A        *a*    Issue: pick one operation, look up the write-back buffer, read the live
-                macro on a miss and allocate a buffer entry, or write back a dirty entry
-R        *a*+1  Read (or, for a register write, write) the static macros. The live macro
-                output of a miss is registered at the end of this cycle
-X        *a*+2  Read-modify-write of the live word. The new word is written into the
-                buffer entry and the bank response register is loaded, with the static
-                macro outputs taken straight into it
-C        *a*+3  Crossbar: the bank response is registered at the table's output port for
-                its lane, or in the register response register
-=======  =====  =========================================================================
+=======  =======  =========================================================================
+Stage    Cycle    Work
+=======  =======  =========================================================================
+A        *a*      Issue: pick one operation, look up the write-back buffer, read the live
+                  macro on a miss and allocate a buffer entry, or write back a dirty entry
+R        *a* + 1  Read (or, for a register write, write) the static macros. The live macro
+                  output of a miss is registered at the end of this cycle
+X        *a* + 2  Read-modify-write of the live word. The new word is written into the
+                  buffer entry and the bank response register is loaded, with the static
+                  macro outputs taken straight into it
+C        *a* + 3  Crossbar: the bank response is registered at the table's output port for
+                  its lane, or in the register response register
+=======  =======  =========================================================================
 
 The output port drives ``lane_rsp_valid`` (or ``cfg_rsp_valid``) in cycle
 *a* + 4.
@@ -253,14 +253,14 @@ Latency
 
 Cycles are counted from the cycle in which the transfer takes place.
 
-====================================================  =====================================
-Path (without contention)                             Cycles
-====================================================  =====================================
-Lane request transfer to ``lane_rsp_valid``           6 (the bound is 7)
-Issue in A to ``lane_rsp_valid`` or ``cfg_rsp_valid``  4
-ACK beat that completes the field to issue in A       2
-ACK beat to the buffer entry update (end of X)        4
-====================================================  =====================================
+======================================================  =====================================
+Path (without contention)                               Cycles
+======================================================  =====================================
+Lane request transfer to ``lane_rsp_valid``             6 (the bound is 7)
+Issue in A to ``lane_rsp_valid`` or ``cfg_rsp_valid``   4
+ACK beat that completes the field to issue in A         2
+ACK beat to the buffer entry update (end of X)          4
+======================================================  =====================================
 
 A lane request that transfers in cycle *t0* is in its holding register in
 *t0* + 1, where it is granted if it is next in sequence and its bank's lane

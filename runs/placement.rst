@@ -8,21 +8,21 @@ gates in, 5% derates, 30 ps of setup uncertainty and ideal clocks, from the
 placed database with estimated wires. No clock tree, routing or hold repair
 has run, so the hold, overflow and DRC columns are empty.
 
-======  ============  ==================  ========  ==========  ======  ========  =====  =============================
-Run     Level         Stage reached       WNS (ps)  TNS (ps)    Hold    Overflow  DRC    Placed cells, area (um²)
-======  ============  ==================  ========  ==========  ======  ========  =====  =============================
-P0      ``qrr_lane``  placement           +43.3     0           (none)  (none)    (none) 34,244, 5,332
-P1      ``qrr_table`` placement, checks   +47.4     0           (none)  (none)    (none) 41,231, 6,044
-                      failed
-P2      ``qrr_lane``  placement           +49.5     0           (none)  (none)    (none) 34,664, 5,332
-P3      ``qrr_table`` placement           +20.2     0           (none)  (none)    (none) 41,907, 6,077
-T2      ``qrr_top``   placement, checks   -457.7    -33,575     (none)  (none)    (none) 32,032, 4,114
-                      failed
-P4      ``qrr_lane``  placement           +43.9     0           (none)  (none)    (none) 34,630, 5,329
-P5      ``qrr_table`` placement           -8.5      -8.5        (none)  (none)    (none) 41,663, 6,081
-T3      ``qrr_top``   placement, checks   -540.0    -41,034     (none)  (none)    (none) 32,291, 4,080
-                      failed
-======  ============  ==================  ========  ==========  ======  ========  =====  =============================
+======  =============  ==================  ========  ==========  ======  ========  ======  =============================
+Run     Level          Stage reached       WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Placed cells, area (um²)
+======  =============  ==================  ========  ==========  ======  ========  ======  =============================
+P0      ``qrr_lane``   placement           +43.3     0           (none)  (none)    (none)  34,244, 5,332
+P1      ``qrr_table``  placement, checks   +47.4     0           (none)  (none)    (none)  41,231, 6,044
+                       failed
+P2      ``qrr_lane``   placement           +49.5     0           (none)  (none)    (none)  34,664, 5,332
+P3      ``qrr_table``  placement           +20.2     0           (none)  (none)    (none)  41,907, 6,077
+T2      ``qrr_top``    placement, checks   -457.7    -33,575     (none)  (none)    (none)  32,032, 4,114
+                       failed
+P4      ``qrr_lane``   placement           +43.9     0           (none)  (none)    (none)  34,630, 5,329
+P5      ``qrr_table``  placement           -8.5      -8.5        (none)  (none)    (none)  41,663, 6,081
+T3      ``qrr_top``    placement, checks   -540.0    -41,034     (none)  (none)    (none)  32,291, 4,080
+                       failed
+======  =============  ==================  ========  ==========  ======  ========  ======  =============================
 
 Each of these runs took under a minute. ``make ci-flow`` from an empty build
 folder (lane synthesis, placement, the placed checks, the equivalence check
