@@ -128,3 +128,38 @@ Not run or not checked
   not in sign-off.
 * Both fixes were seen to fail once on a bad input only in the simulator
   (the runs above), not in sign-off.
+
+Register crossings under reset (RF-3, RF-4)
+-------------------------------------------
+
+Each register target now asserts that the held access is still from the edge
+at which its synchronizer may first have caught the request until it copies
+it, and that its read data is still while its acknowledge is high, its own
+reset included. ``reset_reg`` ends with a sweep: ``rst_reg_n`` through a
+``PLL_CONFIG`` write in 0.5 ns steps and through a ``CAPABILITY`` read in
+0.25 ns steps, ``rst_core_n`` (0.3 ns) and ``rst_ref_n`` (1.1 ns) through a
+read, and ``rst_reg_n`` again through a read with the core clock at 4 ns and
+at 96 ns, each step checking that ``PLL_CONFIG`` ends old or new and a read
+returns its value or 0. The whole run takes 1.6 s in the sign-off command's
+build.
+
+=========================================  ======================================================
+RTL                                        ``reset_reg`` (and ``reset_random``)
+=========================================  ======================================================
+Release 1.1                                held-access assertion 19 times in the reference target
+                                           and 20 in the core target, read-data assertion 59
+                                           times (``reset_random`` trips both too)
+Resets removed from the held access and    the sweep at 96 ns stops on the held-access assertion
+the read data, new access 5 cycles after   in the core target at 377.6 us
+a port reset
+63 cycles of quiet after an unanswered     pass (V5, and the bench of S50 to S52)
+request (commit 2306ee9)
+=========================================  ======================================================
+
+Not simulated: a core clock that stops (a loss of lock) after the core
+target caught a request and before it copied it. By our reading of the RTL
+the target copies at the first edge after relock, one edge before its own
+registered reset acts, and the access lands in a cycle in which every core
+register is in reset, and ``STATUS`` bit 1, which only ``rst_core_n``
+clears, is either being set in that cycle, which a clear cannot override, or
+already 0.
