@@ -67,6 +67,26 @@ S45), all three SIGNOFF PASS::
 
 These are the views of release 1.1. None of them is committed.
 
+Hand-off views of release 1.2
+------------------------------
+
+``make handoff`` ran in the project's build folder of run R5 at commit
+3e5fe05 (top T53, lane L10, table B7), each level's netlist and parasitics
+taken from R5's whole sign-off runs (top S52, lane S50, table S51), all three
+SIGNOFF PASS. The target took 55 s::
+
+   qrr_lane: 4 placed, 365011 shapes and 481624 instances of 178 cells, as in build/qrr_lane/final.gds
+   qrr_table: 1 placed, 904135 shapes and 1069849 instances of 191 cells, as in build/qrr_table/final.gds
+   qrr_pll: 1 placed, abstract (0,0;36,28), 235/0 1, 50/2 14, 50/251 14, 70/2 2, 70/251 8
+   HANDOFF GDS PASS: build/handoff/qrr_top.gds
+   qrr_lane   last sign-off run: SIGNOFF PASS
+   qrr_table  last sign-off run: SIGNOFF PASS
+   qrr_top    last sign-off run: SIGNOFF PASS
+   qrr_top.gds             229,762,430 bytes  a339d4aa4fec3cc5
+   HANDOFF PASS: 23 views in build/handoff
+
+These are the views of release 1.2. None of them is committed.
+
 Failures seen
 -------------
 

@@ -500,3 +500,16 @@ sha-256 sums compared). Its sign-off runs S50 (lane L10), S51 (table B7) and
 S52 (top T53, whose levels check read S50 and S51) each gave SIGNOFF PASS,
 and ``--record`` wrote their figures to ``runs/signoff.csv`` (commit
 f6b7fb2).
+The own checks passed but for the port budgets (6 of 120 groups outside) and
+the output loads (5 outputs over), so ``make signoff`` ended with an error
+(``runs/layout.rst``, tenth pass). R5 took 1 hour and 46 minutes: the
+sign-off runs 71 minutes (lane 14, table 18, top 39) and the own checks 35.
+``signoff run --release`` then ran on each level in the same build folder,
+one at a time on 10 cores, the first two beside the own checks: S53 (lane,
+17 minutes), S54 (table, 19) and S55 (top, 42, whose levels check read S53
+and S54). Each gave SIGNOFF PASS with the release bars met, and each
+compared every figure with ``runs/signoff.csv`` (the ``record`` check) and
+found them equal. ``make handoff`` then built the hand-off views on R5's
+build (``runs/handoff.rst``). The excerpts are ``runs/signoff_qrr_lane.txt``,
+``signoff_qrr_table.txt`` and ``signoff_qrr_top.txt``. This is release 1.2,
+of commit 3e5fe05.
