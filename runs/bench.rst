@@ -111,3 +111,9 @@ after a drop marker, and a flush cycle that cannot take the next packet's
 first beat because that packet's header arrives in the same cycle, the
 context FIFO is full, or the next packet is a single beat. No bench case
 mixes growth of 16 bytes or more.
+
+At ``AES_CYCLES_PER_ROUND`` 2 the unit bench's back-to-back runs start a
+packet every 21.00 cycles (``twelve_beat_interval_cycles`` in U2), one fewer
+than the 2 + 10 / r = 22 that the specification gives for that setting; the
+bench holds the rate to at most that figure, and why it comes out one cycle
+short of it was not looked into.
