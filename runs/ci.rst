@@ -160,3 +160,7 @@ C13 ran it the same way on commit 3e5fe05, with the mended RTL of faults RF-1
 to RF-4, the new bench checks and the lane unit bench in ``make ci``, beside
 the whole sign-off run S50 on twelve other cores: every check passed and it
 ended with ``ci: exit 0 after 988 s`` (16.5 minutes).
+
+C14 ran it the same way on commit 971532a, the release 1.2 records, with the
+machine otherwise idle: every check passed and it ended with ``ci: exit 0
+after 1056 s`` (17.6 minutes).
