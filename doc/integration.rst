@@ -77,29 +77,21 @@ Idle power ratio       ``make idle-power``        each level's idle and workload
 Measured at hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-The release's layouts, its sign-off runs and the items that stay open are
-given in the README, section Status. The figures below are the ones that
-chip integration needs, each with the run that made it.
+The release's layouts, its sign-off runs, the items that stay open and its
+figures of timing, IR drop, idle power and the PLL's pins are given in the
+README, section Status. The figures below are the further ones that chip
+integration needs, each with the run that made it.
 
 =============================  ==========================================  =========================================
 Figure                         Value                                       Run
 =============================  ==========================================  =========================================
-Flat timing, ``func``          setup +16.5 ps at SS, hold +5.6 ps at FF    ``make flat-timing`` in R5, on S50 to
+Flat timing, ``shift``         setup +4,674.7 ps, hold +5.6 ps             ``make flat-timing`` in R5, on S50 to
                                                                            S52
-Flat timing, ``shift``         setup +4,674.7 ps, hold +5.6 ps             the same
-Partition port budgets         6 of 120 groups outside their budget, and   ``make budgets-report`` and ``make
-                               5 partition outputs over their load         port-loads`` in R5 (*Clock trees,
-                                                                           routing and sign-off*, section Tenth
-                                                                           pass)
-PLL configuration pins,        setup margin 6,043 ps at SS, hold margin    ``make pll-pins`` in R5
-``func``                       13.2 ps at FF
-PLL configuration pins,        setup margin 9,643 ps at SS, hold margin    the same
+PLL configuration pins,        setup margin 9,643 ps at SS, hold margin    ``make pll-pins`` in R5
 ``shift``                      13.2 ps at FF
-Idle power ratio               8.47% (9.55 mW idle, 112.84 mW workload,    ``make idle-power`` in R5, workload
-                               standard cells at TT)                       from S50 to S52
-Static IR drop, summed         VDD 0.836%, VSS 0.690%, PLL rails 0.923%    ``make ir-sum`` in R5, on S50 to S52
-Port skew, ``core_clk``        31.8 ps at SS, 30.1 ps at TT, 32.2 ps at    S52 (``clocks``)
-                               FF, against 47.1 ps
+Idle and workload power        9.55 mW idle, 112.84 mW workload,           ``make idle-power`` in R5, workload
+                               standard cells at TT                        from S50 to S52
+Port skew, ``core_clk``, TT    30.1 ps, against 47.1 ps                    S52 (``clocks``)
 =============================  ==========================================  =========================================
 
 The hand-off views were built in run R5's build folder, from these layouts
