@@ -8,7 +8,9 @@
 // such packets follow one another at one beat a cycle. One that needs no lead
 // runs lagged, whether it starts that way or takes its first beat alone after
 // idle or a flush: its output trails the input by a beat, the shifter reads
-// the two registered beats, and it ends with a flush too.
+// the two registered beats, and it ends with a flush too. One that grows by
+// 16 bytes or more takes its first beat as its first output beat, all header,
+// leaves, and runs lagged from there.
 module qrr_lane_rewrite
   import qrr_pkg::*;
 (
@@ -74,6 +76,7 @@ module qrr_lane_rewrite
   logic [2:0]              pn_and_padding;
   logic [4:0]              padded_length;
   logic signed [6:0]       strip;
+  logic                    long_growth;
   logic signed [2:0]       lead_start;
   logic [31:0]             pn_bytes;
   logic [8*HEADER_BYTES-1:0] header_bytes;
@@ -87,7 +90,8 @@ module qrr_lane_rewrite
 
   // Output byte j >= padded_length is input byte j + strip + 1
   assign strip = 7'(packet_header_length) - 7'(padded_length) - 7'sd1;
-  assign lead_start = 3'(strip >>> 4) + 3'sd1;
+  assign long_growth = (strip < -7'sd16);
+  assign lead_start = long_growth ? 3'sd0 : 3'(strip >>> 4) + 3'sd1;
 
   // Packet number bytes, most significant first
   always_comb begin
@@ -231,8 +235,6 @@ module qrr_lane_rewrite
       end else if (drop) begin
         consume = beat_valid;
         finish = beat_valid && end_in;
-      end else if (lead_now < 3'sd0) begin
-        emit = out_ready;
       end else if (lead_now == 3'sd0) begin
         emit = beat_valid && out_ready;
         consume = emit;
@@ -261,7 +263,7 @@ module qrr_lane_rewrite
   // and descriptor heads off beat_pop, and it is still the head's, since no
   // packet starts while its flush is pending.
   always_ff @(posedge clk) begin
-    next_lead <= packet_valid && header_valid && (strip >= -7'sd16);
+    next_lead <= packet_valid && header_valid && !long_growth;
     next_lagged <= (strip < 7'sd0);
   end
 
@@ -293,9 +295,9 @@ module qrr_lane_rewrite
       drop <= header_drop;
       lead <= lead_start;
       primed <= early_take && !next_lagged;
-      fresh <= !early_take && (!active || flush);
-      lagged <= early_take && next_lagged;
-      held_whole <= early_take && next_lagged;
+      fresh <= !early_take && (!active || flush) && !long_growth;
+      lagged <= (early_take && next_lagged) || long_growth;
+      held_whole <= (early_take && next_lagged) || long_growth;
       older_bytes <= ~strip[3:0];
       room <= 5'(strip[3:0]) + 5'd1;
       shift <= strip[3:0];
