@@ -423,8 +423,10 @@ An access is a four-phase handshake:
 3. The master drops ``reg_req``.
 4. The block drops ``reg_ack``, and the master may start the next access.
 
-The access crosses into the core or the reference domain and back, so it
-takes a few ``reg_clk`` cycles. An access to a domain that is in reset
+The access crosses into the core or the reference domain and back. After
+``rst_reg_n`` ends, and after an access whose domain entered reset while it
+waited, the block takes no new access for a while (*Yonne-QRR interface
+specification*, section Registers). An access to a domain that is in reset
 completes with no effect and reads 0, so the master needs no time-out while
 ``rst_reg_n`` is high. While ``rst_reg_n`` is low, ``reg_ack`` stays low and
 the master must not start an access. An access that ``rst_reg_n`` interrupts

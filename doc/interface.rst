@@ -195,7 +195,9 @@ reach the core registers and 0x1000 to 0x1FFF the reference registers. An
 access to a domain that is in reset completes with no effect and read data 0.
 A domain counts as in reset until its release has crossed to ``reg_clk``
 (two to three ``reg_clk`` cycles), so an access right after a reset ends can
-still complete that way. An address that is not in the map reads 0 and
+still complete that way. After ``rst_reg_n`` ends, and after an access whose
+domain entered reset while it waited, the block takes no new access for 63
+``reg_clk`` cycles (315 ns). An address that is not in the map reads 0 and
 ignores writes.
 
 Core registers (``core_clk``), cleared by the core reset (except STATUS bit 1, which only a write of 1 or ``rst_core_n`` clears):

@@ -473,10 +473,10 @@ cross into it restart cleanly when it leaves reset.
        on. A write that had already crossed into its domain takes effect, and
        one that had not is lost, so software repeats the access.
 
-An access in the first cycle after a reset ends is handled like any other. A
-stream beat offered then waits until ``tready`` rises, which happens only once
-the logic behind the port has left reset, and a register access is answered
-normally. Until the reset sweep is done the table accepts no lane request, ACK
+A stream beat offered in the first cycle after a reset ends waits until
+``tready`` rises, which happens only once the logic behind the port has left
+reset. A register access is taken as the *Yonne-QRR interface specification*,
+section Registers, gives for the time after a reset. Until the reset sweep is done the table accepts no lane request, ACK
 frame or table command. Ingress beats may wait in the lane FIFO meanwhile, or
 be held off by ``tready``, and none is lost.
 
@@ -512,7 +512,8 @@ the PLL's data must confirm. A lock output that stays high longer could end
 the hold before the PLL has settled.
 
 ``STATUS`` bit 1 records a hold for the PLL (a loss of lock, a ``PLL_CONFIG``
-change or ``rst_ref_n``) once the core has run. It is cleared by
+change or ``rst_ref_n``) that begins after the core has run since
+``rst_core_n`` was last released. It is cleared by
 writing 1 and by ``rst_core_n`` only. The hold that the loss itself causes does
 not clear it, so software can read it once the core is back.
 
