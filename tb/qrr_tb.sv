@@ -1015,6 +1015,7 @@ module qrr_tb;
     check_counters();
     expect_cut_through();
     shrinking_headers();
+    growing_headers();
   endtask
 
   // Lane 0 at full rate: low cycles of its ingress tready and seal_req tvalid while a rate case runs
@@ -1158,6 +1159,146 @@ module qrr_tb;
     setup_connection(twenty, 20, 1000, 0, 0);
     setup_connection(fourteen, 14, 1000, 0, 0);
     rate_mix('{eight, two, twenty, fourteen}, 12, 40);
+    u_reg.write(CONTROL, 32'h1f);
+    check_counters();
+  endtask
+
+  // Cycles that a packet may take on lane 0: its ingress or seal_req beats, or the mask engine's cycles
+  function automatic int packet_bound(input int id);
+    int goal = 2 + 10 * cycles_per_round;
+    int in_beats = (ingress_length(id) + 15) / 16;
+    int out_beats = (rebuilt_length(id, current_state(packets[id].connection).dcid_length, packets[id].pn_length) + 15) / 16;
+    int longest = (in_beats > out_beats) ? in_beats : out_beats;
+    return (longest > goal) ? longest : goal;
+  endfunction
+
+  function automatic int header_growth(input int id);
+    return 1 + current_state(packets[id].connection).dcid_length + packets[id].pn_length
+           + padding_length(packets[id].pn_length, packets[id].payload_length) - ingress_header_length(id);
+  endfunction
+
+  // Ingress and seal_req first beats on lane 0 from packet first to packet last, held to the sum of the bounds of
+  // the packets in between
+  task automatic bounded_window(input int first, input int last, input int packets_per_step, input string label);
+    longint in_span = packets[last].in_cycle - packets[first].in_cycle;
+    longint out_span = packets[last].seal_cycle - packets[first].seal_cycle;
+    int bound = 0;
+    int steps = (last - first) / packets_per_step;
+    string unit = (packets_per_step == 2) ? "pair" : "packet";
+    for (int id = first; id < last; id++) bound += packet_bound(id);
+    $display("qrr_tb: lane 0, %s: ingress %.2f and seal_req %.2f cycles a %s over %0d, bound %.2f",
+             label, real'(in_span) / steps, real'(out_span) / steps, unit, steps, real'(bound) / steps);
+    if (in_span > bound || out_span > bound)
+      fail($sformatf("lane 0, %s: %0d ingress and %0d seal_req cycles from packet %0d to %0d, bound %0d", label,
+                     in_span, out_span, first, last, bound));
+  endtask
+
+  // Pairs on lane 0 alone: a growing header, then a shrinking one
+  task automatic rate_pair(input int grow_connection, input int grow_dcid, input int grow_pn, input int grow_payload,
+                           input int shrink_connection, input int shrink_dcid, input int shrink_pn,
+                           input int shrink_payload);
+    int pairs = 10;
+    int settle = 2;
+    int first = packets.size();
+    string label;
+    fork
+      for (int i = 0; i < pairs && !flush; i++) begin
+        deal(grow_connection, 0, 19, grow_payload, grow_payload, grow_dcid, grow_pn, 0);
+        deal(shrink_connection, 0, 19, shrink_payload, shrink_payload, shrink_dcid, shrink_pn, 0);
+      end
+    join_none
+    while (packets.size() < first + 2 * pairs) @(posedge core_clk_out);
+    drain(4000);
+    label = $sformatf("%0d to %0d-byte headers, %0d beats to %0d, then %0d to %0d bytes, %0d beats to %0d",
+                      ingress_header_length(first), ingress_header_length(first) + header_growth(first),
+                      (ingress_length(first) + 15) / 16,
+                      (rebuilt_length(first, current_state(grow_connection).dcid_length, packets[first].pn_length) + 15) / 16,
+                      ingress_header_length(first + 1), ingress_header_length(first + 1) + header_growth(first + 1),
+                      (ingress_length(first + 1) + 15) / 16,
+                      (rebuilt_length(first + 1, current_state(shrink_connection).dcid_length,
+                                      packets[first + 1].pn_length) + 15) / 16);
+    if (header_growth(first) < 16 || header_growth(first + 1) >= 0)
+      fail($sformatf("bench: pair %s does not grow by 16 bytes or more and then shrink", label));
+    bounded_window(first + 2 * settle, first + 2 * pairs - 2, 2, label);
+  endtask
+
+  // Back-to-back packets on lane 0 alone of 12 to 19 beats, with captured header lengths drawn at random against
+  // each connection's new header, two thirds of them at least 16 bytes shorter where the new header allows. Four
+  // equal-length packets at each end give the window the same state at its first and last packet.
+  task automatic rate_growth_mix(input int steady_connection, input int choices [$], input int count);
+    int first = packets.size();
+    int growing = 0;
+    fork
+      for (int i = 0; i < count && !flush; i++) begin
+        int c = choices[random_range(0, choices.size() - 1)];
+        int new_header = 1 + current_state(c).dcid_length
+                         + pn_length(connections[c].next_pn, connections[c].acked, connections[c].largest);
+        int old_dcid;
+        int old_pn;
+        int old_header;
+        int shorter;
+        bit grow = (new_header >= 18) && (random_range(0, 2) != 0);
+        if (i < 4 || i >= count - 4) begin
+          deal(steady_connection, 0, 19, 161, 161, 8, 2, 0);
+          continue;
+        end
+        do begin
+          old_dcid = random_range(0, 20);
+          old_pn = random_range(1, 4);
+          old_header = 1 + old_dcid + old_pn;
+        end while (grow && new_header - old_header < 16);
+        shorter = (old_header < new_header) ? old_header : new_header;
+        deal(c, 0, 19, 161 - shorter, 255, old_dcid, old_pn, 0);
+      end
+    join_none
+    while (packets.size() < first + count) @(posedge core_clk_out);
+    drain(4000);
+    for (int id = first + 3; id < first + count - 1; id++)
+      if (header_growth(id) >= 16) growing++;
+    $display("qrr_tb: lane 0, random header lengths: %0d of %0d packets grow by 16 bytes or more", growing,
+             count - 4);
+    if (growing < count / 6) fail($sformatf("bench: only %0d packets in the random mix grow by 16 bytes or more", growing));
+    bounded_window(first + 3, first + count - 1, 1, "random header lengths with growth");
+  endtask
+
+  // Headers that grow by 16 bytes or more, each in turn with one that shrinks
+  task automatic growing_headers();
+    int long_four = unused_connection(0);
+    int eight_two = unused_connection(1);
+    int long_two = unused_connection(2);
+    int empty_two = unused_connection(3);
+    int fourteen_four;
+    quiet_partners();
+    cfg_ack_pct = 0;
+    cfg_aead_latency_min = 10;
+    cfg_aead_latency_max = 10;
+    u_reg.write(CONTROL, 32'h0f);
+    setup_connection(long_four, 20, 64'd1 << 23, 0, 0);
+    setup_connection(eight_two, 8, 1000, 0, 0);
+
+    // 9 bytes to 25 in 11 beats to 12, then 12 bytes to 11 in 12 beats
+    rate_pair(long_four, 4, 4, 151, eight_two, 7, 4, 164);
+
+    // Growth of 16 to 23 bytes against shrinking by 1, 3 and 14 bytes, 12 to 19 beats
+    rate_pair(long_four, 4, 4, 162, eight_two, 7, 4, 170);
+    rate_pair(long_four, 4, 3, 179, eight_two, 9, 4, 190);
+    rate_pair(long_four, 4, 2, 197, eight_two, 7, 4, 205);
+    rate_pair(long_four, 4, 1, 222, eight_two, 9, 4, 235);
+    rate_pair(long_four, 3, 1, 212, eight_two, 9, 4, 220);
+    rate_pair(long_four, 3, 1, 183, eight_two, 7, 4, 190);
+    rate_pair(long_four, 3, 1, 212, eight_two, 20, 4, 210);
+    rate_pair(long_four, 2, 1, 241, eight_two, 7, 4, 230);
+    rate_pair(long_four, 1, 1, 253, eight_two, 9, 4, 250);
+    rate_pair(long_four, 0, 1, 164, eight_two, 7, 4, 170);
+    rate_pair(long_four, 0, 1, 255, eight_two, 7, 4, 255);
+    rate_pair(long_four, 4, 4, 255, eight_two, 9, 4, 250);
+
+    // Random header lengths against new headers of 25, 23, 19, 11 and 3 bytes
+    setup_connection(long_two, 20, 1000, 0, 0);
+    setup_connection(empty_two, 0, 1000, 0, 0);
+    fourteen_four = unused_connection(0);
+    setup_connection(fourteen_four, 14, 64'd1 << 23, 0, 0);
+    rate_growth_mix(eight_two, '{long_four, long_two, fourteen_four, eight_two, empty_two}, 60);
     u_reg.write(CONTROL, 32'h1f);
     check_counters();
   endtask
