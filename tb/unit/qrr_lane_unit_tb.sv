@@ -442,6 +442,7 @@ module qrr_lane_unit_tb;
   beat_t ingress_queue [$];
   int ingress_gap_percent = 0;
   int accepted_starts = 0;
+  int ingress_starts [$];
   bit sleep_with_start = 1'b0;
   bit sleep_at_start = 1'b0;
 
@@ -453,6 +454,7 @@ module qrr_lane_unit_tb;
     end else begin
       if (fire) begin
         if (ingress_tuser[IU_SOP]) accepted_starts++;
+        if (ingress_tuser[IU_SOP]) ingress_starts.push_back(cycle);
         if (sleep_at_start && ingress_tuser[IU_SOP]) begin
           sleep_req <= 1'b1;
           sleep_at_start = 1'b0;
@@ -973,6 +975,178 @@ module qrr_lane_unit_tb;
     end
   endtask
 
+  // Cycles that a packet may take: its ingress or seal request beats, or the mask engine's cycles
+  function automatic int packet_bound(input int seq);
+    int in_beats = (records[seq].ingress.size() + 15) / 16;
+    int out_beats = (records[seq].rebuilt.size() + 15) / 16;
+    int longest = (in_beats > out_beats) ? in_beats : out_beats;
+    return (longest > 2 + 10 * CYCLES) ? longest : 2 + 10 * CYCLES;
+  endfunction
+
+  function automatic int header_growth(input int seq);
+    return records[seq].rebuilt.size() - records[seq].ingress.size();
+  endfunction
+
+  // Ingress, seal request and egress starts from packet first to packet last of a run, held to the sum of the
+  // bounds of the packets in between. Egress is held only where the run repeats one pattern: the AEAD model
+  // answers a fixed time after each request ends, so a long packet before a short one delays the short one's
+  // response and moves the egress starts at the ends of a random window.
+  task automatic bounded_check(input string name, input int sequences [$], input int first, input int last, input int packets_per_step, input bit check_egress);
+    int bound;
+    int ingress_span;
+    int seal_span;
+    int egress_span;
+    int steps;
+    wait_drained(sequences.size() * 60 + 400);
+    bound = 0;
+    for (int k = first; k < last; k++) bound += packet_bound(sequences[k]);
+    ingress_span = ingress_starts[last] - ingress_starts[first];
+    seal_span = seal_starts[last] - seal_starts[first];
+    egress_span = egress_starts[last] - egress_starts[first];
+    steps = (last - first) / packets_per_step;
+    $display("FIGURE %s_ingress_cycles %0.2f", name, real'(ingress_span) / real'(steps));
+    $display("FIGURE %s_seal_cycles %0.2f", name, real'(seal_span) / real'(steps));
+    $display("FIGURE %s_egress_cycles %0.2f", name, real'(egress_span) / real'(steps));
+    $display("FIGURE %s_bound_cycles %0.2f", name, real'(bound) / real'(steps));
+    if (ingress_span > bound || seal_span > bound) fail($sformatf("%s: %0d ingress and %0d seal request cycles from packet %0d to %0d, bound %0d", name, ingress_span, seal_span, first, last, bound));
+    if (check_egress && egress_span > bound) fail($sformatf("%s: %0d egress cycles from packet %0d to %0d, bound %0d", name, egress_span, first, last, bound));
+  endtask
+
+  // Pairs of a header that grows by 16 bytes or more and one that shrinks
+  task automatic pair_run(input string name, input int grow_conn, input int grow_dcid_len, input int grow_pn_len, input int grow_payload,
+                          input int shrink_conn, input int shrink_dcid_len, input int shrink_pn_len, input int shrink_payload);
+    int pairs = 10;
+    int sequences [$];
+    packet_record record;
+    ingress_starts = {};
+    seal_starts = {};
+    egress_starts = {};
+    for (int i = 0; i < pairs; i++) begin
+      record = send_packet(grow_conn, grow_dcid_len, grow_pn_len, grow_payload, 0, 1'b0);
+      sequences.push_back(record.seq);
+      record = send_packet(shrink_conn, shrink_dcid_len, shrink_pn_len, shrink_payload, 0, 1'b0);
+      sequences.push_back(record.seq);
+    end
+    wait_drained(pairs * 120 + 400);
+    $display("BENCH NOTE %s: %0d bytes in %0d beats to %0d in %0d, then %0d in %0d to %0d in %0d", name,
+             records[sequences[0]].ingress.size(), (records[sequences[0]].ingress.size() + 15) / 16,
+             records[sequences[0]].rebuilt.size(), (records[sequences[0]].rebuilt.size() + 15) / 16,
+             records[sequences[1]].ingress.size(), (records[sequences[1]].ingress.size() + 15) / 16,
+             records[sequences[1]].rebuilt.size(), (records[sequences[1]].rebuilt.size() + 15) / 16);
+    if (header_growth(sequences[0]) < 16 || header_growth(sequences[1]) >= 0) fail($sformatf("%s: the pair does not grow by 16 bytes or more and then shrink", name));
+    bounded_check(name, sequences, 4, 2 * pairs - 2, 2, 1'b1);
+
+    // The same pairs as a burst into the empty lane, which shows the rewrite's own pace at either mask engine speed
+    seal_starts = {};
+    seal_idle_cycles = {};
+    sequences = {};
+    for (int i = 0; i < 4; i++) begin
+      record = send_packet(grow_conn, grow_dcid_len, grow_pn_len, grow_payload, 0, 1'b0);
+      sequences.push_back(record.seq);
+      record = send_packet(shrink_conn, shrink_dcid_len, shrink_pn_len, shrink_payload, 0, 1'b0);
+      sequences.push_back(record.seq);
+    end
+    burst_bound_check(name, sequences, 2, 6, 2);
+  endtask
+
+  // Seal request starts of a burst, held to the sum of the ingress or seal request beats of the packets in between
+  task automatic burst_bound_check(input string name, input int sequences [$], input int first, input int last, input int packets_per_step);
+    int bound;
+    int span;
+    wait_drained(sequences.size() * 60 + 400);
+    bound = 0;
+    for (int k = first; k < last; k++) begin
+      int in_beats;
+      int out_beats;
+      in_beats = (records[sequences[k]].ingress.size() + 15) / 16;
+      out_beats = (records[sequences[k]].rebuilt.size() + 15) / 16;
+      bound += (in_beats > out_beats) ? in_beats : out_beats;
+    end
+    span = seal_starts[last] - seal_starts[first];
+    $display("FIGURE %s_burst_cycles %0.2f", name, real'(span) * packets_per_step / real'(last - first));
+    if (span > bound) fail($sformatf("%s burst: %0d cycles from request %0d to %0d, bound %0d", name, span, first, last, bound));
+  endtask
+
+  // Packets of 12 to 19 beats with captured header lengths drawn at random against each connection's new header,
+  // two thirds of them at least 16 bytes shorter where the new header allows. Four equal-length packets at each end give
+  // the window the same state at its first and last packet.
+  task automatic growth_mix(input string name, input int steady_conn, input int connections [$], input int packets);
+    int sequences [$];
+    int growing;
+    packet_record record;
+    ingress_starts = {};
+    seal_starts = {};
+    egress_starts = {};
+    for (int i = 0; i < packets; i++) begin
+      int conn;
+      int new_len;
+      int old_dcid_len;
+      int old_pn_len;
+      int old_len;
+      int shorter;
+      bit grow;
+      if (i < 4 || i >= packets - 4) begin
+        record = send_packet(steady_conn, 8, 2, 161, 0, 1'b0);
+      end else begin
+        conn = connections[$urandom_range(connections.size() - 1, 0)];
+        new_len = 1 + conn_dcid_len[conn] + pn_length(conn_next[conn], conn_acked[conn], conn_largest[conn]);
+        grow = (new_len >= 18) && ($urandom_range(2, 0) != 0);
+        do begin
+          old_dcid_len = $urandom_range(20, 0);
+          old_pn_len = $urandom_range(4, 1);
+          old_len = 1 + old_dcid_len + old_pn_len;
+        end while (grow && new_len - old_len < 16);
+        shorter = (old_len < new_len) ? old_len : new_len;
+        record = send_packet(conn, old_dcid_len, old_pn_len, $urandom_range(255, 161 - shorter), 0, 1'b0);
+      end
+      sequences.push_back(record.seq);
+      while (ingress_queue.size() > 40) @(posedge clk);
+    end
+    wait_drained(packets * 60 + 400);
+    growing = 0;
+    for (int k = 3; k < packets - 1; k++) begin
+      if (header_growth(sequences[k]) >= 16) growing++;
+    end
+    $display("BENCH NOTE %s: %0d of %0d packets grow by 16 bytes or more", name, growing, packets - 4);
+    if (growing < packets / 6) fail($sformatf("%s: only %0d packets grow by 16 bytes or more", name, growing));
+    bounded_check(name, sequences, 3, packets - 1, 1, 1'b0);
+  endtask
+
+  // Bursts into the empty lane of one equal-length packet, six drawn as above and another equal-length one
+  task automatic growth_mix_bursts(input string name, input int steady_conn, input int connections [$], input int bursts);
+    for (int burst = 0; burst < bursts; burst++) begin
+      int sequences [$];
+      packet_record record;
+      seal_starts = {};
+      seal_idle_cycles = {};
+      for (int i = 0; i < 8; i++) begin
+        int conn;
+        int new_len;
+        int old_dcid_len;
+        int old_pn_len;
+        int old_len;
+        int shorter;
+        bit grow;
+        if (i == 0 || i == 7) begin
+          record = send_packet(steady_conn, 8, 2, 161, 0, 1'b0);
+        end else begin
+          conn = connections[$urandom_range(connections.size() - 1, 0)];
+          new_len = 1 + conn_dcid_len[conn] + pn_length(conn_next[conn], conn_acked[conn], conn_largest[conn]);
+          grow = (new_len >= 18) && ($urandom_range(2, 0) != 0);
+          do begin
+            old_dcid_len = $urandom_range(20, 0);
+            old_pn_len = $urandom_range(4, 1);
+            old_len = 1 + old_dcid_len + old_pn_len;
+          end while (grow && new_len - old_len < 16);
+          shorter = (old_len < new_len) ? old_len : new_len;
+          record = send_packet(conn, old_dcid_len, old_pn_len, $urandom_range(255, 161 - shorter), 0, 1'b0);
+        end
+        sequences.push_back(record.seq);
+      end
+      burst_bound_check($sformatf("%s_%0d", name, burst), sequences, 1, 7, 1);
+    end
+  endtask
+
   // Main sequence
   logic [127:0] result;
   int latency;
@@ -1138,6 +1312,35 @@ module qrr_lane_unit_tb;
     burst_run("twelve_beat_grow_shrink", 8, 6, 9, 1, 154, 12);
     burst_run("eighteen_beat_shrink_grow", 6, 7, 3, 4, 250, 18);
     burst_mix("twelve_beat_random", '{0, 2, 3, 4}, 6, 8, 12);
+
+    // Headers that grow by 16 bytes or more, each in turn with one that shrinks, with the AEAD engine answering
+    // 10 cycles after each request
+    aead_delay_min = 10;
+    aead_delay_max = 10;
+    setup_connection(5, 1'b1, 20, 64'd1 << 23, 1'b0, 64'd0);
+    setup_connection(6, 1'b1, 8, 64'd1000, 1'b0, 64'd0);
+    pair_run("eleven_twelve_grow_shrink", 5, 4, 4, 151, 6, 7, 4, 164);
+    pair_run("growth_16_shrink_1", 5, 4, 4, 162, 6, 7, 4, 170);
+    pair_run("growth_17_shrink_3", 5, 4, 3, 179, 6, 9, 4, 190);
+    pair_run("growth_18_shrink_1", 5, 4, 2, 197, 6, 7, 4, 205);
+    pair_run("growth_19_shrink_3", 5, 4, 1, 222, 6, 9, 4, 235);
+    pair_run("growth_20_shrink_3", 5, 3, 1, 212, 6, 9, 4, 220);
+    pair_run("growth_20_shrink_1", 5, 3, 1, 183, 6, 7, 4, 190);
+    pair_run("growth_20_shrink_14", 5, 3, 1, 212, 6, 20, 4, 210);
+    pair_run("growth_21_shrink_1", 5, 2, 1, 241, 6, 7, 4, 230);
+    pair_run("growth_22_shrink_3", 5, 1, 1, 253, 6, 9, 4, 250);
+    pair_run("growth_23_shrink_1", 5, 0, 1, 164, 6, 7, 4, 170);
+    pair_run("growth_23_shrink_1_long", 5, 0, 1, 255, 6, 7, 4, 255);
+    pair_run("growth_16_shrink_3_long", 5, 4, 4, 255, 6, 9, 4, 250);
+
+    // Random header lengths against new headers of 25, 23, 19, 11 and 3 bytes
+    setup_connection(7, 1'b1, 20, 64'd1000, 1'b0, 64'd0);
+    setup_connection(8, 1'b1, 0, 64'd1000, 1'b0, 64'd0);
+    setup_connection(9, 1'b1, 14, 64'd1 << 23, 1'b0, 64'd0);
+    growth_mix("growth_random", 6, '{5, 7, 9, 6, 8}, 60);
+    growth_mix_bursts("growth_random", 6, '{5, 7, 9, 6, 8}, 6);
+    aead_delay_min = 1;
+    aead_delay_max = 1;
 
     // A disabled lane finishes the packet it has started and takes no other
     begin
