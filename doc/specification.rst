@@ -899,7 +899,10 @@ Each run is selected with ``+test=NAME`` and may take ``+seed=N``.
      - Long packets with equal old and new header lengths at one beat per
        cycle, then lane 0 alone at full rate with headers that shrink, keep
        their length or grow, alone, in turn and in a random mix, each held
-       to its beat count in cycles a packet.
+       to its beat count in cycles a packet. Headers that grow by 16 to 23
+       bytes, in turn with shrinking ones and in a random mix, are held to
+       the sum over their packets of the packet interval, the ingress beats
+       or the seal request beats, whichever is largest.
    * - ``short_packets``
      - The shortest legal packets at every packet-number length, a
        connection initialized near 2^31 unacknowledged, an ACK at or above the

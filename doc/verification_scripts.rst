@@ -24,7 +24,13 @@ Target                       What it runs
 The lane unit bench holds the lane's rate to its beat count in cycles for
 shrinking, same-length and growing headers, alone, in turn and in random
 bursts, and it failed on the rewrite before the mend of RF-1 (13.00 cycles
-for 12-beat shrinking packets, *Bench, mutants and coverage*, run U1). The
+for 12-beat shrinking packets, *Bench, mutants and coverage*, run U1). It
+also runs headers that grow by 16 to 23 bytes in turn with shrinking ones, and
+random header lengths with such growth, in steady traffic and as bursts into
+the empty lane. Steady traffic is held to the sum over its packets of the
+packet interval, the ingress beats or the seal request beats, whichever is
+largest, and a burst to the sum of the beats alone, so that a lost cycle in the
+rewrite shows at either mask engine setting. The
 scan and four-state targets do not rebuild the flow. Run ``make
 place-LEVEL`` (and ``make synth-qrr_top`` for the netlist run) first. A missing DEF or netlist, a
 tool error, a time-out after 600 s or a log without the closing ``PASS`` line
