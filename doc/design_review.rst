@@ -736,11 +736,11 @@ laid out again with the lane and the top.
      - serious
      - A next packet whose header shrinks takes its first beat in the flush
        cycle of the packet before. One whose header keeps its length or
-       grows by less than 16 bytes runs lagged, its output a beat behind
-       the input with the shifter reading the two registered beats, and
-       ends with a flush too, so that shrinking and growing headers mix at
-       one beat a cycle. A lagged packet that starts from idle takes a
-       cycle more latency.
+       grows runs lagged, its output a beat behind the input with the
+       shifter reading the two registered beats, and ends with a flush too,
+       so that shrinking and growing headers mix at one beat a cycle
+       (growth of 16 bytes or more: RF-5). A lagged packet that starts from
+       idle takes a cycle more latency.
      - Bench run ``long_packets``, which holds shrinking, same-length and
        growing packets of 12, 13 and 18 beats, alone, in turn and in a
        random mix, to their beat count in cycles, and ``make unit-lane`` at
@@ -792,3 +792,37 @@ laid out again with the lane and the top.
      - Assertions in each register target that the read data is still
        while the acknowledge is high, and the sweep in bench run
        ``reset_reg``.
+
+Faults found after release 1.2
+------------------------------
+
+Found by working a traffic case through the RTL of release 1.2 by hand,
+mended in the RTL and laid out again with the lane and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-5
+     - A packet whose header shrinks loses a cycle after one whose header
+       grew by 16 bytes or more. Such a packet was neither taken early nor
+       run lagged: it sent its all-header first beat without taking input
+       and ended without a flush cycle, so the shrinking packet after it
+       took its first beat in a cycle that sent nothing. An 11-beat packet
+       growing from a 9-byte to a 25-byte header in turn with a 12-beat one
+       shrinking from 12 to 11 bytes ran one pair every 25 cycles, where
+       each has at most 12 beats each way.
+     - serious
+     - Such a packet takes its first input beat in the cycle that its
+       all-header first beat leaves and runs lagged from there, so it ends
+       with a flush cycle in which the next packet takes its first beat.
+     - Bench run ``long_packets`` and ``make unit-lane`` at both mask engine
+       settings: the pair above held to 24 cycles, and pairs of 11 to 19
+       beats growing by 16 to 23 bytes in turn with shrinking ones and a
+       random mix with such growth, each held to the sum of max(packet
+       interval, beats in, beats out).
