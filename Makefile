@@ -76,7 +76,7 @@ ci-early-qrr_top: place-qrr_lane place-qrr_table
 
 # The own simulations read the placed lane and the top's netlist
 ci-own: ci-flow ci-early-qrr_top
-	$(MAKE) --no-print-directory scan-shift-qrr_lane four-state unit-lane
+	$(MAKE) --no-print-directory scan-shift-qrr_lane four-state unit-lane budgets-file
 
 .PHONY: ci ci-function ci-early ci-early-qrr_lane ci-early-qrr_table ci-early-qrr_top ci-own
 

@@ -75,6 +75,19 @@ budgets-report:
 
 .PHONY: flat-timing port-budgets budgets-report
 
+# The partitions' budgets and loads as the top's implementation constraints
+# read them, written from the sign-off configurations
+# -----------------------------------------------------------------------------
+BUDGET_CONFIGS := --config qrr_lane=signoff/qrr_lane.toml --config qrr_table=signoff/qrr_table.toml
+
+budgets-file:
+	python3 scripts/partition_budgets.py $(BUDGET_CONFIGS) --out constraints/qrr_top_budgets.tcl --check
+
+budgets-file-update:
+	python3 scripts/partition_budgets.py $(BUDGET_CONFIGS) --out constraints/qrr_top_budgets.tcl
+
+.PHONY: budgets-file budgets-file-update
+
 # Loads at the partitions' outputs
 # -----------------------------------------------------------------------------
 # What the routed top puts on each partition pin at SS (output loads, input

@@ -25,6 +25,9 @@ Target                     What it judges                              Bar
 ``make pll-pins``          configuration setup and hold at the PLL,    no negative margin, 120 ps,
                            the source latency and the tree             40 ps and 70 ps as given
 ``make final-floorplan``   the floorplan check on each final layout    the floorplan targets
+``make budgets-file``      the budgets and loads that the top's flow   equal to what
+                           reads (``constraints/qrr_top_budgets.tcl``)  ``scripts/partition_budgets.py``
+                                                                       writes from the configurations
 =========================  ==========================================  =================================
 
 The timing rules read each level's final netlist and parasitics from its
@@ -147,7 +150,11 @@ and wire, from the top's parasitics) and the slew that reaches each input.
 ``scripts/port_loads.py`` then holds each output to the largest
 ``load_ff`` of the partition's ``[[timing.port]]`` rows that take it, and
 writes ``build/own/budgets/port_loads.txt`` with the worst pin of each group.
-The input slews are listed for each group beside the configuration's driving
+The total counts the output pin's own capacitance in the partition's timing
+view, which is the partition's internal wire from its output buffer to the
+pin (up to 12.6 fF on the lane's ``egress_*`` in L11) and was already in the
+partition's own sign-off, so the figure is conservative by that much. The
+input slews are listed for each group beside the configuration's driving
 cell and are not judged, since a driving cell gives no slew of its own. The
 check fails on a missing table, configuration or copy, on a column or figure
 it cannot read, and when any output drives more than its budget. On T48 with
