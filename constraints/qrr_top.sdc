@@ -22,7 +22,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # latency. The tree step replaces it by the small skew of CTS_PIN_LATENCY (flow/cts_prepare.tcl): the tree builder
 # balances a partition's pin by its view's insertion delay itself, and with this latency on top it counted the
 # delay twice (run T30: the lanes' pins 320 ps before the top's registers at SS, where 145 ps were due).
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+set tree_built [expr { [info exists ::clock_tree_built] && $::clock_tree_built }]
+if { !$tree_built } {
   set_clock_latency -145 [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
   set_clock_latency -232 [get_pins u_table/clk]
 } else {
@@ -216,3 +217,70 @@ set_disable_inferred_clock_gating [get_cells {u_core_clock_mux.u_mux u_reg_clock
 # PLL configuration read data and acknowledge back to the register port
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks ref_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks reg_clk]
+
+# Partition port budgets, implementation only
+# Each partition was closed against a budget at each pin: the time that the top takes from the partition's mean
+# register arrival to the pin (inputs), or from the pin to the next capture (outputs). Once the tree is built, an
+# output delay on each budgeted partition input and an input delay on each budgeted output hold the top to that
+# share, counted from the partition's clock pin, and a minimum input delay on each output holds the least time
+# that the top must take there. The partition's mean register arrival lies a fixed time behind its clock pin,
+# which these delays take as the flow's timer reads the pin: at SS the early arrival as a capture and the late one
+# as a launch, at FF the early one. Against flat timing of the routed tops T54 and T58 (lane L11, table B7), the
+# lanes' mean lay 176 to 185 ps behind the early arrival at SS, 121 to 128 ps behind the late one and 116 ps
+# behind the early one at FF; the table's 255 to 270, 218 to 220 and 170 ps. Of each pair the figure that binds
+# harder is taken, and the setup side binds 15 ps inside the budget. The minimum delay holds at FF only: at SS
+# the same delay reads some 100 ps short, and the flow pads those paths for it too. Paths from one budgeted pin to
+# another are cut, since each partition's own path stands behind its budget. Before the tree the budgets stay out,
+# so that the tree builder does not trade them against the partitions' clock pins. The loads of the partitions'
+# outputs are held to their configurations' figures throughout. The layout flow names the budgets file, synthesis
+# does not.
+if { [info exists ::env(PARTITION_BUDGETS)] } {
+  source $::env(PARTITION_BUDGETS)
+  apply { { budgets loads tree_built } {
+    set margin 15
+    set behind { qrr_lane { input 176 output 128 hold 116 } qrr_table { input 255 output 220 hold 170 } }
+    set inputs {}
+    set outputs {}
+    foreach { copy level } { u_lane0 qrr_lane u_lane1 qrr_lane u_lane2 qrr_lane u_lane3 qrr_lane u_table qrr_table } {
+      set reference [list -clock core_clk -reference_pin [get_pins $copy/clk]]
+      foreach row $budgets {
+        lassign $row row_level direction patterns budget
+        if { $row_level ne $level || !$tree_built } {
+          continue
+        }
+        set pins {}
+        foreach pattern $patterns {
+          lappend pins {*}[get_pins -quiet -filter "direction == $direction" $copy/$pattern]
+        }
+        if { [llength $pins] == 0 } {
+          error "budget $patterns ($direction) of $level takes no pin of $copy"
+        }
+        set rest [expr { 941.176 - 30.0 - [lindex $budget 1] + $margin }]
+        set offset [dict get $behind $level $direction]
+        if { $direction eq "input" } {
+          set_output_delay {*}$reference -max [expr { $rest - $offset }] $pins
+          lappend inputs {*}$pins
+        } else {
+          set_input_delay {*}$reference -max [expr { $rest + $offset }] $pins
+          set_input_delay {*}$reference -min [expr { [dict get $behind $level hold] + 16.0 - [lindex $budget 0] }] $pins
+          lappend outputs {*}$pins
+        }
+      }
+      foreach row $loads {
+        lassign $row row_level patterns load
+        if { $row_level ne $level } {
+          continue
+        }
+        foreach pattern $patterns {
+          set pins [get_pins -quiet -filter "direction == output" $copy/$pattern]
+          if { [llength $pins] } {
+            set_max_capacitance $load $pins
+          }
+        }
+      }
+    }
+    if { [llength $inputs] } {
+      set_false_path -from $outputs -to $inputs
+    }
+  } } $partition_budgets $partition_loads $tree_built
+}

@@ -233,6 +233,19 @@ foreach bterm [$block getBTerms] {
 puts "ECO: $port_buffers port buffers"
 
 # Slew and load limits on the extracted wires
+# Cell swaps of the last round, named by the layout that they patch
+if { [info exists ::env(ECO_SWAPS)] } {
+  foreach { name master_name } $::env(ECO_SWAPS) {
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if { $inst eq "NULL" || $master eq "NULL" } {
+      error "ECO swap: no instance $name or no cell $master_name"
+    }
+    puts "ECO: $name from [[$inst getMaster] getName] to $master_name"
+    $inst swapMaster $master
+  }
+}
+
 repair_design
 
 # Only the new and resized cells move. A resized cell may have grown into its
