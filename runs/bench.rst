@@ -21,6 +21,12 @@ V5     ``--only lock,design,bench`` on the top     2e6f796                     1
 M3     ``--only mutants`` on the top               f5a82c1, 6dbd65d            pass (each branch), one survivor
 U1     ``make unit-lane``, both mask settings      d1c83f4 with the new bench  fail at 13.00 and 19.00 cycles
 U2     ``make unit-lane``, both mask settings      2e6f796                     pass, 12.00 / 13.00 / 18.00
+V6     growth cases on the release 1.2 RTL         d4e7204 (RTL of 0cf95d3)    fail: ``long_packets``, 25 cycles
+                                                                                a pair against 24
+U3     ``make unit-lane``, both mask settings      f963e9e (RTL of 0cf95d3)    fail at 25 cycles a pair against 24
+V7     ``--only lock,design,bench`` on the top     d4e7204 with the RTL of     12 of 12 runs pass
+                                                   2dab7b5
+U4     ``make unit-lane``, both mask settings      09639fd                     pass, 24 cycles a pair
 =====  ==========================================  ==========================  ==================================
 
 V1: the table refused packet number 2^60 - 1
@@ -104,16 +110,62 @@ simulator, outside the sign-off command, the bench reports the assertions
 on the old RTL but still prints BENCH PASS; the sign-off command's build
 stops on them, and that is the build that judges the bench.
 
-Still losing a cycle, by reading the RTL and from the unit bench: a
-shrinking packet after one whose header grew by 16 bytes or more (such a
-packet adds an egress beat, so its own cycle is excused), a shrinking packet
-after a drop marker, and a flush cycle that cannot take the next packet's
-first beat because that packet's header arrives in the same cycle, the
-context FIFO is full, or the next packet is a single beat. No bench case
-mixes growth of 16 bytes or more.
+Still losing a cycle on 2e6f796, by reading the RTL and from the unit
+bench: a shrinking packet after one whose header grew by 16 bytes or more
+(RF-5, below), a shrinking packet after a drop marker, and a flush cycle
+that cannot take the next packet's first beat because that packet's header
+arrives in the same cycle, the context FIFO is full, or the next packet is a
+single beat. No bench case mixed growth of 16 bytes or more.
 
 At ``AES_CYCLES_PER_ROUND`` 2 the unit bench's back-to-back runs start a
 packet every 21.00 cycles (``twelve_beat_interval_cycles`` in U2), one fewer
 than the 2 + 10 / r = 22 that the specification gives for that setting; the
 bench holds the rate to at most that figure, and why it comes out one cycle
 short of it was not looked into.
+
+
+V6, U3, V7 and U4: fault RF-5
+-----------------------------
+
+A packet whose header grows by 16 bytes or more sent its all-header first
+beat without taking input and ended without a flush cycle, so a shrinking
+packet after it took its first beat in a cycle that sent nothing. The bench
+and the lane unit bench got the cases first, on the RTL of release 1.2
+(commit 0cf95d3): lane 0 alone at full rate, the AEAD model answering 10
+cycles after each request, with packets in turn that grow by 16 to 23 bytes
+(11 to 19 beats) and shrink by 1, 3 or 14 bytes, each pair held to the sum
+of max(packet interval, beats in, beats out), and a random mix of header
+lengths with such growth held the same way. At two cycles a round the
+packet interval of 22 cycles hides a lost cycle in steady traffic, so the
+unit bench also runs each case as a burst into the empty lane, held to the
+sum of its beats.
+
+====================================  =====  ===========  ===========  ==============
+Pair (growth, beats in to out)        Bound  V6 / U3      V7 / U4      U4 at 2 cycles
+                                                                       a round, burst
+====================================  =====  ===========  ===========  ==============
+9 to 25 bytes, 11 to 12 / 12 to 11    24     25           24           24
+bytes, 12 to 12
++16, 12 to 13 / -1, 13 to 13          26     27           26           26
++19, 16 to 17 / -3, 17 to 17          34     35           34           34
++21, 17 to 18 / -1, 17 to 17          35     36           35           35
++23, 18 to 19 / -1, 18 to 18          37     38           37           37
++20, 15 to 16 / -14, 16 to 15         32     32           31           31
++22, 17 to 19 / -3, 18 to 18          37     37           37           37
+====================================  =====  ===========  ===========  ==============
+
+The first column of figures is the top bench's on the old RTL (the unit
+bench read the same); 13 pairs were run in all. The top bench's random mix
+of 56 packets took 862 cycles against its bound of 859 on the old RTL, and
+15.18 cycles a packet against 15.30 on the new one. The two runs drew
+different mixes (21 and 24 packets growing by 16 bytes or more), and why
+the draw follows the RTL was not looked into. Two pairs cannot show the
+fault, since their packet before the shrinking one ends on a whole beat or
+the shrink drops a beat; they stay as rate checks. On the mended RTL
+(commit 2dab7b5) every case meets its bound, the sign-off command's bench
+check passes all twelve runs (V7; ``long_packets`` took 0.93 s), and ``make
+unit-lane`` passes at both settings (U4). The checks hold each pair to at
+most its bound, so a lane that ran faster would pass too. In the random mix
+the egress rate is measured but not judged, since the AEAD model's fixed
+reply delay holds a short packet behind a long one. Mutants and coverage
+with the new cases ran only in the whole runs of the record run below.
