@@ -381,6 +381,12 @@ package qrr_tb_model_pkg;
     packets[id].in_time = now;
     packets[id].uncontended = (in_flight == 0) && (cycle - last_ack_cycle > 8) && !table_command_active
                               && packets[id].gap_pct == 0;
+    // Packets that enter within 8 cycles of each other meet at the table, in whichever order the lanes call here
+    for (int other = (id > 16 ? id - 16 : 0); other < packets.size() && other <= id + 16; other++)
+      if (other != id && packets[other].entered && !packets[other].sealed && cycle - packets[other].in_cycle <= 8) begin
+        packets[other].uncontended = 0;
+        packets[id].uncontended = 0;
+      end
     entered_count++;
     in_flight++;
     while (next_resolve < packets.size() && packets[next_resolve].entered) begin
