@@ -230,10 +230,11 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks reg_clk]
 # behind the early one at FF; the table's 255 to 270, 218 to 220 and 170 ps. Of each pair the figure that binds
 # harder is taken, and the setup side binds 15 ps inside the budget. The minimum delay holds at FF only: at SS
 # the same delay reads some 100 ps short, and the flow pads those paths for it too. Paths from one budgeted pin to
-# another are cut, since each partition's own path stands behind its budget. Before the tree the budgets stay out,
-# so that the tree builder does not trade them against the partitions' clock pins. The loads of the partitions'
-# outputs are held to their configurations' figures throughout. The layout flow names the budgets file, synthesis
-# does not.
+# another are cut, since each partition's own path stands behind its budget. The loads of the partitions' outputs
+# are held to their configurations' figures. All of this waits for the tree: with the budgets before it, the tree
+# builder traded them against the partitions' clock pins (T56, T57), and with the loads before it, placement came
+# out otherwise and the tree 95 ps deeper, which left the ACK slice's registers 52 ps before the mean at sign-off
+# (T61). The layout flow names the budgets file, synthesis does not.
 if { [info exists ::env(PARTITION_BUDGETS)] } {
   source $::env(PARTITION_BUDGETS)
   apply { { budgets loads tree_built } {
@@ -268,7 +269,7 @@ if { [info exists ::env(PARTITION_BUDGETS)] } {
       }
       foreach row $loads {
         lassign $row row_level patterns load
-        if { $row_level ne $level } {
+        if { $row_level ne $level || !$tree_built } {
           continue
         }
         foreach pattern $patterns {

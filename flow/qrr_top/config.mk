@@ -55,10 +55,6 @@ export MAX_ROUTING_LAYER = M7
 # routed repair again
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/qrr_top/eco.tcl
 
-# The last round's cell swaps, on this layout's instance names. Behind ack_tvalid
-# the flow's hold padding left ack_wake 1.5 ps short of setup at sign-off with
-# 61 ps of hold to spare, so one of its delay cells is a step faster.
-export ECO_SWAPS = hold44980 HB3xp67_ASAP7_75t_L
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/qrr_top/final_rc.tcl
 
 # GDS: the partitions' own, and the PLL as a black box
