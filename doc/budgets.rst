@@ -329,30 +329,63 @@ driving cell cannot stand for a slew that comes from the wire, so the
 partitions' own timing does not see these slews; only flat timing over both
 levels does, and the report lists them without judging them.
 
-The flow's constraints and sign-off's carry the same budgets and loads.
+The partitions' flow constraints and sign-off's carry the same budgets and
+loads.
 
-On T50, the top built on the partitions closed against these budgets, 4 of
-the 120 groups lie outside them: the table's register responses (519.6 ps
-at SS against 450), the lanes' ``sleep_req`` (457.3 against 400), their
-egress outputs (505.3 against 490) and their ingress inputs (502.9 against
-500). The top's own share of those paths grew by up to 94 ps from T48. The
-top is closed against the partitions' timing views, which give their real
-delays, so its repair stops once a whole path meets and its share grows into
-whatever the partition leaves. A budget derived from one top therefore does
-not bind the next, and it would take the complementary budget on each
-partition pin in the top's own constraints to hold both sides to the
-split (*Clock trees, routing and sign-off*, section Eighth pass).
+Budgets in the top's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both ways were then tried (same document, section Ninth pass). The
-complementary budget in the top's flow constraints was judged on T50's
-routed database first: there the flow's timer, with a delay on a view's pin
-counted from a reference register and both corners loaded, read the top's
-share 69 ps smaller to 124 ps larger than flat timing did, pin by pin, so it
-would pass misses at the partitions' inputs and ask for needless repair at
-their outputs, and it was not built in. Budgets re-derived from T50 (seven
-maximum delays widened, each partition keeping at least its own T50 figure
-plus 10 ps) gave the trial T51 on rebuilt partitions, with 5 groups outside
-by at most 6.5 ps and two outputs over their loads; the top's share had
-moved by up to 105 ps again, and the seal-response inputs have under 10 ps
-of their whole path to share. The trial was not taken, the budgets above
-stand, and the item stays open in the sign-off's pending list.
+The top is closed against the partitions' timing views, which give the
+partitions' real delays, so on its own its repair stops once a whole path
+meets and its share grows into whatever the partition leaves. The top's flow
+constraints therefore hold each budgeted partition pin to its budget once
+the clock tree is built (``constraints/qrr_top.sdc``, section Partition
+port budgets). ``scripts/partition_budgets.py`` writes the budgets and loads
+of the two sign-off configurations into ``constraints/qrr_top_budgets.tcl``,
+and ``make budgets-file`` fails when the committed file differs from what
+it would write.
+
+Each budgeted input of a partition copy gets an output delay and each
+budgeted output an input delay, counted from the copy's clock pin:
+
+.. math::
+
+   D_{in} = T - U - B_{in} - A + m, \qquad D_{out} = A' + T - U - B_{out} + m
+
+where :math:`B` is the budget's maximum, :math:`m` = 15 ps the margin, and
+:math:`A` and :math:`A'` the time from the clock pin to the partition's
+mean register arrival. The flow's timer reads the pin about 12% earlier as a
+capture than as a launch, while it times the data and the top's own clocks
+as flat timing does, so :math:`A` and :math:`A'` differ and were calibrated
+against flat timing of the routed tops T54 and T58 on lane L11 and table
+B7:
+
+==============  ==================  ==================  ==================
+Partition       :math:`A` at SS     :math:`A'` at SS    At FF (minimum)
+==============  ==================  ==================  ==================
+lane            176 ps              128 ps              116 ps
+table           255 ps              220 ps              170 ps
+==============  ==================  ==================  ==================
+
+Each output also gets a minimum input delay of :math:`A_{FF} + 2H -
+B_{min}`, with the hold uncertainty :math:`H` = 8 ps counted on both
+sides as the budgets report counts it. It holds at FF; at SS the flow's
+timer reads it some 100 ps short, and the flow pads those paths for it
+too. Paths from one budgeted pin to another are cut, since each partition's
+own path stands behind its budget, and paths from the forwarded clock into
+the partitions' inputs stay, since they bind the lanes' seal inputs. The
+loads of the partitions' outputs are held to the figures above with
+``set_max_capacitance``, which the flow's timer compares with the whole net,
+the output pin's own capacitance in the view included.
+
+The calibration holds for the partitions that it was measured on. A
+partition built again changes its clock tree, and its figures must then be
+measured again: flat timing of the new top gives the mean, and the flow's
+timer the pin's early and late arrival.
+
+On the routed top T62 every group but one lies inside its budget, and every
+partition output within its load. Lane 0's ``sleep_req`` input takes 430.1
+ps at SS against 400: the register that drives it stands where placement put
+it before the budgets bind, and the repair after the tree brings the path
+no closer (*Partition port budgets from the routed top T45*, section Top
+T62).

@@ -85,17 +85,17 @@ integration needs, each with the run that made it.
 =============================  ==========================================  =========================================
 Figure                         Value                                       Run
 =============================  ==========================================  =========================================
-Flat timing, ``shift``         setup +4,674.7 ps, hold +5.6 ps             ``make flat-timing`` in R5, on S50 to
-                                                                           S52
-PLL configuration pins,        setup margin 9,643 ps at SS, hold margin    ``make pll-pins`` in R5
-``shift``                      13.2 ps at FF
-Idle and workload power        9.55 mW idle, 112.84 mW workload,           ``make idle-power`` in R5, workload
-                               standard cells at TT                        from S50 to S52
-Port skew, ``core_clk``, TT    30.1 ps, against 47.1 ps                    S52 (``clocks``)
+Flat timing, ``shift``         setup +4,813.3 ps, hold +5.6 ps             ``make flat-timing`` in R7, on S66 to
+                                                                           S68
+PLL configuration pins,        setup margin 9,632 ps at SS, hold margin    ``make pll-pins`` in R7
+``shift``                      14.1 ps at FF
+Idle and workload power        8.95 mW idle, 112.10 mW workload,           ``make idle-power`` in R7, workload
+                               standard cells at TT                        from S66 to S68
+Port skew, ``core_clk``, TT    31.8 ps, against 47.1 ps                    S68 (``clocks``)
 =============================  ==========================================  =========================================
 
-The hand-off views were built in run R5's build folder, from these layouts
-and runs (``runs/handoff.rst``, section Hand-off views of release 1.2).
+The hand-off views were built in run R7's build folder, from these layouts
+and runs (``runs/handoff.rst``, section Hand-off views of release 1.3).
 
 Estimates
 ~~~~~~~~~
@@ -153,36 +153,36 @@ of that partner's share.
 The table gives the late arrival at the driver of ``core_clk_out`` and each
 port register group's mean late arrival less that arrival, in ps. A negative
 figure means that the group sees the edge first. The figures come from
-``make clock-arrivals`` on the netlists and sign-off parasitics of S50 to
-S52 (T53, L10 and B7), read flat, so that the lanes' seal port registers and
+``make clock-arrivals`` on the netlists and sign-off parasitics of S66 to
+S68 (T62, L11 and B7), read flat, so that the lanes' seal port registers and
 the table's registers are measured themselves.
 
 ====================================  ======  ======  ======
 Port register group                   SS      TT      FF
 ====================================  ======  ======  ======
-``core_clk_out`` driver, arrival      676     518     429
-Top registers, mean                   -56     -38     -27
-Ingress slices                        -40     -26     -18
-Egress slices                         -38     -24     -16
-ACK slice                             -73     -38     -18
-Seal-response synchronizers           -29     -3      +10
-Lane 0 seal port registers            -73     -43     -26
-Lane 1 seal port registers            -71     -40     -23
-Lane 2 seal port registers            -72     -40     -22
-Lane 3 seal port registers            -70     -41     -25
-Table registers                       -69     -43     -27
+``core_clk_out`` driver, arrival      661     502     412
+Top registers, mean                   -52     -39     -32
+Ingress slices                        -37     -27     -20
+Egress slices                         -36     -29     -26
+ACK slice                             -61     -24     -3
+Seal-response synchronizers           -22     0       +11
+Lane 0 seal port registers            -81     -46     -26
+Lane 1 seal port registers            -78     -43     -23
+Lane 2 seal port registers            -76     -41     -20
+Lane 3 seal port registers            -75     -42     -22
+Table registers                       -74     -44     -27
 ====================================  ======  ======  ======
 
-In S52 every stream port meets its budget against ``core_clk_out``, and
+In S68 every stream port meets its budget against ``core_clk_out``, and
 against the port registers' mean, in every mode and at every corner. The
-least margins at the stream ports in the sign-off's timing tables are
-+121.4 ps for setup at SS at an output (``seal_req3_tuser[50]``), +42.6 ps
-for output hold at FF (``seal_req1_tuser[38]``), +15.0 ps for setup at SS at
-an input (``seal_rsp1_tdata[65]``, the block's worst path) and +37.5 ps for
-hold at FF at an input (``seal_rsp2_tdata[81]``). The sign-off's port-skew
-check, which compares the port registers with their own mean, passes with
-31.8 ps at SS, 30.1 ps at TT and 32.2 ps at FF against a 47.1 ps window (5%
-of the period).
+least margins at the stream ports in the sign-off's timing tables of
+``func`` are +92.7 ps for setup at SS at an output (``seal_req2_tuser[63]``),
++37.8 ps for output hold at FF (``egress3_tkeep[4]``), +0.4 ps for setup at
+SS at an input (``ack_tvalid`` into ``ack_wake``, the block's worst path)
+and +20.7 ps for hold at FF at an input (``ack_tvalid`` into the ACK slice).
+The sign-off's port-skew check, which compares the port registers with
+their own mean, passes with 25.6 ps at SS, 31.8 ps at TT and 35.4 ps at FF
+against a 47.1 ps window (5% of the period).
 
 ``core_clk_out`` runs whenever the PLL runs, including while the block sleeps.
 Its frequency is not guaranteed while ``core_rst_out_n`` is low, because the
@@ -360,35 +360,35 @@ VDD_PLL and VSS_PLL are nets of their own, separate from VDD and VSS in the
 block and in its LVS, and must stay so at chip level. No core strap crosses
 the PLL or its halo. The PLL takes 3 mW. The bump counts are those of the
 top's sign-off configuration (``[power] sources``) as ``make ir-sum`` groups
-them on run S52.
+them on run S68.
 
 Static IR drop is held to 2% of the supply on each rail, counted from the
 bumps, so the package and the bumps themselves are outside that figure. The
 drops of the two levels add, so the specification shares the 2% out as 1.5%
 for the top's grid and 0.5% inside each partition, and each level's sign-off
 holds it to its share. ``make ir-sum`` adds the top's drop at each
-partition copy to that partition's own worst drop. On the whole runs S52
-(top), S50 (lane) and S51 (table) of run R5, with each level's
+partition copy to that partition's own worst drop. On the whole runs S68
+(top), S66 (lane) and S67 (table) of run R7, with each level's
 workload power at TT:
 
 =======  ==========  ==============  ==============  ==============
 Rail     Where       Top, 1.5%       Partition,      Sum, 2%
                                      0.5%
 =======  ==========  ==============  ==============  ==============
-VDD      lanes       0.122 to 0.261  0.311           0.433 to 0.572
-VSS      lanes       0.157 to 0.238  0.326           0.483 to 0.564
+VDD      lanes       0.122 to 0.261  0.440           0.562 to 0.701
+VSS      lanes       0.157 to 0.238  0.327           0.483 to 0.565
 VDD      table       0.182           0.464           0.646
 VSS      table       0.192           0.416           0.608
-VDD      top cells   0.836           (none)          0.836
-VSS      top cells   0.690           (none)          0.690
+VDD      top cells   0.835           (none)          0.835
+VSS      top cells   0.704           (none)          0.704
 VDD_PLL  PLL         0.923           (none)          0.923
 VSS_PLL  PLL         0.923           (none)          0.923
 =======  ==========  ==============  ==============  ==============
 
 Figures in % of 0.7 V, each column under its limit. Over the partitions the
-worst sums lie over the table (VDD 0.646%, VSS 0.608%); the worst of all
-are the top's own cells (VDD 0.836% at a repeater under lane 1, VSS
-0.690%). The PLL's own drop is
+worst sums lie over lane 0 (VDD 0.701%) and the table (VSS 0.608%); the
+worst of all are the top's own cells (VDD 0.835% and VSS 0.704%, each at a
+repeater under lane 1). The PLL's own drop is
 in no run, since its views are a black box, so its rails carry the top's
 drop alone. The macros' and the PLL's currents are estimates (see
 Estimates above).
@@ -452,8 +452,8 @@ carries the same clock. ``test_mode`` and ``scan_en`` are held at 1 while the
 chains shift, and capture uses the same clock with ``scan_en`` low. There is
 no at-speed capture. In shift every other input and output is timed with
 3.0 ns outside the block in each direction, counted from the mean arrival of the
-shift clock at the top's registers (574 ps after ``ref_clk`` at SS in the
-flat timing of run R5).
+shift clock at the top's registers (561 ps after ``ref_clk`` at SS in the
+flat timing of run R7).
 
 The block has full scan in 50 chains of at most 1,000 flops each. Only the
 first stages of the synchronizers and the asynchronous reset synchronizers
@@ -472,7 +472,7 @@ top     ``scan_in[42]`` to ``[49]``  8       4,029  503 (3), 504 (5)  ``42``, ``
 ``scan_out[k]`` ends the chain that ``scan_in[k]`` starts. The top's chain
 from ``scan_in[42]`` starts on the reference tree and holds the two lock-up
 latches, where it passes to the register port's tree and then to the core's. The figures are from ``make scan-shift-qrr_top`` in
-run R5 on the final layouts T53, L10 and B7, which traced every chain and shifted a
+run R7 on the final layouts T62, L11 and B7, which traced every chain and shifted a
 random stream through all 50 in simulation (41,198 flops, 1,831 shifts,
 pass). The longest chain is 911 flops, so a full load takes 911 shifts
 (9.11 us).
@@ -481,7 +481,7 @@ The tester must hold ``rst_core_n``, ``rst_ref_n`` and ``rst_reg_n`` high
 while the chains shift: the shift mode's constraints hold them there and
 give them no recovery or removal check. They should stay high through
 capture too, so that capture sees the functional logic. Every shift input,
-the register port's included, meets its 0 ps hold minimum in run S52.
+the register port's included, meets its 0 ps hold minimum in run S68.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low and
 ``scan_in`` tied to 0.

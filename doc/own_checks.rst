@@ -25,9 +25,8 @@ Target                     What it judges                              Bar
 ``make pll-pins``          configuration setup and hold at the PLL,    no negative margin, 120 ps,
                            the source latency and the tree             40 ps and 70 ps as given
 ``make final-floorplan``   the floorplan check on each final layout    the floorplan targets
-``make budgets-file``      the budgets and loads that the top's flow   equal to what
-                           reads (``constraints/qrr_top_budgets.tcl``)  ``scripts/partition_budgets.py``
-                                                                       writes from the configurations
+``make budgets-file``      the budgets and loads that the top's flow   equal to what the script writes
+                           reads, ``constraints/qrr_top_budgets.tcl``  from the configurations
 =========================  ==========================================  =================================
 
 The timing rules read each level's final netlist and parasitics from its
@@ -159,8 +158,8 @@ cell and are not judged, since a driving cell gives no slew of its own. The
 check fails on a missing table, configuration or copy, on a column or figure
 it cannot read, and when any output drives more than its budget. On T48 with
 the first constraints' 10 fF it failed with 1,851 outputs over; on T48 and
-T50 with the derived loads it passes, and on T53 it fails with 5 outputs
-over.
+T50 with the derived loads it passed, on T53 it failed with 5 outputs
+over, and on T62 it passes.
 
 IR drop over both levels
 ------------------------

@@ -660,11 +660,9 @@ not judged (*Yonne-QRR floorplan*, section Outlines).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 2e6f796, the last change to ``rtl/``, together
-with the outlines above. It mends the four faults RF-1 to RF-4 of the
-*Yonne-QRR design review* in the lane's rewrite and the register crossings;
-the RTL before it was frozen at commit 30f27b8, from which releases 1.0 and
-1.1 were built. A later RTL change needs a reason from a report, a review or
+The RTL is frozen at commit 2dab7b5, the last change to ``rtl/``, together
+with the outlines above. It mends the five faults RF-1 to RF-5 of the
+*Yonne-QRR design review* in the lane's rewrite and the register crossings. A later RTL change needs a reason from a report, a review or
 a failing test, and is recorded with it in the design review table.
 
 Hold buffers
@@ -959,8 +957,8 @@ is broken. "Reached" means that the run puts the block in that state, but no
 check looks at the state itself, so only the checks that follow (data,
 counters, recovery) would see a fault there.
 
-The result column refers to the bench of the whole sign-off runs S50 to
-S52 of run R5 on commit 3e5fe05, at every level, recorded in *Runs*. All
+The result column refers to the bench of the whole sign-off runs S66 to
+S68 of run R7 on commit 332551b, at every level, recorded in *Runs*. All
 twelve runs passed there in the top's, the lane's and the table's
 configurations.
 
@@ -977,18 +975,18 @@ configurations.
      - Asserted: readies low at every core edge while ``core_rst_out_n`` is
        low, ``tvalid`` outputs low from the fourth edge, valid flags cleared,
        counters, and every packet after the reset against the model.
-     - Pass, S50 to S52
+     - Pass, S66 to S68
    * - ``rst_ref_n`` alone in mid-traffic
      - ``reset_ref``
      - Asserted: as for ``rst_core_n``, with ``PLL_CONFIG`` back at 34 and
        5 and the core period checked against that setting once the core
        runs.
-     - Pass, S50 to S52
+     - Pass, S66 to S68
    * - ``rst_reg_n`` alone in mid-access
      - ``reset_reg``
      - Asserted: ``reg_ack`` low in reset, the register map unchanged, and
        ingress beats taken while ``rst_reg_n`` is low.
-     - Pass, S50 to S52
+     - Pass, S66 to S68
    * - An access on every input port in the first cycle after ``rst_core_n``
        ends
      - ``reset_core``
@@ -999,37 +997,37 @@ configurations.
        ``TAG_DROP_COUNT``. The register access in that cycle (a ``CONTROL``
        write after one reset, a ``CAPABILITY`` read after the others)
        completes, a read with 0 or the register's value.
-     - Pass, S50 to S52
+     - Pass, S66 to S68
    * - The same after ``rst_ref_n`` ends
      - ``reset_ref``
      - Asserted: as for ``rst_core_n``, with a ``PLL_CONFIG`` read ahead of
        the ``CAPABILITY`` read.
-     - Pass, S50 to S52
+     - Pass, S66 to S68
    * - A register access to each domain in the first cycle after
        ``rst_reg_n`` ends
      - ``reset_reg``
      - Asserted: a ``PLL_CONFIG`` read and a core register read complete
        with the register's value.
-     - Pass, S50 to S52
+     - Pass, S66 to S68
    * - The output ports (egress, seal request) after each reset
      - ``reset_core``, ``reset_ref``
      - Reached: the MAC and the AEAD engine may raise their readies from the
        first edge after ``core_rst_out_n`` rises, apart from their random
        stalls. No output port has a beat to offer then, and the first packets
        are checked against the model.
-     - Runs pass, S50 to S52
+     - Runs pass, S66 to S68
    * - Each reset alone at 16 ns from a random start state
      - ``reset_random``
      - Asserted: the block comes up after the three resets, one at a time
        in random order, and every later check holds. The checks start four
        core clock edges after the PLL first locks (see the limits below).
-     - Pass, S50 to S52
+     - Pass, S66 to S68
    * - All three resets together at 16 ns from a random start state
      - ``reset_core``, every run, ``reset_random``
      - Asserted: the bring-up of every run, which ``reset_core`` makes from
        a random start, and rounds of two or three resets in traffic in
        ``reset_random``.
-     - Pass, S50 to S52
+     - Pass, S66 to S68
    * - Each reset in each cycle of a register transfer (``CAPABILITY`` and
        ``PLL_CONFIG`` reads, a staging register write), through the
        request and acknowledge of both crossings
@@ -1044,7 +1042,7 @@ configurations.
        passes through. A second ``rst_core_n`` or ``rst_ref_n`` pulse, in
        each cycle after the first ends, meets the targets just after their
        own reset.
-     - Pass, S50 to S52
+     - Pass, S66 to S68
    * - Each reset in each cycle of a ``PLL_CONFIG`` write, its pin change,
        the relock and the lock synchronizers
      - ``reset_random``
@@ -1053,20 +1051,20 @@ configurations.
        the core runs again at that setting. Reached only: the state of the
        lock synchronizers and the relock counter that each reset meets (one
        reset per ``ref_clk`` cycle after the write).
-     - Pass, S50 to S52
+     - Pass, S66 to S68
    * - A loss of lock in traffic, the core held until relock
      - ``reset_ref``
      - Asserted: ``core_rst_out_n`` falls within three ``ref_clk`` cycles of
        the fall of lock, stays low while the PLL is unlocked, and rises no
        earlier than four ``ref_clk`` cycles after the relock. ``STATUS`` bit
        1 reads 1 when the core is back and clears on writing 1.
-     - Pass, S50 to S52
+     - Pass, S66 to S68
    * - A ``PLL_CONFIG`` change in traffic, the core held until relock
      - ``reset_ref``
      - Asserted: ``core_rst_out_n`` is low when the write is acknowledged and
        whenever lock falls after a change of the pins, and rises only as for
        a loss of lock.
-     - Pass, S50 to S52
+     - Pass, S66 to S68
 
 The handshake states are reached, not asserted, because the bench does not
 look inside the block. We counted them once with a probe that is not part of
@@ -1114,7 +1112,7 @@ These limits of the checks are known:
   ignore it. The AEAD engine's request side keeps to ``core_rst_out_n`` even
   then, so a seal request that a lane still drives in the first edges of the
   reset is dropped by the engine, as it would be by a partner in reset.
-* In S52's mutants a port reset synchronizer with its first stage stuck
+* In S68's mutants a port reset synchronizer with its first stage stuck
   at 1 (lane 2's ingress) survived, as in the earlier runs. By our reading of the RTL it lets the
   ready rise one edge early only after a hold shorter than one core clock
   cycle, since after a longer one the slice behind the port keeps its own
