@@ -164,3 +164,15 @@ ended with ``ci: exit 0 after 988 s`` (16.5 minutes).
 C14 ran it the same way on commit 971532a, the release 1.2 records, with the
 machine otherwise idle: every check passed and it ended with ``ci: exit 0
 after 1056 s`` (17.6 minutes).
+
+C15 ran it on commit 1eb133c, with the mended rewrite of RF-5, the growth
+cases in the bench and the lane unit bench, and the budgets-file check in
+``make ci``, with ``CI_JOBS=3`` on three cores beside the whole sign-off run
+S62 of run R6 on twelve others: every check passed and it ended with ``ci:
+exit 0 after 1420 s`` (23.7 minutes).
+
+C16 ran it the same way on commit 332551b, the code of release 1.3 (the
+top's flow with the budgets and loads after the tree, and the bench model's
+contention rule), with ``CI_JOBS=3`` beside the whole sign-off run S68 on
+twelve other cores: every check passed and it ended with ``ci: exit 0 after
+1392 s`` (23.2 minutes).

@@ -87,6 +87,26 @@ SIGNOFF PASS. The target took 55 s::
 
 These are the views of release 1.2. None of them is committed.
 
+Hand-off views of release 1.3
+------------------------------
+
+``make handoff`` ran in the project's build folder of run R7 at commit
+332551b (top T62, lane L11, table B7), each level's netlist and parasitics
+taken from R7's whole sign-off runs (top S68, lane S66, table S67), all three
+SIGNOFF PASS::
+
+   qrr_lane: 4 placed, 364300 shapes and 479852 instances of 181 cells, as in build/qrr_lane/final.gds
+   qrr_table: 1 placed, 904135 shapes and 1069849 instances of 191 cells, as in build/qrr_table/final.gds
+   qrr_pll: 1 placed, abstract (0,0;36,28), 235/0 1, 50/2 14, 50/251 14, 70/2 2, 70/251 8
+   HANDOFF GDS PASS: build/handoff/qrr_top.gds
+   qrr_lane   last sign-off run: SIGNOFF PASS
+   qrr_table  last sign-off run: SIGNOFF PASS
+   qrr_top    last sign-off run: SIGNOFF PASS
+   qrr_top.gds             233,373,530 bytes  581014a88d1ea2c6
+   HANDOFF PASS: 23 views in build/handoff
+
+These are the views of release 1.3. None of them is committed.
+
 Failures seen
 -------------
 

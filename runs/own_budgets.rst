@@ -192,3 +192,32 @@ failed for the first time since the loads were derived: each lane's
 ``cfg_tag_drop`` drives 11.0 fF in T53 against the 10 fF of the lane's
 configuration, and the table's ``sleep_ack`` 15.3 fF against 15. Both items
 are open in ``signoff/pending``.
+
+RF-5 and the budgets in the top's flow: top T62
+-----------------------------------------------
+
+The top's flow now holds each budgeted partition pin to its budget and each
+partition output to its load once the clock tree is built (*Yonne-QRR
+timing budgets*, section Budgets in the top's flow). On the trial T61, with
+the loads held from placement on, ``make budgets-report`` passed with 0 of
+120 groups out, but T61 failed port skew at sign-off and was not taken.
+``make budgets-report`` inside run R7, on the flat sessions of T62, L11 and
+B7 and the budgets derived from T48: BUDGETS REPORT FAIL, 1 of 120 groups
+outside its budget::
+
+   qrr_lane   sleep_*        input   func   SS         430.1  max   400    -30.1    1  u_lane0 sleep_req
+
+The mean clock arrivals at SS were 587.0 ps at the top's registers, 539.3
+to 545.4 ps at the lanes' and 551.1 ps at the table's. The closest groups
+inside their budgets at SS are the table's ``cfg_*`` inputs (383.8 ps
+against 390), the lanes' ``sleep_ack`` outputs (381.1 against 390) and
+their ``seal_req_tready`` inputs (654.5 against 670). On T54, the same
+placement built by the flow without the budgets, ``sleep_req`` took 507.9
+ps and 9 groups were out. ``make port-loads`` in the same run: PORT LOADS
+PASS, every partition output within the load of its configuration.
+
+``make budgets-file`` (in CI) compares ``constraints/qrr_top_budgets.tcl``
+with what ``scripts/partition_budgets.py`` writes from the two sign-off
+configurations. It passed on the committed file, and failed on a copy with
+the lanes' ``ingress_*`` input budget changed from 500 to 510 ps and on a
+missing file.

@@ -241,3 +241,14 @@ the SLVT share is 11.3 % of the lane's cells, 12.8 % of the table's and
 12.2 % of the top's; the chains are 8 (lane, 910 to 911 flops over 7,282),
 10 (table, 804 to 805) and 8 (top, 503 to 504 over 4,029, two lock-up
 latches); the top's widest channel is 10.21 um.
+
+RF-5 and the budgets in the top's flow: L11, B7 and T62
+-------------------------------------------------------
+
+``make final-floorplan`` inside run R7: every item passes at every level.
+The lane is placed at 53.1 % (53.6 % with its 780 hold buffers) and routed
+at 56.5 %, the table at 51.3 % (52.7 % with 9,120 hold buffers) and 52.9 %;
+the SLVT share is 8.3 % of the lane's cells, 12.8 % of the table's and
+13.4 % of the top's; the chains are 8 (lane, 910 to 911 flops over 7,282),
+10 (table, 804 to 805) and 8 (top, 503 to 504 over 4,029, two lock-up
+latches); the top's widest channel is 10.21 um.

@@ -360,3 +360,25 @@ endpoint. The worst slack across each boundary in ``func`` at SS is +16.5 ps
 (lane 1) to +27.0 ps (lane 0) for the lanes and +108.7 ps for the table, and
 at FF +40.9 ps (lane 2) to +43.3 ps (lane 3) for the lanes and +45.8 ps for
 the table.
+
+RF-5 and the budgets in the top's flow: top T62 with lane L11 and table B7
+--------------------------------------------------------------------------
+
+``make flat-timing`` inside run R7, on the netlists and parasitics of its
+whole runs S68 (top), S66 (lane) and S67 (table):
+
+=========  ============  =============
+Session    T53 (ps)      T62 (ps)
+=========  ============  =============
+func-SS    +16.5         +0.4
+func-FF    +5.6          +5.6
+shift-SS   +4,674.7      +4,813.3
+shift-FF   +5.6          +5.6
+=========  ============  =============
+
+FLAT TIMING PASS, with no unannotated, partly annotated or unclocked
+endpoint. The worst path at SS is the top's own, from ``ack_tvalid`` into
+``ack_wake``, as in S68. The worst slack across each boundary in ``func``
+at SS is +23.8 ps (lane 1) to +33.0 ps (lane 3) for the lanes and +199.2 ps
+for the table, and at FF +29.0 ps (lane 2) to +33.8 ps (lane 0) for the
+lanes and +40.6 ps for the table.

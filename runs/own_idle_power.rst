@@ -147,3 +147,23 @@ whole runs S52, S50 and S51::
 
    sum                   9.553   112.835     8.47  limit 15%, levels qrr_top, qrr_lane, qrr_table
    IDLE POWER PASS
+
+RF-5 and the budgets in the top's flow: T62, L11 and B7
+-------------------------------------------------------
+
+``make idle-power-signoff`` inside run R7, with the workload figures of its
+whole runs S68, S66 and S67::
+
+   level      copies   idle mW   work mW  ratio %
+   qrr_top         1     8.341    20.621    40.45
+   qrr_lane        4     0.109    18.277     0.60
+   qrr_table       1     0.171    18.368     0.93
+
+   level      group                cells   idle mW   work mW
+   qrr_top    clock_root               7     0.010     0.020
+   qrr_top    forwarded_clock          1     0.008     0.008
+   qrr_top    clock_tree             322     2.670     2.691
+   qrr_top    other               196828     5.653    17.902
+
+   sum                   8.948   112.099     7.98  limit 15%, levels qrr_top, qrr_lane, qrr_table
+   IDLE POWER PASS

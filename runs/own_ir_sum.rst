@@ -166,3 +166,21 @@ Mended RTL: S52, S50 and S51 (T53, L10, B7)
    IR SUM PASS
 
 (lanes 1 to 3 left out here; their sums lie between 0.433 and 0.564 %.)
+
+RF-5 and the budgets in the top's flow: S68, S66 and S67 (T62, L11, B7)
+-----------------------------------------------------------------------
+
+``make ir-sum`` inside run R7::
+
+   rail     where        top %   own %   sum %  limit  worst
+   VDD      u_lane0      0.261   0.440   0.701   2.00  3.08 mV at clkbuf_macro_0  pass
+   VSS      u_lane0      0.238   0.327   0.565   2.00  2.29 mV at output1174  pass
+   VDD      u_table      0.182   0.464   0.646   2.00  3.24 mV at clkbuf_4_1__f_clk  pass
+   VSS      u_table      0.192   0.416   0.608   2.00  2.91 mV at clkbuf_4_1__f_clk  pass
+   VDD      top          0.835   0.000   0.835   2.00  5.85 mV at lane_repeater_u_lane1_626  pass
+   VSS      top          0.704   0.000   0.704   2.00  4.93 mV at lane_repeater_u_lane1_641  pass
+   IR SUM PASS
+
+(lanes 1 to 3 and the PLL's rails left out here; the lanes' sums lie
+between 0.483 and 0.684 %, the PLL's rails at 0.923 %.) The lane's own
+drop rose from 0.311 to 0.440 % on VDD with L11, within its 0.5 % share.

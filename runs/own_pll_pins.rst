@@ -119,3 +119,11 @@ Mended RTL: top T53
 S52: PLL PINS PASS in all four sessions. Setup margin 6,042.8 ps at SS in
 ``func`` and 9,642.8 ps in ``shift`` (at ``u_pll/cfg_fbdiv[3]``), hold
 margin 13.2 ps at FF in both modes (at ``u_pll/cfg_fbdiv[2]``).
+
+RF-5 and the budgets in the top's flow: top T62
+-----------------------------------------------
+
+``make pll-pins`` inside run R7, on the top's netlist and parasitics of
+S68: PLL PINS PASS in all four sessions. Setup margin 6,031.7 ps at SS in
+``func`` and 9,631.7 ps in ``shift`` (at ``u_pll/cfg_fbdiv[0]``), hold
+margin 14.1 ps at FF in both modes (at ``u_pll/cfg_fbdiv[3]``).
