@@ -136,6 +136,24 @@ T52   ``qrr_top``    routed, ECO, GDS (trial,  +11.4        0            +6.1   
                      not taken)
 L10   ``qrr_lane``   routed, GDS               -0.5         -1.3         +3.4         (not taken)  0       37,363, 5,693
 T53   ``qrr_top``    routed, ECO, GDS          +9.8         0            +10.2        (not taken)  0       36,716, 4,788
+L11   ``qrr_lane``   routed, GDS               +3.5         0            +8.9         (not taken)  0       37,236, 5,723
+T54   ``qrr_top``    routed, ECO, GDS (trial,  +8.6         0            -21.5        (not taken)  0       37,417, 4,817
+                     not taken)
+T55   ``qrr_top``    routed, ECO, GDS (trial,  -37.9        -4,768.9     -1.0         (not taken)  0       40,506, 5,030
+                     not taken)
+T56   ``qrr_top``    stopped by hand in the    (not taken)  (not taken)  (not taken)  (not taken)  (none)  (not taken)
+                     ECO
+T57   ``qrr_top``    routed, ECO, GDS (trial,  -117.7       -40,760      -0.8         (not taken)  0       40,085, 5,076
+                     not taken)
+T58   ``qrr_top``    routed, ECO, GDS (trial,  -1.5         -10.5        +5.1         (not taken)  0       40,072, 5,031
+                     not taken)
+T59   ``qrr_top``    routed, ECO, GDS (trial,  -20.9        -1,417.5     -5.0         (not taken)  0       41,427, 5,159
+                     not taken)
+T60   ``qrr_top``    routed, ECO, GDS (trial,  -4.2         -7.5         +4.5         (not taken)  0       38,822, 4,947
+                     not taken)
+T61   ``qrr_top``    routed, ECO, GDS (not     -21.0        -1,402.5     -5.0         (not taken)  0       41,427, 5,159
+                     taken: port skew)
+T62   ``qrr_top``    routed, ECO, GDS          -23.8        -86.7        +2.7         (not taken)  0       42,126, 5,202
 ====  =============  ========================  ===========  ===========  ===========  ===========  ======  =================
 
 Runs L1 to L4 and B1 to B3 used the RTL of the commit that registers the
@@ -360,6 +378,52 @@ S48  ``qrr_table``  B7      whole run, 18 min,    +28.0       +5.4       SIGNOFF
                             ``--release``                                release bars (29 checks)
 S49  ``qrr_top``    T50     whole run, 42 min,    +11.1       +7.1       SIGNOFF PASS with the
                             ``--release``                                release bars (30 checks)
+S50  ``qrr_lane``   L10     whole run, in R5,     +3.4        +6.5       SIGNOFF PASS
+                            14 min, ``--record``
+S51  ``qrr_table``  B7      whole run, in R5,     +28.0       +5.4       SIGNOFF PASS
+                            18 min, ``--record``
+S52  ``qrr_top``    T53     whole run, in R5,     +15.0       +10.4      SIGNOFF PASS (levels
+                            39 min, ``--record``                         among its checks)
+S53  ``qrr_lane``   L10     whole run, 17 min,    +3.4        +6.5       SIGNOFF PASS with the
+                            ``--release``                                release bars
+S54  ``qrr_table``  B7      whole run, 19 min,    +28.0       +5.4       SIGNOFF PASS with the
+                            ``--release``                                release bars
+S55  ``qrr_top``    T53     whole run, 42 min,    +15.0       +10.4      SIGNOFF PASS with the
+                            ``--release``                                release bars
+S56  ``qrr_lane``   L11     ``--only parasitics,  +4.4        +10.0      PARTIAL: all three pass
+                            slack,electrical``
+S57  ``qrr_top``    T54     ``--only parasitics,  +12.9       -6.8       FAIL: hold at the ACK
+                            slack,electrical``                           port (-1.6 ps in func)
+S58  ``qrr_top``    T58     ``--only parasitics,  -8.3        +3.4       FAIL: setup at a seal
+                            slack,electrical``                           port, one pin's slew
+S59  ``qrr_top``    T59     ``--only parasitics,  -1.5        +3.3       FAIL: setup at
+                            slack,electrical``                           ``ack_wake``
+S60  ``qrr_top``    T60     ``--only parasitics,  +2.4        +5.6       PARTIAL: all three pass
+                            slack,electrical``
+S61  ``qrr_top``    T61     ``--only parasitics,  +4.7        +3.3       PARTIAL: all three pass
+                            slack,electrical``
+S62  ``qrr_lane``   L11     whole run, in R6,     +4.4        +10.0      SIGNOFF PASS
+                            14 min, ``--record``
+S63  ``qrr_table``  B7      whole run, in R6,     +28.0       +5.4       SIGNOFF PASS
+                            18 min, ``--record``
+S64  ``qrr_top``    T61     whole run, in R6,     (stopped)   (stopped)  stopped by hand in drc:
+                            ``--record``                                 clocks and gatesim had
+                                                                         failed
+S65  ``qrr_top``    T62     ``--only parasitics,  +0.4        +5.7       PARTIAL: all four pass
+                            slack,electrical,
+                            clocks``
+S66  ``qrr_lane``   L11     whole run, in R7,     +4.4        +10.0      SIGNOFF PASS
+                            19 min, ``--record``
+S67  ``qrr_table``  B7      whole run, in R7,     +28.0       +5.4       SIGNOFF PASS
+                            17 min, ``--record``
+S68  ``qrr_top``    T62     whole run, in R7,     +0.4        +5.7       SIGNOFF PASS (levels
+                            36 min, ``--record``                         among its checks)
+S69  ``qrr_lane``   L11     whole run, 15 min,    +4.4        +10.0      SIGNOFF PASS with the
+                            ``--release``                                release bars
+S70  ``qrr_table``  B7      whole run, 19 min,    +28.0       +5.4       SIGNOFF PASS with the
+                            ``--release``                                release bars
+S71  ``qrr_top``    T62     whole run, 44 min,    +0.4        +5.7       SIGNOFF PASS with the
+                            ``--release``                                release bars
 ===  =============  ======  ====================  ==========  =========  =======================
 
 Sign-off's setup and hold figures are the worst over both modes and all
@@ -513,3 +577,34 @@ found them equal. ``make handoff`` then built the hand-off views on R5's
 build (``runs/handoff.rst``). The excerpts are ``runs/signoff_qrr_lane.txt``,
 ``signoff_qrr_table.txt`` and ``signoff_qrr_top.txt``. This is release 1.2,
 of commit 3e5fe05.
+
+Run R6 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on the
+project's build folder at commit 1eb133c, with lane L11, table B7 and top
+T61. Its builds rebuilt every level from synthesis, and each DEF came out
+byte for byte as the one built before it. S62 (lane) and S63 (table) gave
+SIGNOFF PASS; S64 (top) failed port skew and one gate-level bench run
+(*Clock trees, routing and sign-off*, eleventh pass) and was stopped by
+hand in its drc check, and the make was stopped before the own checks.
+Nothing of R6 is on record: run R7 wrote ``runs/signoff.csv`` again.
+
+Run R7 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on the
+project's build folder at commit 332551b (lane L11, table B7, top T62, and
+the bench model's contention rule), where every level was up to date; T62's
+DEF had come out byte for byte as the one built in a clone of its own.
+Its sign-off runs S66 (lane L11, 19 minutes), S67 (table B7, 17) and S68
+(top T62, 36, whose levels check read S66 and S67) each gave SIGNOFF PASS,
+and ``--record`` wrote their figures to ``runs/signoff.csv``. The own checks
+passed but for the port budgets (1 of 120 groups outside, lane 0's
+``sleep_req``), so ``make signoff`` ended with an error (*Clock trees,
+routing and sign-off*, eleventh pass). R7 took 2 hours and 1 minute: the
+sign-off runs 73 minutes and the own checks 47, the latter beside the first
+two release runs. ``signoff run --release`` then ran on each level in the
+same build folder, one at a time on 10 cores: S69 (lane, 15 minutes), S70
+(table, 19) and S71 (top, 44, whose levels check read S69 and S70).
+Each gave SIGNOFF PASS with the release bars met, and each compared every
+figure with ``runs/signoff.csv`` (the ``record`` check) and found them
+equal. ``make handoff`` then built the hand-off views on R7's build
+(``runs/handoff.rst``), and ``make clock-arrivals`` read the flat clock
+arrivals for the integration notes. The excerpts are
+``runs/signoff_qrr_lane.txt``, ``signoff_qrr_table.txt`` and
+``signoff_qrr_top.txt``. This is release 1.3, of commit 332551b.
