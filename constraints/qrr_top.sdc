@@ -219,25 +219,17 @@ set_max_delay -ignore_clock_latency 5000 -from [get_clocks ref_clk] -to [get_clo
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks reg_clk]
 
 # Partition port budgets, implementation only
-# Each partition was closed against a budget at each pin: the time that the top takes from the partition's mean
-# register arrival to the pin (inputs), or from the pin to the next capture (outputs). Once the tree is built, an
-# output delay on each budgeted partition input and an input delay on each budgeted output hold the top to that
-# share, counted from the partition's clock pin, and a minimum input delay on each output holds the least time
-# that the top must take there. The partition's mean register arrival lies a fixed time behind its clock pin,
-# which these delays take as the flow's timer reads the pin: at SS the early arrival as a capture and the late one
-# as a launch, at FF the early one. Against flat timing of the routed tops T54 and T58 (lane L11, table B7), the
-# lanes' mean lay 176 to 185 ps behind the early arrival at SS, 121 to 128 ps behind the late one and 116 ps
-# behind the early one at FF; the table's 255 to 270, 218 to 220 and 170 ps. Of each pair the figure that binds
-# harder is taken, and the setup side binds 15 ps inside the budget. The minimum delay holds at FF only: at SS
-# the same delay reads some 100 ps short, and the flow pads those paths for it too. Paths from one budgeted pin to
-# another are cut, since each partition's own path stands behind its budget. The loads of the partitions' outputs
-# are held to their configurations' figures. All of this waits for the tree: with the budgets before it, the tree
-# builder traded them against the partitions' clock pins (T56, T57), and with the loads before it, placement came
-# out otherwise and the tree 95 ps deeper, which left the ACK slice's registers 52 ps before the mean at sign-off
-# (T61). The layout flow names the budgets file, synthesis does not.
-if { [info exists ::env(PARTITION_BUDGETS)] } {
+# Once the tree is built, each budgeted partition pin carries its budget as a delay counted from the partition's
+# clock pin, a minimum delay on each output holds the least time that the top must take there, and each output gets
+# its load limit (Yonne-QRR timing budgets, section Budgets in the top's flow, gives the formulas). The mean register
+# arrival behind the pin is calibrated for lane L11 and table B7 as the flow's timer reads the pin: early at SS as a
+# capture, late at SS as a launch, early at FF. Before the tree none of this is set, since the tree builder then
+# trades the budgets against the partitions' clock pins (T56, T57), and with the load limits set before it,
+# placement came out otherwise and the tree 95 ps deeper (T61). Paths from one budgeted pin to another are cut, since each partition's own path
+# stands behind its budget. The layout flow names the budgets file, synthesis does not.
+if { $tree_built && [info exists ::env(PARTITION_BUDGETS)] } {
   source $::env(PARTITION_BUDGETS)
-  apply { { budgets loads tree_built } {
+  apply { { budgets loads } {
     set margin 15
     set behind { qrr_lane { input 176 output 128 hold 116 } qrr_table { input 255 output 220 hold 170 } }
     set inputs {}
@@ -246,7 +238,7 @@ if { [info exists ::env(PARTITION_BUDGETS)] } {
       set reference [list -clock core_clk -reference_pin [get_pins $copy/clk]]
       foreach row $budgets {
         lassign $row row_level direction patterns budget
-        if { $row_level ne $level || !$tree_built } {
+        if { $row_level ne $level } {
           continue
         }
         set pins {}
@@ -269,7 +261,7 @@ if { [info exists ::env(PARTITION_BUDGETS)] } {
       }
       foreach row $loads {
         lassign $row row_level patterns load
-        if { $row_level ne $level || !$tree_built } {
+        if { $row_level ne $level } {
           continue
         }
         foreach pattern $patterns {
@@ -280,8 +272,6 @@ if { [info exists ::env(PARTITION_BUDGETS)] } {
         }
       }
     }
-    if { [llength $inputs] } {
-      set_false_path -from $outputs -to $inputs
-    }
-  } } $partition_budgets $partition_loads $tree_built
+    set_false_path -from $outputs -to $inputs
+  } } $partition_budgets $partition_loads
 }

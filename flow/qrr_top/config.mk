@@ -54,7 +54,6 @@ export MAX_ROUTING_LAYER = M7
 # ECO on the routed layout, ahead of fill: port buffers, limits and the
 # routed repair again
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/qrr_top/eco.tcl
-
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/qrr_top/final_rc.tcl
 
 # GDS: the partitions' own, and the PLL as a black box

@@ -232,7 +232,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: $port_buffers port buffers"
 
-# Slew and load limits on the extracted wires
 # Cell swaps of the last round, named by the layout that they patch
 if { [info exists ::env(ECO_SWAPS)] } {
   foreach { name master_name } $::env(ECO_SWAPS) {
@@ -246,6 +245,7 @@ if { [info exists ::env(ECO_SWAPS)] } {
   }
 }
 
+# Slew and load limits on the extracted wires
 repair_design
 
 # Only the new and resized cells move. A resized cell may have grown into its
