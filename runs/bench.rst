@@ -186,8 +186,10 @@ bench's traffic after cycle 5,244 of that run differs from release 1.2's
 uncontended packet (in a scratch copy of the model) showed the 24-cycle
 one: the first packet on lane 1 after reset round 2, which entered in the
 same cycle as the first packet on lane 2, so that both met at the table.
-The model had marked only the later of two such packets contended, by its
-count of packets in flight, and that count depends on the order in which
+A first trial that counted every ACK accepted during a packet's flight as
+contention still read 17 to 24, so the ACKs were not the cause, and it was
+not kept. The model had marked only the later of two such packets
+contended, by its count of packets in flight, and that count depends on the order in which
 the lanes' monitors call it. The rule now marks every packet that enters
 within 8 cycles of another as contended, both of them. With it
 ``reset_random``, ``reset_ref``, ``reset_reg`` and five other runs have no
