@@ -607,4 +607,7 @@ equal. ``make handoff`` then built the hand-off views on R7's build
 (``runs/handoff.rst``), and ``make clock-arrivals`` read the flat clock
 arrivals for the integration notes. The excerpts are
 ``runs/signoff_qrr_lane.txt``, ``signoff_qrr_table.txt`` and
-``signoff_qrr_top.txt``. This is release 1.3, of commit 332551b.
+``signoff_qrr_top.txt``. This is release 1.3, of commit 332551b. Commit
+ab5f14e then tidied the top's flow files without changing what they set;
+the top rebuilt from synthesis with them gave T62's DEF byte for byte. CI
+was not run again on it.
